@@ -1,0 +1,333 @@
+=================================
+Ucluelet-SpMV engine interface
+=================================
+
+The engine ``spmv_engine`` takes column-blocked nonzeros and x windows from
+the memory fabric and returns the finished rows of each 1,024-row block. Three
+valid/ready ports on the core clock ``clk`` carry this traffic. A register ring
+on ``ring_clk`` sets the number of column blocks in a row block and reads
+status. This document gives what is seen at the ports and in the registers.
+The arithmetic of every returned value is given in the Ucluelet-SpMV engine
+specification, Arithmetic.
+
+
+1 Ports
+=======
+
+1.1 Fabric ports
+----------------
+
+The fabric ports are listed below. The budget is the delay outside the block,
+applied as input delay to inputs and output delay to outputs. Every fabric
+port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
+
+============  =====  =========  =====  ======  ==========================================
+Port          Width  Direction  Clock  Budget  Meaning
+============  =====  =========  =====  ======  ==========================================
+nz_valid      1      in         clk    470 ps  A nonzero beat is offered
+nz_ready      1      out        clk    470 ps  The engine takes a beat at this edge
+nz_data       256    in         clk    470 ps  Four nonzero entries
+x_valid       1      in         clk    470 ps  An x beat is offered
+x_ready       1      out        clk    470 ps  The engine takes an x beat at this edge
+x_data        64     in         clk    470 ps  Two x values
+y_valid       1      out        clk    470 ps  A drain beat is offered
+y_ready       1      in         clk    470 ps  The fabric takes a drain beat at this edge
+y_last        1      out        clk    470 ps  The drain beat is the last of its row block
+y_data        128    out        clk    470 ps  Four row sums
+============  =====  =========  =====  ======  ==========================================
+
+1.2 Clock, reset, ring and scan ports
+-------------------------------------
+
+The other ports are listed below. Ring ports are driven by a
+``BUFx2_ASAP7_75t_R`` and loaded with 10 fF, and scan ports are loaded with
+5 fF. The scan budgets apply in the shift mode only.
+
+==============  =====  =========  ====================================  ======  ======================================
+Port            Width  Direction  Clock                                 Budget  Meaning
+==============  =====  =========  ====================================  ======  ======================================
+clk             1      in                                                       Core clock, 1,176 ps
+rst_n           1      in         none (asynchronous)                           Core reset, active low
+ring_clk        1      in                                                       Ring clock, 5 ns
+ring_rst_n      1      in         none (asynchronous)                           Ring reset, active low
+ring_in_valid   1      in         ring_clk                              2.5 ns  A frame is offered
+ring_in_frame   48     in         ring_clk                              2.5 ns  Incoming frame
+ring_out_valid  1      out        ring_clk                              2.5 ns  A frame leaves
+ring_out_frame  48     out        ring_clk                              2.5 ns  Outgoing frame
+scan_en         1      in         clk and ring_clk                      2.5 ns  Scan shift enable, 0 in use
+scan_in         17     in         clk (chains 0 to 15), ring_clk (16)   2.5 ns  Scan chain inputs
+scan_out        17     out        clk (chains 0 to 15), ring_clk (16)   2.5 ns  Scan chain outputs
+==============  =====  =========  ====================================  ======  ======================================
+
+The clocks ``clk`` and ``ring_clk`` are asynchronous to each other. Both run
+at 10 ns in the shift mode, with ``scan_en`` held at 1. In use ``scan_en`` is
+held at 0.
+
+
+2 Fabric handshakes
+===================
+
+2.1 Transfer rule
+-----------------
+
+A transfer takes place at a rising edge of ``clk`` at which both valid and
+ready of the port are high. The engine samples ``nz_data`` and ``x_data`` only
+at such edges, so the fabric may change or withdraw its valid and data between
+transfers. The outputs ``nz_ready``, ``x_ready`` and ``y_valid`` come from
+registers and never depend on the same cycle's valid or ready input. Each
+passes one gate that holds it low while the core reset is asserted.
+
+Once ``y_valid`` is high, the engine holds ``y_valid``, ``y_last`` and
+``y_data`` steady until the beat is taken. The fabric may hold ``y_ready`` low
+for any number of cycles. A beat is never sent twice and never dropped.
+
+2.2 Nonzero beats
+-----------------
+
+Entry ``k`` of a beat lies in ``nz_data[64k+63:64k]`` and is multiplied in
+lane ``k``. The fields of an entry are given below.
+
+=======  ============  =================================================
+Bits     Field         Meaning
+=======  ============  =================================================
+31:0     value         Matrix value, binary32
+41:32    row           Row offset in the 1,024-row block
+48:42    column        Column offset in the 128-column window
+49       end_of_block  Last entry of its column block
+50       valid         The entry carries a nonzero
+63:51    reserved      Sent as zero, ignored by the engine
+=======  ============  =================================================
+
+An entry with ``valid`` low is padding and makes no product. A column block is
+a run of beats that ends with the entry whose ``end_of_block`` is high, and the
+next column block starts in the next beat. Entries above the end-of-block entry
+in its beat must be padding with ``end_of_block`` low, and a beat holds at most
+one end-of-block entry. An empty column block is sent as one beat whose only
+flagged entry has ``valid`` low and ``end_of_block`` high.
+
+A row block is ``COL_BLOCKS`` column blocks, using the count in use for that
+row block (section 4.3). After the end-of-block entry of its last column block
+the engine drains the row block's 1,024 sums. The next nonzero beat belongs to
+the first column block of the next row block.
+
+2.3 x window beats
+------------------
+
+Each column block, empty ones included, needs its own 128-value x window. A
+window is sent as 64 beats in column order, and the windows are sent in the
+order of their column blocks, across row block boundaries without a break. The
+layout of an x beat is given below.
+
+=======  ===================================
+Bits     Value
+=======  ===================================
+31:0     x of column ``2j``, binary32
+63:32    x of column ``2j+1``, binary32
+=======  ===================================
+
+Beat ``j`` of a window (``j`` from 0 to 63) carries columns ``2j`` and
+``2j+1``. The engine holds two windows, the one in use and the next. The
+first beat of a column block waits in the engine until its whole window has
+been taken, so the fabric can send a window at any time ``x_ready`` allows.
+``x_ready`` is low while both windows are full or in use.
+
+2.4 Drain beats
+---------------
+
+Each row block is returned as 256 drain beats in increasing order of ``k``.
+Beat ``k`` carries rows ``4k`` to ``4k+3`` as given below, and ``y_last`` is
+high on beat 255 only.
+
+=========  =========
+Bits       Row sum
+=========  =========
+31:0       ``4k``
+63:32      ``4k+1``
+95:64      ``4k+2``
+127:96     ``4k+3``
+=========  =========
+
+A row that received no product in the row block returns +0 (0x00000000).
+With ``y_ready`` held high the drain sends one beat each cycle. The first
+``y_valid`` of a row block comes a fixed number of edges after the last
+partial-sum write of the row block (the drain offset, in the Ucluelet-SpMV
+engine specification, Drain and bank clear).
+
+2.5 Entry stop during a drain
+-----------------------------
+
+After the beat that carries the last end-of-block entry of a row block, the
+engine takes at most one more nonzero beat and then holds ``nz_ready`` low.
+That beat waits in the engine through the drain. ``nz_ready`` rises again
+after the last drain beat of the row block has been taken. x beats continue
+to be taken during the drain whenever a window buffer is free.
+
+
+3 Latency and throughput
+========================
+
+Without contention the partial sum of a product is written 12 edges after
+its beat is taken (the bound is 13). The write lies inside the block, so the
+testbench measures it as the edges from the beat's transfer to the row block's
+first ``y_valid``, less the drain offset. The latency run sends one beat with
+one valid entry, which is also the end-of-block entry, with ``COL_BLOCKS`` at 1
+and the window already loaded.
+
+The sustained rate is counted as products taken per cycle, from the first to
+the last beat taken, over the workload of two row blocks of eight column
+blocks, each column block 2,048 products in 512 beats, with random rows and
+columns, x beats always offered and ``y_ready`` always high. The goal is 2.6
+products a cycle at a queue depth of 6 and 2.2 at a depth of 3, linear between
+them. The depth is ``QUEUE_DEPTH`` in the engine package, which the RTL and the
+testbench both import.
+
+
+4 Register ring
+===============
+
+4.1 Frames
+----------
+
+The fields of a 48-bit frame are given below.
+
+=======  ========  ==========================================================
+Bits     Field     Meaning
+=======  ========  ==========================================================
+47:46    kind      0 empty, 1 write, 2 read, 3 response
+45:40    hop       Nodes still to pass before the addressed one
+39:32    address   Register address
+31:0     data      Write data, read data or echo
+=======  ========  ==========================================================
+
+A frame is taken at every rising edge of ``ring_clk`` at which
+``ring_in_valid`` is high, and is driven on ``ring_out_valid`` and
+``ring_out_frame`` for the cycle that follows that edge. After an edge with
+``ring_in_valid`` low, ``ring_out_valid`` is low for one cycle. The frame
+that leaves is given below.
+
+=================================  ============================================================
+Frame taken                        Frame that leaves
+=================================  ============================================================
+Empty or response                  Unchanged
+Write with hop 0                   Response, hop 0, same address, the data of the write
+Read with hop 0                    Response, hop 0, same address, the register's value
+Write or read with hop above 0     Same frame with hop less one
+=================================  ============================================================
+
+A write with hop 0 updates its register at the edge that takes it. A read
+with hop 0 returns the value before that edge.
+
+4.2 Register map
+----------------
+
+The registers are listed below. Unused bits read 0 and are ignored on a write.
+
+========  ==========  ======  ==========  ===================================================
+Address   Name        Access  Reset       Contents
+========  ==========  ======  ==========  ===================================================
+0x00      ID          RO      0x53504D56  Constant
+0x01      COL_BLOCKS  RW      1           [15:0] column blocks in a row block
+0x02      STATUS      RO      0           Core status, fields below
+other                 RO      0           Reads 0, writes are ignored
+========  ==========  ======  ==========  ===================================================
+
+A write of 0 to ``COL_BLOCKS`` stores 1. A write to a read-only address
+changes nothing and is answered like any other write.
+
+The fields of ``STATUS`` are given below.
+
+=======  ====================================================================
+Bits     Field
+=======  ====================================================================
+15:0     Count of column blocks in use by the core
+17:16    Core state (0 clearing, 1 accumulating, 2 draining)
+18       A settings transfer to the core is pending
+19       Zero
+31:20    Row blocks drained since the core's reset, wrapping at 4,096
+=======  ====================================================================
+
+4.3 Settings and status transfers
+---------------------------------
+
+Each write to ``COL_BLOCKS`` is sent to the core over a request and
+acknowledge handshake across the two clocks. While a transfer is in progress
+``STATUS[18]`` is high, and a later write waits and is sent after it, carrying
+the value that ``COL_BLOCKS`` holds at that time. When ``STATUS[18]`` reads 0
+after a write, the core holds the written count.
+
+The core latches its count for a row block when the row block's first beat
+leaves the entry for the lanes. A count that arrives during a row block
+therefore applies from the next row block, including a first beat that waits
+in the engine during a drain. ``STATUS[15:0]`` shows the count that the core
+is using.
+
+The core sends its status back over a second handshake, so ``STATUS`` shows
+the core's state a few ring cycles late.
+
+
+5 Resets
+========
+
+5.1 Core reset
+--------------
+
+The reset ``rst_n`` may fall at any time, and any low pulse is caught. The core
+reset is asserted at the second rising edge of ``clk`` after ``rst_n`` falls,
+or at the third where the fall comes close to an edge. From then on
+``nz_ready``, ``x_ready`` and ``y_valid`` are low. A transfer that completes
+at an earlier edge counts as taken by both sides. The core reset is released
+at the third rising edge of ``clk`` after ``rst_n`` rises.
+
+A core reset alone discards the row block in progress: beats taken, products
+in flight, partial sums, drain beats not yet taken and both x windows. The
+count in use returns to 1. After the release the banks clear all their words,
+which takes 128 cycles, with ``STATUS[17:16]`` at 0. During the clear the core
+fetches the current ``COL_BLOCKS`` from the ring. ``nz_ready`` rises when the
+clear has ended. The fabric then starts again with the first column block of
+a row block and its window, and the first beat offered is taken at the first
+edge with ``nz_ready`` high. The ring keeps passing frames throughout, and its
+registers keep their values.
+
+``STATUS`` keeps the last status sent before the reset until the clear has
+ended. It then shows the fetched count, state 1 and a row-block count of 0.
+
+5.2 Ring reset
+--------------
+
+The ring reset follows ``ring_rst_n`` in the same way on ``ring_clk``. It is
+asserted at the second or third rising edge of ``ring_clk`` after the fall,
+and from then on ``ring_out_valid`` is low and frames that arrive are
+dropped. It is released at the third rising edge after ``ring_rst_n`` rises,
+and the frame taken at the next edge is handled normally.
+
+A ring reset alone returns ``COL_BLOCKS`` to 1 and ``STATUS`` to 0 in the
+ring. The core keeps running on its count, and nothing is sent to it because
+of the reset. A transfer whose request had reached the core before the reset
+completes with the data it held. After the release the ring's ``COL_BLOCKS``
+and the core's count can differ until the next write, and ``STATUS[15:0]``
+shows the core's.
+
+
+6 Requests that meet
+====================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource. Where it says the order is free, every order gives the
+same result at the ports.
+
+===============================================  ====================================================================
+Case                                             Outcome
+===============================================  ====================================================================
+Two or more products for one row in one beat     Added in lane order, the lower lane first
+A product for a row whose sum is in flight       Added after the earlier product, in beat order, whatever the stalls
+Products for other rows meanwhile                Pass the waiting product, the order between rows is free
+Two rows in one 64-bit memory word               Independent, each write keeps the other row's half
+An x load and a read of the same window buffer   Cannot meet, a buffer is loaded only when no read uses it
+An x load during a drain                         Taken whenever a window buffer is free
+A drain and new beats                            New beats enter the lanes after the last drain beat is taken
+A ``COL_BLOCKS`` write while the core uses it    Applies from the next row block whose first beat enters the lanes
+A ``COL_BLOCKS`` write during a transfer         Sent after the transfer, with the latest value
+A ring read of ``STATUS`` as status arrives      Returns the value before or after the update
+A core reset in mid-traffic                      Section 5.1
+A ring reset in mid-traffic                      Section 5.2
+===============================================  ====================================================================
