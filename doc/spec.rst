@@ -1,0 +1,523 @@
+=====================================
+Ucluelet-SpMV engine specification
+=====================================
+
+
+1 Design
+========
+
+The engine ``spmv_engine`` multiplies a column-blocked sparse matrix by a
+vector in IEEE binary32. It takes one 256-bit beat of four nonzeros per core
+cycle, multiplies each nonzero by its x value in one of four lanes, and sends
+each product through a 4x4 crossbar to the row bank that owns its row. The
+bank adds the product into a partial sum held in SRAM. When the last column
+block of a 1,024-row block has been summed, the drain returns the 1,024 sums,
+four rows a cycle, and clears the banks. A register ring on its own slow clock
+sets the number of column blocks in a row block and reads status.
+
+The block is one flat level on ASAP7, clocked at 1,176 ps (850 MHz) at SS,
+0.63 V and 100 C. It holds eight ``fakeregfile_128x64`` macros and about
+48,000 placed cells. It is kept flat because the crossbar and the advance
+net span the whole block. The ports, beat layouts and registers are given in
+the Ucluelet-SpMV engine interface.
+
+
+2 Units
+=======
+
+The RTL has one module per file under the names below. The lane, bank and
+drain units run on ``clk``, the lanes and banks behind their own clock gates.
+
+================  ======  ===============================================================
+Module            Copies  Contents
+================  ======  ===============================================================
+beat_entry        1       Entry and skid registers, window select, row-block count
+xwin_loader       1       x port input register and window buffer state
+lane              4       x memory, read and operand registers, multiplier (edges 1 to 5)
+fp32_mul          4       Multiply stages M1 to M3, product rounded in M3
+crossbar          1       Take masks, advance register and its clones, row-block end
+conflict_queue    4       Product queue with row hazard select
+row_bank          4       Issue, operand select, sum memory and adder
+fp32_add          4       Add stages A1 to A3, sum rounded in A3
+drain             1       Drain, two-entry output buffer and bank clear
+ring_node         1       Register ring, settings and status crossings
+spmv_engine       1       Top level
+================  ======  ===============================================================
+
+Memories, clock gates and synchronizers are used only through the wrappers
+``sram_128x64``, ``clock_gate`` and ``sync_2ff``, and each reset enters
+through ``reset_sync``. The conflict-queue depth ``QUEUE_DEPTH`` (3 to 8,
+default 6) is the sizing parameter, at about 1,000 cells an entry over the
+four banks. It is set in the engine package, which the RTL and the testbench
+both import. The define ``SPMV_QUEUE_DEPTH`` overrides it for the depth-3
+throughput run only.
+
+
+3 Memories
+==========
+
+Each ``fakeregfile_128x64`` macro holds 128 words of 64 bits with one read and
+one write port. It measures 8.36 by 33.6 um and has all its pins on the west
+edge on M4. Both port clocks are tied to ``clk``. The four x memories hold one
+copy of the x windows each, one per lane. The four sum memories hold 256
+partial sums each, one per bank.
+
+The behaviour at a rising edge of ``clk`` is given below. The project's
+simulation model of the macro behaves the same way. It also turns a read or
+write with an unknown enable or address into unknown data.
+
+====================================================  ==========================================================
+Condition at the edge                                 Result
+====================================================  ==========================================================
+Read enable high                                      The addressed word appears on the read data after the edge
+Read enable high on the word written at that edge     The read returns the old word
+Read enable low                                       The read data holds its last value
+Write enable high                                     Bits whose mask bit is 1 take the write data, others keep
+Power-up                                              Contents and read data unknown
+====================================================  ==========================================================
+
+An x memory word is addressed as ``{buffer, column[6:1]}`` and holds columns
+``2j`` and ``2j+1`` in its low and high halves. The loader writes whole words.
+A sum memory word is addressed as ``local_row[7:1]`` and holds the even local
+row in bits 31:0 and the odd one in bits 63:32. The adder writes one half under
+the mask of ``local_row[0]``, and the drain writes whole words of zero.
+
+
+4 Pipeline
+==========
+
+A row's bank is ``row[1:0]`` and its place in the bank is
+``local_row = row[9:2]``. The table below gives the edge at which each step is
+registered, counted from the edge at which the beat is taken.
+
+=======  ==================================================================
+Edge     Step
+=======  ==================================================================
+0        Beat captured in the entry register
+1        x memory read address ``{window, column[6:1]}`` latched
+2        Operand registers (value, and the x half chosen by ``column[0]``)
+3 to 5   Multiply stages M1, M2 and M3 (M3 holds the rounded product)
+6        Product taken into its bank's conflict queue
+7        Issue, with the sum memory read address ``local_row[7:1]`` latched
+8        Adder operand registers (sum from memory or forwarded, product)
+9 to 11  Add stages A1, A2 and A3 (A3 holds the rounded sum)
+12       Partial-sum write latched with the half mask of ``local_row[0]``,
+         and the sum copied into the write-stage register
+=======  ==================================================================
+
+Without contention a product's partial sum is written 12 edges after its
+beat is taken, one inside the 13-edge bound. The spare edge is held for a
+crossbar register, should placed timing need one. The multiply and add
+stages are cut so that their worst paths, post-route at SS, lie within 141 ps
+(12% of the period) of each other.
+
+
+5 Flow control
+==============
+
+5.1 Lane advance
+----------------
+
+The four lanes advance together from the entry register to M3, so products
+leave the lanes in beat order. One advance value, held in five registers with
+the same input, moves them. The registers ``advance_lane[0]`` to
+``advance_lane[3]`` drive the clock gate and the x memory read enable of their
+lane, and ``advance_entry`` drives the entry. They are kept apart in synthesis
+so that each can be placed beside its loads.
+
+A beat moves from the entry register into the lanes at an edge at which the
+lanes advance, the entry holds a beat, its window is loaded and no drain is
+pending. Otherwise the lanes take a bubble. A beat that arrives while the
+entry register is held waits in the skid register, and ``nz_ready`` is
+computed one cycle ahead as if a beat arrives at every edge at which it is
+high, so it never depends on ``nz_valid``.
+
+5.2 Crossbar
+------------
+
+Each cycle the products in M3 that are not yet taken are offered to their
+banks. A bank takes its products in lane order, as many as its free entries
+(``QUEUE_DEPTH`` less its registered count). Products left over stay in M3,
+and the lanes hold until every product of that beat has been taken. Partial
+acceptance is needed because one beat can carry four products for one bank
+while the queue has fewer free entries.
+
+5.3 Advance look-ahead
+----------------------
+
+The advance value is computed one cycle ahead of the edge it controls. It
+looks at the products that will sit in M3 after the coming edge: those now
+in M2 if the lanes advance at the coming edge, or the untaken ones in M3 if
+they do not. Each lane carries ``row[1:0]`` down from the entry for this.
+For each bank the count used is the queue count after the coming edge, which
+adds the products taken at that edge and subtracts an issue decided in the
+current cycle. No issue is assumed at the edge that the new value controls.
+The lanes advance at that edge when, for every bank, this count plus the
+bank's products in M3 is at most ``QUEUE_DEPTH``. Every product in M3 is
+therefore taken at the edge at which the lanes leave it.
+
+
+6 Hazards and forwarding
+========================
+
+Each cycle a bank issues the oldest queued product whose row has no older
+product in the queue and whose previous product on that row issued at least
+four edges before. The queue keeps its entries in age order, and products of
+one beat enter it in lane order. The issue distance ``d``, counted in edges
+from the previous product on the same row, chooses the sum operand as given
+below.
+
+=========  ======================================================================
+``d``      Sum operand
+=========  ======================================================================
+1 to 3     None, the product waits (its predecessor is at issue, operand or A1)
+4          The A3 register
+5          The write-stage register, because the memory read latched at the
+           write edge returns the old word
+6 or more  The memory word
+=========  ======================================================================
+
+Products for other rows pass a waiting one, but products for one row issue
+in the order in which they entered the queue. Every row is therefore summed
+in beat order, lower lane first, whatever the stalls. Two rows in one memory
+word never conflict, because each write changes only its own half.
+
+
+7 x window double-buffering
+===========================
+
+Each x memory holds two window buffers of 64 words. The loader fills buffer
+0 first after a reset and then alternates. A window is marked loaded at the
+edge that writes its 64th beat, and the entry starts with window 0 and flips
+its window after each beat that holds an end-of-block entry. A beat of a
+column block moves into the lanes only when its window is loaded.
+
+A buffer is released for loading at the edge at which the operands of the
+end-of-block beat enter the operand registers. A stalled read of that window
+therefore never sees new data, because the memory output holds while the read
+enable is low. ``x_ready`` is high when the buffer that the next x beat would
+fill is neither loaded nor in use. An x beat is taken into an input register
+and written into all four x memories at the next edge.
+
+
+8 Drain and bank clear
+======================
+
+8.1 Row block end
+-----------------
+
+The entry counts end-of-block entries against the row block's count. The
+count is latched when the row block's first beat leaves the entry for the
+lanes, so a beat held through a drain runs on a count that arrived during the
+drain. The beat that holds the end-of-block entry of the last column block is
+marked, and after it leaves the entry no beat follows it until the drain has
+handed its last beat to the output buffer. The crossbar reports the marked
+beat when it leaves M3, and the drain then waits until all four banks are
+idle (queue empty, no product at issue, operand, or any add stage).
+
+8.2 Drain
+---------
+
+The drain reads words 0 to 127 of all four banks in step. Each read also
+writes zero into the word at the same edge, and the read returns the old
+word. Each word gives two drain beats, first the low halves (even local
+rows) and then the high halves (odd local rows), so beat ``k`` holds local
+row ``k`` of banks 0 to 3. The drain sends one beat a cycle while the output
+buffer has room.
+
+The output buffer has two entries beside the ``y`` pins. The head drives
+``y_valid``, ``y_last`` and ``y_data`` and is loaded when it is empty or
+``y_ready`` is high. The drain pushes a beat only when the second entry is
+empty, so it works from the buffer's registered occupancy and never from
+``y_ready``. A beat is therefore never sent twice.
+
+The first ``y_valid`` of a row block is high from the third edge after the
+row block's last partial-sum write. This drain offset of 3 edges holds whenever the last write comes at least one edge
+after the marked beat leaves M3, which is the case whenever that beat carries
+a product. Otherwise the first ``y_valid`` comes at the fourth edge after the
+marked beat leaves M3. The entry lets beats into the lanes again from the
+second edge after the last drain beat has entered the output buffer.
+
+8.3 Bank clear
+--------------
+
+After the core reset is released the drain writes zero into words 0 to 127 of
+all four sum memories, one word an edge, and ``nz_ready`` rises only after
+the clear. The x memories are not cleared, because both window buffers are
+marked empty. The core state reported in status is 0 (clearing) during the
+clear, 2 (draining) from the edge at which the banks are idle until the last
+drain beat enters the output buffer, and 1 (accumulating) otherwise.
+
+
+9 Arithmetic
+============
+
+9.1 Rules
+---------
+
+Arithmetic is IEEE binary32, with these rules for the multiply in M1 to M3
+and the add in A1 to A3:
+
+* An input with a zero exponent field (a zero or a subnormal) is taken as zero
+  of its own sign before any operation.
+* Each result is rounded to 24 significant bits, to nearest with ties to
+  even, with an unbounded exponent.
+* A rounded result whose magnitude is below 2\ :sup:`-126` becomes zero of
+  the same sign (tininess after rounding).
+* A rounded result of magnitude 2\ :sup:`128` or more becomes infinity of the
+  same sign.
+* Every NaN result is the single pattern 0x7FC00000. A NaN input, infinity
+  less infinity, and zero times infinity give it.
+* Infinity times a nonzero number, or infinity plus a finite number, gives
+  infinity of the usual sign.
+* The sign of a product is the exclusive OR of the input signs, for zeros
+  and flushed results too.
+* An exact zero sum is +0, except that (-0) + (-0) is -0.
+
+Each row's sum starts at +0 and takes its products in beat order, lower lane
+first, as ``sum = add(sum, product)``. A row without products returns +0.
+
+9.2 Boundary results
+--------------------
+
+The results below follow from the rules at their edges.
+
+=================================  ==========  ===============================================
+Operation                          Result      Reason
+=================================  ==========  ===============================================
+0x3F7FFFFF x 0x00800000            0x00000000  Exact 2\ :sup:`-126` - 2\ :sup:`-150`, 24 bits, below 2\ :sup:`-126`
+0xBF7FFFFF x 0x00800000            0x80000000  As above, negative
+0x3F118E00 x 0x00E12000            0x00800000  Exact 2\ :sup:`-126` - 2\ :sup:`-151` is a tie, rounds up
+0x7F7FFFFF x 0x40000000            0x7F800000  Overflow
+0x7F800000 x 0x00000001            0x7FC00000  Subnormal taken as zero, zero times infinity
+0x7FC00001 x 0x00000000            0x7FC00000  NaN input
+0x00C00000 + 0x80800000            0x00000000  Exact 2\ :sup:`-127`, flushed with its sign
+0x80C00000 + 0x00800000            0x80000000  As above, negative
+0x3F800000 + 0xBF800000            0x00000000  Exact cancellation
+0x00000000 + 0x80000000            0x00000000  Start of a row with a product of -0
+0x80000000 + 0x80000000            0x80000000  Both operands -0
+0x7F800000 + 0xFF800000            0x7FC00000  Infinity less infinity
+=================================  ==========  ===============================================
+
+
+10 Clocks
+=========
+
+The clocks are listed below. They are asynchronous to each other.
+
+==========  ========  ==================  =================  ================
+Clock       Period    Setup uncertainty   Hold uncertainty   Shift period
+==========  ========  ==================  =================  ================
+clk         1,176 ps  35 ps               8 ps               10 ns
+ring_clk    5 ns      150 ps              8 ps               10 ns
+==========  ========  ==================  =================  ================
+
+An ``ICGx1_ASAP7_75t_R`` gate behind ``clock_gate`` sits on every lane and
+every bank. A lane's gate opens on its advance register and a bank's whenever
+the bank is not idle. Each gate's enable is ORed with the core reset, so that
+stalled registers are reset too, and its test enable is ``scan_en``. The
+entry, loader, crossbar, drain and ring run on their ungated clock. Both
+clocks of every macro are ``clk``.
+
+
+11 Resets
+=========
+
+11.1 Reset scheme
+-----------------
+
+Each domain has its own ``reset_sync`` of three flip-flops. The first is
+cleared asynchronously by the reset pin and loads 1 otherwise, so a pulse
+shorter than a cycle is caught. The other two form a plain synchronizer
+without an asynchronous clear, and the last of them holds the domain's reset,
+active high. Assertion and release therefore both leave a register on a clock
+edge and are timed paths. Every other register of the domain that needs a
+reset takes a synchronous reset from it, because ASAP7's scan flip-flops have
+none. Each clock gate is forced open while its domain's reset is asserted. The
+outputs ``nz_ready``, ``x_ready``, ``y_valid`` and ``ring_out_valid`` pass one
+gate after their register that forces them low while the reset is asserted, so
+no handshake completes at the first edge of a reset.
+
+There is no minimum pulse length. Any low pulse that clears the first
+flip-flop is caught, provided the domain's clock runs, and it asserts the
+domain's reset for at least one cycle. The edges at which reset takes effect
+at the ports are given in the Ucluelet-SpMV engine interface, Resets.
+
+11.2 Core reset alone
+---------------------
+
+A core reset empties the entry, lanes, queues, adders and drain, marks both
+window buffers empty and discards the row block in progress. The core's copy
+of the column-block count returns to 1, and the count in use too. After the
+release the banks are cleared, and meanwhile the core raises a fetch request
+to the ring, which sends its current ``COL_BLOCKS``. The copy normally arrives
+well inside the 128-edge clear. The status holding register is not reset,
+only its request is cleared, and it is not reloaded until the clear has
+ended. The ring keeps running.
+
+11.3 Ring reset alone
+---------------------
+
+A ring reset returns the ring's registers to their defaults and keeps
+``ring_out_valid`` low. All ring registers reset at the same edge, so the
+settings request falls together with the settings. The core keeps running on
+the count it holds, and nothing is delivered to it because of the reset.
+
+
+12 Modes and scan
+=================
+
+The block has two modes, given below.
+
+=======  ======================  =========  ====================================
+Mode     Clocks                  scan_en    Purpose
+=======  ======================  =========  ====================================
+func     Both at speed           0          Operation
+shift    Both at 10 ns           1          Scan shift
+=======  ======================  =========  ====================================
+
+Sixteen balanced chains run on ``clk`` (``scan_in[15:0]`` to
+``scan_out[15:0]``) and one on ``ring_clk`` (``scan_in[16]`` to
+``scan_out[16]``). Every flip-flop is on a chain except those of
+``sync_2ff`` and ``reset_sync``, so no chain passes through a synchronizer.
+The RTL ties ``scan_out`` low, and the chains are stitched by location after
+the first placement. In shift every clock gate is open through its test
+enable. The sign-off constraints hold ``scan_en`` at 0 in func and at 1 in
+shift, while the flow's own constraints leave it free, so that shift paths
+behind the clock gates are timed and get hold repair.
+
+
+13 Crossings
+============
+
+Settings cross from the ring to the core as data held on a request level.
+The ring keeps the request and its data until the core's acknowledgement
+returns through ``sync_2ff``. The core passes the request through
+``sync_2ff`` and captures the data on the synchronized request's rising edge
+only, then raises its acknowledgement until the request falls. Capture comes
+about two core cycles (at most 3.5 ns) after the request rises, well before
+the held data can change. A ring reset only lowers the request, so it
+delivers nothing. Status crosses back from the core the same way. The
+crossings are listed below.
+
+===========================  ==========  ==========  ===================================
+Signal                       From        To          Treatment
+===========================  ==========  ==========  ===================================
+Settings request             ring_clk    clk         ``sync_2ff``
+Settings data (16 bits)      ring_clk    clk         Held, captured on the request's rise
+Settings acknowledgement     clk         ring_clk    ``sync_2ff``
+Fetch request                clk         ring_clk    ``sync_2ff``
+Status request               clk         ring_clk    ``sync_2ff``
+Status data (30 bits)        clk         ring_clk    Held, captured on the request's rise
+Status acknowledgement       ring_clk    clk         ``sync_2ff``
+``rst_n``                    pin         clk         ``reset_sync``
+``ring_rst_n``               pin         ring_clk    ``reset_sync``
+===========================  ==========  ==========  ===================================
+
+The core's status holding register is not reset by a core reset, so a status
+request that was already in the ring's synchronizer when the reset came still
+delivers the held data whole.
+
+
+14 Floorplan
+============
+
+14.1 Outline
+------------
+
+The outline is a rectangle of about 2:1 with the long edge south, at a
+starting utilization of 53%. Its area is the synthesized cell area plus the
+macro area, divided by 0.53. The sizes at the planning estimate of cell area
+are derived below and are recomputed from the first synthesis.
+
+==================================  ==============
+Quantity                            Value
+==================================  ==============
+Macro area (8 x 8.36 x 33.6 um)     2,247 um2
+Cell area (planning estimate)       5,300 um2
+Outline area (7,547 / 0.53)         14,240 um2
+Outline (2:1)                       169 x 84 um
+==================================  ==============
+
+14.2 Placement of units and macros
+----------------------------------
+
+The lanes fill the west half in lane order above their nonzero pins, at a
+pitch of about 21 um. The banks fill the east half above the x and drain
+pins, and the crossbar's 200 or so wires cross the middle from west to east.
+The x loader sits at the south middle, so its write bus folds back west along
+the lanes, and the drain with its output buffer sits at the south-east
+corner above the ``y`` pins. The ring node lies at the north-east corner.
+
+The macros stand along the north edge, the x memories above the lanes and
+the sum memories above the banks. Each set of four forms two back-to-back
+pairs, the west macro of a pair unmirrored and the east one mirrored, so that
+every pin edge faces out to a channel. Four pairs of 16.72 um leave 102 um of
+the 169 um edge for five channels, about 20 um each, against a minimum of
+14 um at which the rows beside a macro get tap cells. The channels also hold
+the hold buffers on the macro inputs. The macros take the north 33.6 um,
+leaving about 50 um below them for the lanes and banks.
+
+14.3 Pins
+---------
+
+The fabric pins run west to east along the south edge in the fabric's
+order, with bit 0 first in each bus:
+
+#. ``nz_valid``, ``nz_ready``, ``nz_data[0]`` to ``nz_data[255]``
+#. ``x_valid``, ``x_ready``, ``x_data[0]`` to ``x_data[63]``
+#. ``y_valid``, ``y_ready``, ``y_last``, ``y_data[0]`` to ``y_data[127]``
+
+Spread evenly, these 455 pins lie about 0.37 um apart, so the nonzero pins
+take the west 96 um, the x pins the next 24 um and the drain pins the last
+49 um. The clock, reset, ring and scan pins (137 in all) lie on the north
+edge. Signals route on M1 to M7 only.
+
+
+15 Power grid
+=============
+
+M8 and M9 carry only power and form the mesh that meets the chip's grid, with
+the block's supply pins on M9. The M1 rails and M2 follow-pins join M5 and
+M6 straps. The M8 straps lie over the M6 straps, so that M7 via stacks join
+them. The M8 and M9 straps of each rail are at most 5 um apart, because
+ASAP7's M9 is thin. Each macro is strapped over its M4 supply pins.
+
+The chip places every engine on its bump grid, so the block sees a single
+registration of 16 um pads on a 40 um array, the first centred at (20, 20) um
+from the block's origin, with the rails alternating in a checkerboard. On the
+169 by 84 um outline this gives eight sites, four for each rail. The feed
+points are the M9 straps of the pad's rail under each pad.
+
+The first estimate is about 20 mW of logic at the typical corner plus 2 mW
+for each SRAM, about 36 mW in all, and is replaced by the first power run.
+Static drop must stay within 3% of the supply on each rail, with each SRAM
+taken as 2 mW. This figure is an estimate, since the macros have no power
+view.
+
+
+16 Timing budgets
+=================
+
+Every path is timed with 5% derates on cells and nets, and the macros, which
+have a typical view only, with 10%. Figures on macro paths are therefore
+estimates. The allowance of a register-to-register stage at SS is derived
+below.
+
+======================================================  ========
+Item                                                    Value
+======================================================  ========
+Period                                                  1,176 ps
+Setup uncertainty                                       35 ps
+Clock-to-output and setup (allowance)                   100 ps
+Skew (allowance)                                        50 ps
+Logic and wire after the 5% derate (991 / 1.05)         about 940 ps
+======================================================  ========
+
+Fabric ports have 470 ps outside the block at both ends, leaving about
+670 ps inside for a wire and a buffer into or out of a register. Ring ports
+have 2.5 ns of the 5 ns ring period outside, and scan ports 2.5 ns of the
+10 ns shift period. Placed slack at SS, with scan flip-flops, clock gates,
+derates and uncertainty included, must be within 59 ps (5% of the period)
+before routing starts. Hold is closed at FF, including about 50 ps on the
+macro inputs. At most 32% of the cells are SLVT, and LVT is unrestricted.
