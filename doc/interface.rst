@@ -158,9 +158,11 @@ engine specification, Drain and bank clear).
 
 After the beat that carries the last end-of-block entry of a row block, the
 engine takes at most one more nonzero beat and then holds ``nz_ready`` low.
-That beat waits in the engine through the drain. ``nz_ready`` rises again
-after the last drain beat of the row block has been taken. x beats continue
-to be taken during the drain whenever a window buffer is free.
+That beat waits in the engine through the drain. ``nz_ready`` is high again
+from the edge after the one at which the last drain beat enters the two-entry
+output buffer, so new beats can be taken while the last one or two drain
+beats still wait for ``y_ready``. x beats continue to be taken during the
+drain whenever a window buffer is free.
 
 
 3 Latency and throughput
@@ -171,7 +173,8 @@ its beat is taken (the bound is 13). The write lies inside the block, so the
 testbench measures it as the edges from the beat's transfer to the row block's
 first ``y_valid``, less the drain offset. The latency run sends one beat with
 one valid entry, which is also the end-of-block entry, with ``COL_BLOCKS`` at 1
-and the window already loaded.
+and the window already loaded. Its first ``y_valid`` comes 15 edges after the
+beat is taken, so it reports 12.
 
 The sustained rate is counted as products taken per cycle, from the first to
 the last beat taken, over the workload of two row blocks of eight column
@@ -202,8 +205,9 @@ Bits     Field     Meaning
 A frame is taken at every rising edge of ``ring_clk`` at which
 ``ring_in_valid`` is high, and is driven on ``ring_out_valid`` and
 ``ring_out_frame`` for the cycle that follows that edge. After an edge with
-``ring_in_valid`` low, ``ring_out_valid`` is low for one cycle. The frame
-that leaves is given below.
+``ring_in_valid`` low, ``ring_out_valid`` is low for one cycle and
+``ring_out_frame`` keeps the last frame sent. The frame that leaves is given
+below.
 
 =================================  ============================================================
 Frame taken                        Frame that leaves
@@ -250,10 +254,11 @@ Bits     Field
 ---------------------------------
 
 Each write to ``COL_BLOCKS`` is sent to the core over a request and
-acknowledge handshake across the two clocks. While a transfer is in progress
-``STATUS[18]`` is high, and a later write waits and is sent after it, carrying
-the value that ``COL_BLOCKS`` holds at that time. When ``STATUS[18]`` reads 0
-after a write, the core holds the written count.
+acknowledge handshake across the two clocks. ``STATUS[18]`` is high while a
+write waits to be sent, while a transfer's request is up, and while the core
+asks for a fresh copy after its reset. A write during a transfer waits and is
+sent after it, carrying the value that ``COL_BLOCKS`` holds at that time. When
+``STATUS[18]`` reads 0 after a write, the core holds the written count.
 
 The core latches its count for a row block when the row block's first beat
 leaves the entry for the lanes. A count that arrives during a row block
@@ -261,8 +266,8 @@ therefore applies from the next row block, including a first beat that waits
 in the engine during a drain. ``STATUS[15:0]`` shows the count that the core
 is using.
 
-The core sends its status back over a second handshake, so ``STATUS`` shows
-the core's state a few ring cycles late.
+The core sends its status back over a second handshake, one transfer after
+another, so ``STATUS`` follows the core within about eight ring cycles.
 
 
 5 Resets
@@ -276,20 +281,30 @@ reset is asserted at the second rising edge of ``clk`` after ``rst_n`` falls,
 or at the third where the fall comes close to an edge. From then on
 ``nz_ready``, ``x_ready`` and ``y_valid`` are low. A transfer that completes
 at an earlier edge counts as taken by both sides. The core reset is released
-at the third rising edge of ``clk`` after ``rst_n`` rises.
+at the third rising edge of ``clk`` after ``rst_n`` rises, called edge R
+below. The port timing after the release is given below.
+
+=====================  =======================================================
+Edge                   Event
+=====================  =======================================================
+R                      Core reset released
+R + 1                  ``x_ready`` rises, the first x beat can be taken at R + 2
+R + 1 to R + 128       Bank clear writes words 0 to 127
+R + 129                ``nz_ready`` rises, the first beat can be taken at R + 130
+=====================  =======================================================
+
 
 A core reset alone discards the row block in progress: beats taken, products
 in flight, partial sums, drain beats not yet taken and both x windows. The
-count in use returns to 1. After the release the banks clear all their words,
-which takes 128 cycles, with ``STATUS[17:16]`` at 0. During the clear the core
-fetches the current ``COL_BLOCKS`` from the ring. ``nz_ready`` rises when the
-clear has ended. The fabric then starts again with the first column block of
-a row block and its window, and the first beat offered is taken at the first
-edge with ``nz_ready`` high. The ring keeps passing frames throughout, and its
-registers keep their values.
+count in use returns to 1. During the clear the core fetches the current
+``COL_BLOCKS`` from the ring. The fabric then starts again with the first
+column block of a row block and its window. The ring keeps passing frames
+throughout, and its registers keep their values.
 
 ``STATUS`` keeps the last status sent before the reset until the clear has
-ended. It then shows the fetched count, state 1 and a row-block count of 0.
+ended. It then shows a count in use of 1, state 1 (accumulating) and a
+row-block count of 0. The count in use changes to the fetched count when the
+first beat of the next row block enters the lanes.
 
 5.2 Ring reset
 --------------
@@ -298,14 +313,16 @@ The ring reset follows ``ring_rst_n`` in the same way on ``ring_clk``. It is
 asserted at the second or third rising edge of ``ring_clk`` after the fall,
 and from then on ``ring_out_valid`` is low and frames that arrive are
 dropped. It is released at the third rising edge after ``ring_rst_n`` rises,
-and the frame taken at the next edge is handled normally.
+and a frame offered at the next edge is handled normally.
 
 A ring reset alone returns ``COL_BLOCKS`` to 1 and ``STATUS`` to 0 in the
-ring. The core keeps running on its count, and nothing is sent to it because
-of the reset. A transfer whose request had reached the core before the reset
-completes with the data it held. After the release the ring's ``COL_BLOCKS``
-and the core's count can differ until the next write, and ``STATUS[15:0]``
-shows the core's.
+ring, and ``ring_out_frame`` to 0. The core keeps running on its count, and
+nothing is sent to it because of the reset. A transfer whose request had
+reached the core before the reset completes with the data it held, which is
+never a default. After the release the ring's ``COL_BLOCKS`` and the core's
+count can differ until the next write. ``STATUS`` reads 0 until the next
+status transfer arrives, within about eight ring cycles, and ``STATUS[15:0]``
+then shows the core's count.
 
 
 6 Requests that meet
@@ -324,7 +341,7 @@ Products for other rows meanwhile                Pass the waiting product, the o
 Two rows in one 64-bit memory word               Independent, each write keeps the other row's half
 An x load and a read of the same window buffer   Cannot meet, a buffer is loaded only when no read uses it
 An x load during a drain                         Taken whenever a window buffer is free
-A drain and new beats                            New beats enter the lanes after the last drain beat is taken
+A drain and new beats                            New beats enter the lanes once the drain has read and cleared every word
 A ``COL_BLOCKS`` write while the core uses it    Applies from the next row block whose first beat enters the lanes
 A ``COL_BLOCKS`` write during a transfer         Sent after the transfer, with the latest value
 A ring read of ``STATUS`` as status arrives      Returns the value before or after the update
