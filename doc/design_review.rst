@@ -1,0 +1,258 @@
+==============================
+Ucluelet-SpMV design review
+==============================
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it. Each finding below gives the
+failing case, its severity, the fix or the reason for none, and the test or
+run that covers it. Runs are named as the testbench and the flow name them,
+and a run marked planned has not yet been run on the design.
+
+
+1 Findings
+==========
+
+The findings of the review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 1
+     - A row-8 product P issues at edge 7 and a row-16 product Q at edge 8.
+       A later row-8 product S issues at edge 12 to forward from A3. When its
+       operand register loads at edge 13, A3 holds Q's sum, and P's sum is
+       only in the memory written at the edge that latched S's read. Row 8
+       receives row 16's sum. About 2% of random products issue 5 or 6 edges
+       behind their row's previous product.
+     - High
+     - The sum operand is chosen by the issue distance ``d``. A product waits
+       at 1 to 3, takes A3 at 4, takes the write-stage register at 5 (the
+       read latched at the write edge is ignored) and reads memory from 6.
+     - ``test=hazards`` (planned), ``make model`` (planned)
+   * - 2
+     - Bank 0 is full, M3 holds a beat for banks 1 to 3, and M2 a beat of four
+       products for bank 0. An advance formed from M3's banks lets the lanes
+       move twice, and at least two bank-0 products are overwritten. A cycle
+       model lost 8 products in 60,000 cycles at six entries and 307 at
+       three.
+     - High
+     - The advance is formed for the products that will sit in M3 at the
+       edge it controls, those of M2 when the lanes move and the untaken ones
+       of M3 when they hold. Each lane carries ``row[1:0]`` down for this.
+     - ``test=backpressure`` (planned)
+   * - 3
+     - With no issue counted in the look-ahead, three cycle models gave 2.15
+       to 2.17 products a cycle at three entries against a goal of 2.2 (2.58
+       to 2.61 at four, 3.12 to 3.14 at six) before drains. Drains of about
+       270 cycles a row block lower this further, and the sizing rule can
+       land on three entries.
+     - High
+     - The queue count includes the issue decided in the current cycle (the
+       models then give 2.55, 2.90 and 3.27). The workload is fixed at 2,048
+       products a column block and 16,384 a row block (about 2.44, 2.77 and
+       3.11 with drains). ``QUEUE_DEPTH`` is only set to a depth at which the
+       workload run meets its goal.
+     - ``test=workload`` at the chosen depth (planned), ``make bench-depth3``
+       (planned)
+   * - 4
+     - Drain beat ``k`` is taken at edge ``e``, but the drain sees ``y_ready``
+       only after ``e`` through its input register, so the fabric takes the
+       same beat again at ``e + 1``.
+     - High
+     - ``y_ready`` enables a two-entry output buffer beside the ``y`` pins,
+       and the drain works from the buffer's registered occupancy.
+     - ``test=drain`` (planned)
+   * - 5
+     - The partial-sum write lies inside the macro, out of the testbench's
+       reach. The first port event after it is the drain, at an offset the
+       plan did not state, so a port-level bench reports 14 against the bound
+       of 13.
+     - Medium
+     - The specification fixes the drain offset at 3 edges. The latency run
+       sends one beat with one valid end-of-block entry at a count of 1 and
+       subtracts the offset. ``QUEUE_DEPTH`` comes from the package that the
+       RTL and the testbench both import.
+     - ``test=latency``, printing ``FIGURE latency_cycles`` (planned)
+   * - 6
+     - ``nz_valid`` and the registered ``nz_ready`` are high when ``rst_n``
+       falls in mid-cycle. At the next edge the fabric counts the beat as
+       taken while the entry is reset, and the beat is lost. ``x_ready``,
+       ``y_valid`` and ``ring_out_valid`` fail the same way.
+     - High
+     - These four outputs pass one gate after their register that holds them
+       low while their domain's reset is asserted.
+     - ``test=core_reset`` (planned), ``test=ring_reset`` (planned)
+   * - 7
+     - Settings qualified by a toggle fail on resets. A ring reset returns the
+       toggle to 0, so the core takes the default count in mid-row-block, or
+       nothing, depending on how many writes came before. A core reset after
+       an even number of writes leaves the core on the default while the ring
+       holds the new count.
+     - High
+     - Settings cross on a request level held with its data until
+       acknowledged, and the core captures on the request's rising edge only.
+       The count applies from the next row block, and after its own reset the
+       core fetches a fresh copy.
+     - ``test=ring_reset`` (planned), ``test=core_reset`` (planned),
+       ``test=ring`` (planned)
+   * - 8
+     - The lanes are stalled with their gates closed when a short ``rst_n``
+       pulse arrives. The lane registers get no clock during the reset, the
+       advance sees the emptied queues, and up to 24 stale products enter the
+       next row block.
+     - High
+     - Every clock gate is forced open while its domain's reset is asserted.
+     - ``test=core_reset`` (planned)
+   * - 9
+     - A 40 um bump array with alternating rails gives the block only four VDD
+       sites, and all 16 mW of SRAM power lies in the north strip. A mesh
+       model of M8 and M9 with straps every 10 um and point feeds gave 3.1%
+       at 6 mW of logic and 3.8% at 12 mW before the lower layers, and 4.8 to
+       6.5% with straps every 20 um.
+     - High
+     - A stated power estimate, M8 and M9 straps at most 5 um apart per rail,
+       the pad footprints on the M9 straps as feed points, one registration of
+       the bump array, and M8 straps over M6 straps joined by M7 via stacks.
+     - Sign-off's ir check with these feed points (planned)
+   * - 10
+     - The limit of 96,000 cells lets a synthesized netlist of up to 144,000
+       logic cells pass the size check.
+     - Low
+     - Not changed. The limit is a ceiling against a runaway netlist, set at
+       twice the estimate because synthesis settings alone move the count by
+       half. The target of about 48,000 placed cells is tracked by the cell
+       count of each synthesis and by the choice of ``QUEUE_DEPTH``.
+     - None
+   * - 11
+     - Four 8.36 um macros on a 21 um lane pitch leave 12.8 um channels, under
+       the 14 um at which rows beside a macro get taps. About 3,000 hold
+       buffers (50 ps on about 75 nets a macro) must go beside the pin edges
+       and were not in the estimate.
+     - Medium
+     - Each set of four macros forms two back-to-back pairs with the pins
+       facing out to channels of at least 14 um (about 20 um at the starting
+       outline), and the hold buffers are counted in the placed-cell
+       estimate.
+     - Floorplan check in CI (planned), tap rule of ``signoff run --early``
+       (planned)
+
+
+2 Lesser findings
+=================
+
+The lesser findings are listed below. Each was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - The issue rule as first written blocked the forwarding that it
+       described.
+     - Low
+     - The rule was rewritten around the issue distance of finding 1.
+     - ``test=hazards`` (planned)
+   * - 13
+     - Stage balance was to be measured on placed paths, which differ from
+       the routed ones.
+     - Low
+     - Stage balance is measured post-route at SS.
+     - Stage-balance measure after routing (planned)
+   * - 14
+     - A stage was given 1,000 ps, which leaves nothing for uncertainty,
+       clock-to-output, setup, derate and skew.
+     - Low
+     - A stage has about 940 ps for logic and wire.
+     - Placed slack within 59 ps in the flow (planned)
+   * - 15
+     - The registered ``nz_ready`` takes one more beat after the last
+       end-of-block beat of a row block, which the plan did not place.
+     - Low
+     - The entry holds that beat through the drain.
+     - ``test=drain`` (planned)
+   * - 16
+     - A stalled x read needs the memory output to hold while the read
+       enable is low, and a masked write must keep the other half of the
+       word. Neither was stated for the memory model.
+     - Low
+     - The memory model and the specification state both.
+     - ``test=windows`` (planned), ``test=hazards`` (planned)
+   * - 17
+     - Holding ``scan_en`` by case analysis in the flow leaves the chain
+       links behind clock gates untimed.
+     - Low
+     - The flow's own constraints leave ``scan_en`` free.
+     - Shift-mode timing at sign-off (planned)
+
+
+3 Second review
+===============
+
+A second review of the plan added the four cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - ``rst_n`` falls at an arbitrary time in mid-traffic. The gate after
+       ``nz_ready`` drops it inside the setup window of the running fabric,
+       so one fabric register counts the beat and another does not. In the
+       ring, the reset reaches the settings registers just before a ring
+       edge and the request register just after it, so the request rises with
+       default or mixed data, which the core captures about 3.5 ns later. A
+       zero-delay simulation shows neither.
+     - High
+     - ``reset_sync`` passes assertion as well as release through its
+       flip-flops, and its last register drives the synchronous resets, the
+       clock gates and the output gates as timed paths.
+     - ``test=core_reset`` (planned), ``test=ring_reset`` (planned)
+   * - 19
+     - ``0x3F7FFFFF x 0x00800000`` is added to a cleared row. Ordinary
+       binary32 arithmetic followed by a flush rounds the exact product
+       2\ :sup:`-126` - 2\ :sup:`-150` up to 0x00800000 and keeps it, while
+       hardware that normalizes first flushes it to 0. Both readings follow
+       the stated rule. The sign of a flushed negative sum and the NaN
+       pattern were open as well.
+     - High
+     - Inputs are flushed first. Results are rounded to 24 bits with an
+       unbounded exponent and then flushed below 2\ :sup:`-126` to zero of
+       the same sign. Every NaN result is 0x7FC00000.
+     - ``test=special`` (planned)
+   * - 20
+     - The core raises a status request, and a core reset lowers it and
+       clears the status after the request has entered the ring's
+       synchronizer. The ring stores the cleared data as a valid report, or a
+       mixture of old and cleared bits when the clear comes close to its
+       capture edge.
+     - High
+     - The status holding register is left out of the core reset, which
+       clears only the request, and it is not reloaded until the bank clear
+       after the reset has ended.
+     - ``test=core_reset`` (planned)
+   * - 21
+     - The count is 8, row block N is draining, and the skid register already
+       holds the first beat of N+1 when a count of 5 arrives. Whether N+1
+       runs on 8 or on 5 was open. If the fabric sends eight column blocks
+       and the engine uses 5, it drains incomplete sums.
+     - High
+     - The count is latched when a row block's first beat leaves the entry
+       for the lanes, so a held beat runs on the new count. ``STATUS[15:0]``
+       shows the count in use.
+     - ``test=ring`` (planned), ``test=drain`` (planned)
