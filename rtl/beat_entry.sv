@@ -5,51 +5,56 @@
 module beat_entry
   import spmv_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  reset,
+  input  logic                       clk,
+  input  logic                       reset,
 
-  input  logic                  nz_valid,
-  output logic                  nz_ready,
-  input  logic [255:0]          nz_data,
+  input  logic                       nz_valid,
+  output logic                       nz_ready,
+  // Reserved bits 63:51 of each entry are not stored
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [255:0]               nz_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  input  logic                  advance,
-  input  logic [1:0]            window_loaded,
-  input  logic [COUNT_BITS-1:0] col_blocks,
-  input  logic                  clear_done,
-  input  logic                  drain_done,
+  input  logic                       advance,
+  input  logic [1:0]                 window_loaded,
+  input  logic [COUNT_BITS-1:0]      col_blocks,
+  input  logic                       clear_done,
+  input  logic                       drain_done,
 
-  output logic [255:0]          entry_data,
-  output logic                  window,
-  output logic [3:0]            lane_valid,
-  output logic [3:0]            lane_end_of_block,
-  output logic [3:0]            lane_row_block_end,
+  output logic [3:0][ENTRY_VALID:0]  entry_data,
+  output logic                       window,
+  output logic [3:0]                 lane_valid,
+  output logic [3:0]                 lane_end_of_block,
+  output logic [3:0]                 lane_row_block_end,
 
-  output logic [COUNT_BITS-1:0] count_in_use,
-  output logic [11:0]           row_blocks_done
+  output logic [COUNT_BITS-1:0]      count_in_use,
+  output logic [11:0]                row_blocks_done
 );
 
-  logic                  ready;
-  logic                  entry_full;
-  logic                  skid_full;
-  logic [255:0]          skid_data;
-  logic                  draining;
-  logic                  started;
-  logic [COUNT_BITS-1:0] column_count;
+  logic                      ready;
+  logic                      entry_full;
+  logic                      skid_full;
+  logic [3:0][ENTRY_VALID:0] skid_data;
+  logic                      draining;
+  logic                      started;
+  logic [COUNT_BITS-1:0]     column_count;
 
   // ==========================================================================
   // Beat decode
   // ==========================================================================
 
-  logic [3:0]            entry_end;
-  logic                  beat_end;
-  logic [COUNT_BITS-1:0] count_target;
-  logic                  last_block;
-  logic                  window_ready;
-  logic                  move;
+  logic [3:0][ENTRY_VALID:0] nz_fields;
+  logic [3:0]                entry_end;
+  logic                      beat_end;
+  logic [COUNT_BITS-1:0]     count_target;
+  logic                      last_block;
+  logic                      window_ready;
+  logic                      move;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      entry_end[l] = entry_data[l*ENTRY_BITS + END_OF_BLOCK];
+      nz_fields[l] = nz_data[l*ENTRY_BITS +: ENTRY_VALID+1];
+      entry_end[l] = entry_data[l][END_OF_BLOCK];
     end
   end
 
@@ -69,7 +74,7 @@ module beat_entry
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_valid[l]         = move & entry_data[l*ENTRY_BITS + ENTRY_VALID];
+      lane_valid[l]         = move & entry_data[l][ENTRY_VALID];
       lane_end_of_block[l]  = move & entry_end[l];
       lane_row_block_end[l] = move & entry_end[l] & last_block;
     end
@@ -95,7 +100,7 @@ module beat_entry
     if (move & skid_full) begin
       entry_data <= skid_data;
     end else if ((move | ~entry_full) & ready) begin
-      entry_data <= nz_data;
+      entry_data <= nz_fields;
     end
   end
 
@@ -111,7 +116,7 @@ module beat_entry
 
   always_ff @(posedge clk) begin
     if (ready & entry_full & ~move) begin
-      skid_data <= nz_data;
+      skid_data <= nz_fields;
     end
   end
 

@@ -10,7 +10,7 @@ module lane
   input  logic                  scan_en,
   input  logic                  advance,
 
-  input  logic [ENTRY_BITS-1:0] entry,
+  input  logic [ENTRY_VALID:0]  entry,
   input  logic                  window,
   input  logic                  entry_valid,
   input  logic                  entry_end_of_block,

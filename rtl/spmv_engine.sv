@@ -112,7 +112,7 @@ module spmv_engine
   // Beat entry
   // ==========================================================================
 
-  logic [255:0] entry_data;
+  logic [3:0][ENTRY_VALID:0] entry_data;
   logic         window;
   logic [3:0]   lane_valid;
   logic [3:0]   lane_end_of_block;
@@ -157,7 +157,7 @@ module spmv_engine
       .reset               (reset),
       .scan_en             (scan_en),
       .advance             (advance_lane[l]),
-      .entry               (entry_data[l*ENTRY_BITS +: ENTRY_BITS]),
+      .entry               (entry_data[l]),
       .window              (window),
       .entry_valid         (lane_valid[l]),
       .entry_end_of_block  (lane_end_of_block[l]),
