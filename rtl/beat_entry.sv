@@ -37,7 +37,7 @@ module beat_entry
   logic [3:0][ENTRY_VALID:0] skid_data;
   logic                      draining;
   logic                      started;
-  logic [COUNT_BITS-1:0]     column_count;
+  logic [COUNT_BITS-1:0]     blocks_left;
 
   // ==========================================================================
   // Beat decode
@@ -46,7 +46,7 @@ module beat_entry
   logic [3:0][ENTRY_VALID:0] nz_fields;
   logic [3:0]                entry_end;
   logic                      beat_end;
-  logic [COUNT_BITS-1:0]     count_target;
+  logic [COUNT_BITS-1:0]     blocks_after;
   logic                      last_block;
   logic                      window_ready;
   logic                      move;
@@ -61,9 +61,10 @@ module beat_entry
   assign beat_end = |entry_end;
 
   // A row block takes its count when its first beat leaves, so a beat held
-  // through the drain runs on a count delivered during the drain.
-  assign count_target = started ? count_in_use : col_blocks;
-  assign last_block   = (column_count + 1'b1) == count_target;
+  // through the drain runs on a count delivered during the drain. The blocks
+  // still to come are kept counted down, so the last one is a zero test.
+  assign blocks_after = started ? blocks_left : (col_blocks - 1'b1);
+  assign last_block   = started ? (blocks_left == '0) : (col_blocks == COUNT_BITS'(1));
 
   assign window_ready = window ? window_loaded[1] : window_loaded[0];
   assign move         = advance & entry_full & window_ready & ~draining;
@@ -114,8 +115,10 @@ module beat_entry
     end
   end
 
+  // Loaded whether or not the entry moves, to keep move off this enable. The
+  // copy is dropped with skid_full low when the entry moves.
   always_ff @(posedge clk) begin
-    if (ready & entry_full & ~move) begin
+    if (ready & entry_full) begin
       skid_data <= nz_fields;
     end
   end
@@ -161,18 +164,17 @@ module beat_entry
   always_ff @(posedge clk) begin
     if (reset) begin
       started      <= 1'b0;
-      column_count <= '0;
+      blocks_left  <= '0;
       count_in_use <= COUNT_BITS'(1);
     end else if (move) begin
       if (~started) begin
         count_in_use <= col_blocks;
       end
       if (beat_end & last_block) begin
-        started      <= 1'b0;
-        column_count <= '0;
+        started <= 1'b0;
       end else begin
-        started      <= 1'b1;
-        column_count <= column_count + beat_end;
+        started     <= 1'b1;
+        blocks_left <= blocks_after - beat_end;
       end
     end
   end
