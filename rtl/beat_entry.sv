@@ -60,9 +60,8 @@ module beat_entry
 
   assign beat_end = |entry_end;
 
-  // A row block takes its count when its first beat leaves, so a beat held
-  // through the drain runs on a count delivered during the drain. The blocks
-  // still to come are kept counted down, so the last one is a zero test.
+  // A row block's count is latched as its first beat leaves. The blocks
+  // still to come are counted down to keep the end test a zero check.
   assign blocks_after = started ? blocks_left : (col_blocks - 1'b1);
   assign last_block   = started ? (blocks_left == '0) : (col_blocks == COUNT_BITS'(1));
 
@@ -85,8 +84,8 @@ module beat_entry
   // Entry and skid registers
   // ==========================================================================
 
-  // Data and valid load from the pins under the registered ready alone, so
-  // nz_valid and nz_data reach a register through a wire and a multiplexer.
+  // Data and valid load from the pins under the registered ready alone,
+  // keeping each pin path to a wire and a multiplexer.
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_full <= 1'b0;
@@ -132,8 +131,8 @@ module beat_entry
   logic draining_next;
   logic ready_next;
 
-  // Taken as if a beat arrives whenever ready is high, so the ready register
-  // does not depend on nz_valid.
+  // Computed as if a beat arrives whenever ready is high, which keeps
+  // nz_valid out of the ready register's cone.
   assign skid_may_fill = (skid_full | (ready & entry_full)) & ~move;
   assign end_waiting   = entry_full & beat_end & last_block;
   assign draining_next = (draining & ~drain_done) | (move & beat_end & last_block);

@@ -12,7 +12,7 @@ module reset_sync (
   logic released_sync;
 
   // Capture stage
-  // Cleared by the pin itself so that a pulse shorter than a cycle is kept.
+  // Cleared by the pin itself to catch a pulse shorter than a cycle.
   always_ff @(posedge clk or negedge reset_pin_n) begin
     if (!reset_pin_n) begin
       released <= 1'b0;
@@ -22,8 +22,8 @@ module reset_sync (
   end
 
   // Plain synchronizer
-  // Both assertion and release leave the last register on a clock edge,
-  // so every load of the domain reset is a timed path.
+  // Assertion and release both leave the last register on a clock edge
+  // and reach the domain as timed paths.
   always_ff @(posedge clk) begin
     released_sync <= released;
     reset         <= ~released_sync;

@@ -84,6 +84,7 @@ module ring_node
 
   assign transfer_pending = send_pending | settings_request | fetch_ring;
 
+  // Register read
   always_comb begin
     case (frame_address)
       ADDRESS_ID:     read_value = ID_VALUE;
@@ -93,6 +94,7 @@ module ring_node
     endcase
   end
 
+  // Outgoing frame
   always_comb begin
     if (frame_here) begin
       frame_next = {KIND_RESPONSE, 6'd0, frame_address, (frame_kind == KIND_READ) ? read_value : frame_data};
@@ -122,7 +124,7 @@ module ring_node
   // ==========================================================================
 
   // A transfer starts only once the previous acknowledgement has fallen. A
-  // write at the edge that starts one keeps send_pending, so it follows.
+  // write at the edge that starts one keeps send_pending set and goes next.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       count_ring       <= COUNT_BITS'(1);
@@ -198,8 +200,8 @@ module ring_node
 
   logic settings_request_seen;
 
-  // Capture on the rising edge alone, so a request dropped by a ring reset
-  // delivers nothing. The fetch level asks for a fresh copy after a reset.
+  // Capture on the rising edge alone, because a request dropped by a ring
+  // reset must deliver nothing. The fetch level asks for a fresh copy.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       settings_request_seen <= 1'b0;

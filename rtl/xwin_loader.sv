@@ -54,8 +54,8 @@ module xwin_loader (
 
   assign window_complete = write_enable & (fill_beat == 6'd63);
 
-  // A buffer is freed as the end-of-block beat's operands enter the operand
-  // registers, so no stalled read of that window can see new data.
+  // A buffer is freed only as the end-of-block beat's operands enter the
+  // operand registers, because a stalled read must never see new data.
   assign window_release = advance & |read_end_of_block;
 
   always_comb begin
@@ -96,8 +96,8 @@ module xwin_loader (
   logic target_buffer;
   logic ready_next;
 
-  // The next beat offered is placed after the one in the input register and
-  // one that may arrive at this edge, so x_valid stays out of this cone.
+  // The next beat offered lands after the one in the input register and one
+  // that may arrive at this edge. Counting the latter keeps x_valid out.
   assign slot_wraps    = ((fill_beat == 6'd63) & (write_enable | ready))
                        | ((fill_beat == 6'd62) & write_enable & ready);
   assign target_buffer = fill_buffer ^ slot_wraps;
