@@ -1,0 +1,331 @@
+#!/usr/bin/env python3
+# ============================================================================
+# floorplan.py : outline, macro and pin placement from the data flow
+# ============================================================================
+
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+
+# ----------------------------------------------------------------------------
+# Technology grid (nm)
+# ----------------------------------------------------------------------------
+
+SITE_WIDTH       = 54
+ROW_HEIGHT       = 270
+M4_PITCH         = 48
+M4_OFFSET        = 12
+M5_PITCH         = 48
+M5_OFFSET        = 12
+MACRO_PIN_CENTRE = 60          # lowest M4 pin centre above the macro origin
+
+# ----------------------------------------------------------------------------
+# Floorplan targets
+# ----------------------------------------------------------------------------
+
+UTILIZATION      = 0.53
+ASPECT           = 2.0         # width over height, long edge south
+CORE_MARGIN      = 2160        # die edge to core, 40 sites
+MIN_CHANNEL      = 14000       # row length left beside a macro pin edge
+MACRO_HALO       = 1080        # rows cut around each macro
+MACRO_MASTER     = "fakeregfile_128x64"
+PIN_LAYER        = "M5"
+PIN_END_CLEAR    = 4000        # no pin this close to a die corner
+
+CLOCK_AND_RESET  = ["clk", "rst_n", "scan_en"]
+RING_CLOCKS      = ["ring_clk", "ring_rst_n"]
+
+
+def bus(name, width):
+    return [f"{name}[{bit}]" for bit in range(width)]
+
+
+# ----------------------------------------------------------------------------
+# Netlist and library
+# ----------------------------------------------------------------------------
+
+def read_lef_sizes(lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        master = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                elif master and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[master] = (round(float(words[1]) * 1000),
+                                     round(float(words[3]) * 1000))
+                elif master and words[:2] == ["END", master]:
+                    master = None
+    return sizes
+
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
+
+
+def read_instances(netlist_path):
+    instances = []
+    with open(netlist_path) as netlist:
+        for line in netlist:
+            match = INSTANCE.match(line)
+            if match and match.group(1) not in KEYWORDS:
+                instances.append((match.group(1), match.group(2).lstrip("\\")))
+    return instances
+
+
+def owner_of(instance_name):
+    # Hierarchy is kept in the flat names, as "u_lane2.u_memory.macro"
+    # or "gen_lane[2].u_lane.u_memory.macro", so the owner is the first
+    # lane or bank level and its index the nearest number at that level.
+    levels = instance_name.split(".")
+    for depth, level in enumerate(levels):
+        kind = "lane" if "lane" in level else "bank" if "bank" in level else None
+        if kind is None:
+            continue
+        numbers = re.findall(r"\d+", level)
+        if not numbers and depth > 0:
+            numbers = re.findall(r"\d+", levels[depth - 1])
+        if numbers:
+            return kind, int(numbers[-1])
+    return None, None
+
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+def snap_up(value, step):
+    return -(-value // step) * step
+
+
+def outline(cell_area_nm2, macro_area_nm2, macro_height):
+    core_area = (cell_area_nm2 + macro_area_nm2) / UTILIZATION
+    width = snap_up(int(math.sqrt(core_area * ASPECT)), SITE_WIDTH)
+    rows = snap_up(int(core_area / width), ROW_HEIGHT) // ROW_HEIGHT
+
+    # Macro tops sit on the core's north edge, and their M4 pins must be
+    # centred on M4 tracks, so add rows until that edge allows both.
+    while (CORE_MARGIN + rows * ROW_HEIGHT - macro_height + MACRO_PIN_CENTRE - M4_OFFSET) % M4_PITCH:
+        rows += 1
+
+    core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + width,
+            CORE_MARGIN + rows * ROW_HEIGHT)
+    die = (0, 0, core[2] + CORE_MARGIN, core[3] + CORE_MARGIN)
+    return die, core
+
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+def place_half(names, west, east, core, macro_size):
+    # Four memories sit in two back-to-back pairs, pins facing out: the
+    # even one keeps its pins west (R0), the odd one is mirrored (MY).
+    # Each pair is centred over the two lanes or banks that use it, then
+    # pushed in from the core edge until the outer channel is wide enough.
+    macro_width, macro_height = macro_size
+    back_to_back = snap_up(macro_width, SITE_WIDTH)
+    pair_width = back_to_back + macro_width
+    span = east - west
+    edge_clearance = MIN_CHANNEL + MACRO_HALO
+    y = core[3] - macro_height
+    placements = []
+    for pair in range(2):
+        centre = west + span * (2 * pair + 1) // 4
+        left = centre - pair_width // 2
+        left = core[0] + (left - core[0]) // SITE_WIDTH * SITE_WIDTH
+        left = max(left, core[0] + snap_up(edge_clearance, SITE_WIDTH))
+        left = min(left, core[2] - snap_up(edge_clearance + pair_width, SITE_WIDTH))
+        placements.append((names[2 * pair], left, y, "R0"))
+        placements.append((names[2 * pair + 1], left + back_to_back, y, "MY"))
+    return placements
+
+
+def channels(placements, core, macro_width):
+    # Row length left in each channel once the macro keep-outs are cut
+    edges = [core[0]]
+    for _, x, _, _ in sorted(placements, key=lambda placed: placed[1]):
+        edges += [x - MACRO_HALO, x + macro_width + MACRO_HALO]
+    edges.append(core[2])
+    gaps = []
+    for index in range(0, len(edges), 2):
+        if edges[index + 1] > edges[index]:
+            gaps.append(edges[index + 1] - edges[index])
+    return gaps
+
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+def south_pins():
+    west = ["nz_valid", "nz_ready"] + bus("nz_data", 256)
+    east = (["x_valid", "x_ready"] + bus("x_data", 64) +
+            ["y_valid", "y_ready", "y_last"] + bus("y_data", 128))
+    return west, east
+
+
+def north_pins():
+    chains = [[f"scan_in[{chain}]", f"scan_out[{chain}]"] for chain in range(16)]
+    ring = (RING_CLOCKS + ["ring_in_valid"] + bus("ring_in_frame", 48) +
+            ["ring_out_valid"] + bus("ring_out_frame", 48) +
+            ["scan_in[16]", "scan_out[16]"])
+    return sum(chains[:8], []), sum(chains[8:], []), ring
+
+
+def on_track(x):
+    return M5_OFFSET + round((x - M5_OFFSET) / M5_PITCH) * M5_PITCH
+
+
+def spread(names, start, end):
+    pitch = (end - start) // max(len(names), 1)
+    pitch = max(M5_PITCH, pitch // M5_PITCH * M5_PITCH)
+    first = start + ((end - start) - pitch * (len(names) - 1)) // 2
+    return [(name, on_track(first + index * pitch))
+            for index, name in enumerate(names)]
+
+
+def place_pins(die):
+    die_width = die[2]
+    middle = die_width // 2
+    south_west, south_east = south_pins()
+    north_west, north_east, north_ring = north_pins()
+
+    # Lanes sit over the nonzero pins in the west half, the x loader and
+    # the drain over their pins in the east half.
+    south = (spread(south_west, PIN_END_CLEAR, middle - M5_PITCH * 4) +
+             spread(south_east, middle + M5_PITCH * 4, die_width - PIN_END_CLEAR))
+
+    # The core clock enters at the middle of the north edge, between the
+    # two sets of memories, the ring in the north-east corner, and the
+    # scan pairs spread over the rest.
+    ring_start = die_width * 4 // 5
+    clock_group = M5_PITCH * 4 * len(CLOCK_AND_RESET)
+    north = (spread(north_west, PIN_END_CLEAR, middle - clock_group) +
+             spread(CLOCK_AND_RESET, middle - clock_group // 2, middle + clock_group // 2) +
+             spread(north_east, middle + clock_group, ring_start - M5_PITCH * 20) +
+             spread(north_ring, ring_start, die_width - PIN_END_CLEAR))
+    return south, north
+
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+
+def microns(value):
+    return f"{value / 1000:.3f}"
+
+
+def write_outline(path, die, core):
+    with open(path, "w") as out:
+        out.write("# Generated by flow/floorplan.py, do not edit\n")
+        out.write(f"export DIE_AREA          = {' '.join(microns(v) for v in die)}\n")
+        out.write(f"export CORE_AREA         = {' '.join(microns(v) for v in core)}\n")
+        out.write(f"export MACRO_ROWS_HALO_X = {microns(MACRO_HALO)}\n")
+        out.write(f"export MACRO_ROWS_HALO_Y = {microns(MACRO_HALO)}\n")
+
+
+def write_macros(path, placements):
+    with open(path, "w") as out:
+        out.write("# Generated by flow/floorplan.py, do not edit\n\n")
+        for name, x, y, orientation in placements:
+            out.write(f"place_macro -macro_name {{{name}}} "
+                      f"-location {{{microns(x)} {microns(y)}}} "
+                      f"-orientation {orientation}\n")
+
+
+def write_pins(path, south, north, die):
+    with open(path, "w") as out:
+        out.write("# Generated by flow/floorplan.py, do not edit\n\n")
+        for edge, pins, y in (("south", south, 0), ("north", north, die[3])):
+            out.write(f"# {edge} edge\n")
+            for name, x in pins:
+                out.write(f"place_pin -pin_name {{{name}}} -layer {PIN_LAYER} "
+                          f"-location {{{microns(x)} {microns(y)}}} "
+                          f"-force_to_die_boundary\n")
+            out.write("\n")
+
+
+def write_pin_order(path, south, north):
+    with open(path, "w") as out:
+        out.write("# Generated by flow/floorplan.py, do not edit\n")
+        out.write("# edge  index  layer  port (west to east)\n")
+        for edge, pins in (("south", south), ("north", north)):
+            for index, (name, _) in enumerate(pins):
+                out.write(f"{edge:<6} {index:>5}  {PIN_LAYER:<5}  {name}\n")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--pin-order")
+    args = parser.parse_args()
+
+    lefs = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))
+    lefs.append(os.path.join(args.platform, "lef", MACRO_MASTER + ".lef"))
+    sizes = read_lef_sizes(lefs)
+
+    cell_area = 0
+    memories = {"lane": {}, "bank": {}}
+    for master, name in read_instances(args.netlist):
+        if master not in sizes:
+            sys.exit(f"floorplan: no LEF size for {master} ({name})")
+        if master == MACRO_MASTER:
+            kind, index = owner_of(name)
+            if kind is None or index in memories[kind]:
+                sys.exit(f"floorplan: cannot tell the owner of memory {name}")
+            memories[kind][index] = name
+        else:
+            width, height = sizes[master]
+            cell_area += width * height
+
+    for kind, found in memories.items():
+        if sorted(found) != [0, 1, 2, 3]:
+            sys.exit(f"floorplan: {kind} memories found for {sorted(found)}, want 0 to 3")
+
+    macro_size = sizes[MACRO_MASTER]
+    macro_area = 8 * macro_size[0] * macro_size[1]
+    die, core = outline(cell_area, macro_area, macro_size[1])
+    middle = (core[0] + core[2]) // 2
+
+    # x memories above the lanes in the west half, partial-sum memories
+    # above the banks in the east half
+    placements = (place_half([memories["lane"][i] for i in range(4)],
+                             core[0], middle, core, macro_size) +
+                  place_half([memories["bank"][i] for i in range(4)],
+                             middle, core[2], core, macro_size))
+
+    gaps = channels(placements, core, macro_size[0])
+    if min(gaps) < MIN_CHANNEL:
+        sys.exit(f"floorplan: channel of {microns(min(gaps))} um is too narrow")
+
+    south, north = place_pins(die)
+
+    os.makedirs(args.out, exist_ok=True)
+    write_outline(os.path.join(args.out, "outline.mk"), die, core)
+    write_macros(os.path.join(args.out, "macros.tcl"), placements)
+    write_pins(os.path.join(args.out, "pins.tcl"), south, north, die)
+    write_pin_order(os.path.join(args.out, "pin_order.txt"), south, north)
+    if args.pin_order:
+        write_pin_order(args.pin_order, south, north)
+
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    print(f"cells {cell_area / 1e6:.0f} um2, macros {macro_area / 1e6:.0f} um2, "
+          f"core {microns(core[2] - core[0])} x {microns(core[3] - core[1])} um, "
+          f"utilization {100 * (cell_area + macro_area) / core_area:.1f}%")
+    print("channels " + " ".join(microns(gap) for gap in gaps) + " um")
+
+
+if __name__ == "__main__":
+    main()
