@@ -171,6 +171,36 @@ def hazards_case():
     return case
 
 
+def ordering_case():
+    # short sequences that break a bank whose ordering rules are changed
+    rng = random.Random(11)
+    case = Case("ordering")
+    idle = [PADDING] * LANES
+    beats = []
+
+    def alone(row, lane=0):
+        beat = [PADDING] * LANES
+        beat[lane] = product_entry(rng, row)
+        return beat
+
+    for bank in range(4):
+        row = bank_row(bank, rng.randrange(128), 1)
+
+        # same row with nothing between, distances 1 to 7
+        for distance in range(1, 8):
+            beats += [alone(row, bank)] + [idle] * (distance - 1) + [alone(row, bank)] + [idle] * 8
+
+        # four products for one row in one beat, then an idle beat
+        beats += [[product_entry(rng, row) for _ in range(LANES)], idle, idle]
+        beats += [idle] * 8
+
+    # the last product of the row block waits on its row, then the drain
+    row = bank_row(2, rng.randrange(128), 0)
+    beats += [alone(row), idle, alone(row ^ 4), alone(row ^ 8), alone(row)]
+    case.add_row_block([end_block(beats)], [random_window(rng)])
+    return case
+
+
 def windows_case():
     rng = random.Random(4)
     case = Case("windows")
@@ -327,8 +357,8 @@ def ring_case():
     return case
 
 
-ENGINE_CASES = [workload_case, latency_case, hazards_case, windows_case, special_case,
-                random_case, drain_case, ring_case]
+ENGINE_CASES = [workload_case, latency_case, hazards_case, ordering_case, windows_case,
+                special_case, random_case, drain_case, ring_case]
 
 
 # ----------------------------------------------------------------------------
