@@ -4,12 +4,13 @@
 
 package spmv_pkg;
 
-  // Conflict-queue depth, the area lever (3 to 8).
+  // Conflict-queue depth, the area lever (3 to 8). Set to 8, the depth
+  // whose synthesized size comes nearest the planned 48,000 placed cells.
   // SPMV_QUEUE_DEPTH lets the depth-3 throughput run build the same RTL.
 `ifdef SPMV_QUEUE_DEPTH
   localparam int QUEUE_DEPTH = `SPMV_QUEUE_DEPTH;
 `else
-  localparam int QUEUE_DEPTH = 6;
+  localparam int QUEUE_DEPTH = 8;
 `endif
 
   // Block geometry
