@@ -1,0 +1,96 @@
+# ============================================================================
+# layout.mk : layout targets from netlist to GDS
+# ============================================================================
+
+LAYOUT_HOME     ?= build/flow
+LAYOUT_NETLIST  ?= build/synth/spmv_engine.v
+LAYOUT_SDC      ?= constraints/flow.sdc
+LAYOUT_THREADS  ?= 8
+FLOORPLAN_DIR    = $(LAYOUT_HOME)/floorplan
+LAYOUT_RESULTS   = $(LAYOUT_HOME)/results/asap7/spmv_engine/base
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+
+# The stock list without SDFH, so that scan flops can be resized, and
+# without the flop that has no scan twin
+LAYOUT_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+
+# The netlist and SDC come from synthesis: the stock flow takes them as
+# its own first results and is told never to remake them.
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(LAYOUT_HOME)) \
+  FLOORPLAN_DIR=$(abspath $(FLOORPLAN_DIR)) \
+  LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) \
+  LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
+  OPENROAD_EXE=$(OPENROAD_EXE) \
+  NUM_CORES=$(LAYOUT_THREADS) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+  -o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v \
+  -o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
+
+.PHONY: floorplan place cts grt route finish placed-def placed-netlist
+.PHONY: layout-image check-floorplan power-sources
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# A new outline invalidates every stage from the floorplan on
+$(FLOORPLAN_DIR)/outline.mk: $(LAYOUT_NETLIST) flow/floorplan.py
+	python3 flow/floorplan.py --netlist $(LAYOUT_NETLIST) \
+	  --platform $(PLATFORM_DIR) --out $(FLOORPLAN_DIR) --pin-order flow/pin_order.txt
+	rm -f $(LAYOUT_RESULTS)/2_1_floorplan.odb
+
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $< $@
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $< $@
+
+LAYOUT_INPUTS = $(FLOORPLAN_DIR)/outline.mk \
+                $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# ----------------------------------------------------------------------------
+# Stages, each saved as a database
+# ----------------------------------------------------------------------------
+
+floorplan: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) floorplan
+
+place: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) place
+
+cts: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) cts
+
+grt: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) grt
+
+route: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) route
+
+finish: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) finish
+
+# ----------------------------------------------------------------------------
+# Views and checks
+# ----------------------------------------------------------------------------
+
+placed-def placed-netlist: place
+	LAYOUT_RESULTS=$(LAYOUT_RESULTS) LAYOUT_HOME=$(LAYOUT_HOME) $(OPENROAD_EXE) -no_init -exit -threads $(LAYOUT_THREADS) \
+	  -log $(LAYOUT_HOME)/export_placed.log flow/export_view.tcl \
+	  || { echo "export of the placed view failed"; exit 1; }
+
+check-floorplan: placed-def
+	python3 scripts/check_floorplan.py --def $(LAYOUT_HOME)/placed.def \
+	  --config flow/config.mk --outline $(FLOORPLAN_DIR)/outline.mk \
+	  --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
+
+power-sources: floorplan
+	LAYOUT_RESULTS=$(LAYOUT_RESULTS) POWER_SOURCES=flow/power_sources.toml $(OPENROAD_EXE) -no_init -exit -log $(LAYOUT_HOME)/power_sources.log \
+	  flow/power_sources.tcl
+
+layout-image: finish
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl

@@ -1,0 +1,21 @@
+# ============================================================================
+# layout_image.tcl : small layout picture for the documents
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
+  read_lef $lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_def $::env(LAYOUT_DEF)
+
+# Cells, macros and signal wiring; the upper mesh would hide the rest
+save_image -width 900 \
+  -display_option {Layers/M7 false} \
+  -display_option {Layers/M8 false} \
+  -display_option {Layers/M9 false} \
+  -display_option {Layers/V7 false} \
+  -display_option {Layers/V8 false} \
+  $::env(LAYOUT_IMAGE)
