@@ -1,0 +1,362 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : placed design against floorplan and scan targets
+# ============================================================================
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+ASPECT_RANGE      = (1.8, 2.2)
+UTILIZATION_RANGE = (0.45, 0.70)    # cells, taps and macros over the core
+MIN_CHANNEL_UM    = 14.0
+MACRO_MASTER      = "fakeregfile_128x64"
+MACROS_PER_HALF   = 4
+SIGNAL_LAYERS     = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
+CLOCK_CHAINS      = 16
+RING_CHAINS       = 1
+SYNCHRONIZER_FLOP = re.compile(r"\.(first_stage|data_out|released|released_sync|reset)(\$|$)")
+PASS_THROUGH      = re.compile(r"^(BUF|HB)")
+INVERTER          = re.compile(r"^INV")
+
+failures = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+    return condition
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+
+def read_make_settings(path):
+    settings = {}
+    with open(path) as make:
+        for line in make:
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def read_lef_sizes(platform):
+    sizes = {}
+    paths = glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))
+    paths.append(os.path.join(platform, "lef", MACRO_MASTER + ".lef"))
+    for path in paths:
+        master = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                elif master and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[master] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def statements(text, section):
+    match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section, section), text, re.S | re.M)
+    if not match:
+        return []
+    return [entry.split() for entry in match.group(1).split(";") if entry.strip()]
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {"components": {}, "pins": {}, "nets": {}, "routed_layers": set()}
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in
+           re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    design["die"] = die
+    design["rows"] = [(float(x) / units, float(y) / units) for x, y in
+                      re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+)", text, re.M)]
+
+    for words in statements(text, "COMPONENTS"):
+        if words[0] != "-":
+            continue
+        name, master = unescape(words[1]), words[2]
+        location, orientation = None, None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM") and words[index + 1] == "(":
+                location = (float(words[index + 2]) / units, float(words[index + 3]) / units)
+                orientation = words[index + 5]
+        design["components"][name] = (master, location, orientation)
+
+    for words in statements(text, "PINS"):
+        if words[0] != "-":
+            continue
+        name = unescape(words[1])
+        layer, location = None, None
+        for index, word in enumerate(words):
+            if word == "LAYER":
+                layer = words[index + 1]
+            if word in ("PLACED", "FIXED") and words[index + 1] == "(":
+                location = (float(words[index + 2]) / units, float(words[index + 3]) / units)
+        design["pins"][name] = (layer, location)
+
+    for words in statements(text, "NETS"):
+        if words[0] != "-":
+            continue
+        connections = []
+        index = 2
+        while index + 3 < len(words) and words[index] == "(":
+            connections.append((unescape(words[index + 1]), words[index + 2]))
+            index += 4
+        design["nets"][unescape(words[1])] = connections
+        for position, word in enumerate(words):
+            if word in ("ROUTED", "NEW") and position + 1 < len(words):
+                design["routed_layers"].add(words[position + 1])
+    return design
+
+
+# ----------------------------------------------------------------------------
+# Outline and utilization
+# ----------------------------------------------------------------------------
+
+def check_outline(design, core, sizes):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    check(ASPECT_RANGE[0] <= width / height <= ASPECT_RANGE[1],
+          f"outline {width:.1f} x {height:.1f} um is not about 2:1 with the long edge south")
+
+    used = 0.0
+    for master, _, _ in design["components"].values():
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        check(master in sizes, f"no LEF size for {master}")
+        cell_width, cell_height = sizes.get(master, (0.0, 0.0))
+        used += cell_width * cell_height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = used / core_area
+    check(UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1],
+          f"utilization {utilization:.1%} lies outside {UTILIZATION_RANGE[0]:.0%} to {UTILIZATION_RANGE[1]:.0%}")
+    return utilization
+
+
+# ----------------------------------------------------------------------------
+# Macros and keep-outs
+# ----------------------------------------------------------------------------
+
+def macro_box(location, orientation, size):
+    width, height = (size[1], size[0]) if orientation in ("E", "W", "FE", "FW") else size
+    return (location[0], location[1], location[0] + width, location[1] + height)
+
+
+def check_macros(design, core, halo, sizes):
+    size = sizes[MACRO_MASTER]
+    middle = (core[0] + core[2]) / 2
+    macros = {name: macro_box(location, orientation, size) + (orientation,)
+              for name, (master, location, orientation) in design["components"].items()
+              if master == MACRO_MASTER}
+    check(len(macros) == 2 * MACROS_PER_HALF, f"{len(macros)} memories found, want 8")
+
+    halves = {"west": [], "east": []}
+    for name, box in macros.items():
+        side = "west" if "lane" in name else "east" if "bank" in name else None
+        if not check(side is not None, f"memory {name} belongs to no lane or bank"):
+            continue
+        in_half = box[2] <= middle if side == "west" else box[0] >= middle
+        check(in_half, f"memory {name} is not in the {side} half")
+        check(abs(box[3] - core[3]) < 0.05, f"memory {name} is not flush with the north core edge")
+        halves[side].append((box[0], name, box))
+
+    for side, placed in halves.items():
+        placed.sort()
+        if not check(len(placed) == MACROS_PER_HALF, f"{len(placed)} memories in the {side} half, want 4"):
+            continue
+        boxes = [box for _, _, box in placed]
+        for index, (_, name, box) in enumerate(placed):
+            # Pins are on the west edge at N, so back-to-back pairs read N, FN
+            wanted = "N" if index % 2 == 0 else "FN"
+            check(box[4] == wanted, f"memory {name} is {box[4]}, want {wanted} (pins facing out)")
+            if index % 2 == 1:
+                back_gap = box[0] - boxes[index - 1][2]
+                check(-0.001 <= back_gap < 0.06, f"pair ending at {name} is not back to back")
+        between = (boxes[1][2] + halo, boxes[2][0] - halo)
+        outer = (core[0], boxes[0][0] - halo) if side == "west" else (boxes[3][2] + halo, core[2])
+        for low, high in (between, outer):
+            check(high - low >= MIN_CHANNEL_UM - 0.01,
+                  f"{side} channel at x = {low:.2f} um has {high - low:.2f} um of rows")
+
+    if len(halves["west"]) == MACROS_PER_HALF and len(halves["east"]) == MACROS_PER_HALF:
+        middle_gap = (min(box[0] for _, _, box in halves["east"]) -
+                      max(box[2] for _, _, box in halves["west"]) - 2 * halo)
+        check(middle_gap >= MIN_CHANNEL_UM, f"middle channel has {middle_gap:.2f} um of rows")
+
+    # No cell within a memory's keep-out
+    keep_outs = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in macros.values()]
+    intruders = []
+    for name, (master, location, orientation) in design["components"].items():
+        if master == MACRO_MASTER or location is None or master not in sizes:
+            continue
+        width, height = sizes[master]
+        for keep_out in keep_outs:
+            if (location[0] < keep_out[2] - 0.001 and location[0] + width > keep_out[0] + 0.001 and
+                    location[1] < keep_out[3] - 0.001 and location[1] + height > keep_out[1] + 0.001):
+                intruders.append(name)
+    check(not intruders, f"{len(intruders)} cells inside memory keep-outs, first {intruders[:3]}")
+
+
+# ----------------------------------------------------------------------------
+# Pins and layers
+# ----------------------------------------------------------------------------
+
+def check_pins(design, pin_order_path):
+    die = design["die"]
+    order = {"south": [], "north": []}
+    with open(pin_order_path) as pin_order:
+        for line in pin_order:
+            words = line.split()
+            if words and not line.startswith("#"):
+                order[words[0]].append(words[3])
+
+    for edge, names in order.items():
+        edge_y = die[1] if edge == "south" else die[3]
+        previous_x = None
+        for name in names:
+            layer, location = design["pins"].get(name, (None, None))
+            if not check(location is not None, f"port {name} is not placed"):
+                continue
+            check(layer in SIGNAL_LAYERS, f"port {name} is on {layer}, above M7")
+            check(abs(location[1] - edge_y) < 1.0, f"port {name} is not on the {edge} edge")
+            if previous_x is not None:
+                check(location[0] > previous_x, f"port {name} is out of order on the {edge} edge")
+            previous_x = location[0]
+
+    listed = set(order["south"]) | set(order["north"])
+    supplies = {name for name, (layer, _) in design["pins"].items() if name in ("VDD", "VSS")}
+    unlisted = set(design["pins"]) - listed - supplies
+    check(not unlisted, f"ports missing from the pin order: {sorted(unlisted)[:5]}")
+
+
+def check_layers(design, settings):
+    check(settings.get("MAX_ROUTING_LAYER") == "M7", "the router may use layers above M7")
+    check(settings.get("MIN_CLK_ROUTING_LAYER", "M4") in SIGNAL_LAYERS, "clock layers reach above M7")
+    above = design["routed_layers"] - SIGNAL_LAYERS
+    check(not above, f"signal wires on {sorted(above)}")
+
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+def check_chains(design):
+    components = design["components"]
+    pins_of_net = design["nets"]
+    net_of_pin = {}
+    for net, connections in pins_of_net.items():
+        for instance, pin in connections:
+            net_of_pin[(instance, pin)] = net
+
+    scan_flops = {name for name, (master, _, _) in components.items() if master.startswith("SDFH")}
+    plain_flops = {name for name, (master, _, _) in components.items()
+                   if master.startswith(("DFF", "ASYNC"))}
+    for name in plain_flops:
+        check(SYNCHRONIZER_FLOP.search(name), f"flop {name} is not on a scan chain")
+
+    def loads(net):
+        return [(instance, pin) for instance, pin in pins_of_net.get(net, []) if instance != "PIN"]
+
+    def follow(net):
+        # Breadth first through buffers and inverters to scan inputs or outputs
+        targets, pending, seen = [], [net], set()
+        while pending:
+            net = pending.pop(0)
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in pins_of_net.get(net, []):
+                if instance == "PIN" and pin.startswith("scan_out"):
+                    targets.append(("PIN", pin))
+                elif instance in scan_flops and pin == "SI":
+                    targets.append((instance, pin))
+                elif instance in components and pin == "A" and (
+                        PASS_THROUGH.match(components[instance][0]) or INVERTER.match(components[instance][0])):
+                    pending.append(net_of_pin.get((instance, "Y")))
+        return targets
+
+    lengths = []
+    on_chain = set()
+    for chain in range(CLOCK_CHAINS + RING_CHAINS):
+        port = f"scan_in[{chain}]"
+        net = next((name for name, connections in pins_of_net.items() if ("PIN", port) in connections), None)
+        if not check(net is not None, f"{port} drives nothing"):
+            lengths.append(0)
+            continue
+        length, last = 0, None
+        while True:
+            targets = follow(net)
+            if not check(len(targets) == 1, f"chain {chain} breaks after {length} flops"):
+                break
+            instance, pin = targets[0]
+            if instance == "PIN":
+                check(pin == f"scan_out[{chain}]", f"chain {chain} ends on {pin}")
+                break
+            if not check(instance not in on_chain, f"chain {chain} loops at {instance}"):
+                break
+            on_chain.add(instance)
+            length += 1
+            last = instance
+            net = net_of_pin.get((instance, "QN"))
+        if last is not None:
+            check(not SYNCHRONIZER_FLOP.search(last), f"chain {chain} ends on synchronizer flop {last}")
+        lengths.append(length)
+
+    missed = scan_flops - on_chain
+    check(not missed, f"{len(missed)} scan flops on no chain, first {sorted(missed)[:3]}")
+    clock_lengths = lengths[:CLOCK_CHAINS]
+    check(max(clock_lengths) - min(clock_lengths) <= 1,
+          f"clock chains are unbalanced: {min(clock_lengths)} to {max(clock_lengths)} flops")
+    return lengths
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--outline", required=True)
+    parser.add_argument("--pin-order", required=True)
+    parser.add_argument("--platform", required=True)
+    args = parser.parse_args()
+
+    settings = read_make_settings(args.config)
+    settings.update(read_make_settings(args.outline))
+    core = [float(value) for value in settings["CORE_AREA"].split()]
+    halo = float(settings["MACRO_ROWS_HALO_X"])
+    sizes = read_lef_sizes(args.platform)
+    design = read_def(args.def_path)
+
+    utilization = check_outline(design, core, sizes)
+    check_macros(design, core, halo, sizes)
+    check_pins(design, args.pin_order)
+    check_layers(design, settings)
+    lengths = check_chains(design)
+
+    print(f"utilization {utilization:.1%}, chains {lengths}")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("floorplan check " + ("FAILED" if failures else "passed"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
