@@ -25,8 +25,8 @@ SYNTH_SCRIPTS   = tools/tools.mk tools/synth.tcl
 # Layout
 # ============================================================================
 
-# The stock flow runs on the router in place of OpenROAD.
-PNR_MAKE_VARS   = OPENROAD_EXE=$(shell command -v $(PNR_TOOL))
+# The stock flow runs on laypnr in place of OpenROAD.
+OPENROAD_EXE   := /usr/local/bin/$(PNR_TOOL)
 
 # ============================================================================
 # Equivalence
@@ -48,5 +48,5 @@ SIM_THREADS    ?= 4
 
 # $(call simulate,OUT_DIR,DEFINES,PLUSARGS)
 simulate = $(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1ps \
-           $(addprefix +define+,$(2)) --top $(BENCH_TOP) \
+           $(addprefix +define+,$(2)) $(addprefix -I ,$(BENCH_INC)) --top $(BENCH_TOP) \
            $(RTL_FILES) $(BENCH_FILES) $(3) > $(1)/sim.log 2>&1
