@@ -123,26 +123,40 @@ def outline(cell_area_nm2, macro_area_nm2, macro_height):
 # Macros
 # ----------------------------------------------------------------------------
 
-def place_half(names, west, east, core, macro_size):
-    # Four memories sit in two back-to-back pairs, pins facing out: the
-    # even one keeps its pins west (R0), the odd one is mirrored (MY).
+def place_memories(x_memories, sum_memories, core, macro_size):
+    # Four memories a half sit in two back-to-back pairs, pins facing out:
+    # the even one keeps its pins west (R0), the odd one is mirrored (MY).
     # Each pair is centred over the two lanes or banks that use it, then
-    # pushed in from the core edge until the outer channel is wide enough.
+    # moved as little as needed to leave every channel its rows.
     macro_width, macro_height = macro_size
     back_to_back = snap_up(macro_width, SITE_WIDTH)
     pair_width = back_to_back + macro_width
-    span = east - west
-    edge_clearance = MIN_CHANNEL + MACRO_HALO
+    edge_gap = snap_up(MIN_CHANNEL + MACRO_HALO, SITE_WIDTH)
+    pair_gap = snap_up(MIN_CHANNEL + 2 * MACRO_HALO, SITE_WIDTH)
+    core_width = core[2] - core[0]
+
+    lefts = []
+    for pair in range(4):
+        centre = core_width * (2 * pair + 1) // 8
+        lefts.append((centre - pair_width // 2) // SITE_WIDTH * SITE_WIDTH)
+    lowest = edge_gap
+    for pair in range(4):
+        lefts[pair] = max(lefts[pair], lowest)
+        lowest = lefts[pair] + snap_up(pair_width, SITE_WIDTH) + pair_gap
+    highest = core_width - edge_gap - snap_up(pair_width, SITE_WIDTH)
+    for pair in reversed(range(4)):
+        lefts[pair] = min(lefts[pair], highest)
+        highest = lefts[pair] - pair_gap - snap_up(pair_width, SITE_WIDTH)
+        if lefts[pair] < edge_gap:
+            sys.exit("floorplan: the core is too narrow for the memory channels")
+
     y = core[3] - macro_height
+    memories = x_memories + sum_memories
     placements = []
-    for pair in range(2):
-        centre = west + span * (2 * pair + 1) // 4
-        left = centre - pair_width // 2
-        left = core[0] + (left - core[0]) // SITE_WIDTH * SITE_WIDTH
-        left = max(left, core[0] + snap_up(edge_clearance, SITE_WIDTH))
-        left = min(left, core[2] - snap_up(edge_clearance + pair_width, SITE_WIDTH))
-        placements.append((names[2 * pair], left, y, "R0"))
-        placements.append((names[2 * pair + 1], left + back_to_back, y, "MY"))
+    for pair in range(4):
+        left = core[0] + lefts[pair]
+        placements.append((memories[2 * pair], left, y, "R0"))
+        placements.append((memories[2 * pair + 1], left + back_to_back, y, "MY"))
     return placements
 
 
@@ -297,14 +311,12 @@ def main():
     macro_size = sizes[MACRO_MASTER]
     macro_area = 8 * macro_size[0] * macro_size[1]
     die, core = outline(cell_area, macro_area, macro_size[1])
-    middle = (core[0] + core[2]) // 2
 
     # x memories above the lanes in the west half, partial-sum memories
     # above the banks in the east half
-    placements = (place_half([memories["lane"][i] for i in range(4)],
-                             core[0], middle, core, macro_size) +
-                  place_half([memories["bank"][i] for i in range(4)],
-                             middle, core[2], core, macro_size))
+    placements = place_memories([memories["lane"][i] for i in range(4)],
+                                [memories["bank"][i] for i in range(4)],
+                                core, macro_size)
 
     gaps = channels(placements, core, macro_size[0])
     if min(gaps) < MIN_CHANNEL:
