@@ -87,3 +87,6 @@ puts "scan: $swapped flops swapped, [llength $synchronizer_levels] synchronizers
 foreach entry $kept {
   puts "scan: left plain $entry"
 }
+
+# Constraints that named the old flops went with them, so read them again
+read_sdc $::env(FLOW_SDC_SOURCE)

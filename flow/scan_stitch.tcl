@@ -119,6 +119,35 @@ proc port_net {port} {
   return $net
 }
 
+# Buffers and ties left driving nothing once a scan output has moved
+proc remove_dead_drivers {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
+      return
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_drivers $input
+  }
+}
+
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $chain_file "# chain  position  flop (scan data is inverted at every flop)"
 
@@ -139,17 +168,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set tie_net  [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
-  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-    foreach iterm [$tie_net getITerms] {
-      set tie [$iterm getInst]
-      if {[llength [$tie_net getITerms]] == 1 && [string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-      }
-    }
-    if {[llength [$tie_net getITerms]] == 0} {
-      odb::dbNet_destroy $tie_net
-    }
-  }
+  remove_dead_drivers $tie_net
   puts "scan: chain $chain has $position flops"
 }
 close $chain_file
