@@ -29,7 +29,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
 
 .PHONY: floorplan place cts grt route finish placed-def placed-netlist
-.PHONY: layout-image check-floorplan power-sources
+.PHONY: layout-image check-floorplan power-sources timing-report
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -82,6 +82,12 @@ placed-def placed-netlist: place
 	LAYOUT_RESULTS=$(LAYOUT_RESULTS) LAYOUT_HOME=$(LAYOUT_HOME) $(OPENROAD_EXE) -no_init -exit -threads $(LAYOUT_THREADS) \
 	  -log $(LAYOUT_HOME)/export_placed.log flow/export_view.tcl \
 	  || { echo "export of the placed view failed"; exit 1; }
+
+# Slack and worst paths of one saved stage, as make timing-report STAGE=4_cts
+STAGE ?= 3_place
+timing-report: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) \
+	  REPORT_STAGE=$(STAGE) RUN_LOG_NAME_STEM=timing_$(STAGE)
 
 check-floorplan: placed-def
 	python3 scripts/check_floorplan.py --def $(LAYOUT_HOME)/placed.def \
