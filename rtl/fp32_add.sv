@@ -59,7 +59,10 @@ module fp32_add (
   assign larger_sign = a_larger ? a[31] : b[31];
   assign a_over_b = a_magnitude[30:23] - b_magnitude[30:23];
   assign b_over_a = b_magnitude[30:23] - a_magnitude[30:23];
-  assign distance = a_larger ? a_over_b : b_over_a;
+  assign distance = (a_magnitude[30:23] >= b_magnitude[30:23]) ? a_over_b : b_over_a;
+
+  // The shift comes from the exponents alone, off the magnitude compare.
+  // Equal exponents give a distance of zero in either order.
 
   // Alignment with guard and round places, the rest kept as sticky
   logic [4:0]  shift;
