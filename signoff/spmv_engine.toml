@@ -2,7 +2,7 @@
 # spmv_engine.toml : sign-off configuration of the engine block
 # ============================================================================
 
-include = "signoff/spmv_engine.limits.toml"
+include = ["signoff/spmv_engine.limits.toml", "flow/power_sources.toml"]
 design  = "design.json"
 patience = 3
 

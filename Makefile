@@ -1,0 +1,159 @@
+# ============================================================================
+# Makefile : synthesis, layout, checks and hand-off of spmv_engine
+# ============================================================================
+
+TOP          := spmv_engine
+SIGNOFF_CFG  := signoff/$(TOP).toml
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := build/lib
+SYNTH_DIR    := build/synth
+FLOW_SDC     := constraints/flow.sdc
+
+# Empty builds the package's default queue depth
+RTL_DEFINES  ?=
+
+design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL_FILES    := $(call design_field,d["files"])
+BENCH_TOP    := $(call design_field,[d["bench"]["top"]])
+BENCH_FILES  := $(call design_field,d["bench"]["files"])
+BENCH_INC    := $(call design_field,d["bench"]["inc"])
+
+.PHONY: ci-bench all libs synth eqcheck eqcheck-placed check-placed bench bench-depth3 signoff early ci FORCE
+all: synth eqcheck finish
+
+include tools/tools.mk
+include model/model.mk
+include flow/layout.mk
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# $(call stamp,FILES,WORDS) writes the hash of the files' contents and the
+# words into the target, and rewrites it only when the hash changes. A stage
+# that depends on its stamp is redone for new contents, never for new dates.
+define stamp
+@mkdir -p $(@D)
+@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call publish,FROM,TO) copies a result only when its contents changed
+publish = @if cmp -s $(1) $(2); then :; else cp $(1) $(2); fi
+
+FORCE:
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+# Run-time copies of the SS and FF views, LVT and RVT, and the register file
+PLATFORM_LIBS := $(filter-out %_250407.lib.gz %_FAKE.lib, \
+                   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_[SF][SF]_nldm_*.lib*))
+LIBS          := $(sort $(patsubst %.gz,%,$(addprefix $(LIB_DIR)/,$(notdir $(PLATFORM_LIBS))))) \
+                 $(LIB_DIR)/fakeregfile_128x64.lib
+SYNTH_LIBS    := $(foreach lib,$(LIBS),$(if $(findstring _SS_nldm,$(lib)),$(lib))) \
+                 $(LIB_DIR)/fakeregfile_128x64.lib
+
+libs: $(LIBS)
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gzip -dc $< > $@.tmp && mv $@.tmp $@
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPTS) $(SYNTH_LIBS),$(RTL_DEFINES) $(SYNTH_THREADS))
+
+$(SYNTH_DIR)/run/done: $(SYNTH_DIR)/inputs.sha | $(SYNTH_LIBS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,$(@D),$(RTL_DEFINES)) || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth.log
+	touch $@
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/run/done
+	$(call publish,$(SYNTH_DIR)/run/$(TOP).v,$@)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+eqcheck: $(SYNTH_DIR)/$(TOP).v
+	$(call equivalence,build/equivalence/synth,$<,$(SYNTH_DIR)/run/stages)
+
+eqcheck-placed: placed-netlist
+	$(call equivalence,build/equivalence/placed,$(LAYOUT_HOME)/placed.v,$(SYNTH_DIR)/run/stages)
+
+# ============================================================================
+# Testbench
+# ============================================================================
+
+bench:
+	signoff run $(SIGNOFF_CFG) --only design,bench
+
+# Throughput at the smallest queue the specification accepts
+bench-depth3:
+	@mkdir -p build/bench/depth3
+	$(call simulate,build/bench/depth3,SPMV_QUEUE_DEPTH=3,+test=workload +period_ns=1.176) \
+	  || { tail -n 20 build/bench/depth3/sim.log; exit 1; }
+	@grep '^FIGURE' build/bench/depth3/sim.log
+	@tail -n 1 build/bench/depth3/sim.log | grep -qx 'BENCH PASS'
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+signoff: finish final-def
+	signoff run $(SIGNOFF_CFG)
+
+early: placed-def
+	signoff run $(SIGNOFF_CFG) --early $(LAYOUT_HOME)/placed.def
+
+# ============================================================================
+# Placed design
+# ============================================================================
+
+PLACED_DB     = $(LAYOUT_RESULTS)/3_place.odb
+PLACED_MODES  = flow func
+
+# Unconstrained endpoints, constraints that name nothing, illegal macros and
+# open supplies, under the layout's constraints and the functional mode's
+check-placed: place $(SYNTH_LIBS)
+	@for mode in $(PLACED_MODES); do \
+	  echo "== placed design, $$mode constraints"; \
+	  CHECK_DB=$(PLACED_DB) CHECK_SDC=constraints/$$mode.sdc CHECK_LIBS="$(SYNTH_LIBS)" \
+	    $(OPENROAD_EXE) -no_init -exit -log $(LAYOUT_HOME)/check_placed_$$mode.log \
+	    scripts/check_placed.tcl > /dev/null \
+	    || { grep -h '^FAULT' $(LAYOUT_HOME)/check_placed_$$mode.log; exit 1; }; \
+	done
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI_STEPS = ci-bench place check-placed eqcheck-placed early check-floorplan
+
+ci-bench:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
