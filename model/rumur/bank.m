@@ -13,7 +13,7 @@ const
 type
   product_t  : 0..PRODUCTS - 1;
   count_t    : 0..PRODUCTS;
-  sum_t      : 0..PRODUCTS;
+  sum_t      : 0..PRODUCTS;  -- last product added, PRODUCTS for +0
   row_t      : 0..ROWS - 1;
   lane_t     : 0..LANES - 1;
   queue_t    : 0..QUEUE_DEPTH;
