@@ -35,11 +35,14 @@ foreach clock_name {clk ring_clk} {
   # ----------------------------------------------------------------------------
 
   set register_times {}
+  set register_pins  {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[get_property [get_property $pin instance] is_macro]} {
+    if {[get_property [get_property $pin instance] ref_name] eq "fakeregfile_128x64"} {
       continue
     }
-    lappend register_times [insertion $pin $clock]
+    set time [insertion $pin $clock]
+    lappend register_times $time
+    lappend register_pins [list $time [get_full_name $pin]]
   }
   if {[llength $register_times] == 0} {
     error "clock_report: no register on $clock_name"
@@ -48,6 +51,12 @@ foreach clock_name {clk ring_clk} {
   set skew [expr {$longest - $shortest}]
   puts [format "%-9s %-9s %7d %9.1f %9.1f %9.1f %9.1f" \
           $clock_name registers $count $shortest $mean $longest $skew]
+
+  # Earliest and latest sinks
+  set ranked [lsort -real -index 0 $register_pins]
+  foreach entry [concat [lrange $ranked 0 2] [lrange $ranked end-2 end]] {
+    puts [format "%-9s %-9s %7s %9.1f  %s" "" "" "" {*}$entry]
+  }
 
   set prefix "clock_${clock_name}_${corner_name}"
   puts [format "FIGURE %s_insertion_min_ps %.1f"  $prefix $shortest]
@@ -70,7 +79,7 @@ foreach clock_name {clk ring_clk} {
   if {[llength $macro_times] > 0} {
     lassign [summary $macro_times] count shortest mean longest
     puts [format "%-9s %-9s %7d %9.1f %9.1f %9.1f %9.1f" \
-            $clock_name "reg files" $count $shortest $mean $longest [expr {$longest - $shortest}]]
+            $clock_name "macros" $count $shortest $mean $longest [expr {$longest - $shortest}]]
     puts [format "FIGURE %s_macro_insertion_min_ps %.1f" $prefix $shortest]
     puts [format "FIGURE %s_macro_insertion_max_ps %.1f" $prefix $longest]
   }

@@ -123,7 +123,7 @@ module xcheck_tb;
   task automatic report(string name, string value);
     failures++;
     if (failures <= MAX_PRINTED) begin
-      $display("XCHECK ERROR %0t: %s is %s", $time, name, value);
+      $display("XCHECK ERROR %0t: %s is %s", $realtime, name, value);
     end
   endtask
 
