@@ -18,8 +18,8 @@ BENCH_TOP    := $(call design_field,[d["bench"]["top"]])
 BENCH_FILES  := $(call design_field,d["bench"]["files"])
 BENCH_INC    := $(call design_field,d["bench"]["inc"])
 
-.PHONY: ci-bench all libs synth eqcheck eqcheck-placed check-placed bench bench-depth3 signoff early ci FORCE
-all: synth eqcheck finish
+.PHONY: ci-bench views all libs synth eqcheck eqcheck-placed check-placed bench bench-depth3 signoff early ci FORCE
+all: synth eqcheck finish views
 
 include tools/tools.mk
 include model/model.mk
@@ -107,6 +107,36 @@ bench-depth3:
 	  || { tail -n 20 build/bench/depth3/sim.log; exit 1; }
 	@grep '^FIGURE' build/bench/depth3/sim.log
 	@tail -n 1 build/bench/depth3/sim.log | grep -qx 'BENCH PASS'
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+VIEWS_DIR    = build/views
+FINAL_DB     = $(LAYOUT_RESULTS)/6_final.odb
+corner_libs  = $(foreach lib,$(LIBS),$(if $(findstring _$(1)_nldm,$(lib)),$(lib))) \
+               $(LIB_DIR)/fakeregfile_128x64.lib
+
+# $(call timing_view,CORNER) writes one corner's Liberty in a session of its
+# own; the constraints lose their driving cells, which would else count
+# into every arc of the model.
+define timing_view
+VIEWS_STEP=timing VIEWS_CORNER=$(1) VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) \
+  VIEWS_LIBS="$(call corner_libs,$(1))" VIEWS_SDC=$(VIEWS_DIR)/model.sdc \
+  VIEWS_SPEF=$(VIEWS_DIR)/$(TOP).spef \
+  $(OPENROAD_EXE) -no_init -exit -log $(VIEWS_DIR)/timing_$(1).log scripts/write_views.tcl
+endef
+
+views: finish $(LIBS)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	VIEWS_STEP=layout VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD_EXE) -no_init -exit -log $(VIEWS_DIR)/layout.log scripts/write_views.tcl
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS_DIR)/model.sdc
+	$(call timing_view,SS)
+	$(call timing_view,FF)
+	rm $(VIEWS_DIR)/model.sdc
 
 # ============================================================================
 # Sign-off
