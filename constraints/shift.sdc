@@ -100,11 +100,13 @@ set_output_delay {*}$ring_outside -min    0 $ring_scan_out
 # Resets
 # ============================================================================
 
-# Each reset pin clears the first flop of its domain's reset synchronizer
-# at once, and the next two flops retime both edges. The pins are bounded
-# like crossings and have no hold check, as they follow no clock.
+# rst_n clears the first flop of the core reset synchronizer at once, and
+# the next two flops retime both edges. The pin follows no clock, so it is
+# bounded like a crossing and has no hold check.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# ring_rst_n does the same for the ring synchronizer, with the same bound.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
