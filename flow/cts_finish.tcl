@@ -38,32 +38,68 @@ proc clock_leaves {root} {
   return $leaves
 }
 
-proc driver_location {net} {
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return [$iterm getInst]
     }
   }
-  return {}
+  return NULL
 }
 
+# Each memory gets a buffer of its own beside its clock pins, fed from the
+# net that feeds the nearest leaf buffer, so that it is clocked at leaf
+# depth without loading a leaf with 50 fF of memory pins.
+set memories [dict create]
 foreach entry $::memory_clocks {
   lassign $entry inst_name pin root_name
-  set iterm [[$block findInst $inst_name] findITerm $pin]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best      [$block findNet $root_name]
-  set best_span ""
-  foreach leaf [clock_leaves $best] {
-    lassign [driver_location $leaf] x y
+  dict lappend memories $inst_name [list $pin $root_name]
+}
+
+set count 0
+dict for {inst_name pins} $memories {
+  set memory [$block findInst $inst_name]
+  lassign [lindex $pins 0] first_pin root_name
+  lassign [[$memory findITerm $first_pin] getAvgXY] found pin_x pin_y
+
+  set nearest      ""
+  set nearest_span ""
+  foreach leaf [clock_leaves [$block findNet $root_name]] {
+    set leaf_buffer [driver_of $leaf]
+    if {$leaf_buffer eq "NULL"} {
+      continue
+    }
+    lassign [$leaf_buffer getLocation] x y
     set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best_span eq "" || $span < $best_span} {
-      set best      $leaf
-      set best_span $span
+    if {$nearest_span eq "" || $span < $nearest_span} {
+      set nearest      $leaf_buffer
+      set nearest_span $span
     }
   }
-  $iterm connect $best
-  puts "cts: $inst_name/$pin on [$best getName]"
+
+  set name       "clkbuf_memory_$count"
+  incr count
+  set buffer     [odb::dbInst_create $block [$nearest getMaster] $name]
+  set memory_net [odb::dbNet_create $block "${name}_net"]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $memory_net
+  foreach entry $pins {
+    [$memory findITerm [lindex $entry 0]] connect $memory_net
+  }
+
+  # Beside the pin edge, outside the keep-out; legalized below
+  set box [$memory getBBox]
+  if {[$memory getOrient] eq "R0"} {
+    set x [expr {[$box xMin] - 3000}]
+  } else {
+    set x [expr {[$box xMax] + 2000}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "cts: $inst_name clocked by $name beside [$nearest getName]"
 }
+global_connect
 
 # ----------------------------------------------------------------------------
 # Constraints after the tree
@@ -79,6 +115,8 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
+detailed_placement
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
