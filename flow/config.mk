@@ -67,6 +67,7 @@ export SETUP_SLACK_MARGIN   = 0
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing
