@@ -98,5 +98,11 @@ power-sources: floorplan
 	LAYOUT_RESULTS=$(LAYOUT_RESULTS) POWER_SOURCES=flow/power_sources.toml $(OPENROAD_EXE) -no_init -exit -log $(LAYOUT_HOME)/power_sources.log \
 	  flow/power_sources.tcl
 
-layout-image: finish
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl
+# The picture is drawn by the open viewer from a DEF, since it cannot read
+# the layout database
+LAYOUT_VIEW  ?= $(LAYOUT_HOME)/placed.def
+LAYOUT_IMAGE ?= $(LAYOUT_HOME)/layout.png
+layout-image: placed-def
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(abspath $(LAYOUT_VIEW)) \
+	  LAYOUT_IMAGE=$(abspath $(LAYOUT_IMAGE)) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/layout_image.tcl

@@ -11,8 +11,10 @@ foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(LAYOUT_DEF)
 
-# Cells, macros and signal wiring; the upper mesh would hide the rest
-save_image -width 900 \
+# Cells and memories; rails and the upper mesh would hide them
+save_image -width 640 \
+  -display_option {Layers/M1 false} \
+  -display_option {Layers/M2 false} \
   -display_option {Layers/M7 false} \
   -display_option {Layers/M8 false} \
   -display_option {Layers/M9 false} \
