@@ -48,7 +48,7 @@ module drain
   assign push      = word_held & ~spare_valid;
   assign push_last = push & upper_half & word[7];
 
-  assign drain_read   = (state == DRAINING) & ~word[7] & (~word_held | (push & upper_half));
+  assign drain_read         = (state == DRAINING) & ~word[7] & (~word_held | (push & upper_half));
   assign drain_read_address = word[6:0];
 
   // Clearing and draining own the memories
@@ -76,9 +76,9 @@ module drain
             word       <= '0;
             clear_done <= 1'b1;
           end else begin
-            drain_write   <= 1'b1;
+            drain_write         <= 1'b1;
             drain_write_address <= word[6:0];
-            word          <= word + 8'd1;
+            word                <= word + 8'd1;
           end
         end
 
@@ -92,15 +92,15 @@ module drain
           end
         end
 
-        // The zero write trails its read by one edge, so it leaves the memory
-        // ports a register. A word is read only every second beat.
+        // The zero write trails its read by one edge, which lets the write
+        // ports be driven from registers. The read has already taken the old word.
         DRAINING: begin
           if (drain_read) begin
-            drain_write   <= 1'b1;
+            drain_write         <= 1'b1;
             drain_write_address <= word[6:0];
-            word          <= word + 8'd1;
-            word_held     <= 1'b1;
-            upper_half    <= 1'b0;
+            word                <= word + 8'd1;
+            word_held           <= 1'b1;
+            upper_half          <= 1'b0;
           end else if (push) begin
             upper_half <= 1'b1;
             word_held  <= ~upper_half;
