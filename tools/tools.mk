@@ -46,7 +46,10 @@ EQUIV_SCRIPTS   = tools/tools.mk tools/equiv_job.py
 
 SIM_THREADS    ?= 4
 
+# The kit's cell models give the clock gate that the RTL instantiates.
+SIM_CELLS      = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 # $(call simulate,OUT_DIR,DEFINES,PLUSARGS)
 simulate = $(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1ps \
-           $(addprefix +define+,$(2)) $(addprefix -I ,$(BENCH_INC)) --top $(BENCH_TOP) \
-           $(RTL_FILES) $(BENCH_FILES) $(3) > $(1)/sim.log 2>&1
+           $(addprefix +define+,$(2)) $(addprefix -I ,$(BENCH_INC)) -v $(SIM_CELLS) \
+           --top $(BENCH_TOP) $(RTL_FILES) $(BENCH_FILES) $(3) > $(1)/sim.log 2>&1
