@@ -51,7 +51,7 @@ module drain
   assign drain_read         = (state == DRAINING) & ~word[7] & (~word_held | (push & upper_half));
   assign drain_read_address = word[6:0];
 
-  // Clearing and draining own the memories
+  // Read ports belong to the drain outside accumulation
   assign memory_owned = ~state[0];
   assign core_state   = state;
 
@@ -71,14 +71,13 @@ module drain
 
       case (state)
         CLEARING: begin
-          if (word[7]) begin
+          drain_write         <= 1'b1;
+          drain_write_address <= word[6:0];
+          word                <= word + 8'd1;
+          if (word[6:0] == 7'd127) begin
             state      <= ACCUMULATING;
             word       <= '0;
             clear_done <= 1'b1;
-          end else begin
-            drain_write         <= 1'b1;
-            drain_write_address <= word[6:0];
-            word                <= word + 8'd1;
           end
         end
 

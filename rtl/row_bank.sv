@@ -99,9 +99,9 @@ module row_bank
   logic        write_lower;
 
   // Drain and clear write zero words
-  assign write_data  = memory_owned ? 64'h0 : {add_result, add_result};
-  assign write_upper = memory_owned | sum_row[3][0];
-  assign write_lower = memory_owned | ~sum_row[3][0];
+  assign write_data  = drain_write ? 64'h0 : {add_result, add_result};
+  assign write_upper = drain_write | sum_row[3][0];
+  assign write_lower = drain_write | ~sum_row[3][0];
 
   sram_128x64 sums (
     .clk           (clk),
@@ -109,7 +109,7 @@ module row_bank
     .read_address  (memory_owned ? drain_read_address : queue_row[7:1]),
     .read_data     (read_data),
     .write_enable  (sum_valid[3] | drain_write),
-    .write_address (memory_owned ? drain_write_address : sum_row[3][7:1]),
+    .write_address (drain_write ? drain_write_address : sum_row[3][7:1]),
     .write_data    (write_data),
     .write_mask    ({{32{write_upper}}, {32{write_lower}}})
   );
