@@ -91,10 +91,10 @@ module conflict_queue
   // ==========================================================================
 
   // The k-th taken lane goes to the k-th free slot, so lane order is age order.
-  logic [2:0]            take_count;
-  logic [3:0][1:0]       lane_rank;
-  logic [DEPTH-1:0]      fresh;
-  logic [DEPTH-1:0][7:0] row_in;
+  logic [2:0]             take_count;
+  logic [3:0][1:0]        lane_rank;
+  logic [DEPTH-1:0]       fresh;
+  logic [DEPTH-1:0][7:0]  row_in;
   logic [DEPTH-1:0][31:0] product_in;
 
   always_comb begin
