@@ -15,7 +15,7 @@ module xcheck_tb;
   localparam real RING_PHASE_NS   = 1.37;
   localparam int  RESET_EDGES     = 4;
   localparam int  CHECK_CYCLES    = 400;
-  localparam int  MAX_PRINTED     = 20;
+  localparam int  MAX_PRINTED     = 5;
 
   // ==========================================================================
   // Clocks and ports
@@ -119,10 +119,15 @@ module xcheck_tb;
 
   int samples  = 0;
   int failures = 0;
+  int unknown_samples [string];
 
   task automatic report(string name, string value);
     failures++;
-    if (failures <= MAX_PRINTED) begin
+    if (!unknown_samples.exists(name)) begin
+      unknown_samples[name] = 0;
+    end
+    unknown_samples[name]++;
+    if (unknown_samples[name] <= MAX_PRINTED) begin
       $display("XCHECK ERROR %0t: %s is %s", $realtime, name, value);
     end
   endtask
@@ -156,6 +161,9 @@ module xcheck_tb;
     #(CLK_PERIOD_NS / 4.0);
     expected_samples = core_reset_cycles + CHECK_CYCLES - RESET_EDGES;
     $display("XCHECK %0d samples, %0d unknown", samples, failures);
+    foreach (unknown_samples[name]) begin
+      $display("XCHECK %s unknown in %0d samples", name, unknown_samples[name]);
+    end
     if (failures > 0) begin
       $error("XCHECK FAIL: %0d unknown control outputs after reset", failures);
     end else if (samples < expected_samples) begin
