@@ -57,6 +57,14 @@ set_reset_inputs {rst_n ring_rst_n}
 # Constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Synthesis aim
+# Paths between core registers are built as for an 850 ps period, so that
+# the multiply and add stages come out near-equal and placement keeps a
+# margin. Port paths keep their budgets, and the constraint files 1,176 ps.
+set clock_aim 850
+set core_registers [all_registers -clock clk]
+set_path_margin [expr {1176 - $clock_aim}] -from $core_registers -to $core_registers
+
 # Instantiated clock gates
 # An always-enabled gate would otherwise be swept.
 set_dont_touch [get_cells {*.latch_gate}]
