@@ -110,12 +110,12 @@ reason = "scan flops and chains are put in after placement; the RTL ties scan_ou
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["ring.settings_request$*", "ring.status_acknowledge$*"]
+from   = ["ring.settings_request", "ring.status_acknowledge"]
 reason = "ring to core: request and acknowledgement levels into sync_2ff, held until answered"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["ring.settings_acknowledge$*", "ring.fetch$*", "ring.status_request$*"]
+from   = ["ring.settings_acknowledge", "ring.fetch", "ring.status_request"]
 reason = "core to ring: acknowledgement, fetch and status request levels into sync_2ff, held until answered"
 
 [[crossing]]
