@@ -18,12 +18,13 @@ BENCH_TOP    := $(call design_field,[d["bench"]["top"]])
 BENCH_FILES  := $(call design_field,d["bench"]["files"])
 BENCH_INC    := $(call design_field,d["bench"]["inc"])
 
-.PHONY: ci-bench views all libs synth eqcheck eqcheck-placed check-placed bench bench-depth3 signoff early ci FORCE
+.PHONY: ci-bench views final-def all libs synth eqcheck eqcheck-placed check-placed bench bench-depth3 signoff early ci FORCE
 all: synth eqcheck finish views
 
 include tools/tools.mk
 include model/model.mk
 include flow/layout.mk
+include tools/checks.mk
 
 # ============================================================================
 # Content stamps
@@ -142,7 +143,14 @@ views: finish $(LIBS)
 # Sign-off
 # ============================================================================
 
-signoff: finish final-def
+# The sign-off command reads the routed layout as DEF
+final-def: finish
+	VIEWS_STEP=def VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(LAYOUT_HOME) \
+	  $(OPENROAD_EXE) -no_init -exit -log $(LAYOUT_HOME)/final_def.log scripts/write_views.tcl
+
+# The project's own checks, then the command's; make -k runs the command
+# even where an own check fails
+signoff: finish final-def checks
 	signoff run $(SIGNOFF_CFG)
 
 early: placed-def

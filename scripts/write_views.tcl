@@ -1,12 +1,22 @@
 # ============================================================================
 # write_views.tcl : hand-off views of the routed block
 # ============================================================================
-# Environment: VIEWS_DB (routed .odb), VIEWS_DIR, VIEWS_STEP (layout or
-# timing), and for timing VIEWS_CORNER, VIEWS_LIBS, VIEWS_SDC, VIEWS_SPEF.
+# Environment: VIEWS_DB (routed .odb), VIEWS_DIR, VIEWS_STEP (def, layout
+# or timing), and for timing VIEWS_CORNER, VIEWS_LIBS, VIEWS_SDC, VIEWS_SPEF.
 
 set top   spmv_engine
 set out   $::env(VIEWS_DIR)
 set step  $::env(VIEWS_STEP)
+
+# ============================================================================
+# Routed DEF for sign-off
+# ============================================================================
+
+if {$step eq "def"} {
+  read_db $::env(VIEWS_DB)
+  write_def $out/final.def
+  exit
+}
 
 # ============================================================================
 # Layout views: abstract, netlist, parasitics, pin order
