@@ -268,22 +268,26 @@ int  status_expected_count = 2;
 int  status_drained_before = 0;
 
 // Reads STATUS back to back while a core reset goes by. Every value must be
-// whole: the count in use, a real state, and the old row-block count until
-// the clear has ended.
+// whole: the count, a real state, and the old row-block count until the
+// clear has ended. STATUS[18] may rise, because the core fetches its count.
 task automatic poll_status();
   logic [31:0] status;
   int          drained;
   while (status_polling) begin
     ring_read(ADDRESS_STATUS, status);
     drained = int'(status[31:20]);
-    if (status[19:18] != 2'b00 || status[15:0] != 16'(status_expected_count)
-        || !(status[17:16] == STATE_ACCUMULATING || status[17:16] == STATE_DRAINING)
-        || !(drained == status_drained_before || drained == status_drained_before + 1
-             || (drained == 0 && !core_clearing))) begin
-      fail($sformatf("STATUS %h around a core reset is not a whole status (count %0d, %0d row blocks before)",
-                     status, status_expected_count, status_drained_before));
+    if (status[19] != 1'b0 || !(status[17:16] == STATE_ACCUMULATING || status[17:16] == STATE_DRAINING)) begin
+      fail($sformatf("STATUS %h around a core reset has bit 19 set or state %0d", status, status[17:16]));
     end
-    if (status == {12'd0, 4'b0001, 16'(status_expected_count)}) begin
+    if (status[15:0] != 16'(status_expected_count)) begin
+      fail($sformatf("STATUS %h around a core reset shows count %0d, the count before it and the fetched count are %0d",
+                     status, status[15:0], status_expected_count));
+    end
+    if (!(drained == status_drained_before || drained == status_drained_before + 1 || (drained == 0 && !core_clearing))) begin
+      fail($sformatf("STATUS %h shows %0d row blocks before the clear ended, %0d were drained before the reset",
+                     status, drained, status_drained_before));
+    end
+    if (status[31:20] == 0 && status[17:0] == {2'b01, 16'(status_expected_count)}) begin
       status_post_seen = 1'b1;
     end
   end

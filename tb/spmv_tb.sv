@@ -776,15 +776,24 @@ module spmv_tb;
     $display("BENCH START %s seed %0d period %0.3f ns queue depth %0d", test_name, seed, clk_period_ns, QUEUE_DEPTH);
 
     // Power-up reset of both domains
-    repeat (3) @(posedge clk);
+    // The pins start low, so the first edges stand in for the fall.
+    repeat (5) @(posedge clk);
+    @(negedge clk);
     checks_on = 1'b1;
     repeat (5) @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_checks_on = 1'b1;
     #(0.3 * clk_period_ns);
     rst_n = 1'b1;
     #(2.1);
     ring_rst_n = 1'b1;
     wait_core_released();
+    while (ring_reset) begin
+      @(posedge ring_clk);
+    end
+    while (nz_ready !== 1'b1) begin
+      @(posedge clk);
+    end
 
     case (test_name)
       "workload":    run_workload();
