@@ -128,8 +128,10 @@ Bits     Value
 Beat ``j`` of a window (``j`` from 0 to 63) carries columns ``2j`` and
 ``2j+1``. The engine holds two windows, the one in use and the next. The
 first beat of a column block waits in the engine until its whole window has
-been taken, so the fabric can send a window at any time ``x_ready`` allows.
-``x_ready`` is low while both windows are full or in use.
+been taken, and can enter the lanes from the second edge after the window's
+last x beat is taken. The fabric can therefore send a window at any time
+``x_ready`` allows. ``x_ready`` is low while the buffer for the next x beat
+holds a loaded window or the window in use.
 
 2.4 Drain beats
 ---------------
@@ -161,7 +163,8 @@ engine takes at most one more nonzero beat and then holds ``nz_ready`` low.
 That beat waits in the engine through the drain. ``nz_ready`` is high again
 from the edge after the one at which the last drain beat enters the two-entry
 output buffer, so new beats can be taken while the last one or two drain
-beats still wait for ``y_ready``. x beats continue to be taken during the
+beats still wait for ``y_ready``. Where the waiting beat itself ends a row
+block, ``nz_ready`` stays low until that beat has entered the lanes. x beats continue to be taken during the
 drain whenever a window buffer is free.
 
 
@@ -180,8 +183,8 @@ The sustained rate is counted as products taken per cycle, from the first to
 the last beat taken, over the workload of two row blocks of eight column
 blocks, each column block 2,048 products in 512 beats, with random rows and
 columns, x beats always offered and ``y_ready`` always high. The goal is 2.6
-products a cycle at a queue depth of 6 and 2.2 at a depth of 3, linear between
-them. The depth is ``QUEUE_DEPTH`` in the engine package, which the RTL and the
+products a cycle at a queue depth of 6 or more and 2.2 at a depth of 3, linear
+between them. The depth is ``QUEUE_DEPTH`` in the engine package, which the RTL and the
 testbench both import.
 
 
@@ -289,7 +292,7 @@ Edge                   Event
 =====================  =======================================================
 R                      Core reset released
 R + 1                  ``x_ready`` rises, the first x beat can be taken at R + 2
-R + 1 to R + 128       Bank clear writes words 0 to 127
+R + 2 to R + 129       Bank clear writes words 0 to 127
 R + 129                ``nz_ready`` rises, the first beat can be taken at R + 130
 =====================  =======================================================
 

@@ -46,11 +46,12 @@ spmv_engine       1       Top level
 
 Memories, clock gates and synchronizers are used only through the wrappers
 ``sram_128x64``, ``clock_gate`` and ``sync_2ff``, and each reset enters
-through ``reset_sync``. The conflict-queue depth ``QUEUE_DEPTH`` (3 to 8,
-default 6) is the sizing parameter, at about 1,000 cells an entry over the
-four banks. It is set in the engine package, which the RTL and the testbench
-both import. The define ``SPMV_QUEUE_DEPTH`` overrides it for the depth-3
-throughput run only.
+through ``reset_sync``. The conflict-queue depth ``QUEUE_DEPTH`` (3 to 8)
+is the sizing parameter, at about 1,300 to 1,800 cells an entry over the four
+banks. It is set to the depth that comes nearest the cell target, which is 8,
+because the first synthesis gives about 27,700 cells at that depth. It is set
+in the engine package, which the RTL and the testbench both import, and the
+define ``SPMV_QUEUE_DEPTH`` overrides it for the depth-3 throughput run only.
 
 
 3 Memories
@@ -180,7 +181,10 @@ below.
 Products for other rows pass a waiting one, but products for one row issue
 in the order in which they entered the queue. Every row is therefore summed
 in beat order, lower lane first, whatever the stalls. Two rows in one memory
-word never conflict, because each write changes only its own half.
+word never conflict, because each write changes only its own half. No
+ordering rule depends on what a read returns for the word written at the same
+edge, because that read is ignored at a distance of 5 and the drain's zero
+write trails its read. The memory model returns the old word all the same.
 
 
 7 x window double-buffering
@@ -218,9 +222,9 @@ idle (queue empty, no product at issue, operand, or any add stage).
 8.2 Drain
 ---------
 
-The drain reads words 0 to 127 of all four banks in step. Each read also
-writes zero into the word at the same edge, and the read returns the old
-word. Each word gives two drain beats, first the low halves (even local
+The drain reads words 0 to 127 of all four banks in step, and writes zero
+into each word at the edge after the one that read it, so the write ports are
+driven from registers. Each word gives two drain beats, first the low halves (even local
 rows) and then the high halves (odd local rows), so beat ``k`` holds local
 row ``k`` of banks 0 to 3. The drain sends one beat a cycle while the output
 buffer has room.
@@ -231,8 +235,10 @@ The output buffer has two entries beside the ``y`` pins. The head drives
 empty, so it works from the buffer's registered occupancy and never from
 ``y_ready``. A beat is therefore never sent twice.
 
-The first ``y_valid`` of a row block is high from the third edge after the
-row block's last partial-sum write. This drain offset of 3 edges holds whenever the last write comes at least one edge
+The drain starts once the banks are idle, so its first read comes two edges
+after the last partial-sum write and never misses a product still in A3. The
+first ``y_valid`` of a row block is high from the third edge after the row
+block's last partial-sum write. This drain offset of 3 edges holds whenever the last write comes at least one edge
 after the marked beat leaves M3, which is the case whenever that beat carries
 a product. Otherwise the first ``y_valid`` comes at the fourth edge after the
 marked beat leaves M3. The entry lets beats into the lanes again from the
@@ -242,8 +248,8 @@ second edge after the last drain beat has entered the output buffer.
 --------------
 
 After the core reset is released the drain writes zero into words 0 to 127 of
-all four sum memories, one word an edge, and ``nz_ready`` rises only after
-the clear. The x memories are not cleared, because both window buffers are
+all four sum memories, one word an edge, and ``nz_ready`` rises with the last
+of these writes, 129 edges after the release. The x memories are not cleared, because both window buffers are
 marked empty. The core state reported in status is 0 (clearing) during the
 clear, 2 (draining) from the edge at which the banks are idle until the last
 drain beat enters the output buffer, and 1 (accumulating) otherwise.
@@ -391,28 +397,36 @@ behind the clock gates are timed and get hold repair.
 ============
 
 Settings cross from the ring to the core as data held on a request level.
-The ring keeps the request and its data until the core's acknowledgement
-returns through ``sync_2ff``. The core passes the request through
-``sync_2ff`` and captures the data on the synchronized request's rising edge
-only, then raises its acknowledgement until the request falls. Capture comes
-about two core cycles (at most 3.5 ns) after the request rises, well before
-the held data can change. A ring reset only lowers the request, so it
-delivers nothing. Status crosses back from the core the same way. The
-crossings are listed below.
+The ring loads its transfer register and raises the request at the same edge,
+and keeps both until the core's acknowledgement returns through
+``sync_2ff``. It starts a transfer only while the previous acknowledgement is
+low. The core passes the request through ``sync_2ff`` and captures the data
+on the synchronized request's rising edge only, then raises its
+acknowledgement until the request falls. Capture comes within three core
+cycles (about 3.5 ns) of the request's rise, long before the held data can
+change. The transfer register is left out of the ring reset and changes only
+while no request is up, so a ring reset, which lowers the request, never
+delivers a default. After a core reset the core holds its fetch request high
+until it has captured a transfer, and the ring answers it like a write.
 
-===========================  ==========  ==========  ===================================
-Signal                       From        To          Treatment
-===========================  ==========  ==========  ===================================
-Settings request             ring_clk    clk         ``sync_2ff``
-Settings data (16 bits)      ring_clk    clk         Held, captured on the request's rise
-Settings acknowledgement     clk         ring_clk    ``sync_2ff``
-Fetch request                clk         ring_clk    ``sync_2ff``
-Status request               clk         ring_clk    ``sync_2ff``
-Status data (30 bits)        clk         ring_clk    Held, captured on the request's rise
-Status acknowledgement       ring_clk    clk         ``sync_2ff``
-``rst_n``                    pin         clk         ``reset_sync``
-``ring_rst_n``               pin         ring_clk    ``reset_sync``
-===========================  ==========  ==========  ===================================
+Status crosses back the same way. After the bank clear the core starts a new
+status transfer as soon as the previous one has completed, so the ring's copy
+is refreshed continuously. The crossings are listed below with their RTL
+names.
+
+=================================  ==========  ==========  ====================================
+Signal                             From        To          Treatment
+=================================  ==========  ==========  ====================================
+``settings_request``               ring_clk    clk         ``sync_2ff``
+``settings_data`` (16 bits)        ring_clk    clk         Held, captured on the request's rise
+``settings_acknowledge``           clk         ring_clk    ``sync_2ff``
+``fetch``                          clk         ring_clk    ``sync_2ff``
+``status_request``                 clk         ring_clk    ``sync_2ff``
+``status_data`` (30 bits)          clk         ring_clk    Held, captured on the request's rise
+``status_acknowledge``             ring_clk    clk         ``sync_2ff``
+``rst_n``                          pin         clk         ``reset_sync``
+``ring_rst_n``                     pin         ring_clk    ``reset_sync``
+=================================  ==========  ==========  ====================================
 
 The core's status holding register is not reset by a core reset, so a status
 request that was already in the ring's synchronizer when the reset came still
@@ -426,52 +440,61 @@ delivers the held data whole.
 ------------
 
 The outline is a rectangle of about 2:1 with the long edge south, at a
-starting utilization of 53%. Its area is the synthesized cell area plus the
-macro area, divided by 0.53. The sizes at the planning estimate of cell area
-are derived below and are recomputed from the first synthesis.
+starting utilization of 53%. The core area is the synthesized cell area plus
+the macro area, divided by 0.53, and a margin of 2.16 um (40 sites) surrounds
+the core. The floorplan script applies this rule to each netlist. The sizes
+at the first synthesis are derived below.
 
-==================================  ==============
-Quantity                            Value
-==================================  ==============
-Macro area (8 x 8.36 x 33.6 um)     2,247 um2
-Cell area (planning estimate)       5,300 um2
-Outline area (7,547 / 0.53)         14,240 um2
-Outline (2:1)                       169 x 84 um
-==================================  ==============
+=============================================  ==============
+Quantity                                       Value
+=============================================  ==============
+Macro area (8 x 8.36 x 33.6 um)                2,247 um2
+Cell area (first synthesis, depth 8)           4,058 um2
+Core area (6,305 / 0.53)                       11,900 um2
+Core (2:1)                                     154 x 77 um
+Die (core and margins)                         158 x 81 um
+=============================================  ==============
 
 14.2 Placement of units and macros
 ----------------------------------
 
 The lanes fill the west half in lane order above their nonzero pins, at a
-pitch of about 21 um. The banks fill the east half above the x and drain
+pitch of about 19 um. The banks fill the east half above the x and drain
 pins, and the crossbar's 200 or so wires cross the middle from west to east.
 The x loader sits at the south middle, so its write bus folds back west along
 the lanes, and the drain with its output buffer sits at the south-east
 corner above the ``y`` pins. The ring node lies at the north-east corner.
 
-The macros stand along the north edge, the x memories above the lanes and
-the sum memories above the banks. Each set of four forms two back-to-back
-pairs, the west macro of a pair unmirrored and the east one mirrored, so that
-every pin edge faces out to a channel. Four pairs of 16.72 um leave 102 um of
-the 169 um edge for five channels, about 20 um each, against a minimum of
-14 um at which the rows beside a macro get tap cells. The channels also hold
-the hold buffers on the macro inputs. The macros take the north 33.6 um,
-leaving about 50 um below them for the lanes and banks.
+The macros stand along the north edge of the core, the x memories above the
+lanes and the sum memories above the banks. Each set of four forms two
+back-to-back pairs, the west macro of a pair unmirrored and the east one
+mirrored, so that every pin edge faces out to a channel. Each pair is centred
+over the two lanes or banks that use it and is moved only as far as needed to
+leave every channel at least 14 um of rows beyond the macros' 1.08 um
+keep-out. Rows under 14 um beside a macro get no tap cells, and the channels
+also hold the hold buffers on the macro inputs. At the first synthesis four
+pairs of 16.8 um leave about 87 um of the core's width for five channels,
+17.5 um each on average. The macros take the north 33.6 um of the core,
+leaving about 43 um below them for the lanes and banks.
 
 14.3 Pins
 ---------
 
 The fabric pins run west to east along the south edge in the fabric's
-order, with bit 0 first in each bus:
+order, with bit 0 first in each bus. The nonzero pins are spread over the
+west half and the x and drain pins over the east half, in this order:
 
 #. ``nz_valid``, ``nz_ready``, ``nz_data[0]`` to ``nz_data[255]``
 #. ``x_valid``, ``x_ready``, ``x_data[0]`` to ``x_data[63]``
 #. ``y_valid``, ``y_ready``, ``y_last``, ``y_data[0]`` to ``y_data[127]``
 
-Spread evenly, these 455 pins lie about 0.37 um apart, so the nonzero pins
-take the west 96 um, the x pins the next 24 um and the drain pins the last
-49 um. The clock, reset, ring and scan pins (137 in all) lie on the north
-edge. Signals route on M1 to M7 only.
+At the first synthesis the 258 nonzero pins lie 0.288 um (six M5 tracks)
+apart and the 197 x and drain pins 0.336 um (seven tracks) apart. The north edge
+carries the scan pairs of chains 0 to 7 in its west part, ``clk``, ``rst_n``
+and ``scan_en`` at its middle between the two sets of memories, and the scan
+pairs of chains 8 to 15 east of them. The ring pins, with ``ring_clk``,
+``ring_rst_n`` and chain 16, take the east fifth. Signals route on M1 to M7
+only.
 
 
 15 Power grid
@@ -479,20 +502,33 @@ edge. Signals route on M1 to M7 only.
 
 M8 and M9 carry only power and form the mesh that meets the chip's grid, with
 the block's supply pins on M9. The M1 rails and M2 follow-pins join M5 and
-M6 straps. The M8 straps lie over the M6 straps, so that M7 via stacks join
-them. The M8 and M9 straps of each rail are at most 5 um apart, because
-ASAP7's M9 is thin. Each macro is strapped over its M4 supply pins.
+M6 straps. The M8 straps share centre lines with the M6 straps, so that M7
+via stacks join them straight through. The M8 and M9 straps of each rail
+repeat within 5 um, because ASAP7's M9 is thin and the bumps feed it at only
+a few points. Each macro gets M5 straps across its M4 supply pins, joined to
+the core's M6. The straps are given below, each pitch being that of one rail.
+
+=======  ==========  ========  ========
+Layer    Direction   Width     Pitch
+=======  ==========  ========  ========
+M5       vertical    0.12 um   5.40 um
+M6       horizontal  0.288 um  4.86 um
+M7       vertical    0.544 um  10.80 um
+M8       horizontal  1.40 um   4.86 um
+M9       vertical    1.40 um   4.80 um
+=======  ==========  ========  ========
 
 The chip places every engine on its bump grid, so the block sees a single
-registration of 16 um pads on a 40 um array, the first centred at (20, 20) um
-from the block's origin, with the rails alternating in a checkerboard. On the
-169 by 84 um outline this gives eight sites, four for each rail. The feed
-points are the M9 straps of the pad's rail under each pad.
+registration of 16 um pads on a 40 um array, centred at (20 + 40i, 20 + 40j)
+um from the block's origin. The rails alternate in a checkerboard, with VDD
+where i + j is even. On the 158 by 81 um die this gives eight sites, four for
+each rail. The feed points are the M9 straps of the pad's rail under each
+pad's footprint.
 
 The first estimate is about 20 mW of logic at the typical corner plus 2 mW
 for each SRAM, about 36 mW in all, and is replaced by the first power run.
 Static drop must stay within 3% of the supply on each rail, with each SRAM
-taken as 2 mW. This figure is an estimate, since the macros have no power
+taken as 2 mW. Drop figures are estimates, since the macros have no power
 view.
 
 
@@ -521,3 +557,110 @@ have 2.5 ns of the 5 ns ring period outside, and scan ports 2.5 ns of the
 derates and uncertainty included, must be within 59 ps (5% of the period)
 before routing starts. Hold is closed at FF, including about 50 ps on the
 macro inputs. At most 32% of the cells are SLVT, and LVT is unrestricted.
+
+
+17 Ordering model
+=================
+
+17.1 Models
+-----------
+
+Two Murphi models check the ordering rules of the banks and of the entry,
+windows and drain, at the smallest sizes at which requests collide. They run
+with ``make model``, outside CI, and every idle field is left undefined, so a
+read of the sum memory before the bank clear is an error. The models and
+their last results are given below.
+
+==============================  =================================================  ======  ========  ========
+Model                           Size                                               States  Time      Result
+==============================  =================================================  ======  ========  ========
+One row bank, cycle by cycle    4 products, 3 rows (2 in one word), 2 words,       69,903  38 s      No error
+                                queue depth 3, beats of 0 to 4 products
+Entry, windows and drain        3 column blocks a row block of 1 or 2 beats,       33,707  6 s       No error
+                                3 x beats a window, 3 drain beats
+==============================  =================================================  ======  ========  ========
+
+The bank model was also run once at a queue depth of 2 and once with five
+products, without error. Neither run is part of ``make model``, which must
+stay within five minutes.
+
+17.2 What the models check
+--------------------------
+
+The bank model holds each sum as the last product added to it, so a wrong
+row, a stale sum or a reordering all show. It checks that:
+
+* every operand loaded into the adder is the row's previous product,
+* every drained word holds the in-order sums,
+* no product is lost at the crossbar and the queue never overflows,
+* every row block can finish draining from every state.
+
+Its runs reach forwarding from A3 and from the write-stage register, both
+halves of one word in flight, a full queue and partial acceptance.
+
+The entry, window and drain model treats as errors a beat that neither the
+entry nor the skid register can take, an x beat with no free buffer, a drain
+beat before its row block was sent or out of order, and a push into a full
+output buffer. It checks that a beat reads its own column block's window,
+that the window is still in use when the beat's operands load, that no beat
+is in the lanes during a drain, and that row blocks keep draining.
+
+Each check was seen to fail on a copy of the model with one rule broken, as
+listed below.
+
+=====  ==============================================================  =====================================
+No.    Rule broken                                                     Failure
+=====  ==============================================================  =====================================
+1      A product at distance 5 takes A3 instead of the write stage     Wrong operand
+2      Issue allowed at distance 3                                     Wrong operand
+3      Advance formed from the products in M3 instead of M2            Lanes move over untaken products
+4      Drain starts while A3 still holds the last sum                  A drained sum misses its last product
+5      Window released when the end-of-block read is latched           Loader refills a buffer being read
+6      ``nz_ready`` kept high with the skid register full              Beat taken with no register for it
+7      Drain pushes without the registered buffer occupancy            Output buffer overflow
+8      Entry opened to the lanes once the drain starts                 Next row block in the lanes
+=====  ==============================================================  =====================================
+
+Cases 1 to 4 are replayed at the ports by the testbench's ordering cases.
+Cases 5 to 8 are covered by the window, hazard and drain runs, with stalls
+and ``y_ready`` held low.
+
+17.3 Decisions taken in the models
+----------------------------------
+
+Writing the models settled these points:
+
+* The issue distance counts edges from the issue of the row's previous
+  product. A row's distance starts each row block at 6 or more.
+* The advance assumes no issue at the edge it controls, and this was found
+  safe.
+* In the bank model a queue's room at an edge is ``QUEUE_DEPTH`` less its
+  count, plus one when it issues in the same cycle. The RTL's crossbar does
+  not count that issue and offers only ``QUEUE_DEPTH`` less the count, which
+  can take fewer products at an edge but never more.
+* The entry stays stopped from the row block's last beat until the drain has
+  read its last word, and does not wait for the fabric to take the last drain
+  beat. In the RTL it opens at the edge after the last drain beat enters the
+  output buffer. Products of the next row block reach a bank at least seven
+  edges after its last zero write.
+* The drain pushes a beat only while the registered occupancy of the output
+  buffer is below two.
+* An empty column block behaves as a column block of one beat. It takes a
+  window and flips it.
+
+17.4 What the models leave out
+------------------------------
+
+The models leave out these parts, which the testbench covers:
+
+* core and ring resets, the ring crossings and the settings transfer, since
+  the count is a constant in each model,
+* more than one bank at a time, more than four products (five once), more
+  than three rows or two words, and queue depths 4 to 8,
+* the lane stages from edge 1 to M1 in the bank model, where products
+  appear in M2, and from M1 to the banks in the entry model, where they are
+  a counter with a free completion, so the advance look-ahead across banks
+  is checked for one bank only,
+* the hold of the memory output while its read enable is low, because the
+  model keeps a window in use until the operand registers load,
+* arithmetic values, the drain offset and throughput.
