@@ -6,7 +6,8 @@ The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it. Each finding below gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Runs are named as the testbench and the flow name them,
-and a run marked planned has not yet been run on the design.
+and a run marked planned has not yet been run on the design. The ordering
+models of ``make model`` were run and found no error.
 
 
 1 Findings
@@ -34,7 +35,7 @@ The findings of the review are listed below.
      - The sum operand is chosen by the issue distance ``d``. A product waits
        at 1 to 3, takes A3 at 4, takes the write-stage register at 5 (the
        read latched at the write edge is ignored) and reads memory from 6.
-     - ``test=hazards`` (planned), ``make model`` (planned)
+     - ``test=hazards`` (planned), ``make model``
    * - 2
      - Bank 0 is full, M3 holds a beat for banks 1 to 3, and M2 a beat of four
        products for bank 0. An advance formed from M3's banks lets the lanes
@@ -45,7 +46,7 @@ The findings of the review are listed below.
      - The advance is formed for the products that will sit in M3 at the
        edge it controls, those of M2 when the lanes move and the untaken ones
        of M3 when they hold. Each lane carries ``row[1:0]`` down for this.
-     - ``test=backpressure`` (planned)
+     - ``test=backpressure`` (planned), ``make model`` for one bank
    * - 3
      - With no issue counted in the look-ahead, three cycle models gave 2.15
        to 2.17 products a cycle at three entries against a goal of 2.2 (2.58
@@ -67,7 +68,7 @@ The findings of the review are listed below.
      - High
      - ``y_ready`` enables a two-entry output buffer beside the ``y`` pins,
        and the drain works from the buffer's registered occupancy.
-     - ``test=drain`` (planned)
+     - ``test=drain`` (planned), ``make model``
    * - 5
      - The partial-sum write lies inside the macro, out of the testbench's
        reach. The first port event after it is the drain, at an offset the
@@ -127,7 +128,10 @@ The findings of the review are listed below.
      - Not changed. The limit is a ceiling against a runaway netlist, set at
        twice the estimate because synthesis settings alone move the count by
        half. The target of about 48,000 placed cells is tracked by the cell
-       count of each synthesis and by the choice of ``QUEUE_DEPTH``.
+       count of each synthesis and by the choice of ``QUEUE_DEPTH``. The
+       first synthesis gives about 27,700 cells at a depth of 8, the largest
+       allowed, so the target is out of reach without adding logic, which is
+       not done.
      - None
    * - 11
      - Four 8.36 um macros on a 21 um lane pitch leave 12.8 um channels, under
@@ -180,14 +184,15 @@ The lesser findings are listed below. Each was fixed in the plan.
        end-of-block beat of a row block, which the plan did not place.
      - Low
      - The entry holds that beat through the drain.
-     - ``test=drain`` (planned)
+     - ``test=drain`` (planned), ``make model``
    * - 16
      - A stalled x read needs the memory output to hold while the read
        enable is low, and a masked write must keep the other half of the
        word. Neither was stated for the memory model.
      - Low
      - The memory model and the specification state both.
-     - ``test=windows`` (planned), ``test=hazards`` (planned)
+     - ``test=windows`` (planned), ``test=hazards`` (planned), ``make model``
+       for the masked write
    * - 17
      - Holding ``scan_en`` by case analysis in the flow leaves the chain
        links behind clock gates untimed.
