@@ -164,8 +164,8 @@ That beat waits in the engine through the drain. ``nz_ready`` is high again
 from the edge after the one at which the last drain beat enters the two-entry
 output buffer, so new beats can be taken while the last one or two drain
 beats still wait for ``y_ready``. Where the waiting beat itself ends a row
-block, ``nz_ready`` stays low until that beat has entered the lanes. x beats continue to be taken during the
-drain whenever a window buffer is free.
+block, ``nz_ready`` stays low until that beat has entered the lanes. x beats
+continue to be taken during the drain whenever a window buffer is free.
 
 
 3 Latency and throughput
@@ -183,9 +183,9 @@ The sustained rate is counted as products taken per cycle, from the first to
 the last beat taken, over the workload of two row blocks of eight column
 blocks, each column block 2,048 products in 512 beats, with random rows and
 columns, x beats always offered and ``y_ready`` always high. The goal is 2.6
-products a cycle at a queue depth of 6 or more and 2.2 at a depth of 3, linear
-between them. The depth is ``QUEUE_DEPTH`` in the engine package, which the RTL and the
-testbench both import.
+products a cycle at a queue depth of 6 or more and 2.2 at a depth of 3,
+linear between them. The depth is ``QUEUE_DEPTH`` in the engine package,
+which the RTL and the testbench both import.
 
 
 4 Register ring
@@ -281,9 +281,9 @@ another, so ``STATUS`` follows the core within about eight ring cycles.
 
 The reset ``rst_n`` may fall at any time, and any low pulse is caught. The core
 reset is asserted at the second rising edge of ``clk`` after ``rst_n`` falls,
-or at the third where the fall comes close to an edge. From then on
+or at the third where the fall comes close to an edge. After that edge
 ``nz_ready``, ``x_ready`` and ``y_valid`` are low. A transfer that completes
-at an earlier edge counts as taken by both sides. The core reset is released
+at that edge or an earlier one counts as taken by both sides. The core reset is released
 at the third rising edge of ``clk`` after ``rst_n`` rises, called edge R
 below. The port timing after the release is given below.
 
@@ -300,7 +300,8 @@ R + 129                ``nz_ready`` rises, the first beat can be taken at R + 13
 A core reset alone discards the row block in progress: beats taken, products
 in flight, partial sums, drain beats not yet taken and both x windows. The
 count in use returns to 1. During the clear the core fetches the current
-``COL_BLOCKS`` from the ring. The fabric then starts again with the first
+``COL_BLOCKS`` from the ring. Should the ring be held in reset until a row
+block starts, that row block runs on a count of 1. The fabric then starts again with the first
 column block of a row block and its window. The ring keeps passing frames
 throughout, and its registers keep their values.
 
@@ -314,8 +315,8 @@ first beat of the next row block enters the lanes.
 
 The ring reset follows ``ring_rst_n`` in the same way on ``ring_clk``. It is
 asserted at the second or third rising edge of ``ring_clk`` after the fall,
-and from then on ``ring_out_valid`` is low and frames that arrive are
-dropped. It is released at the third rising edge after ``ring_rst_n`` rises,
+and after that edge ``ring_out_valid`` is low and frames that arrive are
+dropped. A frame taken at that edge or an earlier one leaves normally. It is released at the third rising edge after ``ring_rst_n`` rises,
 and a frame offered at the next edge is handled normally.
 
 A ring reset alone returns ``COL_BLOCKS`` to 1 and ``STATUS`` to 0 in the
@@ -347,7 +348,9 @@ An x load during a drain                         Taken whenever a window buffer 
 A drain and new beats                            New beats enter the lanes once the drain has read and cleared every word
 A ``COL_BLOCKS`` write while the core uses it    Applies from the next row block whose first beat enters the lanes
 A ``COL_BLOCKS`` write during a transfer         Sent after the transfer, with the latest value
-A ring read of ``STATUS`` as status arrives      Returns the value before or after the update
+A write while the core fetches after its reset   One transfer carries the current value, a later write follows it
+A ring read of ``STATUS`` as status arrives      Returns the ring's copy as held before the edge that takes the read
+A drain held by ``y_ready`` low and new beats    The entry stays stopped until the last drain beat enters the buffer
 A core reset in mid-traffic                      Section 5.1
 A ring reset in mid-traffic                      Section 5.2
 ===============================================  ====================================================================

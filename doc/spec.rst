@@ -16,17 +16,18 @@ four rows a cycle, and clears the banks. A register ring on its own slow clock
 sets the number of column blocks in a row block and reads status.
 
 The block is one flat level on ASAP7, clocked at 1,176 ps (850 MHz) at SS,
-0.63 V and 100 C. It holds eight ``fakeregfile_128x64`` macros and about
-48,000 placed cells. It is kept flat because the crossbar and the advance
-net span the whole block. The ports, beat layouts and registers are given in
+0.63 V and 100 C. It holds eight ``fakeregfile_128x64`` macros. The target is
+about 48,000 placed cells, and the first synthesis gives about 27,700 logic
+cells at the largest queue depth (section 2). The block is kept flat because
+the crossbar and the advance net span the whole block. The ports, beat layouts and registers are given in
 the Ucluelet-SpMV engine interface.
 
 
 2 Units
 =======
 
-The RTL has one module per file under the names below. The lane, bank and
-drain units run on ``clk``, the lanes and banks behind their own clock gates.
+The RTL has one module per file under the names below. Every unit runs on
+``clk`` except the ring side of ``ring_node``, which runs on ``ring_clk``.
 
 ================  ======  ===============================================================
 Module            Copies  Contents
@@ -49,8 +50,8 @@ Memories, clock gates and synchronizers are used only through the wrappers
 through ``reset_sync``. The conflict-queue depth ``QUEUE_DEPTH`` (3 to 8)
 is the sizing parameter, at about 1,300 to 1,800 cells an entry over the four
 banks. It is set to the depth that comes nearest the cell target, which is 8,
-because the first synthesis gives about 27,700 cells at that depth. It is set
-in the engine package, which the RTL and the testbench both import, and the
+because the first synthesis gives about 27,700 cells at that depth, and the
+workload run must meet its goal there. It is set in the engine package, which the RTL and the testbench both import, and the
 define ``SPMV_QUEUE_DEPTH`` overrides it for the depth-3 throughput run only.
 
 
@@ -127,8 +128,8 @@ lane, and ``advance_entry`` drives the entry. They are kept apart in synthesis
 so that each can be placed beside its loads.
 
 A beat moves from the entry register into the lanes at an edge at which the
-lanes advance, the entry holds a beat, its window is loaded and no drain is
-pending. Otherwise the lanes take a bubble. A beat that arrives while the
+lanes advance, the entry holds a beat, its window is loaded and the entry is
+not stopped for a drain. Otherwise the lanes take a bubble. A beat that arrives while the
 entry register is held waits in the skid register, and ``nz_ready`` is
 computed one cycle ahead as if a beat arrives at every edge at which it is
 high, so it never depends on ``nz_valid``.
@@ -224,9 +225,9 @@ idle (queue empty, no product at issue, operand, or any add stage).
 
 The drain reads words 0 to 127 of all four banks in step, and writes zero
 into each word at the edge after the one that read it, so the write ports are
-driven from registers. Each word gives two drain beats, first the low halves (even local
-rows) and then the high halves (odd local rows), so beat ``k`` holds local
-row ``k`` of banks 0 to 3. The drain sends one beat a cycle while the output
+driven from registers. Each word gives two drain beats, first the low halves
+(even local rows) and then the high halves (odd local rows), so beat ``k``
+holds local row ``k`` of banks 0 to 3. The drain sends one beat a cycle while the output
 buffer has room.
 
 The output buffer has two entries beside the ``y`` pins. The head drives
@@ -238,9 +239,9 @@ empty, so it works from the buffer's registered occupancy and never from
 The drain starts once the banks are idle, so its first read comes two edges
 after the last partial-sum write and never misses a product still in A3. The
 first ``y_valid`` of a row block is high from the third edge after the row
-block's last partial-sum write. This drain offset of 3 edges holds whenever the last write comes at least one edge
-after the marked beat leaves M3, which is the case whenever that beat carries
-a product. Otherwise the first ``y_valid`` comes at the fourth edge after the
+block's last partial-sum write. This drain offset of 3 edges holds whenever
+the last write comes at least one edge after the marked beat leaves M3, which
+is the case whenever that beat carries a product. Otherwise the first ``y_valid`` comes at the fourth edge after the
 marked beat leaves M3. The entry lets beats into the lanes again from the
 second edge after the last drain beat has entered the output buffer.
 
@@ -249,8 +250,8 @@ second edge after the last drain beat has entered the output buffer.
 
 After the core reset is released the drain writes zero into words 0 to 127 of
 all four sum memories, one word an edge, and ``nz_ready`` rises with the last
-of these writes, 129 edges after the release. The x memories are not cleared, because both window buffers are
-marked empty. The core state reported in status is 0 (clearing) during the
+of these writes, 129 edges after the release. The x memories are not
+cleared, because both window buffers are marked empty. The core state reported in status is 0 (clearing) during the
 clear, 2 (draining) from the edge at which the banks are idle until the last
 drain beat enters the output buffer, and 1 (accumulating) otherwise.
 
@@ -274,8 +275,9 @@ and the add in A1 to A3:
   same sign.
 * Every NaN result is the single pattern 0x7FC00000. A NaN input, infinity
   less infinity, and zero times infinity give it.
-* Infinity times a nonzero number, or infinity plus a finite number, gives
-  infinity of the usual sign.
+* Infinity times a nonzero number gives infinity with the product's sign.
+  Infinity plus a finite number, or plus an infinity of the same sign, gives
+  that infinity.
 * The sign of a product is the exclusive OR of the input signs, for zeros
   and flushed results too.
 * An exact zero sum is +0, except that (-0) + (-0) is -0.
@@ -356,8 +358,10 @@ A core reset empties the entry, lanes, queues, adders and drain, marks both
 window buffers empty and discards the row block in progress. The core's copy
 of the column-block count returns to 1, and the count in use too. After the
 release the banks are cleared, and meanwhile the core raises a fetch request
-to the ring, which sends its current ``COL_BLOCKS``. The copy normally arrives
-well inside the 128-edge clear. The status holding register is not reset,
+to the ring, which sends its current ``COL_BLOCKS``. The request is already
+raised during the reset, and the copy normally arrives well inside the
+128-edge clear. Should it arrive later, for example while the ring is held in
+reset, a row block that starts before it runs on a count of 1. The status holding register is not reset,
 only its request is cleared, and it is not reloaded until the clear has
 ended. The ring keeps running.
 
