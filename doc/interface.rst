@@ -315,8 +315,8 @@ first beat of the next row block enters the lanes.
 
 The ring reset follows ``ring_rst_n`` in the same way on ``ring_clk``. It is
 asserted at the second or third rising edge of ``ring_clk`` after the fall,
-and after that edge ``ring_out_valid`` is low and frames that arrive are
-dropped. A frame taken at that edge or an earlier one leaves normally. It is released at the third rising edge after ``ring_rst_n`` rises,
+and after that edge ``ring_out_valid`` is low. A frame taken before that edge
+leaves normally, and frames taken from that edge on are dropped. It is released at the third rising edge after ``ring_rst_n`` rises,
 and a frame offered at the next edge is handled normally.
 
 A ring reset alone returns ``COL_BLOCKS`` to 1 and ``STATUS`` to 0 in the
