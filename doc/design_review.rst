@@ -5,9 +5,11 @@ Ucluelet-SpMV design review
 The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it. Each finding below gives the
 failing case, its severity, the fix or the reason for none, and the test or
-run that covers it. Runs are named as the testbench and the flow name them,
-and a run marked planned has not yet been run on the design. The ordering
-models of ``make model`` were run and found no error.
+run that covers it. Runs are named as the testbench and the flow name them.
+Each result is that of the latest run on the current RTL. A run marked
+planned has not been run yet, and a run marked as a miss fails and is listed
+among the misses. The ordering models of ``make model`` were run and found no
+error.
 
 
 1 Findings
@@ -35,7 +37,7 @@ The findings of the review are listed below.
      - The sum operand is chosen by the issue distance ``d``. A product waits
        at 1 to 3, takes A3 at 4, takes the write-stage register at 5 (the
        read latched at the write edge is ignored) and reads memory from 6.
-     - ``test=hazards`` (planned), ``make model``
+     - ``test=hazards`` (passes), ``make model``
    * - 2
      - Bank 0 is full, M3 holds a beat for banks 1 to 3, and M2 a beat of four
        products for bank 0. An advance formed from M3's banks lets the lanes
@@ -46,7 +48,7 @@ The findings of the review are listed below.
      - The advance is formed for the products that will sit in M3 at the
        edge it controls, those of M2 when the lanes move and the untaken ones
        of M3 when they hold. Each lane carries ``row[1:0]`` down for this.
-     - ``test=backpressure`` (planned), ``make model`` for one bank
+     - ``test=backpressure`` (a miss), ``make model`` for one bank
    * - 3
      - With no issue counted in the look-ahead, three cycle models gave 2.15
        to 2.17 products a cycle at three entries against a goal of 2.2 (2.58
@@ -59,7 +61,8 @@ The findings of the review are listed below.
        products a column block and 16,384 a row block (about 2.44, 2.77 and
        3.11 with drains). ``QUEUE_DEPTH`` is only set to a depth at which the
        workload run meets its goal.
-     - ``test=workload`` at the chosen depth (planned), ``make bench-depth3``
+     - ``test=workload`` at the chosen depth of 8 (passes, 3.35 a
+       cycle), ``make bench-depth3``
        (planned)
    * - 4
      - Drain beat ``k`` is taken at edge ``e``, but the drain sees ``y_ready``
@@ -68,7 +71,7 @@ The findings of the review are listed below.
      - High
      - ``y_ready`` enables a two-entry output buffer beside the ``y`` pins,
        and the drain works from the buffer's registered occupancy.
-     - ``test=drain`` (planned), ``make model``
+     - ``test=drain`` (a miss), ``make model``
    * - 5
      - The partial-sum write lies inside the macro, out of the testbench's
        reach. The first port event after it is the drain, at an offset the
@@ -79,7 +82,7 @@ The findings of the review are listed below.
        sends one beat with one valid end-of-block entry at a count of 1 and
        subtracts the offset. ``QUEUE_DEPTH`` comes from the package that the
        RTL and the testbench both import.
-     - ``test=latency``, printing ``FIGURE latency_cycles`` (planned)
+     - ``test=latency``, printing ``FIGURE latency_cycles`` (passes, 12)
    * - 6
      - ``nz_valid`` and the registered ``nz_ready`` are high when ``rst_n``
        falls in mid-cycle. At the next edge the fabric counts the beat as
@@ -88,7 +91,7 @@ The findings of the review are listed below.
      - High
      - These four outputs pass one gate after their register that holds them
        low while their domain's reset is asserted.
-     - ``test=core_reset`` (planned), ``test=ring_reset`` (planned)
+     - ``test=core_reset`` (a miss), ``test=ring_reset`` (passes)
    * - 7
      - Settings qualified by a toggle fail on resets. A ring reset returns the
        toggle to 0, so the core takes the default count in mid-row-block, or
@@ -100,8 +103,8 @@ The findings of the review are listed below.
        acknowledged, and the core captures on the request's rising edge only.
        The count applies from the next row block, and after its own reset the
        core fetches a fresh copy.
-     - ``test=ring_reset`` (planned), ``test=core_reset`` (planned),
-       ``test=ring`` (planned)
+     - ``test=ring_reset`` (passes), ``test=core_reset`` (a miss),
+       ``test=ring`` (passes)
    * - 8
      - The lanes are stalled with their gates closed when a short ``rst_n``
        pulse arrives. The lane registers get no clock during the reset, the
@@ -109,7 +112,7 @@ The findings of the review are listed below.
        next row block.
      - High
      - Every clock gate is forced open while its domain's reset is asserted.
-     - ``test=core_reset`` (planned)
+     - ``test=core_reset`` (a miss)
    * - 9
      - A 40 um bump array with alternating rails gives the block only four VDD
        sites, and all 16 mW of SRAM power lies in the north strip. A mesh
@@ -144,7 +147,7 @@ The findings of the review are listed below.
        outline), and the hold buffers are counted in the placed-cell
        estimate.
      - Floorplan check in CI (planned), tap rule of ``signoff run --early``
-       (planned)
+       (passes on the first placement)
 
 
 2 Lesser findings
@@ -166,7 +169,7 @@ The lesser findings are listed below. Each was fixed in the plan.
        described.
      - Low
      - The rule was rewritten around the issue distance of finding 1.
-     - ``test=hazards`` (planned)
+     - ``test=hazards`` (passes)
    * - 13
      - Stage balance was to be measured on placed paths, which differ from
        the routed ones.
@@ -184,14 +187,14 @@ The lesser findings are listed below. Each was fixed in the plan.
        end-of-block beat of a row block, which the plan did not place.
      - Low
      - The entry holds that beat through the drain.
-     - ``test=drain`` (planned), ``make model``
+     - ``test=drain`` (a miss), ``make model``
    * - 16
      - A stalled x read needs the memory output to hold while the read
        enable is low, and a masked write must keep the other half of the
        word. Neither was stated for the memory model.
      - Low
      - The memory model and the specification state both.
-     - ``test=windows`` (planned), ``test=hazards`` (planned), ``make model``
+     - ``test=windows`` (passes), ``test=hazards`` (passes), ``make model``
        for the masked write
    * - 17
      - Holding ``scan_en`` by case analysis in the flow leaves the chain
@@ -227,7 +230,7 @@ A second review of the plan added the four cases below.
      - ``reset_sync`` passes assertion as well as release through its
        flip-flops, and its last register drives the synchronous resets, the
        clock gates and the output gates as timed paths.
-     - ``test=core_reset`` (planned), ``test=ring_reset`` (planned)
+     - ``test=core_reset`` (a miss), ``test=ring_reset`` (passes)
    * - 19
      - ``0x3F7FFFFF x 0x00800000`` is added to a cleared row. Ordinary
        binary32 arithmetic followed by a flush rounds the exact product
@@ -239,7 +242,7 @@ A second review of the plan added the four cases below.
      - Inputs are flushed first. Results are rounded to 24 bits with an
        unbounded exponent and then flushed below 2\ :sup:`-126` to zero of
        the same sign. Every NaN result is 0x7FC00000.
-     - ``test=special`` (planned)
+     - ``test=special`` (passes)
    * - 20
      - The core raises a status request, and a core reset lowers it and
        clears the status after the request has entered the ring's
@@ -250,7 +253,7 @@ A second review of the plan added the four cases below.
      - The status holding register is left out of the core reset, which
        clears only the request, and it is not reloaded until the bank clear
        after the reset has ended.
-     - ``test=core_reset`` (planned)
+     - ``test=core_reset`` (a miss)
    * - 21
      - The count is 8, row block N is draining, and the skid register already
        holds the first beat of N+1 when a count of 5 arrives. Whether N+1
@@ -260,4 +263,4 @@ A second review of the plan added the four cases below.
      - The count is latched when a row block's first beat leaves the entry
        for the lanes, so a held beat runs on the new count. ``STATUS[15:0]``
        shows the count in use.
-     - ``test=ring`` (planned), ``test=drain`` (planned)
+     - ``test=ring`` (passes), ``test=drain`` (a miss)
