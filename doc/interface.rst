@@ -297,8 +297,9 @@ R + 129                ``nz_ready`` rises, the first beat can be taken at R + 13
 =====================  =======================================================
 
 
-A core reset alone discards the row block in progress: beats taken, products
-in flight, partial sums, drain beats not yet taken and both x windows. The
+A core reset alone discards the row block in progress, with its beats taken,
+products in flight, partial sums, drain beats not yet taken and both x
+windows. The
 count in use returns to 1. During the clear the core fetches the current
 ``COL_BLOCKS`` from the ring. Should the ring be held in reset until a row
 block starts, that row block runs on a count of 1. The fabric then starts again with the first

@@ -148,9 +148,9 @@ while the queue has fewer free entries.
 ----------------------
 
 The advance value is computed one cycle ahead of the edge it controls. It
-looks at the products that will sit in M3 after the coming edge: those now
-in M2 if the lanes advance at the coming edge, or the untaken ones in M3 if
-they do not. Each lane carries ``row[1:0]`` down from the entry for this.
+looks at the products that will sit in M3 after the coming edge, which are
+those now in M2 if the lanes advance at the coming edge, or the untaken ones
+in M3 if they do not. Each lane carries ``row[1:0]`` down from the entry for this.
 For each bank the count used is the queue count after the coming edge, which
 adds the products taken at that edge and subtracts an issue decided in the
 current cycle. No issue is assumed at the edge that the new value controls.
@@ -436,6 +436,13 @@ The core's status holding register is not reset by a core reset, so a status
 request that was already in the ring's synchronizer when the reset came still
 delivers the held data whole.
 
+Every path into a synchronizer's first flip-flop, and every path from held
+data to the register that captures it, is bounded to one core period
+(1,176 ps) without a hold check, because the two clocks are unrelated. The
+capture comes two or more cycles of the capturing clock after the request
+reaches its synchronizer, so this bound keeps the data well ahead of it. The
+reset pins are bounded the same way.
+
 
 14 Floorplan
 ============
@@ -655,7 +662,7 @@ Writing the models settled these points:
 17.4 What the models leave out
 ------------------------------
 
-The models leave out these parts, which the testbench covers:
+The models leave out these parts:
 
 * core and ring resets, the ring crossings and the settings transfer, since
   the count is a constant in each model,
