@@ -210,26 +210,30 @@ module spmv_engine
   // ==========================================================================
 
   logic [3:0]       bank_idle;
+  logic             memory_owned;
   logic             drain_read;
+  logic [6:0]       drain_read_address;
   logic             drain_write;
-  logic [6:0]       drain_address;
+  logic [6:0]       drain_write_address;
   logic [3:0][63:0] bank_read_data;
 
   for (genvar b = 0; b < BANKS; b++) begin : banks
     row_bank bank (
-      .clk           (clk),
-      .reset         (reset),
-      .scan_en       (scan_en),
-      .take          (take[b]),
-      .lane_product  (lane_product),
-      .lane_row      (lane_row),
-      .queue_count   (queue_count[b]),
-      .issue_now     (issue_now[b]),
-      .idle          (bank_idle[b]),
-      .drain_read    (drain_read),
-      .drain_write   (drain_write),
-      .drain_address (drain_address),
-      .read_data     (bank_read_data[b])
+      .clk                 (clk),
+      .reset               (reset),
+      .scan_en             (scan_en),
+      .take                (take[b]),
+      .lane_product        (lane_product),
+      .lane_row            (lane_row),
+      .queue_count         (queue_count[b]),
+      .issue_now           (issue_now[b]),
+      .idle                (bank_idle[b]),
+      .memory_owned        (memory_owned),
+      .drain_read          (drain_read),
+      .drain_read_address  (drain_read_address),
+      .drain_write         (drain_write),
+      .drain_write_address (drain_write_address),
+      .read_data           (bank_read_data[b])
     );
   end
 
@@ -242,9 +246,11 @@ module spmv_engine
     .reset               (reset),
     .row_block_end_taken (row_block_end_taken),
     .bank_idle           (bank_idle),
+    .memory_owned        (memory_owned),
     .drain_read          (drain_read),
+    .drain_read_address  (drain_read_address),
     .drain_write         (drain_write),
-    .drain_address       (drain_address),
+    .drain_write_address (drain_write_address),
     .read_data           (bank_read_data),
     .y_valid             (y_valid),
     .y_ready             (y_ready),
