@@ -21,6 +21,7 @@ M4_OFFSET        = 12
 M5_PITCH         = 48
 M5_OFFSET        = 12
 MACRO_PIN_CENTRE = 60          # lowest M4 pin centre above the macro origin
+MACRO_BACK_GAP   = 36          # M1 to M3 obstructions of a pair keep apart
 
 # ----------------------------------------------------------------------------
 # Floorplan targets
@@ -129,11 +130,23 @@ def place_memories(x_memories, sum_memories, core, macro_size):
     # Each pair is centred over the two lanes or banks that use it, then
     # moved as little as needed to leave every channel its rows.
     macro_width, macro_height = macro_size
-    back_to_back = snap_up(macro_width, SITE_WIDTH)
+    back_to_back = snap_up(macro_width + MACRO_BACK_GAP, SITE_WIDTH)
     pair_width = back_to_back + macro_width
     edge_gap = snap_up(MIN_CHANNEL + MACRO_HALO, SITE_WIDTH)
     pair_gap = snap_up(MIN_CHANNEL + 2 * MACRO_HALO, SITE_WIDTH)
     core_width = core[2] - core[0]
+
+    # The router reaches a pin column through the nearest M5 track. Where
+    # that track lies inside the memory, the via's M4 patch runs into the
+    # memory's supply pins (end-of-line and spacing faults at every pin), so
+    # each pair is moved by whole sites until the nearest track to each pin
+    # edge lies outside it.
+    def pins_clear(left):
+        west_edge = core[0] + left
+        east_edge = west_edge + back_to_back + macro_width
+        west_offset = (west_edge - M5_OFFSET) % M5_PITCH
+        east_offset = (east_edge - M5_OFFSET) % M5_PITCH
+        return 0 < west_offset < M5_PITCH // 2 and east_offset > M5_PITCH // 2
 
     lefts = []
     for pair in range(4):
@@ -142,10 +155,14 @@ def place_memories(x_memories, sum_memories, core, macro_size):
     lowest = edge_gap
     for pair in range(4):
         lefts[pair] = max(lefts[pair], lowest)
+        while not pins_clear(lefts[pair]):
+            lefts[pair] += SITE_WIDTH
         lowest = lefts[pair] + snap_up(pair_width, SITE_WIDTH) + pair_gap
     highest = core_width - edge_gap - snap_up(pair_width, SITE_WIDTH)
     for pair in reversed(range(4)):
         lefts[pair] = min(lefts[pair], highest)
+        while not pins_clear(lefts[pair]):
+            lefts[pair] -= SITE_WIDTH
         highest = lefts[pair] - pair_gap - snap_up(pair_width, SITE_WIDTH)
         if lefts[pair] < edge_gap:
             sys.exit("floorplan: the core is too narrow for the memory channels")

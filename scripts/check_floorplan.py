@@ -186,7 +186,7 @@ def check_macros(design, core, halo, sizes):
             check(box[4] == wanted, f"memory {name} is {box[4]}, want {wanted} (pins facing out)")
             if index % 2 == 1:
                 back_gap = box[0] - boxes[index - 1][2]
-                check(-0.001 <= back_gap < 0.06, f"pair ending at {name} is not back to back")
+                check(0.018 <= back_gap < 0.1, f"pair ending at {name} is not back to back")
         between = (boxes[1][2] + halo, boxes[2][0] - halo)
         outer = (core[0], boxes[0][0] - halo) if side == "west" else (boxes[3][2] + halo, core[2])
         for low, high in (between, outer):
