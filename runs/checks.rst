@@ -43,58 +43,83 @@ netlist simulations take the kit's RVT cell models in place, and LVT and SLVT
 wrappers of them that ``scripts/vt_cell_models.py`` writes under
 ``build/checks``.
 
-2 Results on the intermediate databases
-=======================================
+2 Results
+=========
 
-No routed database existed when the checks were written. They were run on the
-synthesized netlist, on a throwaway stitch of it (the layout's own scan
-scripts on a random placement) and on the database after the clock tree, with
-placement-estimated wires. The figures are given below.
+The checks were run on the synthesized netlist, on the database after the
+clock tree (wires estimated from placement) and on the first clean routed
+database (``5_route.odb``, parasitics extracted with the platform's rules as
+the flow's final report does). All three come from the same synthesized
+netlist (24,496 cells, queue depth 6). The figures are given below.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Synthesized netlist
-     - After the clock tree
+     - Synthesized
+     - Clock tree
+     - Routed
    * - Stage M1 / M2 / M3 (ps)
-     - 1,292 / 1,291 / 1,144 (ideal wires, no tree)
+     - 1,292 / 1,291 / 1,144
      - 1,047 / 1,056 / 970
+     - 1,059 / 1,068 / 1,001
    * - Stage A1 / A2 / A3 (ps)
      - 1,535 / 1,564 / 1,483
      - 1,065 / 1,057 / 1,063
+     - 1,080 / 1,077 / 1,035
    * - Stage spread (ps), bar 141
-     - 420 (fail, no buffering yet)
-     - 95 (pass)
+     - 420 (fail)
+     - 95
+     - 79
    * - ``clk`` insertion min / mean / max at SS (ps)
      - no tree
-     - 219 / 228 / 347, skew 127
+     - 219 / 228 / 347
+     - 220 / 228 / 240
+   * - ``clk`` skew at SS / FF (ps)
+     - no tree
+     - 127 / 67
+     - 20 / 14
    * - ``clk`` insertion min / mean / max at FF (ps)
      - no tree
-     - 121 / 129 / 188, skew 67
+     - 121 / 129 / 188
+     - 124 / 130 / 138
    * - ``ring_clk`` insertion min / mean / max at SS (ps)
      - no tree
-     - 81 / 82 / 83, skew 2
-   * - Register files' ``clk`` insertion at SS (ps)
+     - 81 / 82 / 83
+     - 74 / 76 / 78
+   * - ``ring_clk`` insertion at FF (ps), skew SS / FF
      - no tree
-     - 208 to 452
-   * - SLVT share
-     - 0.0% (LVT 12.7% of 24,496 cells)
-     - not run
+     - 43 to 45, 2 / 2
+     - 40 to 44, 3 / 3
+   * - Register files' ``clk`` insertion at SS / FF (ps)
+     - no tree
+     - 208 to 452 / 156 to 289
+     - 152 to 270 / 93 to 154
+   * - SLVT / LVT share
+     - 0.0% / 12.7% of 24,496
+     - 0.0% / 16.4% of 29,989
+     - 0.0% / 15.9% of 29,075
    * - Scan shift, 17 chains (16 of 298 or 299, ring 115)
      - pass (throwaway stitch)
      - pass
+     - pass, 3 seeds
    * - Reset X check
-     - pass; fails on the stitched netlists
-     - fails
+     - pass on the RTL, seeds 1 to 3
+     - fail, ``scan_out``
+     - fail, ``scan_out``
 
-The reset X check fails on every stitched netlist because ``scan_out`` is the
-last flip-flop of its chain, and most chains end on a datapath register that
-no reset clears. After the clock tree, ``scan_out[15:0]`` read
-``xx1x1xx1xx1xxxxx`` in all 413 samples. Gating each ``scan_out`` with
-``scan_en`` at the stitch, or ending each chain on a register with a reset,
-would clear it. The RTL passes at seeds 1 to 4, with ``nz_ready`` rising after
-the bank clear and ``ring_out_frame`` at zero.
+The synthesized netlist has no buffering and an ideal clock, so its stage
+delays carry unbuffered fanout and only show that the check can fail. Every
+stage of the routed database is within 79 ps of the others, but each is
+above the 940 ps that the plan gives a stage.
+
+The reset X check fails on every stitched netlist, and only on ``scan_out``.
+The port is the last flip-flop of its chain, and most chains end on a
+datapath register that no reset clears. On the routed netlist
+``scan_out[15:0]`` was unknown in all 413 samples, while ``nz_ready``,
+``x_ready``, ``y_valid``, ``y_last``, ``ring_out_valid`` and ``scan_out[16]``
+were known throughout. Gating each ``scan_out`` with ``scan_en`` at the stitch,
+or ending each chain on a register with a reset, will clear it.
 
 3 Failure on a bad input
 ========================
