@@ -94,6 +94,15 @@ output_ns = [0.0, 2.5]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
+# Scan ports in the functional mode carry no data and take the fabric budget
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
 # ============================================================================
 # Scan
 # ============================================================================
