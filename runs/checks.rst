@@ -104,14 +104,15 @@ netlist (24,496 cells, queue depth 6). The figures are given below.
      - pass
      - pass, 3 seeds
    * - Reset X check
-     - pass on the RTL, seeds 1 to 3
+     - pass on the RTL and the unstitched netlist, seeds 1 to 3
      - fail, ``scan_out``
      - fail, ``scan_out``
 
 The synthesized netlist has no buffering and an ideal clock, so its stage
 delays carry unbuffered fanout and only show that the check can fail. Every
 stage of the routed database is within 79 ps of the others, but each is
-above the 940 ps that the plan gives a stage.
+above the 940 ps of logic and wire that the Ucluelet-SpMV engine
+specification, Timing budgets, allows a stage.
 
 The reset X check fails on every stitched netlist, and only on ``scan_out``.
 The port is the last flip-flop of its chain, and most chains end on a
