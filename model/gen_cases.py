@@ -264,6 +264,11 @@ SPECIAL_ROWS = [
     [(0x5F800000, 0x5F000000)],
     [(0x3F800000, 0xFFC00000), (0x3F800000, 0x3F800000)],
     [(0x80000000, 0x80000000), (0x80000000, 0x3F800000)],
+    [(0x3FC00000, 0x3F800003)],
+    [(0x3FC00000, 0x3F800001)],
+    [(0xBFC00000, 0x3F800007)],
+    [(0x3FC00000, 0x3FAAAAA9)],
+    [(0x3FC00000, 0x00800003)],
 ]
 
 SPECIAL_VALUES = [
@@ -271,6 +276,7 @@ SPECIAL_VALUES = [
     0x00800001, 0x00B4FA95, 0x00F80000, 0x3F7FFFFF, 0x3F350F52, 0x3F042108,
     0x3F800000, 0xBF800000, 0x7F7FFFFF, 0xFF7FFFFF, 0x7F800000, 0xFF800000,
     0x7FC00000, 0x7F800001, 0xFFFFFFFF, 0x33800000, 0x4B800000, 0x5F800000,
+    0x3FC00000, 0x3F800003, 0xBF800005,
 ]
 
 
@@ -391,10 +397,45 @@ def fp_operands(rng):
     return a, (b & 0x807FFFFF) | (exponent_b << 23)
 
 
+def multiply_tie(rng, rounds_up):
+    # odd parts whose product has 25 bits leave exactly half an ulp
+    while True:
+        width = rng.randint(2, 23)
+        factor = rng.getrandbits(width - 2) << 1 | 1 | 1 << (width - 1)
+        low = -(-(1 << 24) // factor) | 1
+        high = min(((1 << 25) - 1) // factor, (1 << 24) - 1)
+        if low > high:
+            continue
+        other = rng.randrange(low, high + 1) | 1
+        product = factor * other
+        if product.bit_length() != 25 or (product >> 1) & 1 != rounds_up:
+            continue
+        significand_a = factor << (24 - width)
+        significand_b = other << (24 - other.bit_length())
+        result = rng.choice((rng.randint(-1, 2), rng.randint(252, 255), rng.randint(1, 254)))
+        exponent_a = rng.randint(max(1, result - 127), min(254, result + 126))
+        exponent_b = result + 127 - exponent_a
+        a = rng.getrandbits(1) << 31 | exponent_a << 23 | significand_a & 0x7FFFFF
+        b = rng.getrandbits(1) << 31 | exponent_b << 23 | significand_b & 0x7FFFFF
+        return a, b
+
+
+def tie_operands(rng):
+    # 1.5 times odd significands, then ties of random width either way
+    pairs = []
+    for low_bits in range(1, 32, 2):
+        for sign in (0, 1):
+            pairs.append((sign << 31 | 0x3FC00000, 0x3F800000 | low_bits))
+            pairs.append((0x3FC00000, sign << 31 | 0x00800000 | low_bits))
+    pairs += [multiply_tie(rng, count % 2) for count in range(512)]
+    return pairs
+
+
 def fp_vectors():
     rng = random.Random(10)
     pairs = [(a, b) for a in FP_EDGES for b in FP_EDGES]
     pairs += [fp_operands(rng) for _ in range(8192)]
+    pairs += tie_operands(random.Random(12))
     return [(a, b, multiply(a, b), add(a, b)) for a, b in pairs]
 
 
