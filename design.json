@@ -30,10 +30,11 @@
     "files": ["tb/models/fakeregfile_128x64.sv", "tb/bench_pkg.sv", "tb/handshake_monitor.sv", "tb/spmv_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency", "+test=hazards", "+test=backpressure", "+test=windows",
-                 "+test=special", "+test=drain", "+test=core_reset", "+test=ring_reset", "+test=ring"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=hazards", "+test=backpressure",
+                 "+test=windows", "+test=special", "+test=core_reset", "+test=ring_reset",
+                 "+test=ring", "+test=drain", "+test=hazards +seed=2", "+test=windows +seed=2"]
   },
   "spec": "doc/spec.rst",
   "model": "model/engine.py",
