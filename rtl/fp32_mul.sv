@@ -5,6 +5,7 @@
 module fp32_mul (
   input  logic        clk,
   input  logic [31:0] a,
+  input  logic [31:0] a_copy,
   input  logic [31:0] b,
   output logic [31:0] result
 );
@@ -26,6 +27,7 @@ module fp32_mul (
   logic        a_nan;
   logic        b_nan;
   logic [23:0] a_significand;
+  logic [23:0] a_copy_significand;
   logic [23:0] b_significand;
 
   assign a_exponent_zero = (a[30:23] == 8'd0);
@@ -39,6 +41,7 @@ module fp32_mul (
   assign a_nan = a_exponent_ones & ~a_fraction_zero;
   assign b_nan = b_exponent_ones & ~b_fraction_zero;
   assign a_significand = {1'b1, a[22:0]};
+  assign a_copy_significand = {1'b1, a_copy[22:0]};
   assign b_significand = {1'b1, b[22:0]};
 
   logic        m1_sign;
@@ -57,7 +60,7 @@ module fp32_mul (
     m1_zero         <= a_exponent_zero | b_exponent_zero;
     m1_exponent     <= {2'b00, a[30:23]} + {2'b00, b[30:23]} - 10'd127;
     m1_product_low  <= a_significand * b_significand[11:0];
-    m1_product_high <= a_significand * b_significand[23:12];
+    m1_product_high <= a_copy_significand * b_significand[23:12];
   end
 
   // ==========================================================================

@@ -91,6 +91,7 @@ module lane
   logic [ROW_BITS-1:0] operand_row;
   logic                operand_row_block_end;
   logic [31:0]         operand_value;
+  logic [31:0]         operand_value_copy;
   logic [31:0]         operand_x;
 
   always_ff @(posedge gated_clk) begin
@@ -109,6 +110,13 @@ module lane
     operand_x     <= read_odd ? x_word[63:32] : x_word[31:0];
   end
 
+  // Second copy of the value register, which feeds the upper partial
+  // product alone. Placed timing had the value bits' fanout across both
+  // halves of the multiplier array as the latest paths into M1.
+  always_ff @(posedge gated_clk) begin
+    operand_value_copy <= read_value;
+  end
+
   // ==========================================================================
   // Edges 3 to 5: multiplier and sideband
   // ==========================================================================
@@ -122,6 +130,7 @@ module lane
   fp32_mul multiplier (
     .clk    (gated_clk),
     .a      (operand_value),
+    .a_copy (operand_value_copy),
     .b      (operand_x),
     .result (m3_product)
   );

@@ -22,6 +22,7 @@ module fp32_unit_tb;
   fp32_mul u_mul (
     .clk    (clk),
     .a      (a),
+    .a_copy (a),
     .b      (b),
     .result (product)
   );
