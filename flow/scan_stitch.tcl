@@ -148,6 +148,9 @@ proc remove_dead_drivers {net} {
   }
 }
 
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $chain_file "# chain  position  flop (scan data is inverted at every flop)"
 
@@ -163,12 +166,24 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     incr position
   }
 
-  # The netlist ties every scan output low; move the port to the chain
+  # The last QN is unknown after reset where that flop has no reset, so
+  # the port takes it through an AND with scan_en and reads 0 in func.
+  lassign [$inst getLocation] x y
+  set gate     [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gate_net
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
+  # The netlist ties every scan output low; move the port to the gate
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tie_net  [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  $scan_out connect $gate_net
   remove_dead_drivers $tie_net
   puts "scan: chain $chain has $position flops"
 }
 close $chain_file
+global_connect
