@@ -44,6 +44,7 @@ export REMOVE_ABC_BUFFERS   = 0
 # ----------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)../tools/place_settings.tcl
 export PLACE_DENSITY        = 0.62
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -72,6 +73,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route.tcl
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)final_timing.tcl
 
 # The register-file abstract has no layout of its own
 export GDS_ALLOW_EMPTY      = fakeregfile.*

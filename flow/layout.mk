@@ -10,6 +10,8 @@ FLOORPLAN_DIR    = $(LAYOUT_HOME)/floorplan
 LAYOUT_RESULTS   = $(LAYOUT_HOME)/results/asap7/spmv_engine/base
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 
+include tools/layout.mk
+
 # The stock list without SDFH, so that scan flops can be resized, and
 # without the flop that has no scan twin
 LAYOUT_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
@@ -29,7 +31,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
 
 .PHONY: floorplan place cts grt route finish placed-def placed-netlist
-.PHONY: layout-image check-floorplan power-sources timing-report
+.PHONY: layout-image check-floorplan power-sources timing-report register-copies
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -78,13 +80,18 @@ finish: $(LAYOUT_INPUTS)
 # Views and checks
 # ----------------------------------------------------------------------------
 
+STAGE ?= 3_place
+
 placed-def placed-netlist: place
 	LAYOUT_RESULTS=$(LAYOUT_RESULTS) LAYOUT_HOME=$(LAYOUT_HOME) $(OPENROAD_EXE) -no_init -exit -threads $(LAYOUT_THREADS) \
 	  -log $(LAYOUT_HOME)/export_placed.log flow/export_view.tcl \
 	  || { echo "export of the placed view failed"; exit 1; }
 
+# Registers copied from placed timing, as make register-copies STAGE=6_final
+register-copies: $(LAYOUT_INPUTS)
+	$(call register_copies,$(STAGE),$(LAYOUT_HOME)/register_copies_$(STAGE).txt)
+
 # Slack and worst paths of one saved stage, as make timing-report STAGE=4_cts
-STAGE ?= 3_place
 timing-report: $(LAYOUT_INPUTS)
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) \
 	  REPORT_STAGE=$(STAGE) RUN_LOG_NAME_STEM=timing_$(STAGE)
