@@ -46,81 +46,89 @@ wrappers of them that ``scripts/vt_cell_models.py`` writes under
 2 Results
 =========
 
-The checks were run on the synthesized netlist, on the database after the
-clock tree (wires estimated from placement) and on the first clean routed
-database (``5_route.odb``, parasitics extracted with the platform's rules as
-the flow's final report does). All three come from the same synthesized
-netlist (24,496 cells, queue depth 6). The figures are given below.
+The checks were run on three databases: the first synthesized netlist
+(24,496 cells, queue depth 6), the first clean routed database made from it
+(``5_route.odb``, parasitics extracted with the platform's rules as the flow's
+final report does), and the final database of the second netlist, synthesized
+for 850 ps at queue depth 8 with the scan outputs gated by ``scan_en``
+(``6_final``, ``make checks``). The figures are given below.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Synthesized
-     - Clock tree
-     - Routed
+     - First netlist
+     - First routed
+     - Second, final
    * - Stage M1 / M2 / M3 (ps)
      - 1,292 / 1,291 / 1,144
-     - 1,047 / 1,056 / 970
      - 1,059 / 1,068 / 1,001
+     - 1,039 / 864 / 956
    * - Stage A1 / A2 / A3 (ps)
      - 1,535 / 1,564 / 1,483
-     - 1,065 / 1,057 / 1,063
      - 1,080 / 1,077 / 1,035
+     - 990 / 933 / 975
    * - Stage spread (ps), bar 141
      - 420 (fail)
-     - 95
      - 79
+     - 175 (fail)
    * - ``clk`` insertion min / mean / max at SS (ps)
      - no tree
-     - 219 / 228 / 347
      - 220 / 228 / 240
+     - 215 / 223 / 237
    * - ``clk`` skew at SS / FF (ps)
      - no tree
-     - 127 / 67
      - 20 / 14
+     - 22 / 15
    * - ``clk`` insertion min / mean / max at FF (ps)
      - no tree
-     - 121 / 129 / 188
      - 124 / 130 / 138
-   * - ``ring_clk`` insertion min / mean / max at SS (ps)
+     - 122 / 127 / 137
+   * - ``ring_clk`` insertion at SS / FF (ps)
      - no tree
-     - 81 / 82 / 83
-     - 74 / 76 / 78
-   * - ``ring_clk`` insertion at FF (ps), skew SS / FF
+     - 74 to 78 / 40 to 44
+     - 78 to 79 / 42 to 44
+   * - ``ring_clk`` skew at SS / FF (ps)
      - no tree
-     - 43 to 45, 2 / 2
-     - 40 to 44, 3 / 3
+     - 3 / 3
+     - 2 / 1
    * - Register files' ``clk`` insertion at SS / FF (ps)
      - no tree
-     - 208 to 452 / 156 to 289
      - 152 to 270 / 93 to 154
+     - 252 to 294 / 146 to 166
    * - SLVT / LVT share
      - 0.0% / 12.7% of 24,496
-     - 0.0% / 16.4% of 29,989
      - 0.0% / 15.9% of 29,075
-   * - Scan shift, 17 chains (16 of 298 or 299, ring 115)
-     - pass (throwaway stitch)
-     - pass
-     - pass, 3 seeds
-   * - Reset X check
-     - pass on the RTL and the unstitched netlist, seeds 1 to 3
-     - fail, ``scan_out``
-     - fail, ``scan_out``
+     - 0.0% / 10.1% of 34,821
+   * - Scan shift, 17 chains
+     - pass (throwaway stitch, 298 or 299 and 115)
+     - pass (298 or 299 and 115)
+     - pass (336 or 337 and 115)
+   * - Reset X check, seeds 1 to 3
+     - pass on the RTL and the netlist
+     - fail, ``scan_out[15:0]``
+     - pass on the RTL and the netlist
 
-The synthesized netlist has no buffering and an ideal clock, so its stage
-delays carry unbuffered fanout and only show that the check can fail. Every
-stage of the routed database is within 79 ps of the others, but each is
-above the 940 ps of logic and wire that the Ucluelet-SpMV engine
-specification, Timing budgets, allows a stage.
+The first synthesized netlist has no buffering and an ideal clock, so its
+stage delays carry unbuffered fanout and only show that the check can fail.
+A run after the clock tree, with wires estimated from placement, gave a
+spread of 95 ps, and a ``clk`` skew of 127 ps before each register file got
+its own clock buffer.
 
-The reset X check fails on every stitched netlist, and only on ``scan_out``.
-The port is the last flip-flop of its chain, and most chains end on a
-datapath register that no reset clears. On the routed netlist
-``scan_out[15:0]`` was unknown in all 413 samples, while ``nz_ready``,
-``x_ready``, ``y_valid``, ``y_last``, ``ring_out_valid`` and ``scan_out[16]``
-were known throughout. Gating each ``scan_out`` with ``scan_en`` at the stitch,
-or ending each chain on a register with a reset, will clear it.
+The final database misses the stage balance. Its multiply stage M1 is the
+longest at 1,039 ps (lane 3, ``operand_x[14]`` to ``m1_product_high[26]``),
+and M2 the shortest at 864 ps (lane 3, ``m1_product_low[12]`` to
+``m2_middle[7]``). Synthesis for 850 ps shortened M2 to the lower product sum
+alone while M1 keeps the partial products and the operand fanout. Moving part
+of the partial-product reduction from M1 into M2 would close the gap. Every
+stage of the first routed database lay within 79 ps of the others, but above
+the 940 ps of logic and wire that the Ucluelet-SpMV engine specification,
+Timing budgets, allows a stage.
+
+The reset X check failed on the first stitched netlists, and only on
+``scan_out``, because each chain ended on a datapath register that no reset
+clears. ``scan_out[15:0]`` was unknown in all 413 samples. The layout now
+gates each ``scan_out`` with ``scan_en``, and the final netlist passes.
 
 3 Failure on a bad input
 ========================
