@@ -118,9 +118,9 @@ its own clock buffer.
 The final database misses the stage balance. Its multiply stage M1 is the
 longest at 1,039 ps (lane 3, ``operand_x[14]`` to ``m1_product_high[26]``),
 and M2 the shortest at 864 ps (lane 3, ``m1_product_low[12]`` to
-``m2_middle[7]``). Synthesis for 850 ps shortened M2 to the lower product sum
-alone while M1 keeps the partial products and the operand fanout. Moving part
-of the partial-product reduction from M1 into M2 would close the gap. Every
+``m2_middle[7]``). M2 holds only the lower product sum, while M1 holds the
+partial products and the fanout of the operand registers. Moving part of the
+partial-product reduction from M1 into M2 would close the gap. Every
 stage of the first routed database lay within 79 ps of the others, but above
 the 940 ps of logic and wire that the Ucluelet-SpMV engine specification,
 Timing budgets, allows a stage.
