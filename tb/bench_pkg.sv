@@ -395,6 +395,35 @@ package bench_pkg;
       end_row_block();
     endfunction
 
+    // Products given bit for bit, one x column each, and the sums that the
+    // listed rows must drain. Every other row drains +0.
+    function void listed_row_block(logic [31:0] values[$], logic [31:0] xs[$], int rows[$],
+                                   logic [31:0] sums[int]);
+      logic [31:0]  x_words[WINDOW_COLUMNS];
+      logic [127:0] beat;
+      bit           last;
+      begin_row_block();
+      for (int column = 0; column < WINDOW_COLUMNS; column++) begin
+        x_words[column] = (column < xs.size()) ? xs[column] : next_random();
+      end
+      for (int j = 0; j < X_BEATS; j++) begin
+        x_beats.push_back({x_words[2 * j + 1], x_words[2 * j]});
+      end
+      for (int i = 0; i < values.size(); i++) begin
+        last = (i == values.size() - 1);
+        entries.push_back(make_entry(values[i], rows[i], i, last, 1'b1));
+        if (last || entries.size() == LANES) begin
+          close_beat(last);
+        end
+      end
+      for (int k = 0; k < ROWS_PER_BLOCK / 4; k++) begin
+        for (int word = 0; word < 4; word++) begin
+          beat[32 * word +: 32] = sums.exists(4 * k + word) ? sums[4 * k + word] : 32'h0000_0000;
+        end
+        y_beats.push_back(beat);
+      end
+    endfunction
+
     // Empty, one-product and ordinary column blocks in random order
     function void window_row_block(int column_blocks);
       int  kind;

@@ -111,6 +111,10 @@ endtask
 // ============================================================================
 
 task automatic run_hazards();
+  // Counterexamples of the bank ordering model, replayed as they were found
+  run_case("ordering", 1'b0);
+  expect_status(1, STATE_ACCUMULATING, 1, "after the ordering case");
+
   run_case("hazards", 1'b0);
   for (int bank = 0; bank < BANKS; bank++) begin
     stim.bank_flood_row_block(bank, 1);
@@ -126,8 +130,8 @@ task automatic run_hazards();
   // The same under random stalls
   nz_stall_percent = 30;
   x_stall_percent  = 30;
-  drain_rate_check = 1'b0;
   y_mode           = Y_RANDOM;
+  run_case("ordering", 1'b0);
   stim.random_row_block(1, 500, 0, 31, 10);
   stim.bank_flood_row_block(2, 1);
   wait_traffic_done();
@@ -139,7 +143,6 @@ endtask
 
 task automatic run_backpressure();
   int ends_before;
-  drain_rate_check    = 1'b0;
   nz_stall_percent    = 30;
   nz_withdraw_percent = 10;
   x_stall_percent     = 40;
@@ -216,8 +219,46 @@ endtask
 // ============================================================================
 
 task automatic run_special();
+  logic [31:0] values[$];
+  logic [31:0] xs[$];
+  int          rows[$];
+  logic [31:0] sums[int];
+
   run_case("special", 1'b1);
   expect_status(int'(case_size[3]), STATE_ACCUMULATING, drained_since_reset, "after the special values");
+
+  // Boundary results, rounded before the flush
+  values = '{32'h3F7F_FFFF, 32'h3F11_8E00, 32'h80C0_0000, 32'h0080_0000, 32'hBF7F_FFFF,
+             32'h3FC0_0000, 32'h3FC0_0000, 32'hBFC0_0000, 32'h7F7F_FFFF, 32'h7F80_0000,
+             32'h3F80_0000, 32'hBF80_0000};
+  xs     = '{32'h0080_0000, 32'h00E1_2000, 32'h3F80_0000, 32'h3F80_0000, 32'h0080_0000,
+             32'h3F80_0003, 32'h3F80_0001, 32'h3F80_0007, 32'h4000_0000, 32'h0000_0001,
+             32'h3F80_0000, 32'h3F80_0000};
+  rows   = '{5, 6, 7, 7, 7, 8, 9, 10, 11, 12, 13, 13};
+
+  // Flushed below 2^-126 after rounding
+  sums[5]  = 32'h0000_0000;
+
+  // A tie that rounds up to 2^-126 is kept
+  sums[6]  = 32'h0080_0000;
+
+  // Flushed sum and flushed product keep their signs
+  sums[7]  = 32'h8000_0000;
+
+  // Multiply ties to even, down and up
+  sums[8]  = 32'h3FC0_0004;
+  sums[9]  = 32'h3FC0_0002;
+  sums[10] = 32'hBFC0_000A;
+
+  // Overflow, zero times infinity, cancellation
+  sums[11] = 32'h7F80_0000;
+  sums[12] = 32'h7FC0_0000;
+  sums[13] = 32'h0000_0000;
+
+  set_col_blocks(1);
+  stim.listed_row_block(values, xs, rows, sums);
+  wait_traffic_done();
+  expect_status(1, STATE_ACCUMULATING, drained_since_reset, "after the boundary results");
 endtask
 
 // ============================================================================
@@ -236,7 +277,6 @@ task automatic run_drain();
   stim.random_row_block(1, 12, 0, 1023, 0);
   wait_traffic_done();
 
-  drain_rate_check = 1'b0;
   y_mode = Y_TOGGLE;
   stim.full_row_block();
   stim.random_row_block(1, 40, 0, 1023, 0);
@@ -261,46 +301,115 @@ endtask
 // test=core_reset
 // ============================================================================
 
-bit  status_polling  = 1'b0;
-bit  core_clearing   = 1'b0;
-bit  status_post_seen = 1'b0;
-int  status_expected_count = 2;
-int  status_drained_before = 0;
+localparam int STAGE_TRAFFIC = 0;
+localparam int STAGE_CLEAR   = 1;
+localparam int STAGE_AFTER   = 2;
 
-// Reads STATUS back to back while a core reset goes by. Every value must be
-// whole: the count, a real state, and the old row-block count until the
-// clear has ended. STATUS[18] may rise, because the core fetches its count.
+// Ring cycles for a status transfer in flight at a reset to land, and for
+// STATUS to follow the core
+localparam int STATUS_SETTLE_CYCLES = 8;
+localparam int STATUS_LAG_CYCLES    = 12;
+
+bit          status_polling        = 1'b0;
+bit          status_poll_busy      = 1'b0;
+int          status_stage          = STAGE_TRAFFIC;
+realtime     status_stage_time     = 0.0;
+int          status_expected_count = 2;
+int          status_drained_before = 0;
+logic [31:0] status_held           = '0;
+bit          status_held_valid     = 1'b0;
+bit          status_count_one_seen = 1'b0;
+bit          status_fetched_seen   = 1'b0;
+
+// Bit 18 is the ring's own settings flag, which the fetch raises.
+function automatic logic [31:0] core_status(logic [31:0] status);
+  return status & ~32'h0004_0000;
+endfunction
+
+function automatic bit status_whole(logic [31:0] status);
+  int drained;
+  drained = int'(status[31:20]);
+  return status[19] == 1'b0 && (status[17:16] == STATE_ACCUMULATING || status[17:16] == STATE_DRAINING)
+         && status[15:0] == 16'(status_expected_count)
+         && (drained == status_drained_before || drained == status_drained_before + 1);
+endfunction
+
+// Reads STATUS back to back while a core reset goes by. Until the clear has
+// ended every value is a whole status from before the reset, and it stops
+// changing once a transfer in flight at the reset has landed. After the clear
+// the ring shows count 1, state 1 and no row blocks, until the next row
+// block's first beat has entered the lanes and the fetched count is in use.
 task automatic poll_status();
   logic [31:0] status;
-  int          drained;
+  int          stage_issued;
+  realtime     issued;
+  realtime     lag;
+  lag = STATUS_LAG_CYCLES * RING_PERIOD_NS;
+  status_poll_busy = 1'b1;
   while (status_polling) begin
+    stage_issued = status_stage;
+    issued       = $realtime;
     ring_read(ADDRESS_STATUS, status);
-    drained = int'(status[31:20]);
-    if (status[19] != 1'b0 || !(status[17:16] == STATE_ACCUMULATING || status[17:16] == STATE_DRAINING)) begin
-      fail($sformatf("STATUS %h around a core reset has bit 19 set or state %0d", status, status[17:16]));
+
+    if (status_stage != STAGE_AFTER) begin
+      if (!status_whole(status)) begin
+        fail($sformatf("STATUS %h around a core reset is not a whole status from before it (count %0d, %0d row blocks)",
+                       status, status_expected_count, status_drained_before));
+      end
+      if (stage_issued == STAGE_CLEAR && issued > status_stage_time + STATUS_SETTLE_CYCLES * RING_PERIOD_NS) begin
+        if (!status_held_valid) begin
+          status_held       = core_status(status);
+          status_held_valid = 1'b1;
+        end else if (core_status(status) != status_held) begin
+          fail($sformatf("STATUS changed from %h to %h during the clear after a core reset", status_held, status));
+        end
+      end
+    end else if (status_held_valid && core_status(status) == status_held && !status_count_one_seen
+                 && !status_fetched_seen && issued < status_stage_time + lag) begin
+      // Not yet reloaded
+    end else if (core_status(status) == {12'd0, 2'b00, STATE_ACCUMULATING, 16'd1}) begin
+      if (status_fetched_seen || (first_nz_edge >= 0 && issued > first_nz_time + lag)) begin
+        fail($sformatf("STATUS %h shows count 1 after the fetched count was in use", status));
+      end
+      status_count_one_seen = 1'b1;
+    end else if (status[19] == 1'b0 && status[15:0] == 16'(status_expected_count)
+                 && (status[17:16] == STATE_ACCUMULATING || status[17:16] == STATE_DRAINING)
+                 && status[31:20] <= 12'd1) begin
+      if (first_nz_edge < 0) begin
+        fail($sformatf("STATUS %h shows the fetched count before the next row block's first beat was taken", status));
+      end
+      status_fetched_seen = 1'b1;
+    end else begin
+      fail($sformatf("STATUS %h after the clear that follows a core reset", status));
     end
-    if (status[15:0] != 16'(status_expected_count)) begin
-      fail($sformatf("STATUS %h around a core reset shows count %0d, the count before it and the fetched count are %0d",
-                     status, status[15:0], status_expected_count));
-    end
-    if (!(drained == status_drained_before || drained == status_drained_before + 1 || (drained == 0 && !core_clearing))) begin
-      fail($sformatf("STATUS %h shows %0d row blocks before the clear ended, %0d were drained before the reset",
-                     status, drained, status_drained_before));
-    end
-    if (status[31:20] == 0 && status[17:0] == {2'b01, 16'(status_expected_count)}) begin
-      status_post_seen = 1'b1;
-    end
+  end
+  status_poll_busy = 1'b0;
+endtask
+
+task automatic stop_status_polling();
+  status_polling = 1'b0;
+  while (status_poll_busy) begin
+    @(posedge ring_clk);
   end
 endtask
 
+// A core reset in traffic. With hold_next the next row block is held back
+// after the clear, so that STATUS must show count 1 before its first beat and
+// the fetched count after it. Otherwise that row block is offered from inside
+// the reset, and its first beat must be taken in the first cycle after the
+// clear.
 task automatic core_reset_in_traffic(input real phase, input real low_ns, input bit during_stall,
-                                     input bit during_drain);
+                                     input bit during_drain, input bit hold_next);
+  logic [31:0] status;
   int taken_before;
   int ends_before;
   int waited;
 
   status_drained_before = drained_since_reset;
-  status_post_seen      = 1'b0;
+  status_stage          = STAGE_TRAFFIC;
+  status_held_valid     = 1'b0;
+  status_count_one_seen = 1'b0;
+  status_fetched_seen   = 1'b0;
   taken_before          = nz_taken;
 
   ends_before           = row_block_ends_taken;
@@ -340,7 +449,8 @@ task automatic core_reset_in_traffic(input real phase, input real low_ns, input 
   join_none
   repeat (6) @(posedge ring_clk);
 
-  core_clearing = 1'b1;
+  status_stage      = STAGE_CLEAR;
+  status_stage_time = $realtime;
   apply_core_reset(phase, low_ns);
   while (!core_reset) begin
     @(posedge clk);
@@ -348,38 +458,133 @@ task automatic core_reset_in_traffic(input real phase, input real low_ns, input 
   discard_traffic();
   row_block_ends_taken = 0;
 
-  // Fresh row block, offered from inside the reset
-  y_mode = Y_ALWAYS;
+  // Fresh row block, offered from inside the reset unless held
+  y_mode    = Y_ALWAYS;
+  nz_enable = !hold_next;
   stim.random_row_block(2, 700, 0, 1023, 10);
   wait_core_released();
   wait_nz_ready();
-  core_clearing = 1'b0;
-  $display("BENCH NOTE nz_ready rose %0d cycles after the core reset release", clear_cycles_seen);
-  repeat (20) @(posedge ring_clk);
-  status_polling = 1'b0;
-  repeat (4) @(posedge ring_clk);
-  if (!status_post_seen) begin
-    fail("STATUS never showed the fetched count, state 1 and no row blocks after the core reset");
+  status_stage      = STAGE_AFTER;
+  status_stage_time = $realtime;
+
+  if (hold_next) begin
+    stop_status_polling();
+    repeat (30) @(posedge ring_clk);
+    ring_read(ADDRESS_STATUS, status);
+    if (status !== {12'd0, 2'b00, STATE_ACCUMULATING, 16'd1}) begin
+      fail($sformatf("STATUS %h after the clear, expected count 1, state 1 and no row blocks", status));
+    end
+    nz_enable = 1'b1;
+    waited = 0;
+    while (first_nz_edge < 0 && waited < PROGRESS_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (STATUS_LAG_CYCLES) @(posedge ring_clk);
+    ring_read(ADDRESS_STATUS, status);
+    if (status !== {12'd0, 2'b00, STATE_ACCUMULATING, 16'(status_expected_count)}) begin
+      fail($sformatf("STATUS %h once the first beat is in the lanes, expected the fetched count %0d",
+                     status, status_expected_count));
+    end
+  end else begin
+    wait_cycles(4);
+    $display("BENCH NOTE nz_ready rose at R + %0d after the core reset release", clear_cycles_seen);
+    if (first_x_edge != X_READY_EDGE + 1 || first_nz_edge != NZ_READY_EDGE + 1) begin
+      fail($sformatf("first x beat taken at R + %0d and first beat at R + %0d, expected R + %0d and R + %0d",
+                     first_x_edge, first_nz_edge, X_READY_EDGE + 1, NZ_READY_EDGE + 1));
+    end
+    repeat (STATUS_LAG_CYCLES + 8) @(posedge ring_clk);
+    stop_status_polling();
+    if (!status_fetched_seen) begin
+      fail("STATUS never showed the fetched count after the core reset");
+    end
   end
   wait_traffic_done();
   expect_status(2, STATE_ACCUMULATING, 1, "after a core reset and one row block");
 endtask
 
+// The engine at rest with every handshake output high: the drain held with
+// its last beats in the output buffer, the entry open and both windows free.
+// The outputs must stay high until the second edge after rst_n falls and be
+// low after it. With take_at_edge the fabric takes a drain beat at that edge.
+task automatic core_reset_at_rest(input real phase, input bit take_at_edge);
+  int waited;
+  int taken_before;
+  int pushed_target;
+
+  y_mode = Y_HOLD_LAST;
+  pushed_target = beats_pushed + 256;
+  stim.random_row_block(2, 24, 0, 1023, 0);
+  waited = 0;
+  while (!(stim.nz_beats.size() == 0 && stim.x_beats.size() == 0 && nz_ready === 1'b1 && x_ready === 1'b1
+           && y_valid === 1'b1 && beats_pushed == pushed_target) && waited < PROGRESS_LIMIT) begin
+    @(posedge clk);
+    waited++;
+  end
+  if (waited >= PROGRESS_LIMIT) begin
+    fail($sformatf("the engine never came to rest with nz_ready, x_ready and y_valid high (%b%b%b, %0d of %0d drain beats pushed)", nz_ready, x_ready, y_valid, beats_pushed, pushed_target));
+    finish_run();
+  end
+  wait_cycles(3);
+
+  @(posedge clk);
+  #(phase * clk_period_ns);
+  rst_n = 1'b0;
+
+  @(posedge clk);
+  #(0.1 * clk_period_ns);
+  if ({nz_ready, x_ready, y_valid} !== 3'b111) begin
+    fail($sformatf("handshake outputs %b%b%b after the first edge that follows the fall of rst_n, expected high until the second",
+                   nz_ready, x_ready, y_valid));
+  end
+  if (take_at_edge) begin
+    y_mode  = Y_ALWAYS;
+    y_ready = 1'b1;
+  end
+  taken_before = y_taken;
+
+  @(posedge clk);
+  #(0.1 * clk_period_ns);
+  if ({nz_ready, x_ready, y_valid} !== 3'b000) begin
+    fail($sformatf("handshake outputs %b%b%b after the second edge that follows the fall of rst_n, expected low",
+                   nz_ready, x_ready, y_valid));
+  end
+  if (y_taken != taken_before + int'(take_at_edge)) begin
+    fail($sformatf("%0d drain beats taken at the edge that asserts the core reset, expected %0d",
+                   y_taken - taken_before, int'(take_at_edge)));
+  end
+
+  wait_cycles(3);
+  rst_n = 1'b1;
+  discard_traffic();
+  row_block_ends_taken = 0;
+  y_mode = Y_ALWAYS;
+  wait_core_released();
+  wait_nz_ready();
+  stim.random_row_block(2, 60, 0, 1023, 0);
+  wait_traffic_done();
+endtask
+
 task automatic run_core_reset();
-  drain_rate_check = 1'b0;
   set_col_blocks(2);
   stim.random_row_block(2, 80, 0, 1023, 0);
   wait_traffic_done();
   expect_status(2, STATE_ACCUMULATING, 1, "before the resets");
 
+  // Assertion timing at rest
+  core_reset_at_rest(0.2, 1'b0);
+  core_reset_at_rest(0.5, 1'b1);
+  core_reset_at_rest(0.9, 1'b1);
+
+  // Resets in traffic, stalls and drains
   nz_stall_percent = 10;
-  core_reset_in_traffic(0.15, 1.6 * clk_period_ns, 1'b0, 1'b0);
-  core_reset_in_traffic(0.50, 4.0 * clk_period_ns, 1'b0, 1'b0);
-  core_reset_in_traffic(0.85, 20.3 * clk_period_ns, 1'b0, 1'b0);
+  core_reset_in_traffic(0.15, 1.6 * clk_period_ns, 1'b0, 1'b0, 1'b0);
+  core_reset_in_traffic(0.50, 4.0 * clk_period_ns, 1'b0, 1'b0, 1'b1);
+  core_reset_in_traffic(0.85, 20.3 * clk_period_ns, 1'b0, 1'b0, 1'b0);
   nz_stall_percent = 0;
-  core_reset_in_traffic(0.30, 0.3 * clk_period_ns, 1'b1, 1'b0);
-  core_reset_in_traffic(0.50, 0.4 * clk_period_ns, 1'b1, 1'b0);
-  core_reset_in_traffic(0.40, 5.0 * clk_period_ns, 1'b0, 1'b1);
+  core_reset_in_traffic(0.30, 0.3 * clk_period_ns, 1'b1, 1'b0, 1'b1);
+  core_reset_in_traffic(0.50, 0.4 * clk_period_ns, 1'b1, 1'b0, 1'b0);
+  core_reset_in_traffic(0.40, 5.0 * clk_period_ns, 1'b0, 1'b1, 1'b1);
 
   // Model case after a reset
   y_mode = Y_ALWAYS;
@@ -567,7 +772,6 @@ task automatic run_ring();
   // A count that arrives while the next row block's first beat waits through
   // a drain applies to that row block. Row blocks of the case use 2, 1, 3.
   set_col_blocks(2);
-  drain_rate_check = 1'b0;
   row_block_ends_taken = 0;
   drained_base = drained_since_reset;
   y_mode = Y_LOW;
@@ -584,6 +788,9 @@ task automatic run_ring();
     end
     wait_cycles(60);
     set_col_blocks(case_column_blocks(block));
+    if (nz_taken - nz_taken_at_row_end != 1 || row_ends_since_reset <= stops_released) begin
+      fail("the count arrived without the next row block's first beat held through the drain");
+    end
     ring_read(ADDRESS_STATUS, status);
     if (status[17:16] != STATE_DRAINING || status[15:0] != 16'(case_column_blocks(block - 1))) begin
       fail($sformatf("STATUS %h during a held drain, expected draining with count %0d",
@@ -598,6 +805,13 @@ task automatic run_ring();
       end
     end
     y_mode = Y_LOW;
+
+    // The held beat has entered the lanes with the new count
+    repeat (STATUS_LAG_CYCLES) @(posedge ring_clk);
+    ring_read(ADDRESS_STATUS, status);
+    if (status[15:0] != 16'(case_column_blocks(block))) begin
+      fail($sformatf("STATUS %h after a held drain, expected count %0d in use", status, case_column_blocks(block)));
+    end
   end
   y_mode = Y_ALWAYS;
   wait_traffic_done();

@@ -155,16 +155,41 @@ module spmv_tb;
   logic   checks_on      = 1'b0;
   logic   ring_checks_on = 1'b0;
   longint release_cycle  = -1;
-  int     clear_wait     = 0;
   int     drained_since_reset = 0;
-  int     clear_cycles_seen = -1;
+
+  // Port timing after release edge R, counted at each edge from the values
+  // that the previous edge left: x_ready is high after R + 1, nz_ready after
+  // R + 129, and the first transfers can complete at R + 2 and R + 130.
+  localparam int X_READY_EDGE  = 1;
+  localparam int NZ_READY_EDGE = CLEAR_CYCLES + 1;
+
+  int     edges_since_release = -1;
+  int     clear_cycles_seen   = -1;
+  int     first_x_edge        = -1;
+  int     first_nz_edge       = -1;
+  realtime first_nz_time      = 0.0;
 
   always @(posedge clk) begin
     if (core_reset) begin
-      release_cycle <= -1;
-      clear_wait    <= 0;
-    end else if (release_cycle < 0) begin
-      release_cycle <= cycle;
+      release_cycle       <= -1;
+      edges_since_release = -1;
+      clear_cycles_seen   = -1;
+      first_x_edge        = -1;
+      first_nz_edge       = -1;
+    end else begin
+      if (release_cycle < 0) begin
+        release_cycle <= cycle;
+      end
+      if (edges_since_release <= NZ_READY_EDGE) begin
+        edges_since_release++;
+      end
+      if (x_valid === 1'b1 && x_ready === 1'b1 && first_x_edge < 0) begin
+        first_x_edge = edges_since_release + 1;
+      end
+      if (nz_valid === 1'b1 && nz_ready === 1'b1 && first_nz_edge < 0) begin
+        first_nz_edge = edges_since_release + 1;
+        first_nz_time = $realtime;
+      end
     end
 
     // Ports closed in reset
@@ -175,15 +200,21 @@ module spmv_tb;
       end
     end
 
-    // Bank clear after release
-    if (checks_on && !core_reset && release_cycle >= 0 && clear_wait >= 0) begin
-      if (nz_ready === 1'b1) begin
-        clear_cycles_seen = int'(cycle - release_cycle);
-        if (cycle - release_cycle < CLEAR_CYCLES) begin
-          fail($sformatf("nz_ready rose %0d cycles after the reset release, before the %0d-cycle clear",
-                         cycle - release_cycle, CLEAR_CYCLES));
-        end
-        clear_wait <= -1;
+    // Port timing after the release
+    if (checks_on && !core_reset && edges_since_release <= NZ_READY_EDGE) begin
+      if (edges_since_release <= X_READY_EDGE && x_ready !== (edges_since_release == X_READY_EDGE)) begin
+        fail($sformatf("x_ready %b after edge R + %0d of a core reset release, expected to rise at R + %0d",
+                       x_ready, edges_since_release, X_READY_EDGE));
+      end
+      if (nz_ready !== (edges_since_release >= NZ_READY_EDGE)) begin
+        fail($sformatf("nz_ready %b after edge R + %0d of a core reset release, expected high from R + %0d",
+                       nz_ready, edges_since_release, NZ_READY_EDGE));
+      end
+      if (y_valid !== 1'b0) begin
+        fail("y_valid high during the bank clear");
+      end
+      if (nz_ready === 1'b1 && clear_cycles_seen < 0) begin
+        clear_cycles_seen = edges_since_release;
       end
     end
 
@@ -195,6 +226,32 @@ module spmv_tb;
       if (y_valid === 1'b1 && $isunknown({y_last, y_data})) begin
         fail("y_data or y_last unknown while y_valid");
       end
+    end
+  end
+
+  // Outputs come from registers, so they change only at their clock's edge,
+  // even when a reset pin falls between edges.
+  realtime core_edge_time = 0.0;
+  realtime ring_edge_time = 0.0;
+
+  always @(posedge clk) begin
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_edge_time = $realtime;
+  end
+
+  always @(nz_ready or x_ready or y_valid or y_last or y_data) begin
+    if (checks_on && $realtime != core_edge_time) begin
+      fail($sformatf("a core output changed at %0.3f ns, between clock edges (nz_ready %b x_ready %b y_valid %b)",
+                     $realtime, nz_ready, x_ready, y_valid));
+    end
+  end
+
+  always @(ring_out_valid or ring_out_frame) begin
+    if (ring_checks_on && $realtime != ring_edge_time) begin
+      fail($sformatf("a ring output changed at %0.3f ns, between ring clock edges", $realtime));
     end
   end
 
@@ -213,6 +270,7 @@ module spmv_tb;
   longint       nz_first_cycle = -1;
   longint       nz_last_cycle  = -1;
   int           row_block_ends_taken = 0;
+  int           nz_taken_at_row_end  = 0;
 
   function automatic int beat_products(logic [255:0] beat);
     int count;
@@ -242,6 +300,7 @@ module spmv_tb;
       nz_last_cycle = cycle;
       if (nz_tag[0]) begin
         row_block_ends_taken++;
+        nz_taken_at_row_end = nz_taken;
       end
       last_progress_cycle = cycle;
     end
@@ -297,7 +356,7 @@ module spmv_tb;
   // Drain sink and scoreboard
   // ==========================================================================
 
-  typedef enum int {Y_ALWAYS, Y_TOGGLE, Y_RANDOM, Y_SPELLS, Y_LOW} y_mode_t;
+  typedef enum int {Y_ALWAYS, Y_TOGGLE, Y_RANDOM, Y_SPELLS, Y_LOW, Y_HOLD_LAST} y_mode_t;
 
   y_mode_t      y_mode = Y_ALWAYS;
   int           y_ready_percent = 50;
@@ -305,38 +364,28 @@ module spmv_tb;
   int           y_index = 0;
   int           y_taken = 0;
   longint       y_first_valid_cycle = -1;
-  bit           y_in_block = 1'b0;
-  bit           y_was_ready = 1'b0;
-  bit           drain_rate_check = 1'b1;
 
   always @(posedge clk) begin
     if (y_valid === 1'b1 && y_first_valid_cycle < 0) begin
       y_first_valid_cycle = cycle;
     end
 
-    // One beat a cycle while y_ready is held
     if (core_reset) begin
       drained_since_reset = 0;
-      y_in_block = 1'b0;
-    end
-    if (checks_on && !core_reset && drain_rate_check && y_mode == Y_ALWAYS && y_in_block && y_was_ready
-        && y_valid !== 1'b1) begin
-      fail($sformatf("drain gap before beat %0d of a row block with y_ready held high", y_index % 256));
     end
 
     if (y_valid === 1'b1 && y_ready === 1'b1) begin
       check_drain_beat(y_data, y_last);
       y_taken++;
       last_progress_cycle = cycle;
-      y_in_block = (y_index % 256) != 0;
     end
-    y_was_ready = y_ready;
 
     case (y_mode)
-      Y_ALWAYS: y_ready <= 1'b1;
-      Y_TOGGLE: y_ready <= ~y_ready;
-      Y_RANDOM: y_ready <= random_percent(y_ready_percent);
-      Y_LOW:    y_ready <= 1'b0;
+      Y_ALWAYS:    y_ready <= 1'b1;
+      Y_TOGGLE:    y_ready <= ~y_ready;
+      Y_RANDOM:    y_ready <= random_percent(y_ready_percent);
+      Y_LOW:       y_ready <= 1'b0;
+      Y_HOLD_LAST: y_ready <= (y_index % 256) < 254;
       Y_SPELLS: begin
         if (y_spell == 0) begin
           y_ready <= ~y_ready;
@@ -345,7 +394,7 @@ module spmv_tb;
           y_spell--;
         end
       end
-      default:  y_ready <= 1'b1;
+      default:     y_ready <= 1'b1;
     endcase
   end
 
@@ -416,43 +465,124 @@ module spmv_tb;
     .violations (y_port_violations)
   );
 
-  // Entry stop and window limits
-  int  end_beats_taken  = 0;
-  int  x_taken_since_reset = 0;
-  bit  drain_pending = 1'b0;
-  int  beats_during_drain = 0;
+  // ==========================================================================
+  // Output buffer and entry stop
+  // ==========================================================================
+
+  // The bench follows the two-entry output buffer from the ports. Once a row
+  // block's first drain beat has shown, the drain must push at every edge at
+  // which the second entry is empty, which fixes the edge at which the row
+  // block's last beat enters the buffer. A first push into a buffer that still
+  // holds a beat is hidden, and is counted when the head is taken.
+  int buffer_count   = 0;
+  int beats_pushed   = 0;
+  bit drain_pushing  = 1'b0;
+
+  // A stop lasts from a row block's last end-of-block beat until nz_ready is
+  // due high again, two edges after the row block's last drain beat enters
+  // the buffer.
+  int row_ends_since_reset = 0;
+  int stops_released       = 0;
+  int stop_extra_beats     = 0;
+  bit stop_held_end        = 1'b0;
+  int reopen_countdown     = 0;
+
+  int end_beats_taken      = 0;
+  int x_taken_since_reset  = 0;
+
+  function automatic void count_push();
+    beats_pushed++;
+    if (beats_pushed % 256 == 0) begin
+      drain_pushing = 1'b0;
+      reopen_countdown = 2;
+      if (row_ends_since_reset <= stops_released) begin
+        fail("a row block's last drain beat entered the buffer before its last end-of-block beat was taken");
+      end
+    end else begin
+      drain_pushing = 1'b1;
+    end
+  endfunction
 
   always @(posedge clk) begin
+    bit pop;
+    bit push;
+    bit taken;
+
     if (core_reset) begin
-      end_beats_taken     <= 0;
-      x_taken_since_reset <= 0;
-      drain_pending       <= 1'b0;
-      beats_during_drain  <= 0;
-    end else begin
+      buffer_count         = 0;
+      beats_pushed         = 0;
+      drain_pushing        = 1'b0;
+      row_ends_since_reset = 0;
+      stops_released       = 0;
+      stop_extra_beats     = 0;
+      stop_held_end        = 1'b0;
+      reopen_countdown     = 0;
+      end_beats_taken      = 0;
+      x_taken_since_reset  = 0;
+    end else if (checks_on) begin
+
+      // Window limit
       if (x_valid && x_ready) begin
-        x_taken_since_reset <= x_taken_since_reset + 1;
-        if (x_taken_since_reset + 1 > X_BEATS * (end_beats_taken + 2)) begin
+        x_taken_since_reset++;
+        if (x_taken_since_reset > X_BEATS * (end_beats_taken + 2)) begin
           fail($sformatf("x beat %0d taken with only %0d column blocks ended, beyond two windows",
-                         x_taken_since_reset + 1, end_beats_taken));
+                         x_taken_since_reset, end_beats_taken));
         end
       end
 
-      if (nz_valid && nz_ready) begin
-        end_beats_taken <= end_beats_taken + beat_end_flags(nz_data);
-        if (drain_pending) begin
-          beats_during_drain <= beats_during_drain + 1;
-          if (beats_during_drain >= 1) begin
-            fail("a second nonzero beat taken while the row block drains");
+      // Entry stop
+      taken = nz_valid && nz_ready;
+      if (row_ends_since_reset > stops_released) begin
+        if (reopen_countdown == 1) begin
+          if (nz_ready !== !stop_held_end) begin
+            fail($sformatf("nz_ready %b two edges after the last drain beat entered the output buffer, expected %b",
+                           nz_ready, !stop_held_end));
+          end
+          stops_released++;
+          stop_extra_beats = 0;
+          stop_held_end    = 1'b0;
+          reopen_countdown = 0;
+        end else begin
+          if (nz_ready === 1'b1 && stop_extra_beats >= 1) begin
+            fail("nz_ready high during a drain with a beat of the next row block already taken");
+          end
+          if (taken) begin
+            stop_extra_beats++;
+            stop_held_end = nz_tag[0];
+          end
+          if (reopen_countdown == 2) begin
+            reopen_countdown = 1;
           end
         end
+      end
+      if (taken) begin
+        end_beats_taken += beat_end_flags(nz_data);
         if (nz_tag[0]) begin
-          drain_pending      <= 1'b1;
-          beats_during_drain <= 0;
+          row_ends_since_reset++;
         end
       end
 
-      if (y_valid && y_ready && y_last) begin
-        drain_pending <= 1'b0;
+      // Buffer after the previous edge
+      if (drain_pushing) begin
+        if (y_valid !== (buffer_count > 0)) begin
+          fail($sformatf("y_valid %b with %0d drain beats due in the output buffer (beat %0d of the row block)",
+                         y_valid, buffer_count, beats_pushed % 256));
+          buffer_count = (y_valid === 1'b1) ? 1 : 0;
+        end
+      end else if (y_valid === 1'b1 && buffer_count == 0) begin
+        buffer_count = 1;
+        count_push();
+      end else if (y_valid !== 1'b1 && buffer_count > 0) begin
+        fail("a drain beat left the output buffer without being taken");
+        buffer_count = 0;
+      end
+
+      // This edge
+      pop  = (y_valid === 1'b1 && y_ready === 1'b1);
+      push = drain_pushing && buffer_count < 2;
+      buffer_count = buffer_count - int'(pop) + int'(push);
+      if (push) begin
+        count_push();
       end
     end
   end
