@@ -13,7 +13,7 @@ module fp32_mul (
   localparam logic [31:0] QUIET_NAN = 32'h7FC0_0000;
 
   // ==========================================================================
-  // M1 : classify, exponent sum, partial products
+  // M1 : classify, exponent sum, four partial products
   // ==========================================================================
 
   logic        a_exponent_zero;
@@ -49,39 +49,70 @@ module fp32_mul (
   logic        m1_inf;
   logic        m1_zero;
   logic [9:0]  m1_exponent;
-  logic [35:0] m1_product_low;
-  logic [35:0] m1_product_high;
+  logic [29:0] m1_product_0;
+  logic [29:0] m1_product_1;
+  logic [29:0] m1_product_2;
+  logic [29:0] m1_product_3;
 
-  // Subnormal inputs count as zero, so 0 x inf covers them too
+  // Subnormal inputs count as zero, so 0 x inf covers them too.
+  // The copy of a feeds the upper two products, a the lower two.
   always_ff @(posedge clk) begin
-    m1_sign         <= a[31] ^ b[31];
-    m1_nan          <= a_nan | b_nan | (a_inf & b_exponent_zero) | (a_exponent_zero & b_inf);
-    m1_inf          <= a_inf | b_inf;
-    m1_zero         <= a_exponent_zero | b_exponent_zero;
-    m1_exponent     <= {2'b00, a[30:23]} + {2'b00, b[30:23]} - 10'd127;
-    m1_product_low  <= a_significand * b_significand[11:0];
-    m1_product_high <= a_copy_significand * b_significand[23:12];
+    m1_sign      <= a[31] ^ b[31];
+    m1_nan       <= a_nan | b_nan | (a_inf & b_exponent_zero) | (a_exponent_zero & b_inf);
+    m1_inf       <= a_inf | b_inf;
+    m1_zero      <= a_exponent_zero | b_exponent_zero;
+    m1_exponent  <= {2'b00, a[30:23]} + {2'b00, b[30:23]} - 10'd127;
+    m1_product_0 <= a_significand * b_significand[5:0];
+    m1_product_1 <= a_significand * b_significand[11:6];
+    m1_product_2 <= a_copy_significand * b_significand[17:12];
+    m1_product_3 <= a_copy_significand * b_significand[23:18];
   end
 
   // ==========================================================================
-  // M2 : lower product sum, sticky
+  // M2 : two carry-save adds, lower product sum, sticky
   // ==========================================================================
 
-  // The partial-product sum is split at product bit 30, its upper half added
-  // in M3, so that each of the three stages holds a carry chain of similar length.
+  // Products at their weights
+  logic [47:0] row_0;
+  logic [47:0] row_1;
+  logic [47:0] row_2;
+  logic [47:0] row_3;
 
-  logic [18:0] lower_sum;
+  assign row_0 = {18'd0, m1_product_0};
+  assign row_1 = {12'd0, m1_product_1, 6'd0};
+  assign row_2 = {6'd0, m1_product_2, 12'd0};
+  assign row_3 = {m1_product_3, 18'd0};
 
-  assign lower_sum = {1'b0, m1_product_high[17:0]} + {1'b0, m1_product_low[29:12]};
+  // Four rows to two
+  logic [47:0] first_sum;
+  logic [47:0] first_majority;
+  logic [47:0] first_carry;
+  logic [47:0] second_sum;
+  logic [47:0] second_majority;
+  logic [47:0] second_carry;
 
+  assign first_sum = row_0 ^ row_1 ^ row_2;
+  assign first_majority = (row_0 & row_1) | (row_0 & row_2) | (row_1 & row_2);
+  assign first_carry = {first_majority[46:0], 1'b0};
+  assign second_sum = first_sum ^ first_carry ^ row_3;
+  assign second_majority = (first_sum & first_carry) | (first_sum & row_3) | (first_carry & row_3);
+  assign second_carry = {second_majority[46:0], 1'b0};
+
+  // The two rows are added up to product bit 30 here and above it in M3,
+  // so that M2 and M3 each hold a carry chain of similar length.
+  logic [30:0] lower_sum;
+
+  assign lower_sum = {1'b0, second_sum[29:0]} + {1'b0, second_carry[29:0]};
+
+  // No two rows overlap above bit 41, so the carry row ends at bit 42
   logic        m2_sign;
   logic        m2_nan;
   logic        m2_inf;
   logic        m2_zero;
   logic [9:0]  m2_exponent;
-  logic [17:0] m2_high_addend;
-  logic [5:0]  m2_low_addend;
-  logic        m2_carry;
+  logic [17:0] m2_upper_sum;
+  logic [12:0] m2_upper_carry;
+  logic        m2_lower_carry;
   logic [7:0]  m2_middle;
   logic        m2_sticky;
 
@@ -91,11 +122,11 @@ module fp32_mul (
     m2_inf         <= m1_inf;
     m2_zero        <= m1_zero;
     m2_exponent    <= m1_exponent;
-    m2_high_addend <= m1_product_high[35:18];
-    m2_low_addend  <= m1_product_low[35:30];
-    m2_carry       <= lower_sum[18];
-    m2_middle      <= lower_sum[17:10];
-    m2_sticky      <= |{lower_sum[9:0], m1_product_low[11:0]};
+    m2_upper_sum   <= second_sum[47:30];
+    m2_upper_carry <= second_carry[42:30];
+    m2_lower_carry <= lower_sum[30];
+    m2_middle      <= lower_sum[29:22];
+    m2_sticky      <= |lower_sum[21:0];
   end
 
   // ==========================================================================
@@ -115,7 +146,7 @@ module fp32_mul (
   logic        underflow;
   logic        overflow;
 
-  assign upper_sum = m2_high_addend + {12'd0, m2_low_addend} + {17'd0, m2_carry};
+  assign upper_sum = m2_upper_sum + {5'd0, m2_upper_carry} + {17'd0, m2_lower_carry};
   assign product_top = {upper_sum, m2_middle};
   assign high_half = product_top[25];
   assign significand = high_half ? product_top[25:2] : product_top[24:1];
