@@ -100,6 +100,10 @@ set_output_delay {*}$ring_outside -min    0 $ring_scan_out
 set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
 
+# The stitch gates the ring chain's scan_out with scan_en, which settles
+# before the first slow shift edge, so that port-to-port path is not timed.
+set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[16]}]
+
 # ============================================================================
 # Resets
 # ============================================================================

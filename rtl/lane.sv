@@ -110,8 +110,8 @@ module lane
     operand_x     <= read_odd ? x_word[63:32] : x_word[31:0];
   end
 
-  // Second copy of the value register, which feeds the upper partial
-  // product alone. Placed timing had the value bits' fanout across both
+  // Second copy of the value register, which feeds the upper half of the
+  // multiplier array alone. Placed timing had the value bits' fanout across both
   // halves of the multiplier array as the latest paths into M1.
   always_ff @(posedge gated_clk) begin
     operand_value_copy <= read_value;
