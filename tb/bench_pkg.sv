@@ -395,6 +395,25 @@ package bench_pkg;
       end_row_block();
     endfunction
 
+    // Four products for one row in one beat, five idle beats, then two
+    // products for other rows of the bank. Those two must pass the row's
+    // waiting products, which issue four edges apart.
+    function void passing_row_block(int bank);
+      int row;
+      begin_row_block();
+      begin_column_block();
+      row = 4 * random_range(0, 63) + bank;
+      for (int lane = 0; lane < LANES; lane++) begin
+        put_product(row, random_range(0, WINDOW_COLUMNS - 1), 1'b0, 1'b0);
+      end
+      for (int i = 0; i < 5 * LANES; i++) begin
+        put_padding();
+      end
+      put_product(row + 4 * 64, random_range(0, WINDOW_COLUMNS - 1), 1'b0, 1'b0);
+      put_product(row + 4 * 128, random_range(0, WINDOW_COLUMNS - 1), 1'b1, 1'b1);
+      end_row_block();
+    endfunction
+
     // Products given bit for bit, one x column each, and the sums that the
     // listed rows must drain. Every other row drains +0.
     function void listed_row_block(logic [31:0] values[$], logic [31:0] xs[$], int rows[$],

@@ -53,6 +53,30 @@ task automatic single_beat_latency(output int latency);
   latency = int'(y_first_valid_cycle - 1 - nz_last_cycle) - DRAIN_OFFSET;
 endtask
 
+// Edges from a row block's first beat taken to its first y_valid, with the
+// window loaded and beats offered at every edge
+task automatic row_block_edges(output int edges);
+  int     taken_before;
+  longint first_cycle;
+  wait_x_loaded();
+  wait_nz_ready();
+  @(negedge clk);
+  y_first_valid_cycle = -1;
+  taken_before = nz_taken;
+  nz_enable = 1'b1;
+  while (nz_taken == taken_before) begin
+    @(negedge clk);
+    if (cycle - last_progress_cycle > PROGRESS_LIMIT) begin
+      fail("watchdog: the row block's first beat was not taken");
+      finish_run();
+    end
+  end
+  first_cycle = nz_last_cycle;
+  wait_traffic_done();
+  nz_enable = 1'b0;
+  edges = int'(y_first_valid_cycle - 1 - first_cycle);
+endtask
+
 // ============================================================================
 // test=workload
 // ============================================================================
@@ -104,6 +128,22 @@ task automatic run_latency();
   end
 
   $display("FIGURE latency_cycles %0d", worst);
+
+  // Products for other rows pass a row's waiting products. The row's fourth
+  // product issues at edge 19 and is written at 24, so y_valid is due after
+  // edge 27 whatever the two passing products do, as long as they pass.
+  if (QUEUE_DEPTH >= LANES) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      stim.passing_row_block(bank);
+      row_block_edges(latency);
+      if (latency != 24 + DRAIN_OFFSET) begin
+        fail($sformatf("bank %0d: first y_valid %0d edges after a beat of four products for one row, expected %0d",
+                       bank, latency, 24 + DRAIN_OFFSET));
+      end
+    end
+  end else begin
+    $display("BENCH NOTE no passing check at a queue depth of %0d, below one beat of products", QUEUE_DEPTH);
+  end
 endtask
 
 // ============================================================================
@@ -254,6 +294,25 @@ task automatic run_special();
   sums[11] = 32'h7F80_0000;
   sums[12] = 32'h7FC0_0000;
   sums[13] = 32'h0000_0000;
+
+  // Small sums at the biased exponents 1, 2, 4, 8, 16, 32 and 64, in every bank
+  for (int bank = 0; bank < BANKS; bank++) begin
+    values.push_back(32'h0100_0000);
+    values.push_back(32'h8080_0000);
+    rows.push_back(80 + bank);
+    rows.push_back(80 + bank);
+    sums[80 + bank] = 32'h0080_0000;
+    for (int bit_index = 1; bit_index < 7; bit_index++) begin
+      repeat (2) begin
+        values.push_back({1'b0, 8'((1 << bit_index) - 1), 23'd0});
+        rows.push_back(80 + 4 * bit_index + bank);
+      end
+      sums[80 + 4 * bit_index + bank] = {1'b0, 8'(1 << bit_index), 23'd0};
+    end
+  end
+  while (xs.size() < values.size()) begin
+    xs.push_back(32'h3F80_0000);
+  end
 
   set_col_blocks(1);
   stim.listed_row_block(values, xs, rows, sums);
