@@ -282,7 +282,10 @@ another, so ``STATUS`` follows the core within about eight ring cycles.
 The reset ``rst_n`` may fall at any time, and any low pulse is caught. The core
 reset is asserted at the second rising edge of ``clk`` after ``rst_n`` falls,
 or at the third where the fall comes close to an edge. After that edge
-``nz_ready``, ``x_ready`` and ``y_valid`` are low. A transfer that completes
+``nz_ready``, ``x_ready`` and ``y_valid`` are low. At power-up every output
+is undefined until that edge, so the fabric must hold ``rst_n`` low from
+power-up and ignore the outputs until the third edge after it first falls.
+The same holds for ``ring_rst_n`` and ``ring_out_valid`` on ``ring_clk``. A transfer that completes
 at that edge or an earlier one counts as taken by both sides. The core reset is released
 at the third rising edge of ``clk`` after ``rst_n`` rises, called edge R
 below. The port timing after the release is given below.

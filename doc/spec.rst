@@ -351,6 +351,11 @@ flip-flop is caught, provided the domain's clock runs, and it asserts the
 domain's reset for at least one cycle. The edges at which reset takes effect
 at the ports are given in the Ucluelet-SpMV engine interface, Resets.
 
+At power-up the registers, including the synchronizer's, hold unknown values,
+so every output is undefined until the reset has acted. The reset acts at the
+third edge of the domain's clock after its pin first falls, and the
+environment must ignore the outputs and complete no transfer before then.
+
 11.2 Core reset alone
 ---------------------
 
