@@ -107,9 +107,9 @@ power-sources: floorplan
 
 # The picture is drawn by the open viewer from a DEF, since it cannot read
 # the layout database
-LAYOUT_VIEW  ?= $(LAYOUT_HOME)/placed.def
-LAYOUT_IMAGE ?= $(LAYOUT_HOME)/layout.png
-layout-image: placed-def
+LAYOUT_VIEW  ?= $(LAYOUT_HOME)/final.def
+LAYOUT_IMAGE ?= doc/layout.png
+layout-image: final-def
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(abspath $(LAYOUT_VIEW)) \
 	  LAYOUT_IMAGE=$(abspath $(LAYOUT_IMAGE)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/layout_image.tcl
