@@ -9,7 +9,7 @@ LIB_DIR      := build/lib
 SYNTH_DIR    := build/synth
 FLOW_SDC     := constraints/flow.sdc
 
-# Empty builds the package's default queue depth
+# Synthesis defines, empty for the package's default queue depth
 RTL_DEFINES  ?=
 
 design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
@@ -73,7 +73,7 @@ $(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 synth: $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPTS) $(SYNTH_LIBS),$(RTL_DEFINES) $(SYNTH_THREADS))
+	$(call stamp,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPTS) $(SYNTH_LIBS),$(RTL_DEFINES))
 
 $(SYNTH_DIR)/run/done: $(SYNTH_DIR)/inputs.sha | $(SYNTH_LIBS)
 	rm -rf $(@D) && mkdir -p $(@D)
