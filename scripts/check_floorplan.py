@@ -24,6 +24,7 @@ RING_CHAINS       = 1
 SYNCHRONIZER_FLOP = re.compile(r"\.(first_stage|data_out|released|released_sync|reset)(\$|$)")
 PASS_THROUGH      = re.compile(r"^(BUF|HB)")
 INVERTER          = re.compile(r"^INV")
+SCAN_OUT_GATE     = re.compile(r"^AND2")
 
 failures = []
 
@@ -269,25 +270,39 @@ def check_chains(design):
     for name in plain_flops:
         check(SYNCHRONIZER_FLOP.search(name), f"flop {name} is not on a scan chain")
 
-    def loads(net):
-        return [(instance, pin) for instance, pin in pins_of_net.get(net, []) if instance != "PIN"]
-
-    def follow(net):
-        # Breadth first through buffers and inverters to scan inputs or outputs
-        targets, pending, seen = [], [net], set()
+    def buffered(net):
+        # The net and every net that buffers or inverters drive from it
+        found, pending = set(), [net]
         while pending:
             net = pending.pop(0)
-            if net is None or net in seen:
+            if net is None or net in found:
                 continue
-            seen.add(net)
+            found.add(net)
             for instance, pin in pins_of_net.get(net, []):
-                if instance == "PIN" and pin.startswith("scan_out"):
-                    targets.append(("PIN", pin))
-                elif instance in scan_flops and pin == "SI":
-                    targets.append((instance, pin))
-                elif instance in components and pin == "A" and (
+                if instance in components and pin == "A" and (
                         PASS_THROUGH.match(components[instance][0]) or INVERTER.match(components[instance][0])):
                     pending.append(net_of_pin.get((instance, "Y")))
+        return found
+
+    scan_enable = next((name for name, connections in pins_of_net.items()
+                        if ("PIN", "scan_en") in connections), None)
+    scan_enable_nets = buffered(scan_enable) if scan_enable is not None else set()
+
+    def follow(net):
+        # Breadth first through buffers and inverters to scan inputs or
+        # outputs; a scan output is reached through its AND with scan_en
+        targets = []
+        for net in buffered(net):
+            for instance, pin in pins_of_net.get(net, []):
+                if instance in scan_flops and pin == "SI":
+                    targets.append((instance, pin))
+                elif instance in components and pin == "A" and SCAN_OUT_GATE.match(components[instance][0]):
+                    ports = [name for output in buffered(net_of_pin.get((instance, "Y")))
+                             for port, name in pins_of_net.get(output, [])
+                             if port == "PIN" and name.startswith("scan_out")]
+                    if ports and check(net_of_pin.get((instance, "B")) in scan_enable_nets,
+                                       f"scan output gate {instance} is not enabled by scan_en"):
+                        targets.extend(("PIN", name) for name in ports)
         return targets
 
     lengths = []
