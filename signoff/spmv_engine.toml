@@ -114,6 +114,21 @@ stage  = "layout"
 reason = "scan flops and chains are put in after placement; the RTL ties scan_out low and reads no scan_in"
 
 # ============================================================================
+# Structure
+# ============================================================================
+
+# Reserved bits 63 to 51 of each nonzero entry
+[[allow]]
+what   = "unread_input"
+names  = [
+  "nz_data[51]", "nz_data[52]", "nz_data[53]", "nz_data[54]", "nz_data[55]", "nz_data[56]", "nz_data[57]", "nz_data[58]", "nz_data[59]", "nz_data[60]", "nz_data[61]", "nz_data[62]", "nz_data[63]",
+  "nz_data[115]", "nz_data[116]", "nz_data[117]", "nz_data[118]", "nz_data[119]", "nz_data[120]", "nz_data[121]", "nz_data[122]", "nz_data[123]", "nz_data[124]", "nz_data[125]", "nz_data[126]", "nz_data[127]",
+  "nz_data[179]", "nz_data[180]", "nz_data[181]", "nz_data[182]", "nz_data[183]", "nz_data[184]", "nz_data[185]", "nz_data[186]", "nz_data[187]", "nz_data[188]", "nz_data[189]", "nz_data[190]", "nz_data[191]",
+  "nz_data[243]", "nz_data[244]", "nz_data[245]", "nz_data[246]", "nz_data[247]", "nz_data[248]", "nz_data[249]", "nz_data[250]", "nz_data[251]", "nz_data[252]", "nz_data[253]", "nz_data[254]", "nz_data[255]"
+]
+reason = "bits 63 to 51 of each nonzero entry are reserved and carry no field, so no logic reads them"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 
