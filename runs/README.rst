@@ -1,0 +1,152 @@
+==============
+Run records
+==============
+
+1 Runs
+======
+
+Each layout run took the netlist of one synthesis through the flow at 8
+threads. Setup slack is at SS with 5% derates and the SDC's uncertainty, hold
+at FF. Placed and global-route figures use estimated wires, final figures
+extracted parasitics read for each corner. Area is the standard-cell area
+with the macros, and utilization is over the core. The table below lists
+every run that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 10 9 9 9 9 10 14
+
+   * - Run
+     - Netlist
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router DRC
+     - Area (um2) / util
+   * - L1-p1
+     - depth 6, 1,176 ps aim, 24,496 cells
+     - placed
+     - -272
+     - -10,383
+     - -2 (ideal)
+     - 
+     - 
+     - 6,405 / 57%
+   * - L1-p2
+     - same
+     - placed
+     - +51.9
+     - 0
+     - +0.3 (ideal)
+     - 
+     - 
+     - 6,405 / 57.2%
+   * - L1-g3
+     - same
+     - global route
+     - +11.5
+     - 0
+     - +15.1
+     - 0
+     - 
+     - 6,643 / 59%
+   * - L1-r1
+     - same
+     - routed
+     - 
+     - 
+     - 
+     - 0
+     - 334
+     - 
+   * - L1-f1
+     - same
+     - final
+     - +37.8
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 6,651 / 59%
+   * - L2-p1
+     - depth 8, 850 ps aim, 29,889 cells
+     - placed
+     - -1,902
+     - -1,902
+     - -3.2 (ideal)
+     - 
+     - 
+     - 7,151 / 57%
+   * - L2-g1
+     - same
+     - global route
+     - +31.8
+     - 0
+     - +15.0
+     - 0
+     - 
+     - 7,396 / 59%
+   * - L2-f1
+     - same
+     - final
+     - +39.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 59%
+   * - L3-p3
+     - operand copy, 30,004 cells
+     - placed
+     - +53.4
+     - 0
+     - -3.5 (ideal)
+     - 
+     - 
+     - 7,198 / 57%
+   * - L3-g3
+     - same
+     - global route
+     - +23.2
+     - 0
+     - +15
+     - 0
+     - 
+     - 7,458 / 59%
+   * - L3-f2
+     - same
+     - final
+     - +34.3
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 59%
+
+2 Decisions
+===========
+
+L1-p1 missed by 272 ps because the scan swap replaced the flip-flops that the
+crossing exceptions named, so the ring crossings were timed as synchronous
+paths. The flow reads the constraints again right after the swap (L1-p2).
+
+L1-r1 left 334 router violations. Along one memory's pin edge the nearest M5
+track lay 12 nm inside the macro, and the via patches met its supply pins.
+Back-to-back memories 10 nm apart broke the M1 to M3 spacing to their
+obstructions. The floorplan now keeps every pin edge clear of the M5 tracks
+and parts the pairs by 64 nm, and L1-f1 routed with none.
+
+L2-p1 missed by 1,902 ps on one path only, from ``scan_en`` through the gate
+that the stitch puts on ``scan_out[16]``, which the ring clock's output budget
+then charged 2.5 ns. That path now has a false path with its reason in the
+layout's constraints.
+
+L3 added a copy of each lane's value operand register. The latest paths at
+global route moved to ``operand_x`` into M1, so the copy did not shorten the
+stage. The stage spread is the subject of the stage-balance record in the
+project's own checks.
+
+Synthesis figures, the queue-depth choice and the clock aim are recorded in
+the first synthesis record, and the own checks in the checks record.
