@@ -263,6 +263,7 @@ task automatic run_special();
   logic [31:0] xs[$];
   int          rows[$];
   logic [31:0] sums[int];
+  int          lost_bits[3] = '{16, 18, 23};
 
   run_case("special", 1'b1);
   expect_status(int'(case_size[3]), STATE_ACCUMULATING, drained_since_reset, "after the special values");
@@ -310,6 +311,17 @@ task automatic run_special();
       sums[80 + 4 * bit_index + bank] = {1'b0, 8'(1 << bit_index), 23'd0};
     end
   end
+  // Cancellation that leaves 16 to 23 leading zeros, in every bank
+  for (int bank = 0; bank < BANKS; bank++) begin
+    foreach (lost_bits[step]) begin
+      values.push_back(32'h3F80_0000 | (32'd1 << (23 - lost_bits[step])));
+      values.push_back(32'hBF80_0000);
+      rows.push_back(120 + 4 * step + bank);
+      rows.push_back(120 + 4 * step + bank);
+      sums[120 + 4 * step + bank] = {1'b0, 8'(127 - lost_bits[step]), 23'd0};
+    end
+  end
+
   while (xs.size() < values.size()) begin
     xs.push_back(32'h3F80_0000);
   end

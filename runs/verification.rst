@@ -1,0 +1,220 @@
+===============================
+Testbench, mutants and coverage
+===============================
+
+1 Runs
+======
+
+The self-checking testbench ``spmv_tb`` is built and run by the sign-off
+command's bench, mutants and coverage checks in the simulator, once for each
+of its twelve runs. All twelve take about 1.5 s together. The runs and their
+results on the current RTL, at the default queue depth of 8, are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 10 16
+
+   * - Run
+     - Stimulus
+     - Result
+     - Figure
+   * - ``test=workload``
+     - Two row blocks of eight column blocks of 512 beats, x always offered,
+       ``y_ready`` high
+     - Pass
+     - 3.352 products a cycle
+   * - ``test=latency``
+     - One beat with one product in each lane, then a beat of four products
+       for one row with two products for other rows behind it, in each bank
+     - Pass
+     - 12 cycles
+   * - ``test=hazards``
+     - Ordering model counterexamples, issue distances 1 to 8, full banks,
+       hot rows and words, then the same under stalls
+     - Pass
+     -
+   * - ``test=backpressure``
+     - Random row blocks with ``y_ready`` toggling, in spells, high 25% of
+       cycles and held low through a drain
+     - Pass
+     -
+   * - ``test=windows``
+     - Empty and one-product column blocks, early and late x loads
+     - Pass
+     -
+   * - ``test=special``
+     - Special values, boundary results, multiply ties, and small sums and
+       deep cancellation in every bank
+     - Pass
+     -
+   * - ``test=drain``
+     - Full row blocks back to back under every ``y_ready`` pattern
+     - Pass
+     -
+   * - ``test=core_reset``
+     - Core resets at rest, in traffic, in a stall and in a drain
+     - Pass
+     -
+   * - ``test=ring_reset``
+     - Ring resets in traffic after one and two writes, then a core reset
+     - Pass
+     -
+   * - ``test=ring``
+     - Registers, hop counts, random frames, a count written in a row block
+       and during a held drain
+     - Pass
+     -
+   * - ``test=hazards +seed=2``
+     - Second draw of the hazard run
+     - Pass
+     -
+   * - ``test=windows +seed=2``
+     - Second draw of the window run
+     - Pass
+     -
+
+Built at a queue depth of 3, the workload run gives 2.499 products a cycle
+and passes, and the latency run passes without its passing check, which
+needs room for four products in a queue.
+
+
+2 Checks
+========
+
+2.1 Port rules
+--------------
+
+The testbench follows the two-entry output buffer from the ports. Once a
+row block's first drain beat has shown, the drain must push at every edge at
+which the second entry is empty, so the edge at which the last drain beat
+enters the buffer is known. After the beat that ends a row block the engine
+may take one more beat, and ``nz_ready`` must then stay low until it is high
+again exactly two edges after that last drain beat has entered the buffer.
+
+After a core reset ``x_ready`` must rise at R + 1 and ``nz_ready`` at
+R + 129. The first x beat and the first nonzero beat offered from inside the
+reset must be taken at R + 2 and R + 130. ``STATUS`` must stay a whole status
+from before the reset and stop changing once a transfer in flight has landed.
+After the clear it must read count 1, state 1 and no row blocks, and then the
+fetched count once the next row block's first beat is in the lanes. Every
+output must change only at an edge of its clock, and with all handshake
+outputs high at rest they must stay high after the first edge that follows
+the fall of ``rst_n`` and be low after the second.
+
+2.2 Checks seen to fail
+-----------------------
+
+Each new check was seen to fail on a copy of the RTL with one fault put in,
+as listed below. The copies were built and run outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Check
+     - Fault in the copy
+     - Failing runs
+   * - ``nz_ready`` high two edges after the last drain beat enters the buffer
+     - Entry opened one edge late
+     - drain, backpressure, core_reset, ring
+   * - At most one beat taken during a drain
+     - Entry not stopped for the drain
+     - drain, backpressure, core_reset, ring
+   * - Count 1 in ``STATUS`` after the clear
+     - Status shows the fetched count before the first beat
+     - core_reset, ring
+   * - Whole ``STATUS`` through the clear
+     - Status holding register cleared by the core reset
+     - core_reset
+   * - Outputs change only at clock edges
+     - Reset asserted asynchronously in the last reset register
+     - core_reset
+   * - Count written during a held drain applies to the held row block
+     - Count latched before the drain ends
+     - ring
+   * - Boundary results
+     - Product flushed on its exponent before rounding
+     - special
+   * - Multiply ties
+     - Product ties rounded away from zero
+     - special, FP unit vectors
+   * - Ordering counterexamples
+     - Distance 5 forwarded from A3
+     - hazards, special, ring, core_reset
+   * - Passing products
+     - One pair of queue slots compared on unequal rows
+     - latency
+   * - Small sums
+     - Adder flush test true at a biased exponent of 4
+     - special
+   * - Deep cancellation
+     - Adder leading-zero count without its top bit
+     - special
+
+The FP unit vectors now hold 11,169 pairs, of which 592 are multiply ties,
+300 rounding up and 292 down. The vectors before held two ties, both
+rounding up, and passed a multiplier that rounds every tie up.
+
+
+3 Mutants
+=========
+
+The mutants check draws 30 mutants over all modules and 20 in control logic.
+Its results before and after the new tests are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - First run
+     - Now
+   * - All modules
+     - 26 of 30
+     - 28 of 30
+     - 30 of 30
+   * - Control logic
+     - 14 of 20
+     - 19 of 20
+     - 19 of 20
+
+The first run left three survivors. A pair of queue slots of one bank was
+compared on unequal rows, which holds a younger product behind an older one
+of another row. Only timing shows this, so the latency run now times a row
+block whose two products for other rows must pass four waiting products of
+one row, and the first ``y_valid`` is due 27 edges after the beat. An
+inverted exponent bit in one adder's flush test flushed sums with a biased
+exponent of 4, which no case reached. The special run now drains sums at
+the biased exponents 1 to 64 in every bank.
+
+A second draw (``--seed 2``), run for review, caught 25 of 30 over all
+modules, under the bar for that draw. One of its survivors, a leading-zero
+count in one adder that was wrong at 16 or more, is now caught by sums of
+(1 + 2\ :sup:`-k`) and -1 for ``k`` of 16, 18 and 23 in every bank, and that
+draw was not run again. The other four are left. Two compare queue slots on
+the same row and only hold a product longer, the test enable of a bank's
+clock gate held at 1 only keeps the gate open, and a status acknowledgement
+held in the ring was not analysed.
+
+One control mutant of the first draw survives. It loads the head of the output buffer with
+the drain's read data when nothing is pushed, which changes ``y_data`` and
+``y_last`` only while ``y_valid`` is low. The interface states what these
+outputs hold while a beat is offered but not while ``y_valid`` is low, so
+the testbench does not check them then.
+
+
+4 Coverage
+==========
+
+All runs together reach 99.46% of the RTL's lines (556 of 559) and 99.54% of
+its branches (218 of 219), against a bar of 90%. Only the default item of
+the drain's state case is not reached, because its two-bit state register
+takes only the codes 0 to 2. No exclusion is needed for the bar.
+
+
+5 Not run
+=========
+
+The gate-level runs of the sign-off command were not run with this
+testbench.
