@@ -366,7 +366,8 @@ module spmv_tb;
   longint       y_first_valid_cycle = -1;
 
   always @(posedge clk) begin
-    if (y_valid === 1'b1 && y_first_valid_cycle < 0) begin
+    // Outputs mean nothing at power-up until the first reset has acted
+    if (checks_on && y_valid === 1'b1 && y_first_valid_cycle < 0) begin
       y_first_valid_cycle = cycle;
     end
 
@@ -374,7 +375,7 @@ module spmv_tb;
       drained_since_reset = 0;
     end
 
-    if (y_valid === 1'b1 && y_ready === 1'b1) begin
+    if (checks_on && y_valid === 1'b1 && y_ready === 1'b1) begin
       check_drain_beat(y_data, y_last);
       y_taken++;
       last_progress_cycle = cycle;
