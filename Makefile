@@ -181,7 +181,7 @@ check-placed: place $(SYNTH_LIBS)
 CI_STEPS = ci-bench place check-placed eqcheck-placed early check-floorplan
 
 ci-bench:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage
 
 ci:
 	@passed=0; failed=0; \

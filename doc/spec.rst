@@ -680,3 +680,12 @@ The models leave out these parts:
 * the hold of the memory output while its read enable is low, because the
   model keeps a window in use until the operand registers load,
 * arithmetic values, the drain offset and throughput.
+
+
+18 RTL freeze
+=============
+
+The RTL is frozen at commit ``44f5cdd``, after the first whole sign-off run
+and the multiplier's new cut between M1 and M2. A later change to ``rtl/``
+needs a reason from a report, a review finding or a failing test, given in
+its commit message and in the run records.
