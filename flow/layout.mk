@@ -37,19 +37,34 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Inputs
 # ----------------------------------------------------------------------------
 
+# Everything the layout reads. A change of content, not of date, clears the
+# saved stages, so that the next target runs again from the floorplan.
+LAYOUT_SOURCES = $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk flow/pin_order.txt \
+                 $(sort $(wildcard flow/*.tcl flow/*.py)) tools/layout.mk tools/place_settings.tcl
+
+$(LAYOUT_HOME)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(LAYOUT_DONT_USE)'; sha256sum $(LAYOUT_SOURCES); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  if [ -f $@ ]; then echo "layout inputs changed: saved stages cleared"; \
+	    rm -f $(LAYOUT_RESULTS)/[2-6]_* $(FLOORPLAN_DIR)/outline.mk; fi; \
+	  mv $@.new $@; fi
+
 # A new outline invalidates every stage from the floorplan on
-$(FLOORPLAN_DIR)/outline.mk: $(LAYOUT_NETLIST) flow/floorplan.py
+$(FLOORPLAN_DIR)/outline.mk: $(LAYOUT_HOME)/inputs.sha
 	python3 flow/floorplan.py --netlist $(LAYOUT_NETLIST) \
 	  --platform $(PLATFORM_DIR) --out $(FLOORPLAN_DIR) --pin-order flow/pin_order.txt
 	rm -f $(LAYOUT_RESULTS)/2_1_floorplan.odb
 
+# The stock flow goes by dates, so its first results are copied only when
+# their contents change.
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
 	mkdir -p $(LAYOUT_RESULTS)
-	cp $< $@
+	$(call publish,$<,$@)
 
 $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 	mkdir -p $(LAYOUT_RESULTS)
-	cp $< $@
+	$(call publish,$<,$@)
 
 LAYOUT_INPUTS = $(FLOORPLAN_DIR)/outline.mk \
                 $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
