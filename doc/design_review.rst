@@ -48,7 +48,7 @@ The findings of the review are listed below.
      - The advance is formed for the products that will sit in M3 at the
        edge it controls, those of M2 when the lanes move and the untaken ones
        of M3 when they hold. Each lane carries ``row[1:0]`` down for this.
-     - ``test=backpressure`` (a miss), ``make model`` for one bank
+     - ``test=backpressure`` (passes), ``make model`` for one bank
    * - 3
      - With no issue counted in the look-ahead, three cycle models gave 2.15
        to 2.17 products a cycle at three entries against a goal of 2.2 (2.58
@@ -62,8 +62,7 @@ The findings of the review are listed below.
        3.11 with drains). ``QUEUE_DEPTH`` is only set to a depth at which the
        workload run meets its goal.
      - ``test=workload`` at the chosen depth of 8 (passes, 3.35 a
-       cycle), ``make bench-depth3``
-       (planned)
+       cycle), ``make bench-depth3`` (passes, 2.50 a cycle)
    * - 4
      - Drain beat ``k`` is taken at edge ``e``, but the drain sees ``y_ready``
        only after ``e`` through its input register, so the fabric takes the
@@ -71,7 +70,7 @@ The findings of the review are listed below.
      - High
      - ``y_ready`` enables a two-entry output buffer beside the ``y`` pins,
        and the drain works from the buffer's registered occupancy.
-     - ``test=drain`` (a miss), ``make model``
+     - ``test=drain`` (passes), ``make model``
    * - 5
      - The partial-sum write lies inside the macro, out of the testbench's
        reach. The first port event after it is the drain, at an offset the
@@ -91,7 +90,7 @@ The findings of the review are listed below.
      - High
      - These four outputs pass one gate after their register that holds them
        low while their domain's reset is asserted.
-     - ``test=core_reset`` (a miss), ``test=ring_reset`` (passes)
+     - ``test=core_reset`` (passes), ``test=ring_reset`` (passes)
    * - 7
      - Settings qualified by a toggle fail on resets. A ring reset returns the
        toggle to 0, so the core takes the default count in mid-row-block, or
@@ -103,7 +102,7 @@ The findings of the review are listed below.
        acknowledged, and the core captures on the request's rising edge only.
        The count applies from the next row block, and after its own reset the
        core fetches a fresh copy.
-     - ``test=ring_reset`` (passes), ``test=core_reset`` (a miss),
+     - ``test=ring_reset`` (passes), ``test=core_reset`` (passes),
        ``test=ring`` (passes)
    * - 8
      - The lanes are stalled with their gates closed when a short ``rst_n``
@@ -112,7 +111,7 @@ The findings of the review are listed below.
        next row block.
      - High
      - Every clock gate is forced open while its domain's reset is asserted.
-     - ``test=core_reset`` (a miss)
+     - ``test=core_reset`` (passes)
    * - 9
      - A 40 um bump array with alternating rails gives the block only four VDD
        sites, and all 16 mW of SRAM power lies in the north strip. A mesh
@@ -123,7 +122,8 @@ The findings of the review are listed below.
      - A stated power estimate, M8 and M9 straps at most 5 um apart per rail,
        the pad footprints on the M9 straps as feed points, one registration of
        the bump array, and M8 straps over M6 straps joined by M7 via stacks.
-     - Sign-off's ir check with these feed points (planned)
+     - Sign-off's ir check with these feed points (passes in the first whole
+       sign-off run, 1.72% on VDD and 2.11% on VSS)
    * - 10
      - The limit of 96,000 cells lets a synthesized netlist of up to 144,000
        logic cells pass the size check.
@@ -146,7 +146,7 @@ The findings of the review are listed below.
        facing out to channels of at least 14 um (about 20 um at the starting
        outline), and the hold buffers are counted in the placed-cell
        estimate.
-     - Floorplan check in CI (planned), tap rule of ``signoff run --early``
+     - Floorplan check in CI (passes), tap rule of ``signoff run --early``
        (passes on the first placement)
 
 
@@ -175,19 +175,21 @@ The lesser findings are listed below. Each was fixed in the plan.
        the routed ones.
      - Low
      - Stage balance is measured post-route at SS.
-     - Stage-balance measure after routing (planned)
+     - Stage-balance measure after routing (passes, 51 ps spread at SS on the
+       routed rebuild)
    * - 14
      - A stage was given 1,000 ps, which leaves nothing for uncertainty,
        clock-to-output, setup, derate and skew.
      - Low
      - A stage has about 940 ps for logic and wire.
-     - Placed slack within 59 ps in the flow (planned)
+     - Placed slack within 59 ps in the flow (passes, +54.2 ps at SS on the
+       routed rebuild)
    * - 15
      - The registered ``nz_ready`` takes one more beat after the last
        end-of-block beat of a row block, which the plan did not place.
      - Low
      - The entry holds that beat through the drain.
-     - ``test=drain`` (a miss), ``make model``
+     - ``test=drain`` (passes), ``make model``
    * - 16
      - A stalled x read needs the memory output to hold while the read
        enable is low, and a masked write must keep the other half of the
@@ -201,7 +203,7 @@ The lesser findings are listed below. Each was fixed in the plan.
        links behind clock gates untimed.
      - Low
      - The flow's own constraints leave ``scan_en`` free.
-     - Shift-mode timing at sign-off (planned)
+     - Shift-mode timing at sign-off (passes, +913 ps of setup at SS)
 
 
 3 Second review
@@ -230,7 +232,7 @@ A second review of the plan added the four cases below.
      - ``reset_sync`` passes assertion as well as release through its
        flip-flops, and its last register drives the synchronous resets, the
        clock gates and the output gates as timed paths.
-     - ``test=core_reset`` (a miss), ``test=ring_reset`` (passes)
+     - ``test=core_reset`` (passes), ``test=ring_reset`` (passes)
    * - 19
      - ``0x3F7FFFFF x 0x00800000`` is added to a cleared row. Ordinary
        binary32 arithmetic followed by a flush rounds the exact product
@@ -253,7 +255,7 @@ A second review of the plan added the four cases below.
      - The status holding register is left out of the core reset, which
        clears only the request, and it is not reloaded until the bank clear
        after the reset has ended.
-     - ``test=core_reset`` (a miss)
+     - ``test=core_reset`` (passes)
    * - 21
      - The count is 8, row block N is draining, and the skid register already
        holds the first beat of N+1 when a count of 5 arrives. Whether N+1
@@ -263,4 +265,4 @@ A second review of the plan added the four cases below.
      - The count is latched when a row block's first beat leaves the entry
        for the lanes, so a held beat runs on the new count. ``STATUS[15:0]``
        shows the count in use.
-     - ``test=ring`` (passes), ``test=drain`` (a miss)
+     - ``test=ring`` (passes), ``test=drain`` (passes)

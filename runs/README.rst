@@ -125,6 +125,69 @@ every run that decided something.
      - 0
      - 59%
 
+   * - L4-p4
+     - multiplier re-cut, frozen RTL, 30,258 cells
+     - placed
+     - +54.2
+     - 0
+     - -4.8 (ideal)
+     - 
+     - 
+     - 7,282 / 58%
+   * - L4-g4
+     - same
+     - global route
+     - +33.8
+     - 0
+     - +15.0
+     - 0
+     - 
+     - 7,576 / 60%
+   * - L4-f3
+     - same
+     - final
+     - +39.4
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 7,576 / 60%
+
+The whole sign-off runs are listed below. Slack is the sign-off command's,
+in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - IR drop VDD / VSS
+     - Record
+   * - SO1
+     - L3-f2
+     - FAIL: gatesim, structure, record
+     - +53.2
+     - +12.0
+     - 1.72% / 2.11%
+     - ``runs/signoff_first.rst``
+   * - SO2
+     - L4-f3
+     - FAIL: gatesim and record pending rows that no longer covered a miss
+     - +68.1
+     - +11.5
+     - 1.73% / 2.06%
+     - ``runs/signoff_second.rst``, ``runs/signoff.csv``
+   * - SO3
+     - L4-f3
+     - SIGNOFF PASS, 29 checks passed
+     - 
+     - 
+     - 
+     - ``runs/signoff_second.rst``, with the pending list empty
+
 2 Decisions
 ===========
 
@@ -145,8 +208,16 @@ layout's constraints.
 
 L3 added a copy of each lane's value operand register. The latest paths at
 global route moved to ``operand_x`` into M1, so the copy did not shorten the
-stage. The stage spread is the subject of the stage-balance record in the
-project's own checks.
+stage, and the stage spread on L3-f2 was 202 ps against the 141 ps bar (M1
+1,068 ps, M2 866 ps). L4 cut the multiplier's array into four 24 by 6
+products in M1 and reduced them in M2 with two carry-save adds, which gave
+a spread of 51.3 ps on L4-f3.
+
+SO1 failed the gate-level runs from a random start because the testbench
+counted a drain beat before the power-up reset had acted. The specification
+now states that the outputs are undefined until then, and the testbench
+ignores them, so SO2 passed every check. SO2 failed only on two pending rows
+under which nothing failed any more.
 
 Synthesis figures, the queue-depth choice and the clock aim are recorded in
 the first synthesis record, and the own checks in the checks record.

@@ -12,43 +12,54 @@ partial sums.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run L3-f2: lanes and x memories in the
+The picture shows the routed block of run L4-f3: lanes and x memories in the
 west half, banks and sum memories in the east half, fabric pins on the south
 edge.
 
 ## Targets and results
 
 The table gives each target of the requirements against the measured figure
-and the run that gave it. Run names are those of `runs/README.rst`; SO1 is
-the first whole sign-off run (`runs/signoff_first.rst`) on layout L3-f2 of
-commit 0f6e4ec.
+and the run that gave it. Run names are those of `runs/README.rst`. SO2 is
+the whole sign-off run on layout L4-f3, a clean rebuild from the sources of
+commit 618bfe2 (RTL frozen at 44f5cdd, and no source of the build changed
+since), whose figures stand in `runs/signoff.csv`. SO3 repeated it on the
+same layout with the pending list empty (`runs/signoff_second.rst`).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1,176 ps, 35 ps uncertainty | +53.2 ps slack | SO1 | met |
-| Hold at FF | 8 ps uncertainty | +12.0 ps slack | SO1 | met |
-| Ring clock | 5 ns, asynchronous | met | SO1 | met |
-| Shift mode at 100 MHz | 10 ns | +913 ps slack | SO1 | met |
-| Port budgets | 470 ps fabric, 2.5 ns ring | met | SO1 | met |
-| Static IR drop per rail | 3% | VDD 1.72%, VSS 2.11% (SRAM power an estimate) | SO1 | met |
-| SLVT share | at most 32% | 0% | checks on L2-f1 | met |
-| Signal layers | M1 to M7 | M1 to M7 | SO1 | met |
-| Outline | about 2:1, 53% start | 161.46 x 84.24 um (1.92:1), 52% start, 59.4% final | SO1 | met |
+| Core clock, setup at SS | 1,176 ps, 35 ps uncertainty | +68.1 ps slack | SO2 | met |
+| Hold at FF | 8 ps uncertainty | +11.5 ps slack | SO2 | met |
+| Ring clock | 5 ns, asynchronous, 150 ps uncertainty | met | SO2 | met |
+| Shift mode at 100 MHz | 10 ns | +918 ps slack | SO2 | met |
+| Port budgets and port-register skew | 470 ps fabric, 2.5 ns ring | met, skew 12.3 ps | SO2 | met |
+| Static IR drop per rail | 3% | VDD 1.73%, VSS 2.06% (SRAM power an estimate) | SO2 | met |
+| SLVT share | at most 32% | 0% | own check on L4-f3 | met |
+| Signal layers | M1 to M7 | M1 to M7 | SO2 | met |
+| Outline | about 2:1, 53% start | 162.27 x 84.24 um (1.93:1), 52% start, 60.0% final | SO2 | met |
 | Latency, beat to partial-sum write | at most 13 cycles | 12 | bench `test=latency` | met |
 | Throughput at depth 8 (6 or more) | 2.6 products a cycle | 3.352 | bench `test=workload` | met |
 | Throughput at depth 3 | 2.2 products a cycle | 2.499 | `make bench-depth3` | met |
-| Stage balance, post-route at SS | within 141 ps | 202 ps on SO1; 78 ps after the multiplier's new cut (not yet on main's layout) | checks | open |
-| Placed cells | about 48,000 | 34,749 | SO1 | open, see below |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim, structure, record | SO1 | open |
+| Stage balance, post-route at SS | within 141 ps | 51.3 ps (M1 1,054, M2 1,027, M3 1,036, A1 1,003, A2 1,041, A3 1,009 ps) | own check on L4-f3 | met |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | SO3 | met |
+| Coverage | 90% lines and branches | 99.5% of lines, 99.5% of branches | SO3 | met |
+| Placed cells | about 48,000 | 35,513 | SO2 | below the plan, see below |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SO3 | met |
 
-The block is **not signed off**. What is open is listed in `signoff/pending`
-and `tb/pending`, with its figure and reason.
+The block is signed off: `signoff run signoff/spmv_engine.toml` gave SIGNOFF
+PASS on L4-f3, with no pending row. Checks that had
+nothing to judge (frozen, antenna, rebuilt, levels, faults) are N/A with the
+command's reason. The IR-drop and power figures rest on the SRAM's
+typical-only model and its 2 mW estimate, so they are estimates. Power on
+the workload is 71.0 mW at the typical corner, 53.7 mW of it in the
+register files.
 
 The design as specified synthesizes to about 30,000 cells at the largest
 queue depth, against the plan's estimate of about 48,000, because the
 multipliers and adders map to far fewer cells than planned. No logic is added
 to reach a size, so the queue depth is 8, the depth nearest the target
 (`runs/synth_first.rst`).
+
+The RTL is frozen at commit 44f5cdd (the specification, RTL freeze).
 
 ## Building
 
