@@ -18,8 +18,8 @@ BENCH_TOP    := $(call design_field,[d["bench"]["top"]])
 BENCH_FILES  := $(call design_field,d["bench"]["files"])
 BENCH_INC    := $(call design_field,d["bench"]["inc"])
 
-.PHONY: ci-bench views final-def all libs synth eqcheck eqcheck-placed check-placed bench bench-depth3 signoff early ci FORCE
-all: synth eqcheck finish views
+.PHONY: ci-bench views final-def all libs synth equivalence equivalence-placed check-placed bench bench-depth3 signoff early ci FORCE
+all: synth equivalence finish views
 
 include tools/tools.mk
 include model/model.mk
@@ -88,10 +88,10 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/run/done
 # Equivalence
 # ============================================================================
 
-eqcheck: $(SYNTH_DIR)/$(TOP).v
+equivalence: $(SYNTH_DIR)/$(TOP).v
 	$(call equivalence,build/equivalence/synth,$<,$(SYNTH_DIR)/run/stages)
 
-eqcheck-placed: placed-netlist
+equivalence-placed: placed-netlist
 	$(call equivalence,build/equivalence/placed,$(LAYOUT_HOME)/placed.v,$(SYNTH_DIR)/run/stages)
 
 # ============================================================================
@@ -178,7 +178,7 @@ check-placed: place $(SYNTH_LIBS)
 # Continuous integration
 # ============================================================================
 
-CI_STEPS = ci-bench place check-placed eqcheck-placed early check-floorplan
+CI_STEPS = ci-bench place check-placed equivalence-placed early check-floorplan
 
 ci-bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage
