@@ -42,7 +42,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_SOURCES = $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk flow/pin_order.txt \
                  $(sort $(wildcard flow/*.tcl flow/*.py)) tools/layout.mk tools/place_settings.tcl
 
-$(LAYOUT_HOME)/inputs.sha: FORCE
+$(LAYOUT_HOME)/inputs.sha: $(LAYOUT_NETLIST) FORCE
 	@mkdir -p $(@D)
 	@{ echo '$(LAYOUT_DONT_USE)'; sha256sum $(LAYOUT_SOURCES); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else \
