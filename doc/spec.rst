@@ -458,18 +458,19 @@ reset pins are bounded the same way.
 The outline is a rectangle of about 2:1 with the long edge south, at a
 starting utilization of 53%. The core area is the synthesized cell area plus
 the macro area, divided by 0.53, and a margin of 2.16 um (40 sites) surrounds
-the core. The floorplan script applies this rule to each netlist. The sizes
-at the first synthesis are derived below.
+the core. The floorplan script applies this rule to each netlist and rounds
+the core to whole rows and sites. The sizes for the signed-off netlist are
+derived below.
 
-=============================================  ==============
+=============================================  ====================
 Quantity                                       Value
-=============================================  ==============
+=============================================  ====================
 Macro area (8 x 8.36 x 33.6 um)                2,247 um2
-Cell area (first synthesis, depth 8)           4,058 um2
-Core area (6,305 / 0.53)                       11,900 um2
-Core (2:1)                                     154 x 77 um
-Die (core and margins)                         158 x 81 um
-=============================================  ==============
+Cell area (synthesized netlist, depth 8)       4,361 um2
+Core area ((4,361 + 2,247) / 0.53)             12,468 um2
+Core as built (2:1, whole rows and sites)      157.95 x 79.92 um
+Die (core and margins)                         162.27 x 84.24 um
+=============================================  ====================
 
 14.2 Placement of units and macros
 ----------------------------------
