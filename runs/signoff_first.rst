@@ -44,7 +44,7 @@ Every layout and timing check passed. The main figures are given below.
      - 0, 0 (32,762 markers in rules that stock blocks also break)
    * - Static IR drop, VDD and VSS
      - 1.72% and 2.11% (limit 3%)
-   * - Power at SS
+   * - Power at TT on the workload
      - 70.6 mW, of which the register files 53.7 mW (an estimate)
    * - Products per cycle, latency
      - 3.352, 12 cycles

@@ -102,7 +102,7 @@ The table below compares the main figures with the first run.
    * - Static IR drop, VDD and VSS
      - 1.72%, 2.11%
      - 1.73%, 2.06%
-   * - Power at SS (mW)
+   * - Power at TT on the workload (mW)
      - 70.6
      - 71.0
    * - Gate-level runs passed
