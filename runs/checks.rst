@@ -130,6 +130,46 @@ The reset X check failed on the first stitched netlists, and only on
 clears. ``scan_out[15:0]`` was unknown in all 413 samples. The layout now
 gates each ``scan_out`` with ``scan_en``, and the final netlist passes.
 
+The signed-off layout, the clean rebuild with the multiplier's M1 array cut
+into four 24 by 6 products (run L4-f3 of the run table), gave the figures
+below with ``make checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Signed-off layout
+   * - Stage M1 / M2 / M3 (ps)
+     - 1,054 / 1,027 / 1,036
+   * - Stage A1 / A2 / A3 (ps)
+     - 1,003 / 1,041 / 1,009
+   * - Stage spread (ps), bar 141
+     - 51.3 (pass)
+   * - ``clk`` insertion min / mean / max at SS (ps)
+     - 225 / 233 / 245
+   * - ``clk`` skew at SS / FF (ps)
+     - 19.5 / 17.0
+   * - ``clk`` insertion min / mean / max at FF (ps)
+     - 127 / 133 / 144
+   * - ``ring_clk`` insertion at SS / FF (ps)
+     - 76 to 78 / 43 to 45
+   * - ``ring_clk`` skew at SS / FF (ps)
+     - 2.7 / 2.5
+   * - Register files' ``clk`` insertion at SS / FF (ps)
+     - 146 to 306 / 89 to 169
+   * - SLVT / LVT share
+     - 0.0% / 3.0% of 35,513
+   * - Scan shift, 17 chains
+     - pass (356 or 357 and 115)
+   * - Reset X check, seeds 1 to 3
+     - pass on the RTL and the netlist
+
+Each stage of the signed-off layout runs 1,003 to 1,054 ps from the launch
+clock to the data, above the 940 ps of logic and wire that the
+specification's budget gives a stage, yet every path meets setup with at
+least 68 ps to spare at SS.
+
+
 3 Failure on a bad input
 ========================
 
