@@ -26,7 +26,9 @@ below.
      - 3.352 products a cycle
    * - ``test=latency``
      - One beat with one product in each lane, then a beat of four products
-       for one row with two products for other rows behind it, in each bank
+       for one row with two products for other rows behind it, in each bank,
+       a product for the other row of a word behind a waiting product, in
+       each bank, and twelve bursts on the rows of two words per bank
      - Pass
      - 12 cycles
    * - ``test=hazards``
@@ -75,8 +77,9 @@ below.
      -
 
 Built at a queue depth of 3, the workload run gives 2.499 products a cycle
-and passes, and the latency run passes without its passing check, which
-needs room for four products in a queue.
+and passes, and the latency run passes without its passing and word checks,
+which need room for four products in a queue. Its bursts are drawn to fit
+the depth it is built at.
 
 
 2 Checks
@@ -101,6 +104,16 @@ fetched count once the next row block's first beat is in the lanes. Every
 output must change only at an edge of its clock, and with all handshake
 outputs high at rest they must stay high after the first edge that follows
 the fall of ``rst_n`` and be low after the second.
+
+In the latency run's last two parts the testbench replays the beats as
+they were taken through the issue rules of the specification (Hazards and
+forwarding). A product enters its queue six edges after its beat is taken,
+and at each edge a bank issues its oldest product that has no older product
+of its row queued and comes at least four edges after the previous issue of
+its row. The first ``y_valid`` must come exactly three edges after the last
+partial-sum write, five edges after the last issue. A pattern that would fill
+a queue and hold the lanes is not timed this way, and the bursts are drawn so
+that none does.
 
 2.2 Checks seen to fail
 -----------------------
@@ -151,6 +164,10 @@ as listed below. The copies were built and run outside the repository.
    * - Deep cancellation
      - Adder leading-zero count without its top bit
      - special
+   * - First ``y_valid`` at the edge the issue rules give
+     - One queue slot pair compared with the low row bit inverted, so that
+       the other row of a word waits for the first
+     - latency
 
 The FP unit vectors now hold 11,169 pairs, of which 592 are multiply ties,
 300 rounding up and 292 down. The vectors before held two ties, both
@@ -188,14 +205,45 @@ inverted exponent bit in one adder's flush test flushed sums with a biased
 exponent of 4, which no case reached. The special run now drains sums at
 the biased exponents 1 to 64 in every bank.
 
-A second draw (``--seed 2``), run for review, caught 25 of 30 over all
-modules, under the bar for that draw. One of its survivors, a leading-zero
-count in one adder that was wrong at 16 or more, is now caught by sums of
-(1 + 2\ :sup:`-k`) and -1 for ``k`` of 16, 18 and 23 in every bank, and that
-draw was not run again. The other four are left. Two compare queue slots on
-the same row and only hold a product longer, the test enable of a bank's
-clock gate held at 1 only keeps the gate open, and a status acknowledgement
-held in the ring was not analysed.
+A second draw (``--seed 2``), run for review, gives the results below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - First run
+     - After the cancellation sums
+     - Now
+   * - All modules
+     - 25 of 30
+     - 26 of 30
+     - 27 of 30
+   * - Control logic
+     - Not recorded
+     - 20 of 20
+     - 20 of 20
+
+A leading-zero count in one adder that was wrong at 16 or more is caught by
+sums of (1 + 2\ :sup:`-k`) and -1 for ``k`` of 16, 18 and 23 in every bank.
+One slot pair of bank 3 was compared with the low row bit inverted, so a
+product for the odd row of a word waited behind an older one for the even
+row. The latency run now queues, in every bank, two products for one row,
+one for the even row of a word and a later one for the odd row, and the odd
+row's product must pass the even row's second product while that waits its
+four edges. Only the first ``y_valid`` shows this, one edge late.
+
+Three survivors are left, and none of them changes an output. In one slot of
+bank 0 the test for an older product of the same row in three of the other
+slots is lost. The bank issues the oldest product that is ready, and the
+oldest queued product of a row is ready whenever a younger one of that row
+is, so that test never changes which product issues. In the ring the status
+capture loses its edge detect and loads the status on the request level.
+The core holds the status data while its request is up. Between two
+transfers the request stays low until the ring has seen it fall, and after a
+core reset it stays low through the 128-edge clear, so every capture loads
+the same word. The test enable of bank 1's clock gate held at 1 keeps the gate open
+while the bank is idle, and no register that an idle bank clocks is read by
+a later product.
 
 One control mutant of the first draw survives. It loads the head of the output buffer with
 the drain's read data when nothing is pushed, which changes ``y_data`` and

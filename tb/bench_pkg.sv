@@ -157,6 +157,98 @@ package bench_pkg;
   endfunction
 
   // ==========================================================================
+  // Issue timing
+  // ==========================================================================
+
+  // A beat taken at edge b puts its products into their queues at b + 6.
+  // At each edge a bank issues its oldest product that entered before the
+  // edge, has no older product of its row queued and comes at least four
+  // edges after the previous issue of its row, and the sum is written five
+  // edges after the issue. Returns the last write edge, or -1 when a queue
+  // would overflow, since the lanes then hold and the timing no longer holds.
+  typedef struct {
+    longint arrival;
+    int     row;
+  } queued_product_t;
+
+  function automatic longint last_write_edge(longint taken[$], logic [255:0] beats[$], int depth);
+    queued_product_t queue[BANKS][$];
+    queued_product_t product;
+    longint          last_issue[ROWS_PER_BLOCK];
+    longint          last_write;
+    longint          edge_now;
+    int              next_beat;
+    int              arrivals[BANKS];
+    int              occupied[BANKS];
+    bit              pending;
+    bit              older_same;
+    int              row;
+
+    foreach (last_issue[row_index]) begin
+      last_issue[row_index] = -100;
+    end
+    last_write = -1;
+    next_beat  = 0;
+    if (taken.size() == 0) begin
+      return -1;
+    end
+    edge_now = taken[0] + 6;
+    pending  = 1'b1;
+
+    while (pending) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        occupied[bank] = queue[bank].size();
+        arrivals[bank] = 0;
+      end
+
+      // Issue
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int slot = 0; slot < queue[bank].size(); slot++) begin
+          product = queue[bank][slot];
+          older_same = 1'b0;
+          for (int older = 0; older < slot; older++) begin
+            older_same |= (queue[bank][older].row == product.row);
+          end
+          if (product.arrival < edge_now && !older_same && last_issue[product.row] <= edge_now - 4) begin
+            last_issue[product.row] = edge_now;
+            if (edge_now + 5 > last_write) begin
+              last_write = edge_now + 5;
+            end
+            queue[bank].delete(slot);
+            break;
+          end
+        end
+      end
+
+      // Arrivals
+      while (next_beat < beats.size() && taken[next_beat] + 6 == edge_now) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (beats[next_beat][ENTRY_BITS * lane + ENTRY_VALID]) begin
+            row = int'(beats[next_beat][ENTRY_BITS * lane + ROW_LSB +: ROW_BITS]);
+            product.arrival = edge_now;
+            product.row     = row;
+            queue[row % BANKS].push_back(product);
+            arrivals[row % BANKS]++;
+          end
+        end
+        next_beat++;
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (occupied[bank] + arrivals[bank] > depth) begin
+          return -1;
+        end
+      end
+
+      pending = (next_beat < beats.size());
+      for (int bank = 0; bank < BANKS; bank++) begin
+        pending |= (queue[bank].size() != 0);
+      end
+      edge_now++;
+    end
+    return last_write;
+  endfunction
+
+  // ==========================================================================
   // Stimulus and expected drain
   // ==========================================================================
 
@@ -411,6 +503,93 @@ package bench_pkg;
       end
       put_product(row + 4 * 64, random_range(0, WINDOW_COLUMNS - 1), 1'b0, 1'b0);
       put_product(row + 4 * 128, random_range(0, WINDOW_COLUMNS - 1), 1'b1, 1'b1);
+      end_row_block();
+    endfunction
+
+    // A product for the other row of a word must pass an older product of
+    // its word's first row that waits four edges behind that row's previous
+    // issue. Rows X, C and Y lie in other words of the bank.
+    function void sibling_row_block(int bank);
+      int word_row;
+      int other[3];
+      begin_row_block();
+      begin_column_block();
+      word_row = 2 * random_range(0, 31);
+      for (int i = 0; i < 3; i++) begin
+        other[i] = 4 * (64 * (i + 1) + 2 * random_range(0, 20)) + bank;
+      end
+      put_product(other[0], random_range(0, WINDOW_COLUMNS - 1), 1'b0, 1'b0);
+      put_product(other[0], random_range(0, WINDOW_COLUMNS - 1), 1'b0, 1'b0);
+      put_product(other[1], random_range(0, WINDOW_COLUMNS - 1), 1'b0, 1'b0);
+      put_product(4 * word_row + bank, random_range(0, WINDOW_COLUMNS - 1), 1'b0, 1'b0);
+      put_product(4 * word_row + bank, random_range(0, WINDOW_COLUMNS - 1), 1'b0, 1'b0);
+      for (int i = 0; i < 2 * LANES - 1; i++) begin
+        put_padding();
+      end
+      put_product(other[2], random_range(0, WINDOW_COLUMNS - 1), 1'b0, 1'b0);
+      put_product(4 * (word_row + 1) + bank, random_range(0, WINDOW_COLUMNS - 1), 1'b1, 1'b1);
+      end_row_block();
+    endfunction
+
+    // Short bursts on the four rows of two words in each bank, so that
+    // same-row waits and passing products of the other half come up often.
+    // Lanes are never held, so every issue edge follows from the issue rules.
+    function void hot_timed_row_block(int beats, int product_percent, int depth);
+      int           plan[$];
+      int           hot[BANKS][4];
+      int           row;
+      logic [255:0] trial[$];
+      longint       edges[$];
+      logic [255:0] beat;
+      int           tries;
+
+      for (int bank = 0; bank < BANKS; bank++) begin
+        row = 2 * random_range(0, 63);
+        hot[bank][0] = 4 * row + bank;
+        hot[bank][1] = 4 * (row + 1) + bank;
+        row = (row + 2 * random_range(1, 63)) % ROWS_PER_BANK;
+        hot[bank][2] = 4 * row + bank;
+        hot[bank][3] = 4 * (row + 1) + bank;
+      end
+
+      tries = 0;
+      do begin
+        plan.delete();
+        trial.delete();
+        edges.delete();
+        for (int slot = 0; slot < LANES * beats; slot++) begin
+          if (random_percent(product_percent) || slot == LANES * beats - 1) begin
+            plan.push_back(hot[random_range(0, BANKS - 1)][random_range(0, 3)]);
+          end else begin
+            plan.push_back(-1);
+          end
+        end
+        for (int index = 0; index < beats; index++) begin
+          beat = '0;
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (plan[LANES * index + lane] >= 0) begin
+              beat[ENTRY_BITS * lane +: ENTRY_BITS] = make_entry(32'd0, plan[LANES * index + lane], 0, 1'b0, 1'b1);
+            end
+          end
+          trial.push_back(beat);
+          edges.push_back(longint'(index));
+        end
+        tries++;
+      end while (last_write_edge(edges, trial, depth) < 0 && tries < 100);
+      if (tries >= 100) begin
+        $fatal(1, "bench stimulus: no timed burst without a lane hold in 100 tries");
+      end
+
+      begin_row_block();
+      begin_column_block();
+      foreach (plan[slot]) begin
+        if (plan[slot] < 0) begin
+          put_padding();
+        end else begin
+          put_product(plan[slot], random_range(0, WINDOW_COLUMNS - 1), slot == plan.size() - 1,
+                      slot == plan.size() - 1);
+        end
+      end
       end_row_block();
     endfunction
 

@@ -77,6 +77,25 @@ task automatic row_block_edges(output int edges);
   edges = int'(y_first_valid_cycle - 1 - first_cycle);
 endtask
 
+// Runs a queued row block and checks its first y_valid against the edge that
+// the issue rules give for the beats as they were taken.
+task automatic timed_row_block(input string pattern);
+  int     edges;
+  longint last_write;
+  timed_edges.delete();
+  timed_beats.delete();
+  timing_record = 1'b1;
+  row_block_edges(edges);
+  timing_record = 1'b0;
+  last_write = last_write_edge(timed_edges, timed_beats, QUEUE_DEPTH);
+  if (last_write < 0) begin
+    fail($sformatf("%s: the beats as taken would hold the lanes, so no issue timing is due", pattern));
+  end else if (edges != int'(last_write - timed_edges[0]) + DRAIN_OFFSET) begin
+    fail($sformatf("%s: first y_valid %0d edges after the first beat, expected %0d from the issue rules",
+                   pattern, edges, int'(last_write - timed_edges[0]) + DRAIN_OFFSET));
+  end
+endtask
+
 // ============================================================================
 // test=workload
 // ============================================================================
@@ -141,8 +160,20 @@ task automatic run_latency();
                        bank, latency, 24 + DRAIN_OFFSET));
       end
     end
+
+    // The other row of a word passes a waiting product of the first row
+    for (int bank = 0; bank < BANKS; bank++) begin
+      stim.sibling_row_block(bank);
+      timed_row_block($sformatf("bank %0d, other half of a word passing", bank));
+    end
   end else begin
     $display("BENCH NOTE no passing check at a queue depth of %0d, below one beat of products", QUEUE_DEPTH);
+  end
+
+  // Bursts on hot words in every bank
+  for (int block = 0; block < 12; block++) begin
+    stim.hot_timed_row_block(random_range(4, 16), 45, QUEUE_DEPTH);
+    timed_row_block($sformatf("hot word burst %0d", block));
   end
 endtask
 

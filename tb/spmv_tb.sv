@@ -272,6 +272,11 @@ module spmv_tb;
   int           row_block_ends_taken = 0;
   int           nz_taken_at_row_end  = 0;
 
+  // Beats and their edges, kept while a timed row block runs
+  bit           timing_record = 1'b0;
+  longint       timed_edges[$];
+  logic [255:0] timed_beats[$];
+
   function automatic int beat_products(logic [255:0] beat);
     int count;
     count = 0;
@@ -301,6 +306,10 @@ module spmv_tb;
       if (nz_tag[0]) begin
         row_block_ends_taken++;
         nz_taken_at_row_end = nz_taken;
+      end
+      if (timing_record) begin
+        timed_edges.push_back(cycle);
+        timed_beats.push_back(nz_data);
       end
       last_progress_cycle = cycle;
     end
