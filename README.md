@@ -61,6 +61,28 @@ to reach a size, so the queue depth is 8, the depth nearest the target
 
 The RTL is frozen at commit 44f5cdd (the specification, RTL freeze).
 
+## Known limits
+
+The points below are open or rest on less than a full check.
+
+- Placed cells are 35,513 against the plan's estimate of about 48,000, as
+  explained above.
+- The default mutant draw catches 30 of 30 and 19 of 20 in control logic. The
+  control survivor changes `y_data` and `y_last` only while `y_valid` is low,
+  which the interface leaves free. A second draw (`--seed 2`) catches 27 of
+  30. Its three survivors are argued to change no output by reasoning and
+  simulation, not by proof (`runs/verification.rst`).
+- The ordering proofs leave out resets, the ring crossings, more than one bank
+  at a time and queue depths 4 to 8 (the specification, Ordering model).
+- The register files have a typical timing view only (derated by 10%) and a
+  power estimate of 2 mW each, so IR drop and power are estimates.
+- The layout's register-copy step copies nothing in this design. The copies
+  of the advance register and of the lanes' value operand register are in the
+  RTL and are proved by the equivalence check.
+- Each multiply and add stage runs 1,003 to 1,054 ps from the launch clock to
+  the data, above the specification's planning figure of 940 ps of logic and
+  wire, with setup met by at least 68 ps.
+
 ## Building
 
 The project needs the installed `signoff` command (the project's sign-off),
