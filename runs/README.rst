@@ -187,6 +187,29 @@ in the functional mode.
      - 
      - 
      - ``runs/signoff_second.rst``, with the pending list empty
+   * - SO4
+     - L4-f3
+     - SIGNOFF PASS, 29 checks passed
+     - +68.1
+     - +11.5
+     - 1.73% / 2.06%
+     - this section, on the sources of commit 35eb66c
+
+SO4 repeated the whole run on the same layout after the testbench gained the
+latency check of the issue rules (commit 442bdb8), which changes no input of
+the layout. It took 16 minutes on 8 threads and ended as follows.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS spmv_engine: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
 
 2 Decisions
 ===========

@@ -23,7 +23,8 @@ and the run that gave it. Run names are those of `runs/README.rst`. SO2 is
 the whole sign-off run on layout L4-f3, a clean rebuild from the sources of
 commit 618bfe2 (RTL frozen at 44f5cdd, and no source of the build changed
 since), whose figures stand in `runs/signoff.csv`. SO3 repeated it on the
-same layout with the pending list empty (`runs/signoff_second.rst`).
+same layout with the pending list empty (`runs/signoff_second.rst`), and SO4
+once more on the sources of commit 35eb66c, after the last testbench change.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -40,10 +41,10 @@ same layout with the pending list empty (`runs/signoff_second.rst`).
 | Throughput at depth 8 (6 or more) | 2.6 products a cycle | 3.352 | bench `test=workload` | met |
 | Throughput at depth 3 | 2.2 products a cycle | 2.499 | `make bench-depth3` | met |
 | Stage balance, post-route at SS | within 141 ps | 51.3 ps (M1 1,054, M2 1,027, M3 1,036, A1 1,003, A2 1,041, A3 1,009 ps) | own check on L4-f3 | met |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | SO3 | met |
-| Coverage | 90% lines and branches | 99.5% of lines, 99.5% of branches | SO3 | met |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | SO4 | met |
+| Coverage | 90% lines and branches | 99.5% of lines, 99.5% of branches | SO4 | met |
 | Placed cells | about 48,000 | 35,513 | SO2 | below the plan, see below |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SO3 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SO3, SO4 | met |
 
 The block is signed off: `signoff run signoff/spmv_engine.toml` gave SIGNOFF
 PASS on L4-f3, with no pending row. Checks that had
