@@ -538,7 +538,7 @@ M9       vertical    1.40 um   4.80 um
 The chip places every engine on its bump grid, so the block sees a single
 registration of 16 um pads on a 40 um array, centred at (20 + 40i, 20 + 40j)
 um from the block's origin. The rails alternate in a checkerboard, with VDD
-where i + j is even. On the 158 by 81 um die this gives eight sites, four for
+where i + j is even. On the 162 by 84 um die this gives eight sites, four for
 each rail. The feed points are the M9 straps of the pad's rail under each
 pad's footprint.
 

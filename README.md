@@ -107,5 +107,6 @@ of its inputs changes.
 
 - `doc/spec.rst`: the specification, with floorplan, clocking and power grid
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
+- `doc/integration.rst`: hand-off views, placement on the bump grid, clocks, resets, budgets and scan
 - `doc/design_review.rst`: the review findings and the tests that cover them
 - `runs/`: the run table and the records of the runs that decided something
