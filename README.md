@@ -21,8 +21,8 @@ edge.
 The table gives each target of the requirements against the measured figure
 and the run that gave it. Run names are those of `runs/README.rst`. SO2 is
 the whole sign-off run on layout L4-f3, a clean rebuild from the sources of
-commit 618bfe2 (RTL frozen at 44f5cdd, and no source of the build changed
-since), whose figures stand in `runs/signoff.csv`. SO3 repeated it on the
+commit 618bfe2 (RTL frozen at 44f5cdd; later commits changed no RTL,
+constraint or layout setting), whose figures stand in `runs/signoff.csv`. SO3 repeated it on the
 same layout with the pending list empty (`runs/signoff_second.rst`), and SO4
 once more on the sources of commit 35eb66c, after the last testbench change.
 
