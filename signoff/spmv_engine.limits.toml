@@ -1,7 +1,7 @@
 # Ucluelet-SpMV engine: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 96000                  # twice the planned 48,000
+cells = 72000                  # twice the corrected estimate of about 36,000 placed at depth 8
 
 [limits]
 ir_drop_pct = 3
@@ -95,3 +95,11 @@ max = 13
 figure = "throughput_margin"   # 2.6 at six entries, 2.2 at three, linear between
 value = "bench_products_per_cycle - (2.2 + 0.4 * (min(max(bench_queue_depth, 3), 6) - 3) / 3)"
 min = 0.0
+
+# Outline fixed at RTL freeze: 2:1, 53% starting utilization of the frozen
+# netlist ((4,361 + 2,247 um2) / 0.53 = 12,468 um2 of core), 2.16 um margins,
+# rows and M4 tracks rounded up: 162.27 x 84.24 um
+[[goal]]
+figure = "die_area_um2"
+min = 13300.0
+max = 13700.0
