@@ -5,37 +5,96 @@
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_SOURCE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Register clock window
+# ----------------------------------------------------------------------------
+
+set core_clock [get_clocks clk]
+set register_arrivals {}
+foreach pin [all_registers -rise_clock $core_clock -edge_triggered -clock_pins] {
+  if {[get_property [get_property $pin instance] ref_name] ne "fakeregfile_128x64"} {
+    lappend register_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set window_low  [tcl::mathfunc::min {*}$register_arrivals]
+set window_high [tcl::mathfunc::max {*}$register_arrivals]
+set window_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / double([llength $register_arrivals])}]
+puts [format "cts: register clock arrivals %.1f to %.1f ps, mean %.1f ps" \
+        $window_low $window_high $window_mean]
+
+# ----------------------------------------------------------------------------
 # Memory clocks
 # ----------------------------------------------------------------------------
 
-# Leaf nets of the tree grown from one original clock net
-proc clock_leaves {root} {
+# Leaf buffers of the tree grown from one clock net, found through buffers
+# only. A leaf drives register clock pins. Clock gates end the search, so
+# that no memory hangs on a gated clock, and a buffer that feeds only clock
+# gates is not a leaf, since it sits several levels higher.
+proc leaf_buffers {root} {
   set leaves  {}
   set pending [list $root]
   while {[llength $pending] > 0} {
     set net     [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set drives_flops 0
+    set drives_registers 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set inst   [$iterm getInst]
-      set master [[$inst getMaster] getName]
+      set master [[[$iterm getInst] getMaster] getName]
       if {[regexp {^(BUF|INV|CKINV)} $master]} {
-        set output [$inst findITerm Y]
+        set output [[$iterm getInst] findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
         }
-      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
-        set drives_flops 1
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+        set drives_registers 1
       }
     }
-    if {$drives_flops} {
-      lappend leaves $net
+    if {$drives_registers} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend leaves [$iterm getInst]
+        }
+      }
     }
   }
   return $leaves
+}
+
+# Buffers from a tap net to the memory's clock pins: one for both pins, or
+# one for each pin
+proc hang_memory {memory pins tap_net master_name split x y name} {
+  set block   [ord::get_db_block]
+  set master  [[ord::get_db] findMaster $master_name]
+  set created {}
+  set groups  [expr {$split ? [lmap pin $pins {list $pin}] : [list $pins]}]
+  set index   0
+  foreach group $groups {
+    set buffer_name [expr {$split ? "${name}_$index" : $name}]
+    incr index
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    set net    [odb::dbNet_create $block "${buffer_name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm Y] connect $net
+    foreach pin $group {
+      [$memory findITerm $pin] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend created [list $buffer $net]
+  }
+  return $created
 }
 
 proc driver_of {net} {
@@ -47,68 +106,101 @@ proc driver_of {net} {
   return NULL
 }
 
-# Each memory gets a buffer of its own beside its clock pins, fed from the
-# net that feeds the nearest leaf buffer, so that it is clocked at leaf
-# depth without loading a leaf with 50 fF of memory pins.
+proc unhang_memory {created} {
+  foreach pair $created {
+    lassign $pair buffer net
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+set block [ord::get_db_block]
 set memories [dict create]
 foreach entry $::memory_clocks {
   lassign $entry inst_name pin root_name
-  dict lappend memories $inst_name [list $pin $root_name]
+  set pins {}
+  if {[dict exists $memories $inst_name pins]} {
+    set pins [dict get $memories $inst_name pins]
+  }
+  dict set memories $inst_name root $root_name
+  dict set memories $inst_name pins [linsert $pins end $pin]
 }
 
+# Each memory is fed through buffers of its own from the input net of one of
+# the three nearest leaf buffers, or from the net one level above, since
+# 50 fF of memory clock pins would slow a leaf. The buffers stand beside the
+# pins and are the tree's own, so that the memories' delay follows the
+# registers' from corner to corner and changes little when routed. The
+# tap, the buffer and one buffer or one for each pin are chosen by the
+# arrival they give, nearest the registers' mean.
 set count 0
-dict for {inst_name pins} $memories {
+dict for {inst_name memory_entry} $memories {
   set memory [$block findInst $inst_name]
-  lassign [lindex $pins 0] first_pin root_name
-  lassign [[$memory findITerm $first_pin] getAvgXY] found pin_x pin_y
+  set pins   [dict get $memory_entry pins]
+  lassign [[$memory findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
 
-  set nearest      ""
-  set nearest_span ""
-  foreach leaf [clock_leaves [$block findNet $root_name]] {
-    set leaf_buffer [driver_of $leaf]
-    if {$leaf_buffer eq "NULL"} {
-      continue
-    }
-    lassign [$leaf_buffer getLocation] x y
-    set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest_span eq "" || $span < $nearest_span} {
-      set nearest      $leaf_buffer
-      set nearest_span $span
-    }
+  set ranked {}
+  foreach leaf [leaf_buffers [$block findNet [dict get $memory_entry root]]] {
+    lassign [$leaf getLocation] x y
+    lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf]
   }
+  set candidates [lrange [lsort -integer -index 0 $ranked] 0 2]
 
-  set name       "clkbuf_memory_$count"
-  incr count
-  set buffer     [odb::dbInst_create $block [$nearest getMaster] $name]
-  set memory_net [odb::dbNet_create $block "${name}_net"]
-  $memory_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $memory_net
-  foreach entry $pins {
-    [$memory findITerm [lindex $entry 0]] connect $memory_net
-  }
-
-  # Beside the pin edge, outside the keep-out; legalized below
   set box [$memory getBBox]
   if {[$memory getOrient] eq "R0"} {
-    set x [expr {[$box xMin] - 3000}]
+    set buffer_x [expr {[$box xMin] - 3000}]
   } else {
-    set x [expr {[$box xMax] + 2000}]
+    set buffer_x [expr {[$box xMax] + 2000}]
   }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts "cts: $inst_name clocked by $name beside [$nearest getName]"
+
+  set name "clkbuf_memory_$count"
+  incr count
+  set best ""
+  foreach candidate $candidates {
+    set leaf [lindex $candidate 1]
+
+    # Taps: the leaf's input net, and the net one level above it
+    set taps [list [[$leaf findITerm A] getNet]]
+    set upper [driver_of [lindex $taps 0]]
+    if {$upper ne "NULL" && [regexp {^BUF} [[$upper getMaster] getName]]} {
+      lappend taps [[$upper findITerm A] getNet]
+    }
+
+    foreach tap_net $taps {
+      foreach master_name $::env(CTS_BUF_LIST) {
+        foreach split {0 1} {
+          set created [hang_memory $memory $pins $tap_net $master_name $split $buffer_x $pin_y $name]
+          estimate_parasitics -placement
+          set arrivals [lmap pin $pins {get_property [get_pins $inst_name/$pin] arrival_max_rise}]
+          set arrival  [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+          set error    [expr {abs($arrival - $window_mean)}]
+          if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $tap_net $master_name $split $arrival [$leaf getName]]
+          }
+          unhang_memory $created
+        }
+      }
+    }
+  }
+
+  lassign $best error tap_net master_name split arrival leaf_name
+  hang_memory $memory $pins $tap_net $master_name $split $buffer_x $pin_y $name
+  puts [format "cts: %s clocked by %s, %s%s, from %s near %s, %.1f ps" \
+          $inst_name $name $master_name [expr {$split ? " for each pin" : ""}] [$tap_net getName] \
+          $leaf_name $arrival]
+}
+
+# Every memory clock pin taken off before the tree must be back on it
+foreach entry $::memory_clocks {
+  lassign $entry inst_name pin
+  if {[[[$block findInst $inst_name] findITerm $pin] getNet] eq "NULL"} {
+    error "cts: $inst_name/$pin is left without a clock"
+  }
 }
 global_connect
-
-# ----------------------------------------------------------------------------
-# Constraints after the tree
-# ----------------------------------------------------------------------------
-
-# Port budgets count from the mean arrival of the built tree
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_SOURCE)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
