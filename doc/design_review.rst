@@ -128,14 +128,12 @@ The findings of the review are listed below.
      - The limit of 96,000 cells lets a synthesized netlist of up to 144,000
        logic cells pass the size check.
      - Low
-     - Not changed. The limit is a ceiling against a runaway netlist, set at
-       twice the estimate because synthesis settings alone move the count by
-       half. The target of about 48,000 placed cells is tracked by the cell
-       count of each synthesis and by the choice of ``QUEUE_DEPTH``. The
-       first synthesis gives about 27,700 cells at a depth of 8, the largest
-       allowed, so the target is out of reach without adding logic, which is
-       not done.
-     - None
+     - The first estimate of about 48,000 placed cells assumed about 5,000
+       cells a multiplier and 2,500 an adder, and synthesis maps them to
+       about 1,670 and 1,160. The planned size is corrected to about 36,000
+       placed cells at a depth of 8, and the ceiling in the limits is now
+       72,000, twice that. No logic is added or removed.
+     - Cell count of every synthesis and layout run
    * - 11
      - Four 8.36 um macros on a 21 um lane pitch leave 12.8 um channels, under
        the 14 um at which rows beside a macro get taps. About 3,000 hold

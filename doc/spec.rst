@@ -16,10 +16,10 @@ four rows a cycle, and clears the banks. A register ring on its own slow clock
 sets the number of column blocks in a row block and reads status.
 
 The block is one flat level on ASAP7, clocked at 1,176 ps (850 MHz) at SS,
-0.63 V and 100 C. It holds eight ``fakeregfile_128x64`` macros. The target is
-about 48,000 placed cells, and the first synthesis gives about 27,700 logic
-cells at the largest queue depth (section 2). The block is kept flat because
-the crossbar and the advance net span the whole block. The ports, beat layouts and registers are given in
+0.63 V and 100 C. It holds eight ``fakeregfile_128x64`` macros. The planned
+size is about 36,000 placed cells at a queue depth of 8 (section 2). The
+block is kept flat because the crossbar and the advance net span the whole
+block. The ports, beat layouts and registers are given in
 the Ucluelet-SpMV engine interface.
 
 
@@ -49,9 +49,16 @@ Memories, clock gates and synchronizers are used only through the wrappers
 ``sram_128x64``, ``clock_gate`` and ``sync_2ff``, and each reset enters
 through ``reset_sync``. The conflict-queue depth ``QUEUE_DEPTH`` (3 to 8)
 is the sizing parameter, at about 1,300 to 1,800 cells an entry over the four
-banks. It is set to the depth that comes nearest the cell target, which is 8,
-because the first synthesis gives about 27,700 cells at that depth, and the
-workload run must meet its goal there. It is set in the engine package, which the RTL and the testbench both import, and the
+banks. It is set to 8, the largest accepted depth, and the workload run must
+meet its goal there.
+
+The first estimate of the block was about 48,000 placed cells. It took each
+multiplier at about 5,000 cells and each adder at about 2,500, while the
+first synthesis mapped them to about 1,670 and 1,160 cells. The function as
+specified gives about 28,000 logic cells at depth 8, and scan, the clock
+tree, hold buffers and timing repair bring the placed count to about 36,000,
+which is the planned size. The ceiling of 72,000 cells in the limits is twice
+that. No logic is added or removed to reach a size. It is set in the engine package, which the RTL and the testbench both import, and the
 define ``SPMV_QUEUE_DEPTH`` overrides it for the depth-3 throughput run only.
 
 

@@ -112,3 +112,12 @@ placement. The unbuffered netlist's own timing shows the sum memories' write
 masks 0.65 to 0.98 ns late, because one gate drives the 32 mask pins of a
 half word; placement buffers such nets. The throughput at depth 8 rests on
 the workload run.
+
+4 Planned size
+==============
+
+These figures later set the planned size. The first estimate of about 48,000
+placed cells took each multiplier at about 5,000 cells and each adder at
+about 2,500. With the multipliers and adders as synthesized, the block comes
+to about 36,000 placed cells at depth 8 (35,513 on layout L4-f3), which is
+now the planned size, with a ceiling of 72,000 cells in the limits.
