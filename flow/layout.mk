@@ -128,3 +128,20 @@ layout-image: final-def
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(abspath $(LAYOUT_VIEW)) \
 	  LAYOUT_IMAGE=$(abspath $(LAYOUT_IMAGE)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/layout_image.tcl
+
+# ----------------------------------------------------------------------------
+# Unit picture
+# ----------------------------------------------------------------------------
+
+# Placed cells coloured by unit, from the routed DEF. The run name is
+# printed in the picture's caption.
+UNIT_VIEW       ?= $(LAYOUT_RESULTS)/6_final.def
+UNIT_IMAGE      ?= doc/floorplan.png
+UNIT_IMAGE_RUN  ?= L4-f3
+UNIT_LEFS        = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+.PHONY: unit-image
+unit-image:
+	python3 scripts/unit_image.py --def $(UNIT_VIEW) --run $(UNIT_IMAGE_RUN) \
+	  --out $(UNIT_IMAGE) $(addprefix --lef ,$(UNIT_LEFS))
