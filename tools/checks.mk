@@ -58,7 +58,7 @@ seeded_runs = for seed in $(CHECK_SEEDS); do \
 # $(call need_file,NAME,FILE)
 need_file = test -f $(2) || { echo "$(1): FAIL: missing $(2)"; exit 1; }
 
-.PHONY: checks xcheck-rtl xcheck-netlist scan-shift vt-share stage-balance clock-report
+.PHONY: checks xcheck-rtl xcheck-netlist scan-shift vt-share stage-balance clock-report memory-clocks
 
 xcheck-rtl:
 	@mkdir -p $(CHECKS_HOME)/xcheck
@@ -106,4 +106,40 @@ clock-report:
 	@$(call timing_run,scripts/clock_report.tcl,SS,$(CHECKS_HOME)/clock/clock_ss.log,clock_report: done at ss)
 	@$(call timing_run,scripts/clock_report.tcl,FF,$(CHECKS_HOME)/clock/clock_ff.log,clock_report: done at ff)
 
-checks: xcheck-rtl xcheck-netlist scan-shift vt-share stage-balance clock-report
+# Register-file clock arrival inside the registers' window, with the
+# slack of the memories' paths
+memory-clocks:
+	@mkdir -p $(CHECKS_HOME)/clock
+	@$(call timing_run,scripts/memory_clocks.tcl,SS,$(CHECKS_HOME)/clock/memory_ss.log,memory_clocks: PASS at ss)
+	@$(call timing_run,scripts/memory_clocks.tcl,FF,$(CHECKS_HOME)/clock/memory_ff.log,memory_clocks: PASS at ff)
+
+checks: xcheck-rtl xcheck-netlist scan-shift vt-share stage-balance clock-report memory-clocks
+
+# ============================================================================
+# Timing triage
+# ============================================================================
+
+# Setup at SS and hold at FF in each mode. The flow's final SPEF stands in
+# for both corners, because one extraction serves every corner here.
+TRIAGE_HOME     ?= $(CHECKS_HOME)/triage
+TRIAGE_SPEF_SS  ?= $(FINAL_SPEF)
+TRIAGE_SPEF_FF  ?= $(FINAL_SPEF)
+TRIAGE_REPORTS   = $(addprefix $(TRIAGE_HOME)/,func_SS_setup.rpt func_FF_hold.rpt \
+                     shift_SS_setup.rpt shift_FF_hold.rpt)
+
+$(TRIAGE_HOME)/func_%.rpt:  override CHECK_SDC = constraints/func.sdc
+$(TRIAGE_HOME)/shift_%.rpt: override CHECK_SDC = constraints/shift.sdc
+$(TRIAGE_HOME)/%_SS_setup.rpt: override TIMING_SPEF = $(TRIAGE_SPEF_SS)
+$(TRIAGE_HOME)/%_FF_hold.rpt:  override TIMING_SPEF = $(TRIAGE_SPEF_FF)
+
+# A failed run leaves no report behind, so the table never takes a stale one
+$(TRIAGE_HOME)/%.rpt: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@ENDPOINT_CHECK=$(lastword $(subst _, ,$*)) ENDPOINT_REPORT=$@ \
+	  $(call timing_run,scripts/endpoint_report.tcl,$(word 2,$(subst _, ,$*)),$(@:.rpt=.log),endpoint_report: done)
+
+.PHONY: timing-triage
+timing-triage: $(TRIAGE_REPORTS)
+	@rm -f $(TRIAGE_HOME)/triage.txt
+	python3 scripts/timing_triage.py --out $(TRIAGE_HOME)/triage.txt $(TRIAGE_REPORTS)
