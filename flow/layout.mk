@@ -39,7 +39,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Everything the layout reads. A change of content, not of date, clears the
 # saved stages, so that the next target runs again from the floorplan.
-LAYOUT_SOURCES = $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk flow/pin_order.txt \
+LAYOUT_SOURCES = $(LAYOUT_NETLIST) $(LAYOUT_SDC) constraints/common.sdc flow/config.mk flow/pin_order.txt \
                  $(sort $(wildcard flow/*.tcl flow/*.py)) tools/layout.mk tools/place_settings.tcl
 
 $(LAYOUT_HOME)/inputs.sha: $(LAYOUT_NETLIST) FORCE
