@@ -10,9 +10,7 @@
 create_clock -name clk      -period 1176 [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
-# Drivers
-# The driver stays in the mode files, because the views' timing models are
-# written from the functional file without its set_driving_cell lines.
+# Driver
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # ============================================================================

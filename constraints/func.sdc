@@ -15,9 +15,7 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 # held at 0. The shift mode times the chains.
 set_case_analysis 0 [get_ports scan_en]
 
-# Drivers
-# The driver stays in the mode files, because the views' timing models are
-# written from the functional file without its set_driving_cell lines.
+# Driver
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # ============================================================================

@@ -14,9 +14,7 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 # Shift holds every scan mux on its chain input and every clock gate open.
 set_case_analysis 1 [get_ports scan_en]
 
-# Drivers
-# The driver stays in the mode files, because the views' timing models are
-# written from the functional file without its set_driving_cell lines.
+# Driver
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # ============================================================================
