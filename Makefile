@@ -8,6 +8,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := build/lib
 SYNTH_DIR    := build/synth
 FLOW_SDC     := constraints/flow.sdc
+SHARED_SDC   := constraints/common.sdc
 
 # Synthesis defines, empty for the package's default queue depth
 RTL_DEFINES  ?=
@@ -73,7 +74,7 @@ $(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 synth: $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPTS) $(SYNTH_LIBS),$(RTL_DEFINES))
+	$(call stamp,$(RTL_FILES) $(FLOW_SDC) $(SHARED_SDC) $(SYNTH_SCRIPTS) $(SYNTH_LIBS),$(RTL_DEFINES))
 
 $(SYNTH_DIR)/run/done: $(SYNTH_DIR)/inputs.sha | $(SYNTH_LIBS)
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -113,31 +114,65 @@ bench-depth3:
 # Hand-off views
 # ============================================================================
 
-VIEWS_DIR    = build/views
-FINAL_DB     = $(LAYOUT_RESULTS)/6_final.odb
-corner_libs  = $(foreach lib,$(LIBS),$(if $(findstring _$(1)_nldm,$(lib)),$(lib))) \
-               $(LIB_DIR)/fakeregfile_128x64.lib
+VIEWS_DIR      = build/views
+FINAL_DB       = $(LAYOUT_RESULTS)/6_final.odb
+FINAL_GDS      = $(LAYOUT_RESULTS)/6_final.gds
+VIEWS_STAGES   = $(SYNTH_DIR)/run/stages
+VIEWS_THREADS ?= 4
+corner_libs    = $(foreach lib,$(LIBS),$(if $(findstring _$(1)_nldm,$(lib)),$(lib))) \
+                 $(LIB_DIR)/fakeregfile_128x64.lib
 
-# $(call timing_view,CORNER) writes one corner's Liberty in a session of its
-# own; the constraints lose their driving cells, which would else count
-# into every arc of the model.
-define timing_view
-VIEWS_STEP=timing VIEWS_CORNER=$(1) VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) \
-  VIEWS_LIBS="$(call corner_libs,$(1))" VIEWS_SDC=$(VIEWS_DIR)/model.sdc \
-  VIEWS_SPEF=$(VIEWS_DIR)/$(TOP).spef \
-  $(OPENROAD_EXE) -no_init -exit -log $(VIEWS_DIR)/timing_$(1).log scripts/write_views.tcl
+# A database named on the command line is taken as it stands. The default
+# one is first brought up to date by the layout flow.
+VIEWS_LAYOUT   = $(if $(filter $(LAYOUT_RESULTS)/6_final.odb,$(FINAL_DB)),finish)
+
+# Small text views kept in the repository
+VIEWS_KEPT     = $(TOP).lef $(TOP).pins $(TOP)_arcs.txt \
+                 $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP)_$(mode)_$(corner).lib $(TOP)_$(mode)_$(corner).sdc))
+
+views_env = VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SPEF=$(VIEWS_DIR)/$(TOP).spef \
+  VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call corner_libs,$(2))"
+
+# $(call mode_views,MODE,CORNER) writes the timing model and the stand-alone
+# SDC of one mode and corner, each in a session of its own
+define mode_views
+$(call views_env,$(1),$(2)) VIEWS_STEP=timing VIEWS_SDC=constraints/$(1).sdc \
+  $(OPENROAD_EXE) -no_init -exit -threads $(VIEWS_THREADS) \
+  -log $(VIEWS_DIR)/timing_$(1)_$(2).log scripts/write_views.tcl
+$(call views_env,$(1),$(2)) $(OPENROAD_EXE) -no_init -exit -threads $(VIEWS_THREADS) \
+  -log $(VIEWS_DIR)/sdc_$(1)_$(2).log scripts/handoff_sdc.tcl
 endef
 
-views: finish $(LIBS)
+.PHONY: equivalence-handoff update-views
+
+# The SDC check and the proof leave their verdicts in logs, which the view
+# check reads, so that every check of the views runs and reports.
+views: $(VIEWS_LAYOUT) $(LIBS)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
 	VIEWS_STEP=layout VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(OPENROAD_EXE) -no_init -exit -log $(VIEWS_DIR)/layout.log scripts/write_views.tcl
-	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS_DIR)/model.sdc
-	$(call timing_view,SS)
-	$(call timing_view,FF)
-	rm $(VIEWS_DIR)/model.sdc
+	  $(OPENROAD_EXE) -no_init -exit -threads $(VIEWS_THREADS) \
+	  -log $(VIEWS_DIR)/layout.log scripts/write_views.tcl
+	$(call mode_views,func,SS)
+	$(call mode_views,func,FF)
+	$(call mode_views,shift,SS)
+	$(call mode_views,shift,FF)
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEWS_SPEF=$(VIEWS_DIR)/$(TOP).spef \
+	  CHECK_THREADS=$(VIEWS_THREADS) $(OPENROAD_EXE) -no_init -exit scripts/check_handoff_sdc.tcl \
+	  > $(VIEWS_DIR)/sdc_check.log 2>&1; echo "check_handoff_sdc exit $$?" >> $(VIEWS_DIR)/sdc_check.log
+	$(MAKE) --no-print-directory equivalence-handoff > $(VIEWS_DIR)/equivalence.log 2>&1; \
+	  echo "equivalence-handoff exit $$?" >> $(VIEWS_DIR)/equivalence.log
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --pin-order flow/pin_order.txt \
+	  --lib-dir $(LIB_DIR) --timing-tool $(OPENROAD_EXE) --threads $(VIEWS_THREADS)
+
+# The hand-off netlist against the RTL, with scan_en held at 0
+equivalence-handoff:
+	$(call equivalence,$(VIEWS_DIR)/equivalence,$(VIEWS_DIR)/$(TOP).v,$(VIEWS_STAGES))
+
+# The kept views into views/, for a commit after make views
+update-views:
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_KEPT)) views/
 
 # ============================================================================
 # Sign-off
@@ -148,9 +183,9 @@ final-def: finish
 	VIEWS_STEP=def VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(LAYOUT_HOME) \
 	  $(OPENROAD_EXE) -no_init -exit -log $(LAYOUT_HOME)/final_def.log scripts/write_views.tcl
 
-# The project's own checks, then the command's; make -k runs the command
-# even where an own check fails
-signoff: finish final-def checks
+# The views and the project's own checks, then the command's; make -k runs
+# the command even where an own check fails
+signoff: finish views final-def checks
 	signoff run $(SIGNOFF_CFG)
 
 early: placed-def

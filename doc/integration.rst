@@ -6,29 +6,40 @@ Ucluelet-SpMV engine integration
 1 Block
 =======
 
-``spmv_engine`` is handed to chip integration as one hardened ASAP7 block of
-162.27 by 84.24 um, with its long edge south. The chip carries 64 copies, one
-for each HBM3 pseudo-channel. The views are built from the committed sources
-by ``make views`` into ``build/views``, and they are listed below.
+``spmv_engine`` is handed to chip integration as one hardened ASAP7 block
+with its long edge south. The chip carries 64 copies, one for each HBM3
+pseudo-channel. ``make views`` writes every view from the routed database
+into ``build/views`` and then checks them against the layout and against
+each other. The small text views are also kept in the repository under
+``views/``, and sign-off requires them to equal the ones just built. The
+views are listed below.
 
-========================  ===========================================================
-File                      Contents
-========================  ===========================================================
-``spmv_engine.gds``       Layout, with the register files as empty cells
-``spmv_engine.lef``       Abstract, pins on M5 and supply pins on M9
-``spmv_engine_SS.lib``    Timing view at SS (0.63 V, 100 C)
-``spmv_engine_FF.lib``    Timing view at FF
-``spmv_engine.v``         Netlist with scan, without taps and fill
-``spmv_engine.spef``      Parasitics extracted from the routed layout
-``func.sdc``              Constraints of the functional mode
-``shift.sdc``             Constraints of the scan shift mode
-``spmv_engine.pins``      Pin order, each pin with its edge and place
-========================  ===========================================================
+==================================  =====================================================  =========
+File                                Contents                                               Kept
+==================================  =====================================================  =========
+``spmv_engine.gds``                 Layout, with the register files as empty cells          no
+``spmv_engine.lef``                 Abstract, signal pins on M5 and supply pins on M9      yes
+``spmv_engine_func_SS.lib``         Timing model of the functional mode at SS              yes
+``spmv_engine_func_FF.lib``         Timing model of the functional mode at FF              yes
+``spmv_engine_shift_SS.lib``        Timing model of the scan shift mode at SS              yes
+``spmv_engine_shift_FF.lib``        Timing model of the scan shift mode at FF              yes
+``spmv_engine.v``                   Netlist with scan, without taps, fill and decap        no
+``spmv_engine.spef``                Parasitics extracted from the routed layout            no
+``spmv_engine_func_SS.sdc``         Stand-alone constraints, functional mode at SS         yes
+``spmv_engine_func_FF.sdc``         Stand-alone constraints, functional mode at FF         yes
+``spmv_engine_shift_SS.sdc``        Stand-alone constraints, scan shift mode at SS         yes
+``spmv_engine_shift_FF.sdc``        Stand-alone constraints, scan shift mode at FF         yes
+``spmv_engine.pins``                Pin order, each pin with its edge and centre           yes
+``spmv_engine_arcs.txt``            Timing arcs of every port in each model                yes
+==================================  =====================================================  =========
 
-Each timing view is written in a session with one corner loaded, from the
-functional constraints without driving cells, so that the fast view keeps
-the fast clock-to-output. The register files have a typical view only, and
-their timing inside the block is derated by 10%.
+Each kept file says in its header that it is generated and by which
+script, and holds no date or path, so that two builds from one database give
+the same file. The netlist was proved equal to the RTL with ``scan_en`` held
+at 0. The SPEF read with that netlist leaves no loaded net without
+parasitics (the only drivers without them are 40 full-adder carry outputs
+that drive nothing). The measured figures are collected in section 10,
+each with the run that gave it.
 
 
 2 Placement and pins
@@ -38,58 +49,59 @@ The 455 fabric pins lie on the south edge in the fabric's order, west to
 east, with bit 0 first in each bus. The nonzero pins take the west half and
 the x and drain pins the east half, as the Ucluelet-SpMV engine specification
 gives in its Floorplan section. The clocks, resets, ring and scan pins lie on
-the north edge. Every signal pin is on M5. The block routes its signals on M1
-to M7 and uses M8 and M9 for its power mesh only, so the abstract blocks every
-layer over the die.
+the north edge. Every signal pin is one M5 shape on the die edge. The block
+routes its signals on M1 to M7 and uses M8 and M9 for its power mesh only.
 
-The fabric neighbour must keep the same pin order. Data and valid inputs go
-into a register through one buffer, and each output leaves a register through
-at most one gate, as the port budgets below assume. ``y_ready`` is the
-exception among inputs, since it enables the two-entry output buffer beside
-the ``y`` pins.
+The pin order is given twice. ``flow/pin_order.txt`` is the floorplan's list
+of edge, index, layer and port, and ``spmv_engine.pins`` is written from the
+routed layout with the die and the centre of each pin in um. The fabric
+neighbour must keep the same order. Data and valid inputs go into a register
+through one buffer, and each output leaves a register through at most one
+gate, as the port budgets in section 7 assume. ``y_ready`` is the exception
+among inputs, since it enables the two-entry output buffer beside the ``y``
+pins.
+
+The abstract obstructs M1 to M9 over the whole die, except a clearance of the
+layer's minimum spacing around each pin shape (24 nm on M5, 40 nm on M9).
+The chip reaches the M5 pins from outside the die edge and the M9 supply
+straps from above, and nothing above M9 is obstructed. Bits 51 to 63 of each
+nonzero entry (``nz_data[63:51]``, ``[127:115]``, ``[191:179]`` and
+``[255:243]``) are reserved and read by nothing inside. Their 52 pins exist in
+the abstract and the GDS, but the GDS has no metal under their pin shapes, so
+the chip's LVS sees them as ports without a net.
 
 
 3 Power
 =======
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps, 1.4 um wide and
-repeated every 4.8 um for each rail. The block must be placed on the chip's
-bump grid so that the 16 um pads fall at (20 + 40i, 20 + 40j) um from the
-block's origin, with ``VDD`` where i + j is even. That gives four pads for
-each rail. The figures below are from the signed-off run on the workload.
-
-=========================================  =====================================
-Figure                                     Value
-=========================================  =====================================
-Power at TT on the workload                71.0 mW, 53.7 mW of it register files
-Static drop inside the block, VDD          1.73% of the supply
-Static drop inside the block, VSS          2.06% of the supply
-=========================================  =====================================
+repeated every 4.8 um for each rail, 33 of each. The block must be placed on
+the chip's bump grid so that the 16 um pads fall at (20 + 40i, 20 + 40j) um
+from the block's origin, with ``VDD`` where i + j is even. That gives four
+pads for each rail.
 
 Drops add from level to level, so the chip's bumps and package take what is
-left of the supply budget. Against the 3% that the block is held to, that is
-1.27% on ``VDD`` and 0.94% on ``VSS``. The register files' power is an
-estimate of 2 mW each, since they have no power view.
+left of the 3% supply budget after the block's own static drop (section 10).
+The register files' power is an estimate of 2 mW each, since they have no
+power view.
 
 
 4 Clocks and resets
 ===================
 
-The clocks and their figures in the signed-off layout are given below.
-Insertion delay is from the clock pin to the register clock pins, and the
-chip's clock tree should balance against the mean.
+The two clocks are given below. Their insertion delays and skews are in
+section 10. Insertion delay is from the clock pin to the register clock
+pins, and the chip's clock tree should balance against the mean.
 
-============  ========  ======================  ======================  ==============
-Clock         Period    Insertion at SS (ps)    Insertion at FF (ps)    Skew at SS
-============  ========  ======================  ======================  ==============
-``clk``       1.176 ns  225 to 245, mean 233    127 to 144, mean 133    19.5 ps
-``ring_clk``  5 ns      76 to 78                43 to 45                2.7 ps
-============  ========  ======================  ======================  ==============
+============  ========  ============  ==========================
+Clock         Period    Shift period  Setup and hold uncertainty
+============  ========  ============  ==========================
+``clk``       1.176 ns  10 ns         35 and 8 ps
+``ring_clk``  5 ns      10 ns         150 and 8 ps
+============  ========  ============  ==========================
 
-The register files' clock pins see 146 to 306 ps at SS. The two clocks are
-asynchronous to each other, and every crossing inside the block is a held
-request through a two-flop synchronizer. In the shift mode both clocks run
-at 10 ns.
+The two clocks are asynchronous to each other, and every crossing inside the
+block is a held request through a two-flop synchronizer.
 
 ``rst_n`` and ``ring_rst_n`` may fall at any time, and any low pulse is
 caught while the domain's clock runs. Each is retimed by three flip-flops, so
@@ -101,12 +113,77 @@ second edge and the first nonzero beat at the 130th, because the core first
 clears the sum memories. The edges are given in the interface's Resets section.
 
 
-5 Port budgets
+5 Timing models
+===============
+
+The block comes with one Liberty model for each mode and corner. Each is
+written in a session with only that corner loaded, so that the fast model
+keeps the fast clock-to-output. The mode's constraints are read without
+their driving cells, so that every arc and the mean register arrival count
+from a clock pin that the chip drives. The models differ as below.
+
+=========  ============  ===================================================================
+Mode       ``scan_en``   Arcs of this mode alone
+=========  ============  ===================================================================
+func       0             None, since ``scan_out`` is gated to 0
+shift      1             Clock-to-output from ``clk`` to ``scan_out[15:0]`` and from
+                         ``ring_clk`` to ``scan_out[16]``
+=========  ============  ===================================================================
+
+The arcs of the port groups are the same in both modes otherwise, as given
+below. ``spmv_engine_arcs.txt`` lists them port by port. Setup and hold arcs
+to a scan flip-flop's data and scan inputs stay in both models, because
+holding ``scan_en`` removes no check at a flip-flop.
+
+===========================================  ======================================
+Ports                                        Arcs
+===========================================  ======================================
+``nz_*``, ``x_*``, ``y_ready`` inputs        Setup and hold to ``clk``
+``nz_ready``, ``x_ready``, ``y_*`` outputs   Clock-to-output from ``clk``
+``ring_in_*``                                Setup and hold to ``ring_clk``
+``ring_out_*``                               Clock-to-output from ``ring_clk``
+``scan_in[15:0]``, ``scan_in[16]``           Setup and hold to ``clk``, ``ring_clk``
+``rst_n``, ``ring_rst_n``                    Setup to ``clk``, ``ring_clk``, no hold
+Reserved ``nz_data`` bits, ``scan_en``       None
+``clk``, ``ring_clk``                        Pulse width, period, tree paths
+===========================================  ======================================
+
+``scan_en`` is held by case analysis in both models, so neither times it.
+It must settle before the first shift edge and stay until the last one, with
+both clocks slowed for shift. The clock pins also carry the shortest and
+longest clock path inside the block, for a chip that times with ideal
+clocks. With propagated clocks every arc already
+counts from the clock pin. The cell area in the models (7,468 um2) is the
+cells' area, and the abstract gives the outline. The register files have a
+typical view only, and their timing inside the block is derated by 10%.
+
+
+6 Stand-alone constraints
+=========================
+
+The SDCs time the block's netlist with its SPEF, one mode and corner each.
+They read no other file and name no helper, so they load in any timer that
+reads SDC. Units are ps and fF. They hold the clocks, uncertainties, case
+analysis, derates, drivers, loads and port delays of the mode's own
+constraints, and every exception with its written reason.
+
+Each port delay counts from the clock edge at the block's clock pin. It is
+the port's budget plus the clock arrival at a reference register, the one
+closest to the mean arrival of all registers, and output delays subtract
+that arrival. Maximum delays take the late arrival and minimum delays the
+early one, as sign-off does. The reference register and its early and late
+arrival stand in each file's header. Inputs are driven by
+``BUFx2_ASAP7_75t_R``, as in sign-off. In OpenSTA the SDCs give the same
+worst slack as the project's own constraints, within 1 ps, on input and
+output paths at both corners and in both modes. A timer that takes the
+other arrival for output delays will read the output paths differently.
+
+
+7 Port budgets
 ==============
 
 The budgets outside the block are given below. They count from the mean
-clock arrival at the block's registers, and are met at both corners in the
-signed-off run.
+clock arrival at the block's registers, and are met at both corners.
 
 ==========================  ==============  ==============  ===========
 Ports                       Input delay     Output delay    Load
@@ -115,12 +192,30 @@ Ports                       Input delay     Output delay    Load
 ``ring_in_*``               2.5 ns                          10 fF
 ``ring_out_*``                              2.5 ns          10 fF
 ``scan_*`` (shift mode)     2.5 ns          2.5 ns          5 fF
+``scan_*`` (func mode)      470 ps          470 ps          5 fF
 ==========================  ==============  ==============  ===========
 
-Inputs are driven by ``BUFx2_ASAP7_75t_R`` in the analysis.
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` in the analysis. The minimum
+outside delay is 0 on every port.
+
+The models were checked against these budgets as a chip would load them.
+Each model is one instance in a top that wires its ports out, with ideal and
+propagated clocks at its clock pins, and every outside register is clocked
+at the mean register arrival M of section 10. Each input is driven by
+``BUFx2_ASAP7_75t_R`` with delay D, and its setup arc S and hold arc H are
+read at that buffer's slew. With period T, setup uncertainty U and budget B,
+and C an output's clock-to-output, the checks are the following.
+
+* ``S + M + B + D <= T - U`` for an input's setup
+* ``C - M + B <= T - U`` for an output's setup
+* ``H + 8 ps <= M + D`` for an input's hold, with 0 ps outside
+* ``M + 8 ps <= C`` for an output's hold, with C the shortest clock-to-output
+
+The arcs in the models do not include the uncertainty, which the timer adds.
+Every timed port of every model met all four (section 10).
 
 
-6 Scan
+8 Scan
 ======
 
 The block has 17 scan chains. Chains 0 to 15 run on ``clk`` with 356 or 357
@@ -130,4 +225,52 @@ scan flip-flop and opens every clock gate. Each scan flip-flop drives its
 successor from its inverted output, so a chain inverts its data once for
 each flip-flop. Each ``scan_out`` is the last flip-flop's output gated by
 ``scan_en``, so it reads 0 in the functional mode. ``scan_en`` must be 0 in
-the functional mode, where it is held by case analysis.
+the functional mode, where it is held by case analysis. The chip times shift
+with the shift models and SDCs.
+
+
+9 Register files
+================
+
+The GDS holds the eight register files as instances of an empty cell named
+``fakeregfile_128x64``. The chip must merge the register files' layout into
+that cell by its name, and then run DRC and LVS on the merged layout, because
+the block's own checks saw the register files only as abstracts. Their pins
+are all on the left edge on M4, as the register file's abstract gives them.
+
+
+10 Figures
+==========
+
+The figures below were measured on the layout of run L4-f3. The register
+files' figures rest on their typical-only timing view and a power estimate,
+so they are estimates.
+
+==================================================  =====================================  ======
+Figure                                              Value                                  Run
+==================================================  =====================================  ======
+Outline                                             162.27 by 84.24 um                     L4-f3
+Signal pins on M5, south and north                  455 and 137                            L4-f3
+Power at TT on the workload                         71.0 mW, 53.7 mW of it register files  L4-f3
+Static drop inside the block, ``VDD``               1.73% of the supply                    L4-f3
+Static drop inside the block, ``VSS``               2.06% of the supply                    L4-f3
+``clk`` insertion at SS, min, mean and max          225, 233 and 245 ps                    L4-f3
+``clk`` insertion at FF, min, mean and max          127, 133 and 144 ps                    L4-f3
+``clk`` skew at SS and FF                           19.5 and 17.0 ps                       L4-f3
+``ring_clk`` insertion at SS and FF                 76 to 78 and 43 to 45 ps               L4-f3
+``ring_clk`` skew at SS and FF                      2.7 and 2.5 ps                         L4-f3
+Register files' ``clk`` insertion at SS and FF      146 to 306 and 89 to 169 ps            L4-f3
+Mean register arrival M of ``clk``, SS and FF       198.9 and 116.0 ps                     L4-f3
+Mean register arrival M of ``ring_clk``, SS and FF  52.9 and 32.3 ps                       L4-f3
+Fabric setup slack through the func SS model        179.5 ps (``y_ready``)                 L4-f3
+Fabric hold slack through the func FF model         28.9 ps (``nz_data[203]``)             L4-f3
+Ring hold slack through the func FF model           18.9 ps (``ring_in_frame[5]``)         L4-f3
+Scan hold slack through the shift FF model          16.4 ps (``scan_in[16]``)              L4-f3
+Scan setup slack through the shift SS model         7,176 ps (``scan_out[16]``)            L4-f3
+==================================================  =====================================  ======
+
+Insertion delays are late arrivals with the clock pin driven by
+``BUFx2_ASAP7_75t_R``, as sign-off drives it. M is the mean register arrival
+that the models count from, midway between early and late, with nothing
+driving the clock pin. Slack through a model is the least margin left in
+the inequalities of section 7.
