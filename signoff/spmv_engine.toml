@@ -12,6 +12,31 @@ def   = "build/flow/final.def"
 gds   = "build/flow/results/asap7/spmv_engine/base/6_final.gds"
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The small text views in views/, rebuilt by make views ahead of the run
+[[rebuilt]]
+committed = "views/spmv_engine.lef"
+built     = "build/views/spmv_engine.lef"
+
+[[rebuilt]]
+committed = "views/spmv_engine_*.lib"
+built     = "build/views/spmv_engine_*.lib"
+
+[[rebuilt]]
+committed = "views/spmv_engine_*.sdc"
+built     = "build/views/spmv_engine_*.sdc"
+
+[[rebuilt]]
+committed = "views/spmv_engine.pins"
+built     = "build/views/spmv_engine.pins"
+
+[[rebuilt]]
+committed = "views/spmv_engine_arcs.txt"
+built     = "build/views/spmv_engine_arcs.txt"
+
+# ============================================================================
 # Macros
 # ============================================================================
 
