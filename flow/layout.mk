@@ -137,7 +137,7 @@ layout-image: final-def
 # printed in the picture's caption.
 UNIT_VIEW       ?= $(LAYOUT_RESULTS)/6_final.def
 UNIT_IMAGE      ?= doc/floorplan.png
-UNIT_IMAGE_RUN  ?= L4-f3
+UNIT_IMAGE_RUN  ?= L5-f4
 UNIT_LEFS        = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 

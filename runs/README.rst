@@ -10,7 +10,9 @@ threads. Setup slack is at SS with 5% derates and the SDC's uncertainty, hold
 at FF. Placed and global-route figures use estimated wires, final figures
 extracted parasitics read for each corner. Area is the standard-cell area
 with the macros, and utilization is over the core. The table below lists
-every run that decided something.
+every run that decided something. For L5-f1, L5-f2, L5-f3 and L5-f5 only the
+flow's final slack was kept, so their overflow, router and area cells are
+empty.
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +154,51 @@ every run that decided something.
      - 0
      - 0
      - 7,576 / 60%
+   * - L5-f1
+     - L4 netlist, memory clocks from register leaves
+     - final
+     - +30.9
+     - 0
+     - +12.7
+     - 
+     - 
+     - 
+   * - L5-f2
+     - memory clock taps at two levels, five buffer sizes
+     - final
+     - +45.9
+     - 0
+     - +11.4
+     - 
+     - 
+     - 
+   * - L5-f3
+     - memory clocks on the tree's buffers, three places
+     - final
+     - +28.4
+     - 0
+     - +11.1
+     - 
+     - 
+     - 
+   * - L5-f4
+     - memory clocks on the tree's buffers beside the pins, 34,696 placed cells
+     - final
+     - +45.1
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 7,512 / 60%
+   * - L5-f5
+     - as L5-f4, charging the delay added to the tap's sinks
+     - final
+     - +32.2
+     - 0
+     - +11.6
+     - 
+     - 
+     - 
 
 The whole sign-off runs are listed below. Slack is the sign-off command's,
 in the functional mode.
@@ -194,6 +241,13 @@ in the functional mode.
      - +11.5
      - 1.73% / 2.06%
      - this section, on the sources of commit 35eb66c
+   * - SO5
+     - L5-f4
+     - SIGNOFF PASS, 29 checks passed
+     - +54.3
+     - +11.6
+     - 2.06% (worst rail)
+     - ``runs/closure.rst``, ``runs/signoff.csv``
 
 SO4 repeated the whole run on the same layout after the testbench gained the
 latency check of the issue rules (commit 442bdb8), which changes no input of
