@@ -2,17 +2,17 @@ name,figure,value
 spmv_engine,bench_latency_cycles,12
 spmv_engine,bench_products_per_cycle,3.352
 spmv_engine,bench_queue_depth,8
-spmv_engine,cell_area_um2,5266.68
+spmv_engine,cell_area_um2,5203.05
 spmv_engine,core_area_um2,12623.4
 spmv_engine,die_area_um2,13669.6
 spmv_engine,excepted_endpoints,212
-spmv_engine,exceptions,22
-spmv_engine,hold_slack_ns,0.011459
+spmv_engine,exceptions,12
+spmv_engine,hold_slack_ns,0.011632
 spmv_engine,max_delays_ns,1.176
 spmv_engine,period_ns,1.176
-spmv_engine,power_mw,70.9642
-spmv_engine,setup_slack_ns,0.068054
+spmv_engine,power_mw,70.8188
+spmv_engine,setup_slack_ns,0.054292
 spmv_engine,synth_cells,30250
 spmv_engine,throughput_margin,0.752
 spmv_engine,timed_endpoints,25467
-spmv_engine,wire_length_um,211416
+spmv_engine,wire_length_um,208865
