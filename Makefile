@@ -185,8 +185,12 @@ final-def: finish
 
 # The views and the project's own checks, then the command's; make -k runs
 # the command even where an own check fails
+# SIGNOFF_FLAGS=--release applies the release bars, --record renews the
+# figures in runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: finish views final-def checks
-	signoff run $(SIGNOFF_CFG)
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS)
 
 early: placed-def
 	signoff run $(SIGNOFF_CFG) --early $(LAYOUT_HOME)/placed.def

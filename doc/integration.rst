@@ -242,31 +242,32 @@ are all on the left edge on M4, as the register file's abstract gives them.
 10 Figures
 ==========
 
-The figures below were measured on the layout of run L4-f3. The register
-files' figures rest on their typical-only timing view and a power estimate,
-so they are estimates.
+The figures below were measured on the layout of run L5-f4, with the
+sign-off run SO5 for power and drop and the own checks and ``make views``
+for the rest. The register files' figures rest on their typical-only timing
+view and a power estimate, so they are estimates.
 
 ==================================================  =====================================  ======
 Figure                                              Value                                  Run
 ==================================================  =====================================  ======
-Outline                                             162.27 by 84.24 um                     L4-f3
-Signal pins on M5, south and north                  455 and 137                            L4-f3
-Power at TT on the workload                         71.0 mW, 53.7 mW of it register files  L4-f3
-Static drop inside the block, ``VDD``               1.73% of the supply                    L4-f3
-Static drop inside the block, ``VSS``               2.06% of the supply                    L4-f3
-``clk`` insertion at SS, min, mean and max          225, 233 and 245 ps                    L4-f3
-``clk`` insertion at FF, min, mean and max          127, 133 and 144 ps                    L4-f3
-``clk`` skew at SS and FF                           19.5 and 17.0 ps                       L4-f3
-``ring_clk`` insertion at SS and FF                 76 to 78 and 43 to 45 ps               L4-f3
-``ring_clk`` skew at SS and FF                      2.7 and 2.5 ps                         L4-f3
-Register files' ``clk`` insertion at SS and FF      146 to 306 and 89 to 169 ps            L4-f3
-Mean register arrival M of ``clk``, SS and FF       198.9 and 116.0 ps                     L4-f3
-Mean register arrival M of ``ring_clk``, SS and FF  52.9 and 32.3 ps                       L4-f3
-Fabric setup slack through the func SS model        179.5 ps (``y_ready``)                 L4-f3
-Fabric hold slack through the func FF model         28.9 ps (``nz_data[203]``)             L4-f3
-Ring hold slack through the func FF model           18.9 ps (``ring_in_frame[5]``)         L4-f3
-Scan hold slack through the shift FF model          16.4 ps (``scan_in[16]``)              L4-f3
-Scan setup slack through the shift SS model         7,176 ps (``scan_out[16]``)            L4-f3
+Outline                                             162.27 by 84.24 um                     L5-f4
+Signal pins on M5, south and north                  455 and 137                            L5-f4
+Power at TT on the workload                         70.8 mW, 53.7 mW of it register files  SO5
+Static drop inside the block, ``VDD``               1.73% of the supply                    SO5
+Static drop inside the block, ``VSS``               2.06% of the supply                    SO5
+``clk`` insertion at SS, min, mean and max          220, 227 and 250 ps                    L5-f4
+``clk`` insertion at FF, min, mean and max          124, 130 and 147 ps                    L5-f4
+``clk`` skew at SS and FF                           29.3 and 23.3 ps                       L5-f4
+``ring_clk`` insertion at SS and FF                 76 to 78 and 42 to 45 ps               L5-f4
+``ring_clk`` skew at SS and FF                      2.5 and 2.6 ps                         L5-f4
+Register files' ``clk`` insertion at SS and FF      224 to 243 and 133 to 140 ps           L5-f4
+Mean register arrival M of ``clk``, SS and FF       193.6 and 113.2 ps                     L5-f4
+Mean register arrival M of ``ring_clk``, SS and FF  52.6 and 32.1 ps                       L5-f4
+Fabric setup slack through the func SS model        156.8 ps (``x_ready``)                 L5-f4
+Fabric hold slack through the func FF model         24.2 ps (``nz_data[203]``)             L5-f4
+Ring hold slack through the func FF model           19.1 ps (``ring_in_frame[22]``)        L5-f4
+Scan hold slack through the shift FF model          16.9 ps (``scan_in[16]``)              L5-f4
+Scan setup slack through the shift SS model         7,176 ps (``scan_out[16]``)            L5-f4
 ==================================================  =====================================  ======
 
 Insertion delays are late arrivals with the clock pin driven by

@@ -334,6 +334,12 @@ stalled registers are reset too, and its test enable is ``scan_en``. The
 entry, loader, crossbar, drain and ring run on their ungated clock. Both
 clocks of every macro are ``clk``.
 
+No skew is planned between the register files and the registers. The tree
+is built for the registers alone, and each register file's clock pins are
+then hung, through buffers of their own beside the pins, from a net at the
+level of the register tree's leaves, so that the memory's clock arrives
+within the registers' window at SS and at FF.
+
 
 11 Resets
 =========
