@@ -336,9 +336,11 @@ clocks of every macro are ``clk``.
 
 No skew is planned between the register files and the registers. The tree
 is built for the registers alone, and each register file's clock pins are
-then hung, through buffers of their own beside the pins, from a net at the
-level of the register tree's leaves, so that the memory's clock arrives
-within the registers' window at SS and at FF.
+then hung, through buffers of their own beside the pins, from the net that
+feeds one of the nearest leaf buffers or from the net one level above it,
+whichever brings the memory's clock nearest the registers' mean arrival.
+The memories' clock must arrive within the registers' window at SS and at
+FF.
 
 
 11 Resets
