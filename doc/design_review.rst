@@ -264,3 +264,28 @@ A second review of the plan added the four cases below.
        for the lanes, so a held beat runs on the new count. ``STATUS[15:0]``
        shows the count in use.
      - ``test=ring`` (passes), ``test=drain`` (passes)
+   * - 22
+     - On layout L4-f3 the register files' clock pins arrive at 146 to 307 ps
+       at SS, against 225 to 245 ps for the registers, with no skew plan that
+       states it. The memory clock step had hung lanes[0]'s memory two levels
+       below the root and the others behind a BUFx4f loaded with 50 fF.
+     - Medium
+     - The memories hang from the register tree's leaf level, chosen by
+       estimated arrival (the specification, Clocks). On L5-f4 they arrive
+       at 226 to 246 ps inside 221 to 252 ps at SS, and inside the window at
+       FF too.
+     - ``make memory-clocks`` (passes on L5-f4, fails on L4-f3), SO5
+   * - 23
+     - Bank 1's clock gate with its test enable held at 1 keeps the bank
+       clocked while idle, and no test sees a gate that never closes.
+     - Medium
+     - A monitor on every clock-gate cell checks each gated clock against its
+       enable and ``scan_en``, in a second bench of the same top.
+     - ``test=core_reset +clock_gates`` (passes), mutants ``--seed 2``
+   * - 24
+     - The three mode constraint files repeat about a hundred lines, so a
+       budget changed in one can drift from the others.
+     - Low
+     - The shared part is one file that each mode reads. Timing on L4-f3 was
+       unchanged in every mode and corner.
+     - Sign-off timing before and after (``runs/closure.rst``), SO5

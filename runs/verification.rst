@@ -232,18 +232,99 @@ one for the even row of a word and a later one for the odd row, and the odd
 row's product must pass the even row's second product while that waits its
 four edges. Only the first ``y_valid`` shows this, one edge late.
 
-Three survivors are left, and none of them changes an output. In one slot of
-bank 0 the test for an older product of the same row in three of the other
-slots is lost. The bank issues the oldest product that is ready, and the
-oldest queued product of a row is ready whenever a younger one of that row
-is, so that test never changes which product issues. In the ring the status
-capture loses its edge detect and loads the status on the request level.
-The core holds the status data while its request is up. Between two
-transfers the request stays low until the ring has seen it fall, and after a
-core reset it stays low through the 128-edge clear, so every capture loads
-the same word. The test enable of bank 1's clock gate held at 1 keeps the gate open
-while the bank is idle, and no register that an idle bank clocks is read by
-a later product.
+Three survivors were then left. Two of them are now proved to change no
+output, and the third is caught by the clock-gate bench (section 3.1).
+
+In one slot of bank 0 the test for an older product of the same row in
+three of the other slots is lost. The bank issues the oldest product that
+is ready, and the oldest queued product of a row is ready whenever a
+younger one of that row is, so that test never changes which product
+issues. In the ring the status acknowledgement follows the request's level
+rather than its seen edge, while the status capture keeps its edge detect.
+After a ring reset the acknowledgement is always up when the request has
+been seen, so nothing changes. ``make mutant-equivalence`` applies each of
+the two patches under ``tests/mutants`` to a copy of the RTL, synthesizes the
+changed unit and proves it equal to the design's unit from the unit's
+resets, with its inputs free, so the proof covers every use of the unit.
+The results are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Proof
+     - Result
+     - Time
+   * - Bank 0, queue slot 6 loses slots 0 to 2
+     - ``conflict_queue`` from reset
+     - Equal
+     - 358 s
+   * - Same
+     - Whole design, with and without reset
+     - No answer within 1,800 s
+     - 1,314 s
+   * - Ring status acknowledgement on the request level
+     - ``ring_node`` from both resets
+     - Equal
+     - 2 s
+   * - Same
+     - Whole design, with and without reset
+     - No answer within 1,800 s
+     - 1,333 s
+
+The same script returned a difference (exit 1) for three wrong variants: the
+status captured on the request level, the acknowledgement never cleared, and
+slot 6's grant ignoring slots 0 to 2.
+
+3.1 Clock gates
+---------------
+
+The test enable of bank 1's clock gate held at 1 keeps the gate open while
+the bank is idle. No output shows it, but the power figure and the
+specification's gate on every lane and bank depend on it. A monitor
+(``tb/clock_gate_monitor.sv``) is bound to every instance of the clock-gate
+cell, so it finds the four lane gates and four bank gates in the RTL and in
+netlists. At each falling clock edge it takes the gate's enable pin and the
+testbench's ``scan_en``, and the gated clock must then rise exactly once if
+either is high and not at all if both are low. It never reads the gate's
+test pin, so a gate whose test pin is not ``scan_en`` is caught. With
+``+clock_gates`` the run fails unless exactly eight gates are watched, and
+``test=core_reset`` first raises ``scan_en`` for four edges at rest and four
+in a lane stall, and resets both domains after each, so that every gate
+must open on ``scan_en`` alone.
+
+The design's own bench may not reach inside the design, so the monitor runs
+in a second bench of the same top, listed in the sign-off configuration as
+an extra bench with ``+test=core_reset +clock_gates``. The sign-off command
+runs it in its mutants and coverage checks, but not in its gate-level runs,
+and counts only the design's own bench at a release. It was seen to fail
+with bank 1's test enable tied to 1 (8,094 errors) and with lane 2's tied to
+0 (4 errors), in copies of the RTL. The mutant figures with it are given
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Design's bench
+     - With the clock-gate bench
+   * - Default, all modules
+     - 30 of 30
+     - 30 of 30
+   * - Default, control logic
+     - 19 of 20
+     - 19 of 20
+   * - ``--seed 2``, all modules
+     - 27 of 30
+     - 28 of 30
+   * - ``--seed 2``, control logic
+     - 20 of 20
+     - 20 of 20
+
+The two survivors of the second draw with the clock-gate bench are the two
+proved above. The monitor trusts the gate's enable pin, so a fault that
+only holds an enable high (a bank's idle flag stuck, for example) is not
+caught by it.
 
 One control mutant of the first draw survives. It loads the head of the output buffer with
 the drain's read data when nothing is pushed, which changes ``y_data`` and
@@ -264,5 +345,11 @@ takes only the codes 0 to 2. No exclusion is needed for the bar.
 5 Not run
 =========
 
-The gate-level runs of the sign-off command were not run with this
-testbench.
+The gate-level runs of the sign-off command do not run the clock-gate bench.
+In the simulator, in four states from X, ``test=core_reset`` on the final
+netlist shows six errors: after a core reset ends, ``x_ready`` rises one edge
+later and ``nz_ready`` is still low at edge R + 129, against the bench's
+expectation. The same run passes on the RTL and in the sign-off command's
+gate-level runs of both netlists. The cause was not found. Mutant (a) was
+not given to the equivalence checker, and the whole-design proofs of the
+other two gave no answer.

@@ -48,6 +48,22 @@ lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 # ============================================================================
+# Clock-gate bench
+# ============================================================================
+
+# The main bench looks only at ports. This second bench of the same top binds
+# a monitor to every clock-gate cell, which checks that each lane's and bank's
+# gated clock stays still while its enable and scan_en are low and runs while
+# either is high; its core_reset run raises scan_en at rest and in a stall.
+[[extra_bench]]
+top       = "spmv_tb"
+files     = ["tb/models/fakeregfile_128x64.sv", "tb/bench_pkg.sv", "tb/handshake_monitor.sv",
+             "tb/clock_gate_monitor.sv", "tb/spmv_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=core_reset +clock_gates"]
+
+# ============================================================================
 # Modes
 # ============================================================================
 

@@ -88,6 +88,28 @@ package bench_pkg;
   endfunction
 
   // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // Each clock_gate_monitor enters its gate here, and the testbench sets the
+  // scan_en level and reads the counts.
+  localparam int MAX_PRINTED_GATE_ERRORS = 20;
+
+  bit    gate_checks_on    = 1'b0;
+  bit    scan_enable_level = 1'b0;
+  int    gate_errors       = 0;
+  string gate_names[$];
+  int    gate_closed_edges[$];
+  int    gate_scan_edges[$];
+
+  function automatic int add_clock_gate(string name);
+    gate_names.push_back(name);
+    gate_closed_edges.push_back(0);
+    gate_scan_edges.push_back(0);
+    return gate_names.size() - 1;
+  endfunction
+
+  // ==========================================================================
   // Exact values
   // ==========================================================================
 

@@ -667,7 +667,56 @@ task automatic core_reset_at_rest(input real phase, input bit take_at_edge);
   wait_traffic_done();
 endtask
 
+// In a netlist with its scan chains every flip-flop shifts while scan_en is
+// high, so the port checks pause and both domains are reset after each shift.
+task automatic scan_shift(input int edges);
+  @(negedge clk);
+  checks_on      = 1'b0;
+  ring_checks_on = 1'b0;
+  @(posedge clk);
+  scan_en <= 1'b1;
+  repeat (edges) @(posedge clk);
+  scan_en <= 1'b0;
+  reset_both_domains();
+endtask
+
+// scan_en opens the banks' gates at rest and the lanes' gates in a stall.
+task automatic scan_opens_gates();
+  int taken_before;
+  int waited;
+
+  // At rest
+  scan_shift(4);
+
+  // In a stall
+  taken_before = nz_taken;
+  stim.bank_flood_row_block(random_range(0, 3), 2);
+  wait_nz_taken(taken_before + 4);
+  waited = 0;
+  while (nz_ready !== 1'b0 && waited < 200) begin
+    @(posedge clk);
+    waited++;
+  end
+  if (nz_ready !== 1'b0) begin
+    fail("the bank flood never stalled the entry, so scan_en did not meet a stall");
+  end
+  wait_cycles(2);
+  discard_traffic();
+  row_block_ends_taken = 0;
+  @(posedge clk);
+  scan_shift(4);
+
+  foreach (gate_names[gate]) begin
+    if (gate_scan_edges[gate] == 0) begin
+      fail({gate_names[gate], " never opened on scan_en alone"});
+    end
+  end
+endtask
+
 task automatic run_core_reset();
+  if (watch_clock_gates) begin
+    scan_opens_gates();
+  end
   set_col_blocks(2);
   stim.random_row_block(2, 80, 0, 1023, 0);
   wait_traffic_done();

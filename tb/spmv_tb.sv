@@ -28,6 +28,7 @@ module spmv_tb;
 
   string test_name;
   int    seed;
+  bit    watch_clock_gates;
   real   clk_period_ns;
 
   // ==========================================================================
@@ -53,6 +54,7 @@ module spmv_tb;
   logic [47:0]  ring_in_frame = '0;
   logic         ring_out_valid;
   logic [47:0]  ring_out_frame;
+  logic         scan_en = 1'b0;
   logic [16:0]  scan_out;
 
   initial begin
@@ -87,10 +89,18 @@ module spmv_tb;
     .ring_in_frame  (ring_in_frame),
     .ring_out_valid (ring_out_valid),
     .ring_out_frame (ring_out_frame),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .scan_in        (17'd0),
     .scan_out       (scan_out)
   );
+
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  always @(scan_en) begin
+    scan_enable_level = (scan_en === 1'b1);
+  end
 
   // ==========================================================================
   // Errors and cycle count
@@ -875,8 +885,50 @@ module spmv_tb;
     end
   endtask
 
+  // Both pins low for five edges of their clocks, as at power-up, where they
+  // start low and the first edges stand in for the fall. Each pin falls in the
+  // middle of its own clock's cycle.
+  task automatic reset_both_domains();
+    if (ring_rst_n) begin
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+    end
+    if (rst_n) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+    end
+    repeat (5) @(posedge clk);
+    @(negedge clk);
+    checks_on      = 1'b1;
+    gate_checks_on = 1'b1;
+    repeat (5) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_checks_on = 1'b1;
+    #(0.3 * clk_period_ns);
+    rst_n = 1'b1;
+    #(2.1);
+    ring_rst_n = 1'b1;
+    wait_core_released();
+    while (ring_reset) begin
+      @(posedge ring_clk);
+    end
+    while (nz_ready !== 1'b1) begin
+      @(posedge clk);
+    end
+  endtask
+
   task automatic finish_run();
     wait_cycles(20);
+    if (watch_clock_gates) begin
+      if (gate_names.size() != LANES + BANKS) begin
+        fail($sformatf("%0d clock gates watched, expected one in each lane and bank", gate_names.size()));
+      end
+      foreach (gate_names[gate]) begin
+        $display("BENCH NOTE %s: closed at %0d edges, open on scan_en alone at %0d",
+                 gate_names[gate], gate_closed_edges[gate], gate_scan_edges[gate]);
+      end
+    end
+    error_count += gate_errors;
     if (nz_port_transfers != nz_taken || x_port_transfers != x_taken || y_port_transfers != y_taken) begin
       fail($sformatf("transfer counts differ: nz %0d/%0d x %0d/%0d y %0d/%0d (driver/port)",
                      nz_taken, nz_port_transfers, x_taken, x_port_transfers, y_taken, y_port_transfers));
@@ -912,28 +964,11 @@ module spmv_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    watch_clock_gates = $test$plusargs("clock_gates");
     random_source::seed(seed);
     $display("BENCH START %s seed %0d period %0.3f ns queue depth %0d", test_name, seed, clk_period_ns, QUEUE_DEPTH);
 
-    // Power-up reset of both domains
-    // The pins start low, so the first edges stand in for the fall.
-    repeat (5) @(posedge clk);
-    @(negedge clk);
-    checks_on = 1'b1;
-    repeat (5) @(posedge ring_clk);
-    @(negedge ring_clk);
-    ring_checks_on = 1'b1;
-    #(0.3 * clk_period_ns);
-    rst_n = 1'b1;
-    #(2.1);
-    ring_rst_n = 1'b1;
-    wait_core_released();
-    while (ring_reset) begin
-      @(posedge ring_clk);
-    end
-    while (nz_ready !== 1'b1) begin
-      @(posedge clk);
-    end
+    reset_both_domains();
 
     case (test_name)
       "workload":    run_workload();
