@@ -41,6 +41,31 @@ equivalence = python3 tools/equiv_job.py --work $(1) --netlist $(2) \
 EQUIV_SCRIPTS   = tools/tools.mk tools/equiv_job.py
 
 # ============================================================================
+# Mutant equivalence
+# ============================================================================
+
+# Each patch under tests/mutants changes one unit of a copy of the RTL, and
+# the unit is proved against the design's from its resets.
+MUTANTS_HOME    ?= build/mutants
+
+MUTANT_UNIT_queue_slot_older        = --top conflict_queue --parameter LOST_SLOT=6 \
+                                      --clock clk --reset reset=1
+MUTANT_UNIT_ring_status_acknowledge = --top ring_node --clock clk --clock ring_clk \
+                                      --reset core_reset=1 --reset ring_reset=1
+
+MUTANT_NAMES    := $(basename $(notdir $(wildcard tests/mutants/*.patch)))
+
+.PHONY: mutant-equivalence
+mutant-equivalence: $(foreach name,$(MUTANT_NAMES),$(MUTANTS_HOME)/$(name)/proved) | $(SYNTH_LIBS)
+
+$(MUTANTS_HOME)/%/proved: tests/mutants/%.patch $(RTL_FILES) tools/mutant_equiv.py | $(SYNTH_LIBS)
+	@test -n "$(MUTANT_UNIT_$*)" || { echo "mutant: $* names no unit in tools/tools.mk"; exit 1; }
+	python3 -B tools/mutant_equiv.py --patch $< --work $(@D) $(MUTANT_UNIT_$*) \
+	  --lib-dir $(LIB_DIR) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) \
+	  $(addprefix --define ,$(RTL_DEFINES)) $(RTL_FILES)
+	touch $@
+
+# ============================================================================
 # Simulation
 # ============================================================================
 
