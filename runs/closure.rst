@@ -393,7 +393,7 @@ tabulated.
 4 Clock gates and mutant survivors
 ==================================
 
-See section 4 of the verification record for the clock-gate check and the
+See section 3 of the verification record for the clock-gate check and the
 equivalence proofs of the two other survivors of the second mutant draw.
 
 
