@@ -393,8 +393,18 @@ tabulated.
 4 Clock gates and mutant survivors
 ==================================
 
-See section 3 of the verification record for the clock-gate check and the
-equivalence proofs of the two other survivors of the second mutant draw.
+The second mutant draw (``--seed 2``) left bank 1's clock gate with its test
+enable held at 1, which keeps the bank clocked while idle, and no test saw a
+gate that never closes. A monitor bound to every clock-gate cell now checks
+each gated clock against its enable and ``scan_en``, in a second bench of
+the same top whose ``test=core_reset +clock_gates`` run raises ``scan_en``
+at rest and in a stall. It catches that mutant (28 of 30 in the second
+draw, from 27), and it failed on copies of the RTL with bank 1's test enable
+tied to 1 and lane 2's tied to 0. The queue slot's older-same-row test and
+the ring's status acknowledgement were proved equal to the design at the
+unit level from reset (``conflict_queue`` in 358 s, ``ring_node`` in 2 s),
+while the whole-design proofs gave no answer within 1,800 s. Section 3 of
+the verification record gives the details and what is not covered.
 
 
 5 Planned size
