@@ -244,7 +244,8 @@ are all on the left edge on M4, as the register file's abstract gives them.
 
 The figures below were measured on the layout of run L5-f4, with the
 sign-off run SO5 for power and drop and the own checks and ``make views``
-for the rest. The register files' figures rest on their typical-only timing
+for the rest. The release run R1 rebuilt the same layout from a fresh clone
+and gave the same figures. The register files' figures rest on their typical-only timing
 view and a power estimate, so they are estimates.
 
 ==================================================  =====================================  ======

@@ -248,6 +248,13 @@ in the functional mode.
      - +11.6
      - 2.06% (worst rail)
      - ``runs/closure.rst``, ``runs/signoff.csv``
+   * - R1
+     - L5-f4, rebuilt from a fresh clone
+     - SIGNOFF PASS at the release bars, 30 checks passed
+     - +54.3
+     - +11.6
+     - 1.73% / 2.06%
+     - ``runs/release.rst``, release 1.0 at commit 1861785
 
 SO4 repeated the whole run on the same layout after the testbench gained the
 latency check of the issue rules (commit 442bdb8), which changes no input of

@@ -1,0 +1,199 @@
+=====================
+Release run R1
+=====================
+
+1 Run
+=====
+
+Release 1.0 was built once from a fresh clone of commit 1861785, with
+``build/`` a link to an empty folder, by ``make signoff
+SIGNOFF_FLAGS=--release`` and then ``make views``, at 8 threads for
+synthesis and layout. Nothing was reused from earlier builds. The steps and
+their wall times are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Result
+   * - ``make signoff SIGNOFF_FLAGS=--release`` (synthesis, layout to GDS,
+       views and their checks, own checks, sign-off)
+     - 31 min 8 s
+     - SIGNOFF PASS, exit 0
+   * - ``make views``
+     - 10 min 55 s
+     - 68 of 68 view checks passed, exit 0
+   * - Whole run
+     - 42 min 4 s
+     - 
+
+The layout came out as L5-f4: the routed DEF equals the one of SO5 and the
+committed views equal the ones built (the ``rebuilt`` check). The release
+bars left nothing open, and the figures matched ``runs/signoff.csv`` (the
+``record`` check, 19 of 19).
+
+2 Sign-off
+==========
+
+The summary lines of the sign-off command follow.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      11 of 11 items passed, 5 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 42 s
+   PASS  grid         7 of 7 items passed, 50 s
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  design       14 of 14 items passed, 58 s
+   PASS  structure    7 of 7 items passed, 67 s
+   PASS  macros       7 of 7 items passed, 90 s
+   PASS  bench        16 of 16 items passed, 92 s
+   PASS  coverage     3 of 3 items passed, 112 s
+   PASS  crossings    8 of 8 items passed, 171 s
+   PASS  equiv        6 of 6 items passed, 278 s
+   PASS  electrical   13 of 13 items passed, 278 s
+   PASS  parasitics   3 of 3 items passed, 279 s
+   PASS  corners      11 of 11 items passed, 281 s
+   PASS  slack        42 of 42 items passed, 281 s
+   PASS  lvs          7 of 7 items passed, 314 s
+   PASS  routing      5 of 5 items passed, 472 s
+   PASS  gatesim      24 of 24 items passed, 598 s
+   PASS  mutants      2 of 2 items passed, 621 s
+   PASS  drc          3 of 3 items passed, 652 s
+   PASS  power        4 of 4 items passed, 700 s
+   PASS  ir           2 of 2 items passed, 781 s
+   PASS  rtl          7 of 7 items passed, 811 s
+   PASS  exceptions   3 of 3 items passed, 1061 s
+   PASS  clocks       16 of 16 items passed, 1061 s
+   PASS  constrained  19 of 19 items passed, 1061 s
+   PASS  sdc          21 of 21 items passed, 1062 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS spmv_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+At a release the mutants and coverage checks count the design's own bench
+alone, so the clock-gate bench did not count here. The DRC check ran the
+deck on 36 of the die's 153 windows and left 32,483 markers in 14 rules
+that stock blocks also break, as in every earlier run.
+
+3 Own checks
+============
+
+The project's own checks ran inside ``make signoff`` and all passed. Their
+results are given below.
+
+.. code-block:: text
+
+   xcheck-rtl: seed 1 passed
+   xcheck-rtl: seed 2 passed
+   xcheck-rtl: seed 3 passed
+   xcheck-netlist: seed 1 passed
+   xcheck-netlist: seed 2 passed
+   xcheck-netlist: seed 3 passed
+   scan-shift: seed 1 passed
+   scan-shift: seed 2 passed
+   scan-shift: seed 3 passed
+   vt_share: PASS: SLVT 0.0% of 34696 cells, limit 32%
+   stage_balance: PASS: stages within 65.1 ps of each other, limit 141.1 ps
+   FIGURE clock_clk_ss_insertion_min_ps 220.2
+   FIGURE clock_clk_ss_insertion_max_ps 249.5
+   FIGURE clock_clk_ff_insertion_min_ps 123.8
+   FIGURE clock_clk_ff_insertion_max_ps 147.1
+   FIGURE memory_clock_ss_min_ps 223.8
+   FIGURE memory_clock_ss_max_ps 243.4
+   memory_clocks: PASS at ss
+   FIGURE memory_clock_ff_min_ps 132.5
+   FIGURE memory_clock_ff_max_ps 140.3
+   memory_clocks: PASS at ff
+
+The own checks read the flow's extraction. The sign-off extraction gives
+the memory clock table of the closure record. The depth-3 throughput run
+(``make bench-depth3``) and the timing triage are not part of ``make
+signoff`` and were run on the sources of the same layout before the release
+(2.499 products a cycle, worst setup +53.4 ps and hold +11.6 ps).
+
+4 View checks
+=============
+
+``make views`` ran inside ``make signoff`` and once more after it. Each time
+``scripts/check_views.py`` passed 68 of 68 checks, including the stand-alone
+SDC check (60 of 60) and the proof of the hand-off netlist. They are
+summarized below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Check
+     - Result
+   * - LEF
+     - Size against the die, 592 signal pins as single M5 shapes at the pin
+       order's places, ``VDD`` and ``VSS`` as M9 pins of 33 straps each,
+       nothing above M9 obstructed, no obstruction over a pin
+     - Pass, nearest obstruction 24 nm on M5 and 40 nm on M9
+   * - GDS
+     - Outline, M5 and M9 pin shapes and labels against the LEF, pins on
+       drawn metal, 8 empty ``fakeregfile_128x64`` cells
+     - Pass
+   * - Timing models
+     - Ports against the LEF and the netlist, arcs of each port's kind in
+       each mode, budgets at SS and hold with 0 ps outside at FF
+     - Pass, worst fabric setup margin 156.8 ps (``x_ready``), fabric hold
+       24.2 ps (``nz_data[203]``), scan hold 16.9 ps (``scan_in[16]``)
+   * - Netlist
+     - 592 ports against the LEF, 5,812 scan flip-flops, no tap or fill
+       cells, proved equal to the RTL with ``scan_en`` at 0
+     - Pass
+   * - SPEF
+     - No loaded net left without parasitics
+     - Pass, 40 unloaded full-adder carry outputs without parasitics
+   * - SDCs
+     - Each of the four loads alone with the kit, the netlist and the SPEF
+       with no warning, budgets equal to the project's, slack within 1 ps
+     - Pass, 60 of 60
+
+5 Against the run before
+========================
+
+The figures of R1 against SO5, the whole sign-off run on the same layout
+from the working tree, are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SO5
+     - R1
+   * - Verdict
+     - SIGNOFF PASS, 29 passed, record written
+     - SIGNOFF PASS, 30 passed, record compared
+   * - Setup at SS (ps)
+     - +54.3
+     - +54.3
+   * - Hold at FF (ps)
+     - +11.6
+     - +11.6
+   * - Power at TT (mW)
+     - 70.8
+     - 70.8
+   * - IR drop, VDD / VSS
+     - 1.73% / 2.06%
+     - 1.73% / 2.06%
+   * - Placed cells
+     - 34,696
+     - 34,696
+   * - Die area (um2)
+     - 13,670
+     - 13,670
+
+6 Not run
+=========
+
+The ordering proofs (``make model``) need the ``rumur`` package and were not
+part of the release run. No chip-level tool read the views other than the
+open timer and the KLayout module.
