@@ -162,8 +162,9 @@ typical view only, and their timing inside the block is derated by 10%.
 =========================
 
 The SDCs time the block's netlist with its SPEF, one mode and corner each.
-They read no other file and call no procedure of the sign-off installation, so they load in any timer that
-reads SDC. Units are ps and fF. They hold the clocks, uncertainties, case
+They read no other file and call no procedure of the sign-off
+installation, so they load in any timer that reads SDC. Units are ps and
+fF. They hold the clocks, uncertainties, case
 analysis, derates, drivers, loads and port delays of the mode's own
 constraints, and every exception with its written reason.
 
