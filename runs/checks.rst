@@ -36,6 +36,19 @@ checks are listed below.
    * - ``vt-share``
      - ``scripts/vt_share.py``
      - SLVT cells are at most 32% of the standard cells
+   * - ``memory-clocks``
+     - ``scripts/memory_clocks.tcl``
+     - Every register file's clock pin arrives within the registers' window
+       at SS and at FF, with the slack of its paths tabulated
+   * - ``timing-triage``
+     - ``scripts/endpoint_report.tcl``, ``scripts/timing_triage.py``
+     - Every timed endpoint is reported and classified by unit and path
+       class, for setup at SS and hold at FF in both modes (no bar)
+   * - ``views``
+     - ``scripts/check_views.py``, ``scripts/check_handoff_sdc.tcl``
+     - The hand-off views agree with the layout and each other, the models
+       meet the port budgets, the SDCs load alone, and the netlist is proved
+       equal to the RTL
 
 A stage's delay is its data arrival less the clock arrival at the launching
 register, so it holds the clock-to-output, logic and wire but no skew. The
@@ -212,3 +225,29 @@ included the fragment.
      - The netlist with every RVT cell renamed SLVT:
        ``python3 scripts/vt_share.py build/checks/bad/slvt_heavy.v``
      - ``vt_share: FAIL: SLVT share 87.3% is above 32%``, exit 1
+   * - Memory clocks
+     - Layout L4-f3, whose memories hang from the tree by distance:
+       ``make memory-clocks`` on its database and SPEF
+     - ``memory_clocks: FAIL at ss, 16 memory clock pins outside the register
+       window``, the same at FF, exit 1
+   * - Timing triage
+     - Copies of real reports cut short, with a slack of ``6o.5``, with an
+       endpoint renamed ``_31846_/D``, empty and missing
+     - ``ends without its endpoint count, so it is cut short``, ``slack is not
+       a number``, ``cannot classify``, each with exit 1 and no table
+   * - View check
+     - Views with ``nz_data[0]`` moved 48 nm in the LEF and the setup arc of
+       ``y_ready`` deleted from the func SS model; then the abstract of the
+       earlier recipe, the equivalence log deleted and a word in place of a
+       number in the pin file
+     - 7 FAIL lines, exit 1; then 4 FAIL lines (a covered-pin failure
+       listing all 658 pin shapes, the missing log, the unparsed line), exit 1
+   * - Stand-alone SDC check
+     - A hand-off SDC with ``nz_data[0]`` renamed ``nz_dat[0]``; then the
+       fabric input budgets lowered by 50 ps and one SDC missing
+     - 2 FAIL lines (port not found, port delay differs), exit 1; then 3
+       FAIL lines, exit 1
+   * - Hand-off netlist proof
+     - The hand-off netlist with one XOR2 swapped for an XNOR2:
+       ``make equivalence-handoff``
+     - ``NOT equivalent (exit 1, 248 s)``

@@ -26,6 +26,9 @@ given below.
    SIGNOFF PASS spmv_engine: 29 passed; not applicable: frozen, antenna,
    levels, faults, record
 
+The release run R1 then rebuilt the same layout with ``make signoff`` from
+a fresh clone of commit 1861785 at the release bars and gave SIGNOFF PASS
+with the same figures, and the own checks passed (``runs/release.rst``).
 The main figures of L4-f3 (SO4) and L5-f4 (SO5) are compared below.
 
 .. list-table::
