@@ -227,10 +227,10 @@ included the fragment.
      - ``vt_share: FAIL: SLVT share 87.3% is above 32%``, exit 1
    * - Memory clocks
      - Layout L4-f3, whose memories hang from the tree by distance:
-       ``scripts/memory_clocks.tcl`` in the timer as the target runs it, on
-       that layout's database and sign-off extraction
+       ``make memory-clocks FINAL_DATABASE=... TIMING_SPEF=...`` on that
+       layout's database and sign-off extraction
      - ``memory_clocks: FAIL at ss, 16 memory clock pins outside the register
-       window``, the same at FF
+       window``, make exit 2 (the script alone gives the same at FF)
    * - Timing triage
      - Copies of real reports cut short, with a slack of ``6o.5``, with an
        endpoint renamed ``_31846_/D``, empty and missing
