@@ -15,9 +15,9 @@ EQUIV_WALL_S   ?= 1800
 # Synthesis
 # ============================================================================
 
-# $(call synthesize,OUT_DIR,DEFINES)
+# $(call synthesize,OUT_DIR,DEFINES[,SOURCES])
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(LIB_DIR) $(FLOW_SDC) \
-             $(SYNTH_THREADS) "$(2)" $(RTL_FILES) > $(1)/synth.log 2>&1
+             $(SYNTH_THREADS) "$(2)" $(if $(3),$(3),$(RTL_FILES)) > $(1)/synth.log 2>&1
 
 SYNTH_SCRIPTS   = tools/tools.mk tools/synth.tcl
 
