@@ -6,9 +6,10 @@ The engine ``spmv_engine`` takes column-blocked nonzeros and x windows from
 the memory fabric and returns the finished rows of each 1,024-row block. Three
 valid/ready ports on the core clock ``clk`` carry this traffic. A register ring
 on ``ring_clk`` sets the number of column blocks in a row block and reads
-status. This document gives what is seen at the ports and in the registers.
-The arithmetic of every returned value is given in the Ucluelet-SpMV engine
-specification, Arithmetic.
+status. This document gives what is seen at the ports and in the registers
+in release 1.1, which differs from release 1.0 only in ``STATUS[19]``
+(section 4.2). The arithmetic of every returned value is given in the
+Ucluelet-SpMV engine specification, Arithmetic.
 
 
 1 Ports
@@ -103,7 +104,8 @@ a run of beats that ends with the entry whose ``end_of_block`` is high, and the
 next column block starts in the next beat. Entries above the end-of-block entry
 in its beat must be padding with ``end_of_block`` low, and a beat holds at most
 one end-of-block entry. An empty column block is sent as one beat whose only
-flagged entry has ``valid`` low and ``end_of_block`` high.
+flagged entry has ``valid`` low and ``end_of_block`` high. A beat that breaks
+these rules is handled as given in section 2.6.
 
 A row block is ``COL_BLOCKS`` column blocks, using the count in use for that
 row block (section 4.3). After the end-of-block entry of its last column block
@@ -166,6 +168,42 @@ output buffer, so new beats can be taken while the last one or two drain
 beats still wait for ``y_ready``. Where the waiting beat itself ends a row
 block, ``nz_ready`` stays low until that beat has entered the lanes. x beats
 continue to be taken during the drain whenever a window buffer is free.
+
+2.6 Beats that break the entry rules
+------------------------------------
+
+A nonzero beat breaks the entry rules of section 2.2 when any entry above its
+lowest end-of-block entry has ``valid`` or ``end_of_block`` high. The engine
+takes such a beat like any other and sets ``BEAT_ERROR`` (``STATUS[19]``,
+section 4.2) at the edge that takes it. The flag changes nothing else, and the
+beat is handled as in release 1.0, by two rules:
+
+* Every entry with ``valid`` high makes a product, whatever its lane. It is
+  multiplied by the x value of its column in the window in use for the beat,
+  and added into its row in lane order, lower lane first, in the row block
+  that the beat belongs to.
+* A beat ends one column block at most, however many end-of-block entries it
+  holds. The window flips once, and the beat uses one x window and counts once
+  against the count in use (section 4.3). Where it ends the last column block
+  of a row block, the drained sums include the products of all its lanes.
+
+The three kinds of beat that break the rules are handled as given below.
+
+====  ===========================================  ================================================  ====================
+Kind  Beat                                         Products                                          Column blocks ended
+====  ===========================================  ================================================  ====================
+a     Two or more end-of-block entries             Every valid entry, also those at and above the    One
+                                                   second end-of-block entry
+b     A valid entry above the end-of-block entry   Every valid entry, also the one above, with the   One
+                                                   window of the column block that the beat ends
+c     An end-of-block entry with ``valid`` low     Every valid entry, none from the upper            One
+      above another end-of-block entry             end-of-block entry
+====  ===========================================  ================================================  ====================
+
+The engine counts column blocks and x windows by beats, not by end-of-block
+entries. After a beat of kind a or c, a fabric that counts end-of-block
+entries is one column block ahead of the engine, so the engine expects one
+more column block and its window before the row block ends.
 
 
 3 Latency and throughput
@@ -249,9 +287,14 @@ Bits     Field
 15:0     Count of column blocks in use by the core
 17:16    Core state (0 clearing, 1 accumulating, 2 draining)
 18       A settings transfer to the core is pending
-19       Zero
+19       ``BEAT_ERROR``, a beat that breaks the entry rules (section 2.6) was
+         taken since the core's reset
 31:20    Row blocks drained since the core's reset, wrapping at 4,096
 =======  ====================================================================
+
+``BEAT_ERROR`` is in release 1.1 and later. In release 1.0 bit 19 reads 0.
+Only the core reset clears the flag, and a ring reset leaves the core's flag as
+it is (section 5.2).
 
 4.3 Settings and status transfers
 ---------------------------------
@@ -310,9 +353,9 @@ column block of a row block and its window. The ring keeps passing frames
 throughout, and its registers keep their values.
 
 ``STATUS`` keeps the last status sent before the reset until the clear has
-ended. It then shows a count in use of 1, state 1 (accumulating) and a
-row-block count of 0. The count in use changes to the fetched count when the
-first beat of the next row block enters the lanes.
+ended. It then shows a count in use of 1, state 1 (accumulating), a
+row-block count of 0 and ``BEAT_ERROR`` at 0. The count in use changes to the
+fetched count when the first beat of the next row block enters the lanes.
 
 5.2 Ring reset
 --------------
@@ -329,8 +372,9 @@ nothing is sent to it because of the reset. A transfer whose request had
 reached the core before the reset completes with the data it held, which is
 never a default. After the release the ring's ``COL_BLOCKS`` and the core's
 count can differ until the next write. ``STATUS`` reads 0 until the next
-status transfer arrives, within about eight ring cycles, and ``STATUS[15:0]``
-then shows the core's count.
+status transfer arrives, within about eight ring cycles. ``STATUS[15:0]`` then
+shows the core's count, and ``STATUS[19]`` the core's ``BEAT_ERROR``, which
+the ring reset does not change.
 
 
 6 Requests that meet
@@ -344,6 +388,7 @@ same result at the ports.
 Case                                             Outcome
 ===============================================  ====================================================================
 Two or more products for one row in one beat     Added in lane order, the lower lane first
+Two end-of-block entries in one beat             One column block ends, section 2.6
 A product for a row whose sum is in flight       Added after the earlier product, in beat order, whatever the stalls
 Products for other rows meanwhile                Pass the waiting product, the order between rows is free
 Two rows in one 64-bit memory word               Independent, each write keeps the other row's half

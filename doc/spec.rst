@@ -53,13 +53,14 @@ banks. It is set to 8, the largest accepted depth, and the workload run must
 meet its goal there.
 
 The first estimate of the block was about 48,000 placed cells. It took each
-multiplier at about 5,000 cells and each adder at about 2,500, while the
-first synthesis mapped them to about 1,670 and 1,160 cells. The function as
-specified gives about 28,000 logic cells at depth 8, and scan, the clock
-tree, hold buffers and timing repair bring the placed count to about 36,000,
-which is the planned size. The ceiling of 72,000 cells in the limits is twice
-that. No logic is added or removed to reach a size. It is set in the engine package, which the RTL and the testbench both import, and the
-define ``SPMV_QUEUE_DEPTH`` overrides it for the depth-3 throughput run only.
+multiplier at about 5,000 cells and each adder at about 2,500, while the first
+synthesis mapped them to about 1,670 and 1,160 cells. The function as
+specified gives about 28,000 logic cells at depth 8, and scan, the clock tree,
+hold buffers and timing repair bring the placed count to about 36,000, which
+is the planned size. The ceiling of 72,000 cells in the limits is twice that.
+No logic is added or removed to reach a size. It is set in the engine package,
+which the RTL and the testbench both import, and the define
+``SPMV_QUEUE_DEPTH`` overrides it for the depth-3 throughput run only.
 
 
 3 Memories
@@ -136,10 +137,10 @@ so that each can be placed beside its loads.
 
 A beat moves from the entry register into the lanes at an edge at which the
 lanes advance, the entry holds a beat, its window is loaded and the entry is
-not stopped for a drain. Otherwise the lanes take a bubble. A beat that arrives while the
-entry register is held waits in the skid register, and ``nz_ready`` is
-computed one cycle ahead as if a beat arrives at every edge at which it is
-high, so it never depends on ``nz_valid``.
+not stopped for a drain. Otherwise the lanes take a bubble. A beat that
+arrives while the entry register is held waits in the skid register, and
+``nz_ready`` is computed one cycle ahead as if a beat arrives at every edge at
+which it is high, so it never depends on ``nz_valid``.
 
 5.2 Crossbar
 ------------
@@ -157,13 +158,32 @@ while the queue has fewer free entries.
 The advance value is computed one cycle ahead of the edge it controls. It
 looks at the products that will sit in M3 after the coming edge, which are
 those now in M2 if the lanes advance at the coming edge, or the untaken ones
-in M3 if they do not. Each lane carries ``row[1:0]`` down from the entry for this.
-For each bank the count used is the queue count after the coming edge, which
-adds the products taken at that edge and subtracts an issue decided in the
-current cycle. No issue is assumed at the edge that the new value controls.
-The lanes advance at that edge when, for every bank, this count plus the
-bank's products in M3 is at most ``QUEUE_DEPTH``. Every product in M3 is
+in M3 if they do not. Each lane carries ``row[1:0]`` down from the entry for
+this. For each bank the count used is the queue count after the coming edge,
+which adds the products taken at that edge and subtracts an issue decided in
+the current cycle. No issue is assumed at the edge that the new value
+controls. The lanes advance at that edge when, for every bank, this count plus
+the bank's products in M3 is at most ``QUEUE_DEPTH``. Every product in M3 is
 therefore taken at the edge at which the lanes leave it.
+
+5.4 Beat check
+--------------
+
+The entry checks each beat at the pins as it is taken, whether the beat goes
+into the entry register or the skid register. A beat in which any entry above
+the lowest end-of-block entry has ``valid`` or ``end_of_block`` high sets the
+beat error flag at that edge. Only the core reset clears the flag, and it
+reaches the ring in the status word (section 13), where it reads as
+``STATUS[19]``.
+
+The flag changes nothing in the handling of the beat, which is that of
+release 1.0. The entry's window and row-block count, the loader's buffer
+release and the crossbar's row-block end each use the OR of the beat's four
+end-of-block bits. A beat therefore ends one column block at most, flips the
+window once and releases one buffer. Every entry with ``valid`` high goes
+down its lane as a product and reads the same window as the rest of its beat.
+The outcome of each kind of such beat is given in the Ucluelet-SpMV engine
+interface, Beats that break the entry rules.
 
 
 6 Hazards and forwarding
@@ -218,24 +238,24 @@ and written into all four x memories at the next edge.
 8.1 Row block end
 -----------------
 
-The entry counts end-of-block entries against the row block's count. The
-count is latched when the row block's first beat leaves the entry for the
-lanes, so a beat held through a drain runs on a count that arrived during the
-drain. The beat that holds the end-of-block entry of the last column block is
-marked, and after it leaves the entry no beat follows it until the drain has
-handed its last beat to the output buffer. The crossbar reports the marked
-beat when it leaves M3, and the drain then waits until all four banks are
-idle (queue empty, no product at issue, operand, or any add stage).
+The entry counts beats that hold an end-of-block entry against the row block's
+count. The count is latched when the row block's first beat leaves the entry
+for the lanes, so a beat held through a drain runs on a count that arrived
+during the drain. The beat that holds the end-of-block entry of the last
+column block is marked, and after it leaves the entry no beat follows it until
+the drain has handed its last beat to the output buffer. The crossbar reports
+the marked beat when it leaves M3, and the drain then waits until all four
+banks are idle (queue empty, no product at issue, operand, or any add stage).
 
 8.2 Drain
 ---------
 
-The drain reads words 0 to 127 of all four banks in step, and writes zero
-into each word at the edge after the one that read it, so the write ports are
+The drain reads words 0 to 127 of all four banks in step, and writes zero into
+each word at the edge after the one that read it, so the write ports are
 driven from registers. Each word gives two drain beats, first the low halves
 (even local rows) and then the high halves (odd local rows), so beat ``k``
-holds local row ``k`` of banks 0 to 3. The drain sends one beat a cycle while the output
-buffer has room.
+holds local row ``k`` of banks 0 to 3. The drain sends one beat a cycle while
+the output buffer has room.
 
 The output buffer has two entries beside the ``y`` pins. The head drives
 ``y_valid``, ``y_last`` and ``y_data`` and is loaded when it is empty or
@@ -248,19 +268,21 @@ after the last partial-sum write and never misses a product still in A3. The
 first ``y_valid`` of a row block is high from the third edge after the row
 block's last partial-sum write. This drain offset of 3 edges holds whenever
 the last write comes at least one edge after the marked beat leaves M3, which
-is the case whenever that beat carries a product. Otherwise the first ``y_valid`` comes at the fourth edge after the
-marked beat leaves M3. The entry lets beats into the lanes again from the
-second edge after the last drain beat has entered the output buffer.
+is the case whenever that beat carries a product. Otherwise the first
+``y_valid`` comes at the fourth edge after the marked beat leaves M3. The
+entry lets beats into the lanes again from the second edge after the last
+drain beat has entered the output buffer.
 
 8.3 Bank clear
 --------------
 
 After the core reset is released the drain writes zero into words 0 to 127 of
 all four sum memories, one word an edge, and ``nz_ready`` rises with the last
-of these writes, 129 edges after the release. The x memories are not
-cleared, because both window buffers are marked empty. The core state reported in status is 0 (clearing) during the
-clear, 2 (draining) from the edge at which the banks are idle until the last
-drain beat enters the output buffer, and 1 (accumulating) otherwise.
+of these writes, 129 edges after the release. The x memories are not cleared,
+because both window buffers are marked empty. The core state reported in
+status is 0 (clearing) during the clear, 2 (draining) from the edge at which
+the banks are idle until the last drain beat enters the output buffer, and 1
+(accumulating) otherwise.
 
 
 9 Arithmetic
@@ -375,15 +397,16 @@ environment must ignore the outputs and complete no transfer before then.
 ---------------------
 
 A core reset empties the entry, lanes, queues, adders and drain, marks both
-window buffers empty and discards the row block in progress. The core's copy
-of the column-block count returns to 1, and the count in use too. After the
-release the banks are cleared, and meanwhile the core raises a fetch request
-to the ring, which sends its current ``COL_BLOCKS``. The request is already
-raised during the reset, and the copy normally arrives well inside the
-128-edge clear. Should it arrive later, for example while the ring is held in
-reset, a row block that starts before it runs on a count of 1. The status holding register is not reset,
-only its request is cleared, and it is not reloaded until the clear has
-ended. The ring keeps running.
+window buffers empty, discards the row block in progress and clears the beat
+error flag. The core's copy of the column-block count returns to 1, and the
+count in use too. After the release the banks are cleared, and meanwhile the
+core raises a fetch request to the ring, which sends its current
+``COL_BLOCKS``. The request is already raised during the reset, and the copy
+normally arrives well inside the 128-edge clear. Should it arrive later, for
+example while the ring is held in reset, a row block that starts before it
+runs on a count of 1. The status holding register is not reset, only its
+request is cleared, and it is not reloaded until the clear has ended. The ring
+keeps running.
 
 11.3 Ring reset alone
 ---------------------
@@ -391,7 +414,8 @@ ended. The ring keeps running.
 A ring reset returns the ring's registers to their defaults and keeps
 ``ring_out_valid`` low. All ring registers reset at the same edge, so the
 settings request falls together with the settings. The core keeps running on
-the count it holds, and nothing is delivered to it because of the reset.
+the count it holds and keeps its beat error flag, and nothing is delivered to
+it because of the reset.
 
 
 12 Modes and scan
@@ -446,7 +470,7 @@ Signal                             From        To          Treatment
 ``settings_acknowledge``           clk         ring_clk    ``sync_2ff``
 ``fetch``                          clk         ring_clk    ``sync_2ff``
 ``status_request``                 clk         ring_clk    ``sync_2ff``
-``status_data`` (30 bits)          clk         ring_clk    Held, captured on the request's rise
+``status_data`` (31 bits)          clk         ring_clk    Held, captured on the request's rise
 ``status_acknowledge``             ring_clk    clk         ``sync_2ff``
 ``rst_n``                          pin         clk         ``reset_sync``
 ``ring_rst_n``                     pin         ring_clk    ``reset_sync``
@@ -520,8 +544,8 @@ west half and the x and drain pins over the east half, in this order:
 #. ``x_valid``, ``x_ready``, ``x_data[0]`` to ``x_data[63]``
 #. ``y_valid``, ``y_ready``, ``y_last``, ``y_data[0]`` to ``y_data[127]``
 
-At the first synthesis the 258 nonzero pins lie 0.288 um (six M5 tracks)
-apart and the 197 x and drain pins 0.336 um (seven tracks) apart. The north edge
+At the first synthesis the 258 nonzero pins lie 0.288 um (six M5 tracks) apart
+and the 197 x and drain pins 0.336 um (seven tracks) apart. The north edge
 carries the scan pairs of chains 0 to 7 in its west part, ``clk``, ``rst_n``
 and ``scan_en`` at its middle between the two sets of memories, and the scan
 pairs of chains 8 to 15 east of them. The ring pins, with ``ring_clk``,
@@ -705,3 +729,14 @@ The RTL is frozen at commit ``44f5cdd``, after the first whole sign-off run
 and the multiplier's new cut between M1 and M2. A later change to ``rtl/``
 needs a reason from a report, a review finding or a failing test, given in
 its commit message and in the run records.
+
+Release 1.0 is built from the frozen RTL. Release 1.1 adds the beat error
+flag as an ECO of release 1.0, whose RTL stays as it is. The releases differ
+as given below.
+
+=======  ==============================================================
+Release  ``STATUS[19]``
+=======  ==============================================================
+1.0      Reads 0
+1.1      ``BEAT_ERROR``, the beat error flag of section 5.4
+=======  ==============================================================
