@@ -113,7 +113,40 @@ memory-clocks:
 	@$(call timing_run,scripts/memory_clocks.tcl,SS,$(CHECKS_HOME)/clock/memory_ss.log,memory_clocks: PASS at ss)
 	@$(call timing_run,scripts/memory_clocks.tcl,FF,$(CHECKS_HOME)/clock/memory_ff.log,memory_clocks: PASS at ff)
 
-checks: xcheck-rtl xcheck-netlist scan-shift vt-share stage-balance clock-report memory-clocks
+# ============================================================================
+# Reset released on a clock edge
+# ============================================================================
+
+# The capture flop of the core reset synchronizer in the four-state
+# simulator, with the pin raised at, before and after a clock edge, and the
+# timing of the reset path on the final layout
+RESET_RELEASE_SIM   = $(CHECK_SIM) -nospecify $(addprefix -v ,$(RVT_CELL_MODELS)) \
+                      --top reset_release_tb tests/reset_release/reset_release_tb.sv
+RESET_RELEASE_CASES = edge edge_direct after before leaf_delay
+RESET_RELEASE_edge        = +offset_ns=0 +expect=late
+RESET_RELEASE_edge_direct = -G CLOCK_BUFFERS=0 +offset_ns=0 +expect=late
+RESET_RELEASE_after       = +offset_ns=0.010 +expect=same
+RESET_RELEASE_before      = +offset_ns=-0.010 +expect=same
+RESET_RELEASE_leaf_delay  = -G LEAF_DELAY_NS=0.2 +offset_ns=0 +expect=same
+
+.PHONY: reset-release reset-release-timing
+
+reset-release:
+	@mkdir -p $(CHECKS_HOME)/reset_release
+	@$(foreach case,$(RESET_RELEASE_CASES), \
+	  log=$(CHECKS_HOME)/reset_release/$(case).log; \
+	  $(RESET_RELEASE_SIM) $(RESET_RELEASE_$(case)) > $$log 2>&1 && grep -q "RESET_RELEASE PASS" $$log \
+	    || { tail -n 5 $$log; echo "reset-release: FAIL in $(case), see $$log"; exit 1; }; \
+	  grep -h "^RESET_RELEASE buffers" $$log;)
+	@echo "reset-release: PASS"
+
+reset-release-timing:
+	@mkdir -p $(CHECKS_HOME)/reset_release
+	@$(call timing_run,tests/reset_release/reset_release_timing.tcl,SS,$(CHECKS_HOME)/reset_release/timing_ss.log,reset_release_timing: PASS at ss)
+	@$(call timing_run,tests/reset_release/reset_release_timing.tcl,FF,$(CHECKS_HOME)/reset_release/timing_ff.log,reset_release_timing: PASS at ff)
+
+checks: xcheck-rtl xcheck-netlist scan-shift vt-share stage-balance clock-report memory-clocks \
+        reset-release reset-release-timing
 
 # ============================================================================
 # Timing triage
