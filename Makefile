@@ -189,7 +189,12 @@ final-def: finish
 # figures in runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: finish views final-def checks
+# Release 1.0 from its frozen sources, then the ECO on its routed database;
+# each has its views, own checks and sign-off configuration
+.PHONY: signoff-release signoff-eco
+signoff: signoff-release signoff-eco
+
+signoff-release: finish views final-def checks
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS)
 
 early: placed-def
@@ -217,7 +222,7 @@ check-placed: place $(SYNTH_LIBS)
 # Continuous integration
 # ============================================================================
 
-CI_STEPS = ci-bench place check-placed equivalence-placed early check-floorplan
+CI_STEPS = ci-bench eco-bench place check-placed equivalence-placed early check-floorplan
 
 ci-bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage
@@ -234,3 +239,6 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ECO of release 1.0
+include eco/eco.mk
