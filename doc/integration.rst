@@ -82,8 +82,14 @@ pads for each rail.
 
 Drops add from level to level, so the chip's bumps and package take what is
 left of the 3% supply budget after the block's own static drop (section 10).
-The register files' power is an estimate of 2 mW each, since they have no
-power view.
+The specification puts each register file at an estimate of 2 mW, since
+the register files have no power view of their own. The sign-off power run
+counts more than that. It takes each register file at the figure of its
+timing library on the workload, 4.72 mW (4.58 mW internal and 0.13 mW
+leakage), and adds the 2 mW estimate on top, so each stands at 6.72 mW and
+the eight at 53.7 mW of the block's 70.8 mW. The drop figures of section 10
+rest on these currents, so they count about 4.7 mW a register file more than
+the specification's estimate.
 
 
 4 Clocks and resets
@@ -254,7 +260,8 @@ Figure                                              Value                       
 ==================================================  =====================================  ======
 Outline                                             162.27 by 84.24 um                     L5-f4
 Signal pins on M5, south and north                  455 and 137                            L5-f4
-Power at TT on the workload                         70.8 mW, 53.7 mW of it register files  SO5
+Power at TT on the workload, all counted           70.8 mW                                SO5
+Register files in it, eight at 4.72 + 2 mW          53.7 mW                                SO5
 Static drop inside the block, ``VDD``               1.73% of the supply                    SO5
 Static drop inside the block, ``VSS``               2.06% of the supply                    SO5
 ``clk`` insertion at SS, min, mean and max          220, 227 and 250 ps                    L5-f4
