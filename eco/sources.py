@@ -34,6 +34,7 @@ def main():
     # Copy
     for folder in COPIED:
         shutil.copytree(folder, source / folder)
+    shutil.copy(args.design, source / "design.json")
 
     # Patches, in the order given, with no fuzz
     for patch in args.patches:
@@ -49,7 +50,7 @@ def main():
         print(f"applied {patch}")
 
     # Design description of the copy
-    design = json.loads(pathlib.Path(args.design).read_text())
+    design = json.loads((source / "design.json").read_text())
     prefix = source.as_posix() + "/"
     design["files"] = [prefix + name for name in design["files"]]
     bench = design["bench"]
