@@ -350,6 +350,25 @@ In the simulator, in four states from X, ``test=core_reset`` on the final
 netlist shows six errors: after a core reset ends, ``x_ready`` rises one edge
 later and ``nz_ready`` is still low at edge R + 129, against the bench's
 expectation. The same run passes on the RTL and in the sign-off command's
-gate-level runs of both netlists. The cause was not found. Mutant (a) was
-not given to the equivalence checker, and the whole-design proofs of the
-other two gave no answer.
+gate-level runs of both netlists. The cause is the simulator's order of
+events when the bench raises ``rst_n`` in the time step of a clock edge: the
+kit's capture flop ``core_reset_sync.released`` (``DFFASRHQNx1``) takes its
+clock before the pin, while the RTL's flop takes the pin first. The netlist
+does not differ from the RTL there, and the sign-off timing checks the pin's
+recovery at that flop (+1,176.8 ps at SS). The record of the reset release
+gives the trace, the smallest case and the timing, and
+``make reset-release`` and ``make reset-release-timing`` run them. The bench
+is unchanged, so the six errors remain in that run. Mutant (a) was not given
+to the equivalence checker, and the whole-design proofs of the other two
+gave no answer.
+
+The sign-off command's RTL check proves 5,404 of the 5,828 registers' next
+states of release 1.0 (5,407 of 5,831 in release 1.1) and rests 424 compare
+points on 64 random runs of 20,000 cycles: bit 18 of ``a2_sum`` in three of
+the adders, the 26 bits of each of the 16 partial products ``m1_product_*``
+of the multipliers, and the five advance registers of the crossbar. These
+points are covered by proofs in two steps. The sign-off equivalence check
+proves every register of the final netlist equal to the synthesized one, and
+the equivalence checker proves the synthesized netlist and the hand-off
+netlist equal to the RTL with ``scan_en`` at 0 (``make equivalence``,
+``make equivalence-handoff``), with registers free.
