@@ -67,10 +67,13 @@ proc find_inst {name} {
   return $inst
 }
 
+set ::reused_nets {}
 proc patch_net {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $::block $name]
+  } elseif {![string match eco_* $name] && [lsearch -exact $::reused_nets $net] < 0} {
+    lappend ::reused_nets $net
   }
   return $net
 }
@@ -306,6 +309,49 @@ for {set round 0} {$round < $rounds} {incr round} {
     }
     dict set ::target [$inst getName] $point
   }
+}
+
+# ----------------------------------------------------------------------------
+# Taps on nets of release 1.0
+# ----------------------------------------------------------------------------
+
+# A new load far from the driver of a net of release 1.0 would hang a long
+# wire on a driver sized for its old loads. Such loads get a buffer beside
+# the driver instead, so that the old net gains only a short stub.
+set tap_reach [expr {20 * [$block getDbUnitsPerMicron]}]
+set tap_count 0
+foreach net $::reused_nets {
+  set driver [driver_point $net]
+  if {$driver eq {}} {
+    continue
+  }
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![dict exists $::target [$inst getName]]} {
+      continue
+    }
+    lassign [dict get $::target [$inst getName]] x y
+    if {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1]) > $tap_reach} {
+      lappend far $iterm
+    }
+  }
+  if {$far eq {}} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_tap_$tap_count]
+  set branch [odb::dbNet_create $block eco_tap_net_$tap_count]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  lappend ::added_insts $buffer
+  touch $branch
+  dict set ::target [$buffer getName] $driver
+  note "[$net getName]: [llength $far] new loads beyond [micron $tap_reach] um of the driver, buffered by eco_tap_$tap_count"
+  incr tap_count
 }
 
 # ----------------------------------------------------------------------------
