@@ -121,7 +121,7 @@ eco-update-views:
 	@mkdir -p views_eco
 	cp $(addprefix $(ECO_VIEWS_DIR)/,$(VIEWS_KEPT)) views_eco/
 
-eco-checks: eco-layout eco-sources
+eco-checks: eco-layout eco-sources eco-paths
 	$(MAKE) --no-print-directory checks CHECK_RESULTS=$(ECO_RESULTS) CHECKS_HOME=$(ECO_CHECKS_HOME) \
 	  XCHECK_RTL_LIST=$(ECO_HOME)/src/tb/xcheck_rtl.f
 
@@ -130,3 +130,19 @@ eco-bench: eco-sources
 
 signoff-eco: eco-layout eco-views eco-def eco-checks
 	signoff run $(ECO_SIGNOFF_CFG) $(SIGNOFF_FLAGS)
+
+# Slack into and out of the registers that the ECO added or changed, in
+# both modes at SS and FF, with the ECO's extracted parasitics
+ECO_REGISTERS = entry.beat_error*,ring.status_data?30?*,ring.status_ring?30?*,ring.ring_out_frame?19?*
+
+.PHONY: eco-paths eco-paths-run
+eco-paths: eco-layout
+	@for mode in func shift; do for corner in SS FF; do \
+	  $(MAKE) --no-print-directory eco-paths-run ECO_PATHS_MODE=$$mode ECO_PATHS_CORNER=$$corner \
+	    CHECK_RESULTS=$(ECO_RESULTS) CHECK_SDC=constraints/$$mode.sdc || exit 1; \
+	done; done
+
+eco-paths-run:
+	@mkdir -p $(ECO_CHECKS_HOME)/paths
+	@ECO_REGISTERS='$(ECO_REGISTERS)' \
+	  $(call timing_run,eco/new_paths.tcl,$(ECO_PATHS_CORNER),$(ECO_CHECKS_HOME)/paths/$(ECO_PATHS_MODE)_$(ECO_PATHS_CORNER).log,new_paths: PASS)
