@@ -16,3 +16,20 @@ spmv_engine,synth_cells,30250
 spmv_engine,throughput_margin,0.752
 spmv_engine,timed_endpoints,25467
 spmv_engine,wire_length_um,208865
+spmv_engine_eco,bench_latency_cycles,12
+spmv_engine_eco,bench_products_per_cycle,3.352
+spmv_engine_eco,bench_queue_depth,8
+spmv_engine_eco,cell_area_um2,5205.91
+spmv_engine_eco,core_area_um2,12623.4
+spmv_engine_eco,die_area_um2,13669.6
+spmv_engine_eco,excepted_endpoints,216
+spmv_engine_eco,exceptions,12
+spmv_engine_eco,hold_slack_ns,0.011644
+spmv_engine_eco,max_delays_ns,1.176
+spmv_engine_eco,period_ns,1.176
+spmv_engine_eco,power_mw,70.8236
+spmv_engine_eco,setup_slack_ns,0.05429
+spmv_engine_eco,synth_cells,30355
+spmv_engine_eco,throughput_margin,0.752
+spmv_engine_eco,timed_endpoints,25479
+spmv_engine_eco,wire_length_um,209431
