@@ -112,7 +112,7 @@ ECO_CHECKS_HOME = $(ECO_HOME)/checks
 ECO_VARIABLES = FINAL_DB=$(abspath $(ECO_RESULTS))/6_final.odb FINAL_GDS=$(ECO_RESULTS)/6_final.gds \
   VIEWS_STAGES=$(ECO_SYNTH_DIR)/run/stages RTL_FILES="$(eco_files)"
 
-.PHONY: eco-views eco-update-views eco-checks eco-bench
+.PHONY: eco-views eco-update-views eco-checks eco-bench eco-bench-depth3 eco-bench-depth3-run
 
 eco-views: eco-layout eco-synth
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO_VIEWS_DIR) $(ECO_VARIABLES)
@@ -146,3 +146,18 @@ eco-paths-run:
 	@mkdir -p $(ECO_CHECKS_HOME)/paths
 	@ECO_REGISTERS='$(ECO_REGISTERS)' \
 	  $(call timing_run,eco/new_paths.tcl,$(ECO_PATHS_CORNER),$(ECO_CHECKS_HOME)/paths/$(ECO_PATHS_MODE)_$(ECO_PATHS_CORNER).log,new_paths: PASS)
+
+# Throughput at the smallest queue the specification accepts, on the
+# patched RTL and bench
+eco_bench_field = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_HOME)/design.json"))["bench"]["$(1)"]))')
+
+eco-bench-depth3: eco-sources
+	$(MAKE) --no-print-directory eco-bench-depth3-run RTL_FILES="$(eco_files)" \
+	  BENCH_FILES="$(call eco_bench_field,files)" BENCH_INC="$(call eco_bench_field,inc)"
+
+eco-bench-depth3-run:
+	@mkdir -p $(ECO_HOME)/bench/depth3
+	$(call simulate,$(ECO_HOME)/bench/depth3,SPMV_QUEUE_DEPTH=3,+test=workload +period_ns=1.176 +cases=$(ECO_HOME)/src/tests/cases) \
+	  || { tail -n 20 $(ECO_HOME)/bench/depth3/sim.log; exit 1; }
+	@grep '^FIGURE' $(ECO_HOME)/bench/depth3/sim.log
+	@tail -n 1 $(ECO_HOME)/bench/depth3/sim.log | grep -qx 'BENCH PASS'
