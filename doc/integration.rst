@@ -41,6 +41,18 @@ parasitics (the only drivers without them are 40 full-adder carry outputs
 that drive nothing). The measured figures are collected in section 10,
 each with the run that gave it.
 
+Release 1.1 is the same block with the beat error flag added by an ECO
+(the interface, Beats that break the entry rules). ``make eco-views`` writes
+its views into ``build/eco/views`` in the same way, and the kept ones are in
+``views_eco/``. Its abstract, pin order and arc table equal release 1.0's,
+so the chip's floorplan and routing need no change. Its timing models and
+stand-alone constraints differ only because the three new flops move the
+mean clock arrival (208.207 against 208.192 ps at SS) and with it the
+register that the budgets are measured from, which changes each port delay
+by 0.61 ps at most. Its
+netlist was proved equal to the patched RTL with ``scan_en`` held at 0,
+and its view checks passed 68 of 68.
+
 
 2 Placement and pins
 ====================

@@ -128,7 +128,7 @@ eco-checks: eco-layout eco-sources eco-paths
 eco-bench: eco-sources
 	signoff run $(ECO_SIGNOFF_CFG) --only lock,design,bench --out $(ECO_HOME)/ci
 
-signoff-eco: eco-layout eco-views eco-def eco-checks
+signoff-eco: final-def eco-layout eco-views eco-def eco-checks
 	signoff run $(ECO_SIGNOFF_CFG) $(SIGNOFF_FLAGS)
 
 # Slack into and out of the registers that the ECO added or changed, in
