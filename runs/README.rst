@@ -256,6 +256,84 @@ in the functional mode.
      - 1.73% / 2.06%
      - ``runs/release.rst``, release 1.0 at commit 1861785
 
+The ECO of release 1.1 ran on the routed database of release 1.0 (L5-f4),
+rebuilt from its frozen sources. Its layout runs are listed below, with the
+flow's final figures of each, and their changes and results are in the ECO
+record. The final reports of E1 to E3 were not kept, and E4's were read
+with the constraints of ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Cells added
+     - WNS (ps)
+     - Hold (ps)
+     - Router DRC
+   * - E1
+     - first patch, release 1.0's written SDC
+     - 21
+     - 
+     - 
+     - 0
+   * - E2
+     - the layout's SDC, barred cells kept out
+     - 23
+     - 
+     - 
+     - 0
+   * - E3
+     - flops placed from their fan-in
+     - 26
+     - 
+     - 
+     - 0
+   * - E4
+     - release 1.0's extraction for the old nets
+     - 29
+     - -88.3
+     - -143.2
+     - 0
+   * - E5
+     - constraints read again with the built tree
+     - 18
+     - +45.1
+     - +12.6
+     - 0
+   * - E6, E7
+     - new flops' names escaped
+     - 18
+     - +45.1
+     - +12.6
+     - 0
+   * - E8
+     - far taps buffered beside their drivers
+     - 24
+     - +45.1
+     - +12.6
+     - 0
+
+The ECO's whole sign-off runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - IR drop VDD / VSS
+     - Record
+   * - SO6
+     - E8
+     - SIGNOFF PASS, 30 checks passed
+     - +54.3
+     - +11.6
+     - 1.73% / 2.06%
+     - ``runs/eco.rst``, ``runs/signoff.csv``
+
 SO4 repeated the whole run on the same layout after the testbench gained the
 latency check of the issue rules (commit 442bdb8), which changes no input of
 the layout. It took 16 minutes on 8 threads and ended as follows.
