@@ -333,6 +333,21 @@ The ECO's whole sign-off runs are listed below.
      - +11.6
      - 1.73% / 2.06%
      - ``runs/eco.rst``, ``runs/signoff.csv``
+   * - R2
+     - L5-f4 and E8, from a fresh clone
+     - release 1.0 SIGNOFF PASS with the lock check N/A; stopped
+     - +54.3
+     - +11.6
+     - 
+     - ``runs/release.rst``
+   * - R3
+     - L5-f4 and E8, from a fresh clone of commit dbc54b1
+     - SIGNOFF PASS at the release bars for both configurations, 30 and 31
+       checks passed
+     - +54.3
+     - +11.6
+     - 1.73% / 2.06%
+     - ``runs/release.rst``, release 1.1
 
 SO4 repeated the whole run on the same layout after the testbench gained the
 latency check of the issue rules (commit 442bdb8), which changes no input of

@@ -170,7 +170,9 @@ The ECO layout took under two minutes a run on 8 threads, after release
      - 0
    * - E8
      - Far taps buffered beside their drivers (section 3, step 3). Worst
-       slew 252.9 ps. Whole sign-off run SO6 gave SIGNOFF PASS.
+       slew 252.9 ps. Whole sign-off run SO6 gave SIGNOFF PASS, and the
+       release run R3 rebuilt the same DEF from a fresh clone and passed at
+       the release bars.
      - 24
      - 0
 

@@ -1,6 +1,9 @@
 =====================
-Release run R1
+Release runs
 =====================
+
+Release 1.0 was built and signed off by run R1, and release 1.1 with it by
+run R3. R1 is described first.
 
 1 Run
 =====
@@ -197,3 +200,66 @@ from the working tree, are given below.
 The ordering proofs (``make model``) need the ``rumur`` package and were not
 part of the release run. No chip-level tool read the views other than the
 open timer and the KLayout module.
+
+
+6 Release run R3
+================
+
+Release 1.1 was built once from a fresh clone of commit dbc54b1, with
+``build/`` a link to an empty folder, by ``make signoff
+SIGNOFF_FLAGS=--release`` alone, at 8 threads for synthesis and layout.
+That one command rebuilt release 1.0 from its frozen sources, wrote its
+views and ran its own checks and ``signoff/spmv_engine.toml``, then applied
+the ECO to the routed database it had just built, wrote the ECO's views and
+ran its own checks and ``signoff/spmv_engine_eco.toml``. Nothing was reused
+from earlier builds. The steps and their wall times are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Result
+   * - Release 1.0: synthesis, layout to GDS, views and their checks, own
+       checks, sign-off
+     - 29 min 47 s
+     - SIGNOFF PASS, 30 checks passed; 68 of 68 view checks
+   * - ECO: patched sources and their synthesis, the ECO layout, views and
+       their checks, own checks, sign-off
+     - 24 min 29 s
+     - SIGNOFF PASS, 31 checks passed; 68 of 68 view checks
+   * - Whole run
+     - 54 min 16 s
+     - exit 0
+
+Both routed DEFs are byte for byte the ones of the working runs: release
+1.0's equals L5-f4's, and the ECO's equals E8's, so the figures equal those
+of R1 and SO6 and the ``record`` check passed 19 of 19 in each
+configuration. The own checks passed on both layouts, among them the scan
+shift through every chain, the reset X check, the reset release and the
+ECO's new paths. The ECO's summary lines follow.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      11 of 11 items passed, 4 s
+   PASS  frozen       5 of 5 items passed, 196 s
+   PASS  equiv        6 of 6 items passed, 197 s
+   PASS  slack        42 of 42 items passed, 231 s
+   PASS  mutants      2 of 2 items passed, 258 s
+   PASS  ir           2 of 2 items passed, 681 s
+   PASS  rtl          7 of 7 items passed, 736 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS spmv_engine_eco: 31 passed; not applicable: antenna, levels, faults
+
+A first attempt, R2, ran from a clone outside the project's parent folder,
+where the sign-off command found no locked limits to compare, so its lock
+check was N/A. Its release 1.0 sign-off passed with 29 checks, and it was
+stopped in the ECO's views and repeated as R3 from a clone beside the
+project, where the lock check ran.
+
+R3 did not run ``make bench-depth3`` or ``make eco-bench-depth3``, whose
+figures (2.499 products a cycle at depth 3 for both) come from the working
+tree on the same sources.
+

@@ -18,73 +18,115 @@ crossbar between them, fabric pins on the south edge and ring, scan, clock
 and reset pins on the north edge. `doc/layout.png` shows the routed wires of
 the same layout.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 1861785, and its figures come from the release run
-R1 (`runs/release.rst`). R1 rebuilt every result from a fresh clone with an
-empty `build/`, ran `make signoff SIGNOFF_FLAGS=--release` and then
-`make views`, and gave SIGNOFF PASS with 30 checks passed and nothing open,
-and 68 of 68 view checks. The block is signed off. Later commits change only
-documents. Checks that had nothing to judge (frozen, antenna, levels,
-faults) are N/A with the command's reason.
+Release 1.1 adds the flag `BEAT_ERROR` in `STATUS[19]` as an ECO on the
+routed database of release 1.0, whose RTL, testbench and scripts stay as
+they are (`runs/eco.rst`, the interface, Beats that break the entry rules).
+Both releases are signed off by `make signoff`, which rebuilds release 1.0
+from its frozen sources, runs `signoff/spmv_engine.toml` on it, applies the
+ECO and runs `signoff/spmv_engine_eco.toml` on the result. The release run
+R3 did this once from a fresh clone of commit dbc54b1 with an empty
+`build/`, in 54 minutes, and both configurations gave SIGNOFF PASS at the
+release bars with nothing open. Both layouts came out byte for byte as in
+the working runs L5-f4 and E8. Release 1.1 is signed off, and later
+commits change only documents.
+
+| Release | Commit | Configuration | Run | Verdict |
+|---|---|---|---|---|
+| 1.0 | 1861785 | `signoff/spmv_engine.toml` | R1 (`runs/release.rst`) | SIGNOFF PASS at the release bars, 30 checks passed, 68 of 68 view checks |
+| 1.1 | dbc54b1 | `signoff/spmv_engine.toml` and `signoff/spmv_engine_eco.toml` | R3 (`runs/release.rst`, `runs/eco.rst`) | SIGNOFF PASS at the release bars for both, 30 and 31 checks passed, 68 of 68 view checks for each |
+
+Checks that had nothing to judge (antenna, levels, faults, and for release
+1.0 frozen) are N/A with the command's reason.
 
 ## Targets and results
 
-The table gives each target of the requirements against the figure of the
-release run R1 on layout L5-f4, from the sign-off command or from the own
-checks that `make signoff` runs. The depth-3 throughput comes from
-`make bench-depth3` on the same sources. Run names are those of
+The table gives each target of the requirements against the figures of
+release 1.0 (release run R1 on layout L5-f4) and release 1.1 (release run
+R3 on ECO layout E8, equal to the ECO's sign-off run SO6), from the
+sign-off command or from the own checks that `make signoff` runs. The depth-3 throughput comes from
+`make bench-depth3` and `make eco-bench-depth3`. Run names are those of
 `runs/README.rst`.
 
-| Target | Limit | Measured | Source | State |
-|---|---|---|---|---|
-| Core clock, setup at SS | 1,176 ps, 35 ps uncertainty | +54.3 ps slack | sign-off | met |
-| Hold at FF | 8 ps uncertainty | +11.6 ps slack | sign-off | met |
-| Ring clock | 5 ns, asynchronous, 150 ps uncertainty | met | sign-off | met |
-| Shift mode at 100 MHz | 10 ns | +916.3 ps slack | sign-off | met |
-| Port budgets and port-register skew | 470 ps fabric, 2.5 ns ring | met, skew 21.2 ps | sign-off | met |
-| Static IR drop per rail | 3% | VDD 1.73%, VSS 2.06% (SRAM power an estimate) | sign-off | met |
-| SLVT share | at most 32% | 0% | own check | met |
-| Signal layers | M1 to M7 | M1 to M7 | sign-off | met |
-| Outline | about 2:1, 53% start; die 13,300 to 13,700 um2 | 162.27 x 84.24 um (1.93:1), 13,670 um2, 59.5% final | sign-off | met |
-| Latency, beat to partial-sum write | at most 13 cycles | 12 | bench `test=latency` | met |
-| Throughput at depth 8 (6 or more) | 2.6 products a cycle | 3.352 | bench `test=workload` | met |
-| Throughput at depth 3 | 2.2 products a cycle | 2.499 | `make bench-depth3` | met |
-| Stage balance, post-route at SS | within 141 ps | 65.1 ps | own check | met |
-| Register files clocked in the registers' window | SS and FF | 224 to 243 ps in 220 to 250 ps at SS, 133 to 140 in 124 to 147 ps at FF | own check | met |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | sign-off | met |
-| Coverage | 90% lines and branches | 99.5% of lines, 99.5% of branches | sign-off | met |
-| Placed cells | about 36,000 planned, at most 72,000 | 34,696 | sign-off | met |
-| Hand-off views | load as the chip loads them | 68 of 68 view checks | `make views` | met |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | sign-off | met |
+| Target | Limit | Release 1.0 | Release 1.1 | Source | State |
+|---|---|---|---|---|---|
+| Core clock, setup at SS | 1,176 ps, 35 ps uncertainty | +54.3 ps | +54.3 ps | sign-off | met |
+| Hold at FF | 8 ps uncertainty | +11.6 ps | +11.6 ps | sign-off | met |
+| Ring clock | 5 ns, asynchronous, 150 ps uncertainty | met | met | sign-off | met |
+| Shift mode at 100 MHz | 10 ns | +916.3 ps | +919.2 ps | sign-off | met |
+| Port budgets and port-register skew | 470 ps fabric, 2.5 ns ring | met, skew 21.2 ps | met, skew 21.2 ps | sign-off | met |
+| Static IR drop per rail | 3% | VDD 1.73%, VSS 2.06% | VDD 1.73%, VSS 2.06% | sign-off | met |
+| SLVT share | at most 32% | 0% | 0% | own check | met |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | sign-off | met |
+| Outline | about 2:1, 53% start; die 13,300 to 13,700 um2 | 162.27 x 84.24 um, 13,670 um2, 59.5% final | the same, 59.5% final | sign-off | met |
+| Latency, beat to partial-sum write | at most 13 cycles | 12 | 12 | bench `test=latency` | met |
+| Throughput at depth 8 (6 or more) | 2.6 products a cycle | 3.352 | 3.352 | bench `test=workload` | met |
+| Throughput at depth 3 | 2.2 products a cycle | 2.499 | 2.499 | `make bench-depth3`, `make eco-bench-depth3` | met |
+| Stage balance, post-route at SS | within 141 ps | 65.1 ps | 65.1 ps | own check | met |
+| Register files clocked in the registers' window | SS and FF | 224 to 243 ps in 220 to 250 ps at SS, 133 to 140 in 124 to 147 ps at FF | the same | own check | met |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off | met |
+| Coverage | 90% lines and branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | sign-off | met |
+| Placed cells | about 36,000 planned, at most 72,000 | 34,696 | 34,718 | sign-off | met |
+| ECO cells added, moved, nets rerouted | goals 26, 0 and 150 at most | | 24, 0 and 74 | sign-off | met |
+| Hand-off views | load as the chip loads them | 68 of 68 view checks | 68 of 68 view checks | `make views`, `make eco-views` | met |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | sign-off | met |
 
-The IR-drop and power figures rest on the SRAM's typical-only model and its
-2 mW estimate, so they are estimates. Power on the workload is 70.8 mW at the
-typical corner, 53.7 mW of it in the register files. The planned size was
+The IR-drop and power figures rest on the register files' typical-only
+model, so they are estimates. Power on the workload is 70.8 mW at the
+typical corner in both releases. Sign-off counts each register file at its
+timing library's figure on the workload, 4.72 mW, plus the specification's
+2 mW estimate, so 53.7 mW of the 70.8 mW are register files, and the drop
+rests on those currents (the integration notes, Power). The planned size was
 first estimated at about 48,000 placed cells, with far larger multipliers
 and adders than synthesis gives, and is now about 36,000
-(`runs/synth_first.rst`). The RTL is frozen at commit 44f5cdd (the
-specification, RTL freeze).
+(`runs/synth_first.rst`). The RTL of release 1.0 is frozen at commit
+44f5cdd (the specification, RTL freeze), and release 1.1 changes it only
+through the patches in `eco/`.
 
 ## Closed and open
 
-Closed in this release:
+Closed in release 1.1:
 
-- The register files are clocked inside the registers' window at SS and FF
-  (they saw 146 to 307 ps at SS before). The memory clock step now hangs
-  them from the register tree by arrival (`runs/closure.rst`).
-- Timing triage by unit and path class (`make timing-triage`).
-- A clock-gate check, which catches a gate that never closes, in a second
-  bench of the same top. Of the second mutant draw's three survivors, it
-  catches one, and the other two are proved to change no output at the unit
-  level (`runs/verification.rst`).
-- The constraints share one file for what the modes have in common, with
-  timing unchanged.
-- Hand-off views checked as the chip team loads them, with stand-alone SDCs
-  and timing models for both modes (`doc/integration.rst`).
+- `STATUS[19]` is `BEAT_ERROR`, added as an ECO on release 1.0's routed
+  database with no cell of release 1.0 moved: 24 cells added, 2 removed, 74
+  nets rerouted (`runs/eco.rst`). The testbench's patch checks every kind
+  of bad beat, the flag through each reset alone and reads in the first ring
+  cycle after each reset, and fails with 320 errors on release 1.0's RTL.
+- The six reset-release errors of the final netlist in the four-state
+  simulator are explained. The bench raises `rst_n` in the time step of a
+  clock edge, and the simulator takes the kit's capture flop
+  `core_reset_sync.released` on its clock first. The netlist equals the RTL
+  there, and the pin's recovery at that flop is timed (+1,176.8 ps at SS).
+  The smallest case and the timing run as `make reset-release` and
+  `make reset-release-timing` (`runs/reset_release.rst`).
+- The power and drop figures now say what they count for the register files
+  (above and the integration notes, Power).
+
+Closed in release 1.0: the register files clocked inside the registers'
+window, timing triage by unit and path class, the clock-gate check in a
+second bench, one shared constraint file for both modes, and hand-off views
+checked as the chip team loads them (`runs/closure.rst`).
 
 Open or resting on less than a full check:
 
+- The testbench's resets at rest still raise `rst_n` on a clock edge, so its
+  core_reset run on a netlist in four states from X still shows the six
+  errors above. The bench is frozen with release 1.0, and the sign-off
+  command's gate-level runs pass.
+- The sign-off RTL check proves 5,407 of the 5,831 registers' next states of
+  release 1.1 (5,404 of 5,828 in release 1.0). It rests 424 compare points
+  on 64 random runs of 20,000 cycles: bit 18 of `a2_sum` in three adders, the
+  16 partial products `m1_product_*` of the multipliers and the five advance
+  registers. The sign-off equivalence check proves every register of the
+  final netlist equal to the synthesized one, and the equivalence checker
+  proves the synthesized and hand-off netlists equal to the RTL
+  (`runs/verification.rst`).
+- The ECO's patch is found by random simulation of the two netlists. A
+  change that only a rare condition reveals would be missed there and then
+  fail the sign-off equivalence check.
+- The worst slew of release 1.1 is 252.9 ps at SS against 320 ps, on the
+  flag's new path to the status word, against 241.1 ps in release 1.0.
 - The register window at SS is 30 ps wide on L5-f4 against 20 ps on the
   layout before it, because six memory buffers hang on one third-level
   clock net that also feeds the drain's leaves. Setup and hold are met.
@@ -99,16 +141,11 @@ Open or resting on less than a full check:
 - The clock-gate bench counts in the sign-off command's mutants and coverage
   checks but not at a release and not in its gate-level runs, and it trusts
   each gate's enable pin.
-- In the four-state simulator, the core_reset run on the final netlist shows
-  six errors in the reset-release timing of `x_ready` and `nz_ready`. The
-  run passes on the RTL and in the sign-off command's gate-level runs. The
-  cause was not found.
 - The ordering proofs leave out resets, the ring crossings, more than one
   bank at a time and queue depths 4 to 8 (the specification, Ordering
   model).
-- The register files have a typical timing view only (derated by 10%) and a
-  power estimate of 2 mW each, so their timing, IR drop and power are
-  estimates.
+- The register files have a typical timing view only (derated by 10%) and
+  no power view, so their timing, IR drop and power are estimates.
 - The layout's register-copy step copies nothing in this design. The copies
   of the advance register and of the lanes' value operand register are in the
   RTL and are proved by the equivalence check.
@@ -130,9 +167,12 @@ also says which tool runs each step.
 |---|---|
 | `make synth` | Synthesized netlist, `build/synth/spmv_engine.v` |
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | Layout stages under `build/flow`, a database saved after each |
-| `make checks` | The project's own checks (reset X check, scan shift, stage balance, SLVT share, clock report, memory clocks) |
+| `make checks` | The project's own checks (reset X check, scan shift, stage balance, SLVT share, clock report, memory clocks, reset release) |
 | `make views` | Hand-off views under `build/views` and their checks: GDS, LEF, timing models and stand-alone SDCs for both modes at SS and FF, netlist, SPEF, pin order |
-| `make signoff` | The whole build to GDS, the views, the own checks and `signoff run signoff/spmv_engine.toml` (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | Release 1.0 to GDS, its views, own checks and `signoff run signoff/spmv_engine.toml`, then the ECO, its views, own checks and `signoff run signoff/spmv_engine_eco.toml` (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make eco-sources`, `make eco-synth` | The patched copy of the sources under `build/eco/src`, and its synthesis |
+| `make eco-layout`, `make eco-views`, `make eco-checks` | The ECO on release 1.0's routed database, its hand-off views and own checks |
+| `make eco-paths`, `make eco-bench-depth3` | Slack through the ECO's registers, and throughput at queue depth 3 on the patched sources |
 | `make timing-triage` | Endpoints by unit and path class, setup at SS and hold at FF in both modes |
 | `make unit-image` | `doc/floorplan.png` from the routed DEF |
 | `make model` | The ordering proofs (needs the `rumur` package) |
@@ -140,7 +180,8 @@ also says which tool runs each step.
 
 `build/` may be a link to a cache folder. A stage is redone when the content
 of its inputs changes. The small text views are kept in `views/` and must
-equal the ones `make views` builds.
+equal the ones `make views` builds, and the ECO's in `views_eco/` the ones
+`make eco-views` builds.
 
 ## Documents
 
