@@ -12,9 +12,10 @@ set_thread_count $threads
 # Libraries
 # ============================================================================
 
-# Standard cells first, so that their ps and fF set the units. LVT leads and
-# RVT fills in; SLVT is not read, which keeps its share at zero.
-foreach vt {LVT RVT} {
+# Standard cells first, so that their ps and fF set the units. make gives
+# the thresholds in SYNTH_VT, the first leading: LVT and RVT for releases 1.0
+# and 1.1, where SLVT is not read, which keeps its share at zero.
+foreach vt $::env(SYNTH_VT) {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib]
   }
@@ -58,12 +59,14 @@ set_reset_inputs {rst_n ring_rst_n}
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Synthesis aim
-# Paths between core registers are built as for an 850 ps period, so that
-# the multiply and add stages come out near-equal and placement keeps a
-# margin. Port paths keep their budgets, and the constraint files 1,176 ps.
-set clock_aim 850
+# Paths between core registers are built as for a shorter period, the aim,
+# so that the multiply and add stages come out near-equal and placement
+# keeps a margin. Port paths keep their budgets, and the constraint files
+# the core period. make gives both in ps.
+set core_period $::env(CORE_PERIOD_PS)
+set clock_aim   $::env(SYNTH_AIM_PS)
 set core_registers [all_registers -clock clk]
-set_path_margin [expr {1176 - $clock_aim}] -from $core_registers -to $core_registers
+set_path_margin [expr {$core_period - $clock_aim}] -from $core_registers -to $core_registers
 
 # Instantiated clock gates
 # An always-enabled gate would otherwise be swept.

@@ -16,8 +16,12 @@ EQUIV_WALL_S   ?= 1800
 # ============================================================================
 
 # $(call synthesize,OUT_DIR,DEFINES[,SOURCES])
-synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(LIB_DIR) $(FLOW_SDC) \
-             $(SYNTH_THREADS) "$(2)" $(if $(3),$(3),$(RTL_FILES)) > $(1)/synth.log 2>&1
+# A constraint line that the synthesis tool cannot run is only a warning
+# there (SDC-002), so the log is searched for it and the step fails.
+synthesize = CORE_PERIOD_PS=$(CORE_PERIOD_PS) SYNTH_AIM_PS=$(SYNTH_AIM_PS) SYNTH_VT='$(SYNTH_VT)' \
+             $(SYNTH_TOOL) tools/synth.tcl $(1) $(LIB_DIR) $(FLOW_SDC) \
+             $(SYNTH_THREADS) "$(2)" $(if $(3),$(3),$(RTL_FILES)) > $(1)/synth.log 2>&1 \
+             && ! grep -H 'SDC-002' $(1)/synth.log
 
 SYNTH_SCRIPTS   = tools/tools.mk tools/synth.tcl
 
