@@ -13,6 +13,15 @@ SHARED_SDC   := constraints/common.sdc
 # Synthesis defines, empty for the package's default queue depth
 RTL_DEFINES  ?=
 
+# Core clock period of releases 1.0 and 1.1 in ps, and the synthesis aim
+# for paths between core registers. The constraint files read the period
+# from the environment; the 1 GHz grade sets its own in grade/grade.mk.
+CORE_PERIOD_PS ?= 1176
+SYNTH_AIM_PS   ?= 850
+SYNTH_VT       ?= LVT RVT
+CORE_PERIOD_NS  = $(shell python3 -c 'print($(CORE_PERIOD_PS) / 1000)')
+export CORE_PERIOD_PS
+
 design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 RTL_FILES    := $(call design_field,d["files"])
 BENCH_TOP    := $(call design_field,[d["bench"]["top"]])
@@ -73,8 +82,8 @@ $(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(FLOW_SDC) $(SHARED_SDC) $(SYNTH_SCRIPTS) $(SYNTH_LIBS),$(RTL_DEFINES))
+$(SYNTH_DIR)/inputs.sha: FORCE | $(SYNTH_LIBS)
+	$(call stamp,$(RTL_FILES) $(FLOW_SDC) $(SHARED_SDC) $(SYNTH_SCRIPTS) $(SYNTH_LIBS),$(RTL_DEFINES) $(CORE_PERIOD_PS) $(SYNTH_AIM_PS) $(SYNTH_VT))
 
 $(SYNTH_DIR)/run/done: $(SYNTH_DIR)/inputs.sha | $(SYNTH_LIBS)
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -105,7 +114,7 @@ bench:
 # Throughput at the smallest queue the specification accepts
 bench-depth3:
 	@mkdir -p build/bench/depth3
-	$(call simulate,build/bench/depth3,SPMV_QUEUE_DEPTH=3,+test=workload +period_ns=1.176) \
+	$(call simulate,build/bench/depth3,SPMV_QUEUE_DEPTH=3,+test=workload +period_ns=$(CORE_PERIOD_NS)) \
 	  || { tail -n 20 build/bench/depth3/sim.log; exit 1; }
 	@grep '^FIGURE' build/bench/depth3/sim.log
 	@tail -n 1 build/bench/depth3/sim.log | grep -qx 'BENCH PASS'
@@ -163,7 +172,8 @@ views: $(VIEWS_LAYOUT) $(LIBS)
 	$(MAKE) --no-print-directory equivalence-handoff > $(VIEWS_DIR)/equivalence.log 2>&1; \
 	  echo "equivalence-handoff exit $$?" >> $(VIEWS_DIR)/equivalence.log
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --pin-order flow/pin_order.txt \
-	  --lib-dir $(LIB_DIR) --timing-tool $(OPENROAD_EXE) --threads $(VIEWS_THREADS)
+	  --lib-dir $(LIB_DIR) --timing-tool $(OPENROAD_EXE) --threads $(VIEWS_THREADS) \
+	  --core-period $(CORE_PERIOD_PS)
 
 # The hand-off netlist against the RTL, with scan_en held at 0
 equivalence-handoff:
@@ -189,10 +199,11 @@ final-def: finish
 # figures in runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 from its frozen sources, then the ECO on its routed database;
-# each has its views, own checks and sign-off configuration
-.PHONY: signoff-release signoff-eco
-signoff: signoff-release signoff-eco
+# Release 1.0 from its frozen sources, then the ECO on its routed database,
+# then the 1 GHz grade; each has its views, own checks and sign-off
+# configuration
+.PHONY: signoff-release signoff-eco signoff-grade
+signoff: signoff-release signoff-eco signoff-grade
 
 signoff-release: finish views final-def checks
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS)
@@ -222,7 +233,7 @@ check-placed: place $(SYNTH_LIBS)
 # Continuous integration
 # ============================================================================
 
-CI_STEPS = ci-bench eco-bench place check-placed equivalence-placed early check-floorplan
+CI_STEPS = ci-bench eco-bench grade-ci place check-placed equivalence-placed early check-floorplan
 
 ci-bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage
@@ -242,3 +253,4 @@ ci:
 
 # ECO of release 1.0
 include eco/eco.mk
+include grade/grade.mk

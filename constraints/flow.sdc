@@ -7,7 +7,13 @@
 # Clocks
 # ============================================================================
 
-create_clock -name clk      -period 1176 [get_ports clk]
+# Core clock period in ps
+# One variable sets it for every tool: make exports CORE_PERIOD_PS, and each
+# sign-off configuration gives it to its modes. The shared constraints bound
+# the crossings and resets by the same figure.
+set core_period $::env(CORE_PERIOD_PS)
+
+create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
 # Driver
@@ -42,7 +48,7 @@ set_input_delay  {*}$core_outside -min   0 [get_ports scan_en]
 # scan_en is timed to the core clock above. It changes only while both
 # clocks are slowed for shift, so its paths into ring registers are bounded
 # to one core period rather than timed between unrelated clocks.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
 
 # The stitch gates the ring chain's scan_out with scan_en, which settles

@@ -7,7 +7,13 @@
 # Clocks
 # ============================================================================
 
-create_clock -name clk      -period 1176 [get_ports clk]
+# Core clock period in ps
+# One variable sets it for every tool: make exports CORE_PERIOD_PS, and each
+# sign-off configuration gives it to its modes. The shared constraints bound
+# the crossings and resets by the same figure.
+set core_period $::env(CORE_PERIOD_PS)
+
+create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
 # Mode

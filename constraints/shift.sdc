@@ -7,6 +7,12 @@
 # Clocks
 # ============================================================================
 
+# Functional core clock period in ps
+# The shift clocks are slow, but the shared constraints bound the crossings
+# and resets by the functional core period in every mode. make exports
+# CORE_PERIOD_PS, and each sign-off configuration gives it to its modes.
+set core_period $::env(CORE_PERIOD_PS)
+
 create_clock -name clk      -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 

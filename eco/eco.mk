@@ -28,8 +28,8 @@ eco_files      = $$(python3 -c 'import json; print(" ".join(json.load(open("$(EC
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
 
-$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_HOME)/design.json FORCE
-	$(call stamp,$(eco_files) $(FLOW_SDC) $(SHARED_SDC) $(SYNTH_SCRIPTS) $(SYNTH_LIBS),$(RTL_DEFINES))
+$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_HOME)/design.json FORCE | $(SYNTH_LIBS)
+	$(call stamp,$(eco_files) $(FLOW_SDC) $(SHARED_SDC) $(SYNTH_SCRIPTS) $(SYNTH_LIBS),$(RTL_DEFINES) $(CORE_PERIOD_PS) $(SYNTH_AIM_PS) $(SYNTH_VT))
 
 $(ECO_SYNTH_DIR)/run/done: $(ECO_SYNTH_DIR)/inputs.sha | $(SYNTH_LIBS)
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -72,7 +72,7 @@ $(ECO_PATCH): $(ECO_SYNTH_DIR)/$(TOP).v $(LAYOUT_RESULTS)/6_final.v eco/patch_ne
 	$(call publish,$@.new,$@)
 
 $(ECO_LAYOUT_HOME)/inputs.sha: $(ECO_PATCH) FORCE
-	$(call stamp,$(ECO_PATCH) $(ECO_START_FILES) eco/layout.tcl flow/config.mk $(LAYOUT_SDC) constraints/common.sdc,$(LAYOUT_DONT_USE))
+	$(call stamp,$(ECO_PATCH) $(ECO_START_FILES) eco/layout.tcl flow/config.mk $(LAYOUT_SDC) constraints/common.sdc,$(LAYOUT_DONT_USE) $(CORE_PERIOD_PS))
 
 # The patch, the stock final report (extraction and the routed netlist)
 # and the GDS. The layout's own SDC is read, not the one that release 1.0
@@ -157,7 +157,7 @@ eco-bench-depth3: eco-sources
 
 eco-bench-depth3-run:
 	@mkdir -p $(ECO_HOME)/bench/depth3
-	$(call simulate,$(ECO_HOME)/bench/depth3,SPMV_QUEUE_DEPTH=3,+test=workload +period_ns=1.176 +cases=$(ECO_HOME)/src/tests/cases) \
+	$(call simulate,$(ECO_HOME)/bench/depth3,SPMV_QUEUE_DEPTH=3,+test=workload +period_ns=$(CORE_PERIOD_NS) +cases=$(ECO_HOME)/src/tests/cases) \
 	  || { tail -n 20 $(ECO_HOME)/bench/depth3/sim.log; exit 1; }
 	@grep '^FIGURE' $(ECO_HOME)/bench/depth3/sim.log
 	@tail -n 1 $(ECO_HOME)/bench/depth3/sim.log | grep -qx 'BENCH PASS'

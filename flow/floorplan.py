@@ -120,6 +120,17 @@ def outline(cell_area_nm2, macro_area_nm2, macro_height):
     return die, core
 
 
+def fixed_outline(die_width, die_height, macro_height):
+    # A die taken over from an earlier layout: the core keeps the margins,
+    # and its rows and the macros' M4 pins must still fall on their grids.
+    core = (CORE_MARGIN, CORE_MARGIN, die_width - CORE_MARGIN, die_height - CORE_MARGIN)
+    if (core[2] - core[0]) % SITE_WIDTH or (core[3] - core[1]) % ROW_HEIGHT:
+        sys.exit(f"floorplan: die {die_width} x {die_height} nm leaves a core off the site grid")
+    if (core[3] - macro_height + MACRO_PIN_CENTRE - M4_OFFSET) % M4_PITCH:
+        sys.exit(f"floorplan: die {die_width} x {die_height} nm puts the macro pins off the M4 tracks")
+    return (0, 0, die_width, die_height), core
+
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -301,6 +312,8 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--pin-order")
+    parser.add_argument("--die", nargs=2, type=int, metavar=("WIDTH_NM", "HEIGHT_NM"),
+                        help="keep this die rather than size it from the netlist")
     args = parser.parse_args()
 
     lefs = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))
@@ -327,7 +340,10 @@ def main():
 
     macro_size = sizes[MACRO_MASTER]
     macro_area = 8 * macro_size[0] * macro_size[1]
-    die, core = outline(cell_area, macro_area, macro_size[1])
+    if args.die:
+        die, core = fixed_outline(args.die[0], args.die[1], macro_size[1])
+    else:
+        die, core = outline(cell_area, macro_area, macro_size[1])
 
     # x memories above the lanes in the west half, partial-sum memories
     # above the banks in the east half

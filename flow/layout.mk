@@ -6,6 +6,12 @@ LAYOUT_HOME     ?= build/flow
 LAYOUT_NETLIST  ?= build/synth/spmv_engine.v
 LAYOUT_SDC      ?= constraints/flow.sdc
 LAYOUT_THREADS  ?= 8
+LAYOUT_CONFIG   ?= flow/config.mk
+# The floorplan script sizes the die from the netlist and writes the pin
+# order, unless a grade keeps an earlier die (--die)
+FLOORPLAN_ARGS  ?= --pin-order flow/pin_order.txt
+# Scripts and settings of a grade's own, beside the shared ones
+LAYOUT_EXTRA_SOURCES ?=
 FLOORPLAN_DIR    = $(LAYOUT_HOME)/floorplan
 LAYOUT_RESULTS   = $(LAYOUT_HOME)/results/asap7/spmv_engine/base
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
@@ -14,12 +20,12 @@ include tools/layout.mk
 
 # The stock list without SDFH, so that scan flops can be resized, and
 # without the flop that has no scan twin
-LAYOUT_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+LAYOUT_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
 # The netlist and SDC come from synthesis: the stock flow takes them as
 # its own first results and is told never to remake them.
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
   WORK_HOME=$(abspath $(LAYOUT_HOME)) \
   FLOORPLAN_DIR=$(abspath $(FLOORPLAN_DIR)) \
   LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) \
@@ -40,11 +46,12 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Everything the layout reads. A change of content, not of date, clears the
 # saved stages, so that the next target runs again from the floorplan.
 LAYOUT_SOURCES = $(LAYOUT_NETLIST) $(LAYOUT_SDC) constraints/common.sdc flow/config.mk flow/pin_order.txt \
-                 $(sort $(wildcard flow/*.tcl flow/*.py)) tools/layout.mk tools/place_settings.tcl
+                 $(sort $(wildcard flow/*.tcl flow/*.py)) tools/layout.mk tools/place_settings.tcl \
+                 $(filter-out flow/config.mk,$(LAYOUT_CONFIG)) $(LAYOUT_EXTRA_SOURCES)
 
 $(LAYOUT_HOME)/inputs.sha: $(LAYOUT_NETLIST) FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(LAYOUT_DONT_USE)'; sha256sum $(LAYOUT_SOURCES); } | sha256sum > $@.new
+	@{ echo '$(LAYOUT_DONT_USE) $(CORE_PERIOD_PS) $(FLOORPLAN_ARGS)'; sha256sum $(LAYOUT_SOURCES); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else \
 	  if [ -f $@ ]; then echo "layout inputs changed: saved stages cleared"; \
 	    rm -f $(LAYOUT_RESULTS)/[2-6]_* $(FLOORPLAN_DIR)/outline.mk; fi; \
@@ -53,7 +60,7 @@ $(LAYOUT_HOME)/inputs.sha: $(LAYOUT_NETLIST) FORCE
 # A new outline invalidates every stage from the floorplan on
 $(FLOORPLAN_DIR)/outline.mk: $(LAYOUT_HOME)/inputs.sha
 	python3 flow/floorplan.py --netlist $(LAYOUT_NETLIST) \
-	  --platform $(PLATFORM_DIR) --out $(FLOORPLAN_DIR) --pin-order flow/pin_order.txt
+	  --platform $(PLATFORM_DIR) --out $(FLOORPLAN_DIR) $(FLOORPLAN_ARGS)
 	rm -f $(LAYOUT_RESULTS)/2_1_floorplan.odb
 
 # The stock flow goes by dates, so its first results are copied only when

@@ -27,9 +27,10 @@ GDS_DIE_LAYER = (235, 0)
 REGISTER_FILE = "fakeregfile_128x64"
 REGISTER_FILES = 8
 
-# Clocks of each mode: period, setup and hold uncertainty in ps
+# Clocks of each mode: period, setup and hold uncertainty in ps. The core
+# clock's functional period is given on the command line (--core-period).
 CLOCKS = {
-    "func":  {"clk": (1176, 35, 8), "ring_clk": (5000, 150, 8)},
+    "func":  {"clk": (None, 35, 8), "ring_clk": (5000, 150, 8)},
     "shift": {"clk": (10000, 35, 8), "ring_clk": (10000, 150, 8)},
 }
 
@@ -927,7 +928,10 @@ def main():
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--timing-tool", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--core-period", type=int, required=True,
+                        help="the core clock's functional period in ps")
     args = parser.parse_args()
+    CLOCKS["func"]["clk"] = (args.core_period,) + CLOCKS["func"]["clk"][1:]
 
     views = args.views
     work = os.path.join(views, "check")

@@ -91,7 +91,12 @@ proc load_parasitics {parasitics platform} {
 load_parasitics $parasitics $platform
 set ::clock_tree_built $tree_built
 read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+
+# Clocks propagate through a built tree. Before the tree, a placed design's
+# clock net is one unbuffered net, so its clocks stay ideal.
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 if {$parasitics ni {none placement}} {
   load_parasitics $parasitics $platform
 }

@@ -67,13 +67,17 @@ plusargs  = ["+test=core_reset +clock_gates"]
 # Modes
 # ============================================================================
 
+# The constraint files take the core clock period in ps from CORE_PERIOD_PS
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 # ============================================================================
 # Port budgets beyond the specification's

@@ -72,13 +72,17 @@ plusargs  = ["+test=core_reset +clock_gates +cases=build/eco/src/tests/cases"]
 # Modes
 # ============================================================================
 
+# The constraint files take the core clock period in ps from CORE_PERIOD_PS
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 # ============================================================================
 # Port budgets beyond the specification's
