@@ -740,3 +740,194 @@ Release  ``STATUS[19]``
 1.0      Reads 0
 1.1      ``BEAT_ERROR``, the beat error flag of section 5.4
 =======  ==============================================================
+
+
+19 The 1 GHz grade
+==================
+
+Release 1.2 is a second speed grade of release 1.1's function, clocked at
+1,000 ps at SS (0.63 V, 100 C). It drops into release 1.1's place on the
+chip, with the same outline, pin positions and pin order, so that the chip
+floorplan and the fabric's routing are unchanged. Release 1.1's RTL is taken
+as it stands, and synthesis, thresholds, sizing, placement and the clock
+tree make it faster. Releases 1.0 and 1.1 keep their own layouts.
+
+19.1 Targets
+------------
+
+The grade's targets are listed below. Everything not listed is as for
+release 1.1.
+
+==========================================  ==================================
+Item                                        Grade
+==========================================  ==================================
+Core clock at SS                            1,000 ps, 35 ps setup and 8 ps hold
+                                            uncertainty, hold at FF
+Crossing and reset bounds                   One core period (1,000 ps)
+Outline, pins and pin order                 Release 1.1's, 162.27 x 84.24 um
+Stage balance (multiply and add stages)     120 ps (12% of the period)
+SLVT share of cells                         At most 32%
+Power on the workload at TT                 At most 87.0 mW
+Static drop on each rail                    At most 3%
+==========================================  ==================================
+
+The ring clock, scan shift, port budgets, clock gates, routing layers,
+latency and throughput are those of sections 10 to 16.
+
+19.2 Stage budget
+-----------------
+
+The allowance of a register-to-register stage at SS becomes the following.
+
+======================================================  ========
+Item                                                    Value
+======================================================  ========
+Period                                                  1,000 ps
+Setup uncertainty                                       35 ps
+Clock-to-output and setup (allowance)                   100 ps
+Skew (allowance)                                        50 ps
+Logic and wire after the 5% derate (815 / 1.05)         about 776 ps
+======================================================  ========
+
+A fabric port keeps 470 ps outside at both ends, which leaves 495 ps inside
+after the uncertainty, against 671 ps at 1,176 ps. A port path is one wire,
+one buffer and a register, so the budget still holds with room to spare.
+
+19.3 Placed runs at 1,000 ps
+----------------------------
+
+Three netlists of release 1.1's RTL were placed in release 1.1's floorplan
+with the clock at 1,000 ps, with the layout free to take LVT, RVT and SLVT
+cells. Run P0 is release 1.1's own netlist, synthesized for 1,176 ps. Run P1
+is synthesized at 1,000 ps with an aim of 720 ps between core registers from
+LVT and RVT cells. Run P2 is synthesized the same way with SLVT cells read as
+well. The table gives the worst slack of each path class in ps, with ideal
+clocks, SS setup in the functional mode and FF hold before hold repair.
+
+==============  ===========  ===========  ===========  ===========
+Path class      P0 setup     P1 setup     P2 setup     P1 hold
+==============  ===========  ===========  ===========  ===========
+Port in         +136.9       +137.6       +129.3       +1.2
+Port out        +213.1       +161.6       +109.3       +52.2
+M1              +82.1        +111.4       +47.8        +46.5
+M2              +111.3       +138.1       +53.7        +32.0
+M3              +132.4       +237.3       +106.0       +39.8
+A1              +121.8       +151.6       +95.5        +40.3
+A2              +103.0       +153.7       +100.3       +32.3
+A3              +235.9       +254.4       +218.4       +46.8
+Other registers +111.0       +134.3       +49.7        +12.5
+Gate enables    +423.7       +437.1       +409.3       +75.2
+Memory inputs   +163.5       +199.3       +115.5       -4.8
+Cells placed    32,945       35,134       34,327
+SLVT share      7.6%         6.9%         4.2%
+==============  ===========  ===========  ===========  ===========
+
+The first multiply stage limits every run. Its worst path runs from the x
+operand register (``operand_x``) through the partial-product array into
+``m1_product``. In P1 the other classes follow in this order:
+
+* the conflict queue's row comparison, fed through the crossbar from the
+  lanes' ``m3_row`` into ``in_flight`` and ``same_row`` (+134.3 ps),
+* the beat-entry stall, from the queues' counts into the per-lane
+  ``advance`` copies that fan out to the operand registers (+145.5 ps),
+* the adder's first stage, which takes the forwarded sum from A3 or the
+  write stage into ``operand_sum`` and then aligns it (+151.6 ps),
+* the adder's second stage, the leading-zero count (+153.7 ps),
+* the drain's read-out into ``y_data`` (+173.9 ps) and the entry's
+  block count (+188.1 ps),
+* memory reads into ``operand_x`` and the sum operands (over +600 ps) and
+  memory inputs from the queue (+199.3 ps).
+
+Port paths keep more than 130 ps. Only the memory inputs show a hold miss
+before repair. Synthesis with SLVT read (P2) came out slower once placed,
+because synthesis then chose smaller logic that relied on SLVT, which
+placement's repair traded back for RVT.
+
+P1 was taken on through the clock tree and global routing. There the worst
+setup slack was +16.3 ps (the queue's ``same_row`` comparison in bank 3),
+hold +15.0 ps after 1,553 hold buffers, and global routing ended with no
+overflow. The layout's repair had left 0.5% SLVT and 3.4% LVT cells.
+
+19.4 Synthesis, sizing and cloning
+----------------------------------
+
+The grade's netlist is synthesized at 1,000 ps from LVT and RVT cells, with
+paths between core registers built for an aim of 720 ps, which is 72% of the
+period as for release 1.1 (850 of 1,176 ps). Synthesis does not read SLVT
+cells (P2 above). The RTL's register copies stay as they are (the per-lane
+advance copies and the lanes' value operand copy), and no further register
+is copied unless a placed report shows a path class limited by fan-out.
+Sizing is left to the layout's repair at every stage.
+
+19.5 Threshold voltages
+-----------------------
+
+The layout reads LVT, RVT and SLVT cells, with LVT giving the clock buffers,
+taps and ties. SLVT enters only where the layout's repair chooses it for a
+path that misses its slack, which kept the share under 8% in every placed
+run. The share is counted on the final netlist by the project's own Vt check
+against 32%, and the run records give the SLVT and LVT shares by unit. If a
+run exceeded 28%, cells on paths with the most slack would be swapped back
+to LVT by a scripted stage on the placed database before the clock tree.
+Faster cells shorten hold paths at FF, so the layout repairs hold at FF after
+every repair with a 15 ps margin, as for release 1.1, and the final hold slack
+is read at FF in both modes.
+
+19.6 Floorplan and memory clocks
+--------------------------------
+
+The floorplan script keeps release 1.1's die (162.27 x 84.24 um) rather than
+sizing it from the netlist, and with it the pins, the macro places and the
+channels. No macro moves, because the data flow that placed them is the same.
+The grade's netlist has about 8% more cells, so utilization rises from
+59.5% to about 63%, and global routing has no overflow at that density (P1).
+
+The memory clock step (section 10) is unchanged. Each register file's clock
+pins hang from the tap that brings them nearest the registers' mean arrival.
+The window shrinks with the skew, not with the period, so the rule that the
+memories must arrive inside the registers' window at SS and FF still holds.
+
+19.7 Clock tree
+---------------
+
+The tree is built as for release 1.1, with LVT ``BUFx12f``, ``BUFx8`` and
+``BUFx4f`` buffers and wires estimated on M5. Release 1.1 had about 210 ps of
+insertion delay and 29 ps of skew at SS, within the 50 ps allowance of
+section 19.2, so the tree is not changed for the shorter period. Release
+1.1's port-register spread of 21.2 ps stays inside the sign-off bar at the
+shorter period as well.
+
+19.8 Power and drop
+-------------------
+
+Sign-off counts release 1.1 at 70.8 mW on the workload at TT. The expected
+figures at 1 GHz scale the switching parts with the clock, as given below.
+
+==========================================  ===========  ===============
+Part                                        1.1 (mW)     1 GHz (mW)
+==========================================  ===========  ===============
+Register files, Liberty internal power      36.6         43.1
+Register files, leakage                     1.0          1.0
+Register files, 2 mW estimate each          16.0         16.0
+Logic, internal and switching               17.1         about 21.5
+Logic, leakage at TT                        under 0.1    under 0.5
+Total                                       70.8         about 82
+==========================================  ===========  ===============
+
+The logic figure allows 8% more cells and the SLVT cells' leakage. Static
+drop scales with the current, so release 1.1's 1.73% on VDD and 2.06% on
+VSS become about 2.0% and 2.4%, inside 3%.
+
+19.9 Flow
+---------
+
+The grade has its own build folder and make targets. One variable, the core
+period in ps, sets the clock of each mode, the crossing and reset bounds of
+the shared constraints, the synthesis aim and margin, the view check's clock
+table, the stage-balance bar and the bench's period. Each stage of the
+layout is saved and the next run starts from the stage that changed. Ideas
+are judged at placement or global routing, and detailed routing starts only
+with no overflow and setup within a few ps. The last violations are fixed by
+a scripted ECO stage on the routed database. If 1,000 ps is missed after
+three well-founded attempts, the grade's best period and what limits it are
+recorded and the rest of the work goes on at that period.
