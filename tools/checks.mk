@@ -121,7 +121,8 @@ memory-clocks:
 # simulator, with the pin raised at, before and after a clock edge, and the
 # timing of the reset path on the final layout
 RESET_RELEASE_SIM   = $(CHECK_SIM) -nospecify $(addprefix -v ,$(RVT_CELL_MODELS)) \
-                      --top reset_release_tb tests/reset_release/reset_release_tb.sv
+                      --top reset_release_tb tests/reset_release/reset_release_tb.sv \
+                      +period_ns=$(CORE_PERIOD_NS)
 RESET_RELEASE_CASES = edge edge_direct after before leaf_delay
 RESET_RELEASE_edge        = +offset_ns=0 +expect=late
 RESET_RELEASE_edge_direct = -G CLOCK_BUFFERS=0 +offset_ns=0 +expect=late
