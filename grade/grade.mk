@@ -123,7 +123,7 @@ grade-update-views:
 	@mkdir -p views_1ghz
 	cp $(addprefix $(GRADE_VIEWS_DIR)/,$(VIEWS_KEPT)) views_1ghz/
 
-grade-checks: grade-finish eco-sources
+grade-checks: grade-finish eco-sources grade-period-search
 	$(MAKE) --no-print-directory checks CHECK_RESULTS=$(GRADE_RESULTS) CHECKS_HOME=$(GRADE_CHECKS_HOME) \
 	  XCHECK_RTL_LIST=$(ECO_HOME)/src/tb/xcheck_rtl.f $(GRADE_VARIABLES)
 
@@ -138,3 +138,29 @@ grade-ci: grade-sources
 
 signoff-grade: grade-finish grade-views grade-def grade-checks eco-def
 	signoff run $(GRADE_CFG) $(SIGNOFF_FLAGS)
+
+# ----------------------------------------------------------------------------
+# The release period left on the grade's path
+# ----------------------------------------------------------------------------
+
+# Every input that the grade's synthesis, layout, views, checks and sign-off
+# read, searched for the period of releases 1.0 and 1.1, taken from release
+# 1.1's sign-off configuration
+RELEASE_PERIOD_PS := $(shell python3 grade/period.py signoff/$(TOP)_eco.toml)
+GRADE_PATH_FILES  = Makefile eco/eco.mk grade/grade.mk grade/config.mk grade/design.py grade/period.py \
+                    flow/layout.mk flow/config.mk $(wildcard flow/*.tcl flow/*.py) \
+                    $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk tools/checks.mk tools/layout.mk \
+                    tools/place_settings.tcl $(wildcard scripts/*.tcl scripts/*.py) \
+                    tests/reset_release/reset_release_tb.sv tests/reset_release/reset_release_timing.tcl \
+                    $(GRADE_CFG) signoff/$(TOP).limits.toml flow/power_sources.toml \
+                    $(GRADE_HOME)/design.json $(sort $(wildcard $(ECO_HOME)/src/rtl/*.sv $(ECO_HOME)/src/tb/*.sv \
+                    $(ECO_HOME)/src/tb/*.svh $(ECO_HOME)/src/tb/*.f $(ECO_HOME)/src/tb/models/*.sv))
+
+.PHONY: grade-period-search
+grade-period-search: grade-sources
+	python3 scripts/period_search.py --period-ps $(RELEASE_PERIOD_PS) \
+	  --allow "Makefile=the default of CORE_PERIOD_PS for releases 1.0 and 1.1; every grade target sets the grade's period" \
+	  --allow "signoff/$(TOP).limits.toml=the locked limits give the release period as the longest core period; the grade's goal on period_ns tightens it" \
+	  --allow "$(ECO_HOME)/src/tb/spmv_tb.sv=the locked bench's default period; every grade run gives +period_ns" \
+	  --allow "$(ECO_HOME)/src/tb/xcheck_tb.sv=the locked X-check bench's fixed period; its runs are zero-delay and do not depend on it" \
+	  $(GRADE_PATH_FILES)

@@ -9,12 +9,17 @@ module reset_release_tb;
   parameter int  CLOCK_BUFFERS = 7;
   parameter real LEAF_DELAY_NS = 0.0;
 
-  localparam real PERIOD_NS = 1.176;
-
   logic clk   = 1'b0;
   logic rst_n = 1'b0;
 
-  always #(PERIOD_NS / 2.0) clk = ~clk;
+  // Core clock, at the period make gives as +period_ns
+  real PERIOD_NS;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", PERIOD_NS) || PERIOD_NS <= 0.0) begin
+      $fatal(1, "reset_release_tb: no +period_ns above 0 is given");
+    end
+    forever #(PERIOD_NS / 2.0) clk = ~clk;
+  end
 
   // Clock tree, input buffer and capture flop of the final netlist
   wire [CLOCK_BUFFERS:0] tree;
