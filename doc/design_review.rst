@@ -289,3 +289,123 @@ A second review of the plan added the four cases below.
      - The shared part is one file that each mode reads. Timing on L4-f3 was
        unchanged in every mode and corner.
      - Sign-off timing before and after (``runs/closure.rst``), SO5
+
+
+4 Review of the 1 GHz grade's plan
+===================================
+
+The grade's plan (the specification, section 19) was reviewed from the
+requirements, the plan and the 1,000 ps target alone, with the kit's Liberty
+tables for figures. The review's eleven findings are listed below. Runs are
+named as in the run records: G1 is the grade's first layout, and SO7 its
+whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - The placed slacks of P1 put the first multiply stage 143 ps behind A3
+       (M1 +111.4 ps, A3 +254.4 ps), against a balance bar of 120 ps, and the
+       plan had no step that measures balance.
+     - High
+     - The plan states that balance is the spread of the stages' worst
+       arrivals, measured post-route at SS by the stage-balance check, and
+       that placed slacks are not that measure, since repair shortens a path
+       only as far as its slack asks. On G1 the stages end within 53.3 ps
+       (M1 902.0 ps, M2 848.7 ps).
+     - ``make grade-checks`` (stage balance passes on G1)
+   * - 26
+     - If the 470 ps fabric budget counted from the block's clock pin, about
+       220 ps of insertion delay would be charged to every output path, and
+       P1's outputs would miss by about 59 ps and its inputs miss hold at FF.
+       The plan did not say where the budget is measured.
+     - High
+     - The plan states that port budgets count from the mean clock arrival at
+       the registers, as sign-off times them and as for release 1.1. The
+       grade's stand-alone SDCs and Liberty carry the same reference.
+     - Sign-off slack on G1 (port paths pass at SS and FF), view checks
+   * - 27
+     - The stage budget allowed 100 ps for clock-to-output and setup, while an
+       RVT scan flip-flop takes about 139 ps at SS, and the skew allowance
+       had no room for the derate on unshared clock branches. The logic
+       allowance is about 734 ps, not 776 ps.
+     - Medium
+     - The budget table uses 140 ps for the flip-flop and keeps 50 ps for
+       skew and clock-path derate, giving about 738 ps of logic. The 720 ps
+       synthesis aim stands on the routed result rather than on the ratio.
+     - G1 routed setup +30.6 ps (flow), SO7
+   * - 28
+     - The plan called a port path one wire, one buffer and a register, while
+       P1's ports took 357 ps in and 333 ps out of 495 ps.
+     - Medium
+     - The plan says which logic the port paths carry (valid inputs into the
+       stall and advance logic, ready outputs through the reset gate) and
+       gives P1's use of the budget.
+     - ``make grade-triage`` (port classes on G1: +62.1 ps in, +90.7 ps out)
+   * - 29
+     - A launch flip-flop swapped from RVT to SLVT after hold repair loses
+       about 13 ps of hold at FF, which takes the whole 15 ps margin, and the
+       plan did not say that hold is repaired after a late fix-up.
+     - Medium
+     - No threshold or size changes after the last hold repair. A routed
+       fix-up stage, if one is needed, repairs hold at FF in both modes after
+       any change. G1 needed no fix-up stage.
+     - SO7 (hold at FF in both modes)
+   * - 30
+     - The plan kept the tree on release 1.1's figures, and the derate on
+       unshared branches brings the effective skew near the 50 ps allowance.
+     - Medium
+     - The grade's tree is measured on its own layout. On G1 the insertion at
+       SS is 224.5 to 266.1 ps with 41.6 ps of skew, and 125.4 to 148.6 ps
+       with 23.2 ps at FF, and sign-off's clock checks hold it to the grade's
+       period.
+     - ``make grade-checks`` (clock report), sign-off clocks on G1
+   * - 31
+     - The drop analysis counts each register file at a fixed 2 mW, so the
+       worst spot grows with the logic current. Scaled that way VSS reaches
+       2.6 to 2.9%, not 2.4%.
+     - Medium
+     - The plan scales the drop by the logic current and states the smaller
+       margin. Sign-off measures it on the routed grade.
+     - SO7 (ir)
+   * - 32
+     - The power table's logic line was below its own rule (21.7 mW, not
+       21.5 mW) and left out SLVT's higher switching energy.
+     - Low
+     - The logic line is a range, 21.7 to 24.2 mW, for a total of 82 to
+       85 mW against the 87.0 mW goal.
+     - SO7 (power, goal on power_mw)
+   * - 33
+     - P1's SLVT share fell from 6.9% at placement to 0.5% after the tree with
+       no reason given, the 28% trigger sat before the tree, and the share's
+       denominator was not defined.
+     - Low
+     - The plan gives the cause (the repair after the tree swapped 10,484
+       cells, mostly back to RVT), defines the share over every standard cell
+       but fill, taps and decaps, and counts it after placement, after the
+       tree and on the final netlist.
+     - ``make vt-share`` on G1 (0.5%), SLVT and LVT by unit in the run
+       records
+   * - 34
+     - Utilization of 63% holds only with the macros counted, and the fixed
+       outline overrides the 53% starting-utilization rule without saying so.
+     - Low
+     - The plan states that the fixed outline replaces the rule, the
+       convention (macros counted) and the grade's starting utilization.
+     - The specification, section 19
+   * - 35
+     - Stale references: latency and throughput are not in sections 10 to
+       16, the placed gate of section 16 (5% of the period) conflicts with
+       "a few ps", "more than 130 ps" is false for P2, and the settings
+       capture of about 3.5 ns is 3.0 ns at 1,000 ps.
+     - Low
+     - The plan names release 1.1's bench for latency and throughput, says
+       the routing gate is stricter than section 16's, limits the port
+       statement to P0 and P1, and gives the 3.0 ns capture bound.
+     - The specification, section 19

@@ -764,6 +764,7 @@ Item                                        Grade
 Core clock at SS                            1,000 ps, 35 ps setup and 8 ps hold
                                             uncertainty, hold at FF
 Crossing and reset bounds                   One core period (1,000 ps)
+Settings capture after the request          Within three core cycles (3.0 ns)
 Outline, pins and pin order                 Release 1.1's, 162.27 x 84.24 um
 Stage balance (multiply and add stages)     120 ps (12% of the period)
 SLVT share of cells                         At most 32%
@@ -771,27 +772,37 @@ Power on the workload at TT                 At most 87.0 mW
 Static drop on each rail                    At most 3%
 ==========================================  ==================================
 
-The ring clock, scan shift, port budgets, clock gates, routing layers,
-latency and throughput are those of sections 10 to 16.
+The ring clock, scan shift, port budgets, clock gates and routing layers are
+those of sections 10 to 16, and latency and throughput are those of release
+1.1, measured by the same bench at the grade's period. The outline is fixed,
+so the starting utilization of section 14.1 no longer sizes the die. The
+grade's netlist starts at about 55% of the core with the macros counted.
 
 19.2 Stage budget
 -----------------
 
 The allowance of a register-to-register stage at SS becomes the following.
+The registers are RVT scan flip-flops, whose clock-to-output and setup at SS
+take about 140 ps by their Liberty tables, and the skew allowance covers the
+tree's skew and the 5% derate on the branches that launch and capture do not
+share.
 
 ======================================================  ========
 Item                                                    Value
 ======================================================  ========
 Period                                                  1,000 ps
 Setup uncertainty                                       35 ps
-Clock-to-output and setup (allowance)                   100 ps
-Skew (allowance)                                        50 ps
-Logic and wire after the 5% derate (815 / 1.05)         about 776 ps
+Clock-to-output and setup, RVT scan flip-flop           140 ps
+Skew and clock-path derate (allowance)                  50 ps
+Logic and wire after the 5% derate (775 / 1.05)         about 738 ps
 ======================================================  ========
 
 A fabric port keeps 470 ps outside at both ends, which leaves 495 ps inside
-after the uncertainty, against 671 ps at 1,176 ps. A port path is one wire,
-one buffer and a register, so the budget still holds with room to spare.
+after the uncertainty, against 671 ps at 1,176 ps. Port budgets count from
+the mean clock arrival at the registers, as sign-off times them, so the
+tree's insertion delay is not charged to the port paths. These paths carry
+logic as well as a buffer and a register (the valid inputs feed the stall
+and advance logic, and the ready outputs pass the reset gate of section 11).
 
 19.3 Placed runs at 1,000 ps
 ----------------------------
@@ -838,15 +849,23 @@ operand register (``operand_x``) through the partial-product array into
 * memory reads into ``operand_x`` and the sum operands (over +600 ps) and
   memory inputs from the queue (+199.3 ps).
 
-Port paths keep more than 130 ps. Only the memory inputs show a hold miss
-before repair. Synthesis with SLVT read (P2) came out slower once placed,
+In P0 and P1 the port paths keep more than 130 ps (P2 +109.3 ps), and P1's
+take 357 ps in and 333 ps out of the 495 ps. Only the memory inputs show a
+hold miss before repair. Synthesis with SLVT read (P2) came out slower once placed,
 because synthesis then chose smaller logic that relied on SLVT, which
 placement's repair traded back for RVT.
 
 P1 was taken on through the clock tree and global routing. There the worst
 setup slack was +16.3 ps (the queue's ``same_row`` comparison in bank 3),
 hold +15.0 ps after 1,553 hold buffers, and global routing ended with no
-overflow. The layout's repair had left 0.5% SLVT and 3.4% LVT cells.
+overflow. The repair after the tree sizes every cell together for slack and
+area. It changed the threshold of 10,484 cells, mostly back to RVT, and left
+0.5% SLVT and 3.4% LVT cells.
+
+The slacks above are not a measure of stage balance, because repair shortens
+a path only as far as its slack asks. Balance is the spread of the stages'
+worst arrivals, measured post-route at SS by the project's stage-balance
+check.
 
 19.4 Synthesis, sizing and cloning
 ----------------------------------
@@ -865,13 +884,22 @@ Sizing is left to the layout's repair at every stage.
 The layout reads LVT, RVT and SLVT cells, with LVT giving the clock buffers,
 taps and ties. SLVT enters only where the layout's repair chooses it for a
 path that misses its slack, which kept the share under 8% in every placed
-run. The share is counted on the final netlist by the project's own Vt check
-against 32%, and the run records give the SLVT and LVT shares by unit. If a
-run exceeded 28%, cells on paths with the most slack would be swapped back
-to LVT by a scripted stage on the placed database before the clock tree.
-Faster cells shorten hold paths at FF, so the layout repairs hold at FF after
-every repair with a 15 ps margin, as for release 1.1, and the final hold slack
-is read at FF in both modes.
+run and at 0.5% after the tree. The share is the SLVT count over every
+standard cell of the final netlist, clock and hold buffers included and fill,
+taps and decaps left out. The project's own Vt check counts it against 32%
+after placement, after the tree and on the final netlist, and the run records
+give the SLVT and LVT shares by unit. If a run exceeded 28% at any of these,
+cells on paths with the most slack would be swapped back to LVT by a scripted
+stage before hold repair.
+
+Faster cells shorten hold paths at FF, so no threshold or size changes after
+the last hold repair. The flow's repair after the tree and after global
+routing fixes setup first and hold at FF second, with a 15 ps margin as for
+release 1.1. A scripted fix-up on the routed database, if one is needed,
+repairs hold at FF in both modes after any change, and sign-off reads the
+final hold slack at FF in both modes. A launch flop swapped from RVT to SLVT
+loses about 13 ps of hold at FF, so a swap late in the flow is not allowed to
+stand without that repair.
 
 19.6 Floorplan and memory clocks
 --------------------------------
@@ -879,8 +907,9 @@ is read at FF in both modes.
 The floorplan script keeps release 1.1's die (162.27 x 84.24 um) rather than
 sizing it from the netlist, and with it the pins, the macro places and the
 channels. No macro moves, because the data flow that placed them is the same.
-The grade's netlist has about 8% more cells, so utilization rises from
-59.5% to about 63%, and global routing has no overflow at that density (P1).
+The grade's netlist has about 8% more cells, so utilization over the core,
+macros counted, rises from 59.5% to about 63%, and global routing has no
+overflow at that density (P1).
 
 The memory clock step (section 10) is unchanged. Each register file's clock
 pins hang from the tap that brings them nearest the registers' mean arrival.
@@ -893,9 +922,9 @@ memories must arrive inside the registers' window at SS and FF still holds.
 The tree is built as for release 1.1, with LVT ``BUFx12f``, ``BUFx8`` and
 ``BUFx4f`` buffers and wires estimated on M5. Release 1.1 had about 210 ps of
 insertion delay and 29 ps of skew at SS, within the 50 ps allowance of
-section 19.2, so the tree is not changed for the shorter period. Release
-1.1's port-register spread of 21.2 ps stays inside the sign-off bar at the
-shorter period as well.
+section 19.2, so the tree is not changed for the shorter period. The skew
+and the port-register spread are measured on the grade's routed layout and
+held to the sign-off command's clock bars at the grade's period.
 
 19.8 Power and drop
 -------------------
@@ -909,14 +938,17 @@ Part                                        1.1 (mW)     1 GHz (mW)
 Register files, Liberty internal power      36.6         43.1
 Register files, leakage                     1.0          1.0
 Register files, 2 mW estimate each          16.0         16.0
-Logic, internal and switching               17.1         about 21.5
+Logic, internal and switching               17.1         21.7 to 24.2
 Logic, leakage at TT                        under 0.1    under 0.5
-Total                                       70.8         about 82
+Total                                       70.8         82 to 85
 ==========================================  ===========  ===============
 
-The logic figure allows 8% more cells and the SLVT cells' leakage. Static
-drop scales with the current, so release 1.1's 1.73% on VDD and 2.06% on
-VSS become about 2.0% and 2.4%, inside 3%.
+The logic range runs from 8% more cells at release 1.1's energy to 11% more
+cells, hold buffers included, with 32% SLVT cells at a quarter more energy
+a toggle. The drop analysis counts each register file at a fixed 2 mW, so the
+worst spot grows with the logic current rather than with the total. Scaled
+that way, release 1.1's 1.73% on VDD and 2.06% on VSS become 2.2 to 2.5% and
+2.6 to 2.9%, inside 3% with less margin on VSS.
 
 19.9 Flow
 ---------
@@ -927,7 +959,8 @@ the shared constraints, the synthesis aim and margin, the view check's clock
 table, the stage-balance bar and the bench's period. Each stage of the
 layout is saved and the next run starts from the stage that changed. Ideas
 are judged at placement or global routing, and detailed routing starts only
-with no overflow and setup within a few ps. The last violations are fixed by
+with no overflow and setup within a few ps. This is stricter than
+section 16's placed gate of 5% of the period. The last violations are fixed by
 a scripted ECO stage on the routed database. If 1,000 ps is missed after
 three well-founded attempts, the grade's best period and what limits it are
 recorded and the rest of the work goes on at that period.
