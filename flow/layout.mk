@@ -145,10 +145,11 @@ layout-image: final-def
 UNIT_VIEW       ?= $(LAYOUT_RESULTS)/6_final.def
 UNIT_IMAGE      ?= doc/floorplan.png
 UNIT_IMAGE_RUN  ?= L5-f4
+UNIT_IMAGE_ARGS ?=
 UNIT_LEFS        = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 .PHONY: unit-image
 unit-image:
 	python3 scripts/unit_image.py --def $(UNIT_VIEW) --run $(UNIT_IMAGE_RUN) \
-	  --out $(UNIT_IMAGE) $(addprefix --lef ,$(UNIT_LEFS))
+	  --out $(UNIT_IMAGE) $(addprefix --lef ,$(UNIT_LEFS)) $(UNIT_IMAGE_ARGS)

@@ -107,6 +107,20 @@ GRADE_VIEWS_DIR   = $(GRADE_HOME)/views
 GRADE_CHECKS_HOME = $(GRADE_HOME)/checks
 
 .PHONY: grade-def grade-views grade-update-views grade-checks grade-triage grade-ci signoff-grade
+.PHONY: grade-unit-image grade-layout-image
+
+# Pictures of the routed grade, named after the run that made them
+GRADE_RUN ?= G1
+
+grade-unit-image:
+	$(MAKE) --no-print-directory unit-image UNIT_VIEW=$(GRADE_RESULTS)/6_final.def \
+	  UNIT_IMAGE=doc/floorplan_1ghz.png UNIT_IMAGE_RUN=$(GRADE_RUN) \
+	  UNIT_IMAGE_ARGS="--vt-table $(GRADE_CHECKS_HOME)/vt_by_unit.txt"
+
+# The layout targets' own picture step, with every setting of the grade, so
+# that the routed database it asks for is the grade's
+grade-layout-image: grade-def
+	$(GRADE_LAYOUT) layout-image LAYOUT_VIEW=$(GRADE_LAYOUT_HOME)/final.def LAYOUT_IMAGE=doc/layout_1ghz.png
 
 grade-def: grade-finish
 	VIEWS_STEP=def VIEWS_DB=$(GRADE_RESULTS)/6_final.odb VIEWS_DIR=$(GRADE_LAYOUT_HOME) \
@@ -131,6 +145,22 @@ grade-checks: grade-finish eco-sources grade-period-search
 grade-triage: grade-finish
 	$(MAKE) --no-print-directory timing-triage CHECK_RESULTS=$(GRADE_RESULTS) \
 	  CHECKS_HOME=$(GRADE_CHECKS_HOME) $(GRADE_VARIABLES)
+
+# The same table for a saved stage, with the wires that stage has, as
+# make grade-stage-triage STAGE=3_place (or 4_cts, 5_1_grt)
+STAGE_PARASITICS_3_place = placement
+STAGE_PARASITICS_4_cts   = placement
+STAGE_PARASITICS_5_1_grt = global_route
+STAGE_TREE_3_place       = 0
+STAGE_TREE_4_cts         = 1
+STAGE_TREE_5_1_grt       = 1
+
+.PHONY: grade-stage-triage
+grade-stage-triage:
+	@test -n "$(STAGE_PARASITICS_$(STAGE))" || { echo "grade-stage-triage: no wires known for STAGE=$(STAGE)"; exit 1; }
+	$(MAKE) --no-print-directory timing-triage TIMING_DATABASE=$(GRADE_RESULTS)/$(STAGE).odb \
+	  TRIAGE_SPEF_SS=$(STAGE_PARASITICS_$(STAGE)) TRIAGE_SPEF_FF=$(STAGE_PARASITICS_$(STAGE)) \
+	  TIMING_TREE=$(STAGE_TREE_$(STAGE)) CHECKS_HOME=$(GRADE_CHECKS_HOME)/$(STAGE) $(GRADE_VARIABLES)
 
 # Continuous integration: the lock and the design description
 grade-ci: grade-sources
@@ -164,3 +194,42 @@ grade-period-search: grade-sources
 	  --allow "$(ECO_HOME)/src/tb/spmv_tb.sv=the locked bench's default period; every grade run gives +period_ns" \
 	  --allow "$(ECO_HOME)/src/tb/xcheck_tb.sv=the locked X-check bench's fixed period; its runs are zero-delay and do not depend on it" \
 	  $(GRADE_PATH_FILES)
+
+# ----------------------------------------------------------------------------
+# Leakage at SS and FF
+# ----------------------------------------------------------------------------
+
+# Sign-off gives power at TT; the record also needs the leakage at the other
+# corners, on the flow's extraction
+LEAKAGE_RESULTS ?= $(GRADE_RESULTS)
+LEAKAGE_HOME    ?= $(GRADE_CHECKS_HOME)/leakage
+
+.PHONY: grade-leakage
+grade-leakage:
+	@mkdir -p $(LEAKAGE_HOME)
+	@for corner in SS FF; do \
+	  $(MAKE) --no-print-directory leakage-run CHECK_RESULTS=$(LEAKAGE_RESULTS) LEAKAGE_CORNER=$$corner \
+	    LEAKAGE_HOME=$(LEAKAGE_HOME) $(GRADE_VARIABLES) || exit 1; \
+	done
+
+leakage-run:
+	@rm -f $(LEAKAGE_HOME)/power_$(LEAKAGE_CORNER).rpt
+	@LEAKAGE_REPORT=$(LEAKAGE_HOME)/power_$(LEAKAGE_CORNER).rpt \
+	  $(call timing_run,scripts/leakage_report.tcl,$(LEAKAGE_CORNER),$(LEAKAGE_HOME)/leakage_$(LEAKAGE_CORNER).log,leakage_report: done)
+
+# ----------------------------------------------------------------------------
+# Throughput at queue depth 3, at the grade's period
+# ----------------------------------------------------------------------------
+
+.PHONY: grade-bench-depth3 grade-bench-depth3-run
+grade-bench-depth3: eco-sources
+	$(MAKE) --no-print-directory grade-bench-depth3-run RTL_FILES="$(eco_files)" \
+	  BENCH_FILES="$(call eco_bench_field,files)" BENCH_INC="$(call eco_bench_field,inc)" \
+	  $(GRADE_VARIABLES)
+
+grade-bench-depth3-run:
+	@mkdir -p $(GRADE_HOME)/bench/depth3
+	$(call simulate,$(GRADE_HOME)/bench/depth3,SPMV_QUEUE_DEPTH=3,+test=workload +period_ns=$(CORE_PERIOD_NS) +cases=$(ECO_HOME)/src/tests/cases) \
+	  || { tail -n 20 $(GRADE_HOME)/bench/depth3/sim.log; exit 1; }
+	@grep '^FIGURE' $(GRADE_HOME)/bench/depth3/sim.log
+	@tail -n 1 $(GRADE_HOME)/bench/depth3/sim.log | grep -qx 'BENCH PASS'

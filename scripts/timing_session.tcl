@@ -80,6 +80,11 @@ proc load_parasitics {parasitics platform} {
       source flow/parasitics.tcl
       estimate_parasitics -placement
     }
+    global_route {
+      set ::env(PLATFORM_DIR) $platform
+      source flow/parasitics.tcl
+      estimate_parasitics -global_routing
+    }
     default {
       read_spef [session_file $parasitics]
     }
@@ -97,7 +102,7 @@ read_sdc $sdc_file
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
-if {$parasitics ni {none placement}} {
+if {$parasitics ni {none placement global_route}} {
   load_parasitics $parasitics $platform
 }
 
