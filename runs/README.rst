@@ -349,6 +349,51 @@ The ECO's whole sign-off runs are listed below.
      - 1.73% / 2.06%
      - ``runs/release.rst``, release 1.1
 
+The 1 GHz grade's runs are listed below, with the flow's figures and the
+sign-off command's. P0 to P2 are the placed runs of its plan
+(``runs/grade.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - IR drop VDD / VSS
+     - Record
+   * - P0, P1, P2
+     - release 1.1's netlist, and syntheses at 1,000 ps without and with
+       SLVT, placed at 1,000 ps
+     - placed only (P1 also to global route)
+     - +82.1, +111.4, +47.8
+     - -2.3, -4.8, -3.2 before repair
+     - 
+     - ``runs/grade.rst``, the specification, section 19
+   * - G1
+     - P1's synthesis through the grade's flow, routed
+     - flow's final report
+     - +30.6
+     - +14.2
+     - 
+     - ``runs/grade.rst``
+   * - SO7
+     - G1
+     - SIGNOFF FAIL on the record check alone (no row for the grade yet), 30
+       checks passed
+     - +38.2
+     - +13.3
+     - 1.98% / 2.32%
+     - ``runs/grade.rst``
+   * - SO8
+     - G1, with ``--record``
+     - SIGNOFF PASS, 30 checks passed
+     - +38.2
+     - +13.3
+     - 1.98% / 2.32%
+     - ``runs/grade.rst``, ``runs/signoff.csv``
+
 SO4 repeated the whole run on the same layout after the testbench gained the
 latency check of the issue rules (commit 442bdb8), which changes no input of
 the layout. It took 16 minutes on 8 threads and ended as follows.

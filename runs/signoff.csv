@@ -16,6 +16,23 @@ spmv_engine,synth_cells,30250
 spmv_engine,throughput_margin,0.752
 spmv_engine,timed_endpoints,25467
 spmv_engine,wire_length_um,208865
+spmv_engine_1ghz,bench_latency_cycles,12
+spmv_engine_1ghz,bench_products_per_cycle,3.356
+spmv_engine_1ghz,bench_queue_depth,8
+spmv_engine_1ghz,cell_area_um2,5408.09
+spmv_engine_1ghz,core_area_um2,12623.4
+spmv_engine_1ghz,die_area_um2,13669.6
+spmv_engine_1ghz,excepted_endpoints,216
+spmv_engine_1ghz,exceptions,12
+spmv_engine_1ghz,hold_slack_ns,0.013295
+spmv_engine_1ghz,max_delays_ns,1
+spmv_engine_1ghz,period_ns,1
+spmv_engine_1ghz,power_mw,80.9964
+spmv_engine_1ghz,setup_slack_ns,0.038225
+spmv_engine_1ghz,synth_cells,32712
+spmv_engine_1ghz,throughput_margin,0.756
+spmv_engine_1ghz,timed_endpoints,25479
+spmv_engine_1ghz,wire_length_um,220873
 spmv_engine_eco,bench_latency_cycles,12
 spmv_engine_eco,bench_products_per_cycle,3.352
 spmv_engine_eco,bench_queue_depth,8
