@@ -53,6 +53,17 @@ by 0.61 ps at most. Its
 netlist was proved equal to the patched RTL with ``scan_en`` held at 0,
 and its view checks passed 68 of 68.
 
+Release 1.2 is a 1 GHz grade of release 1.1's function with a layout of its
+own, described in section 11. The releases and their views are listed below.
+
+=======  ====================================  ========  ======================  ===============
+Release  Function                              ``clk``   Views built by          Kept views
+=======  ====================================  ========  ======================  ===============
+1.0      Frozen RTL                            1,176 ps  ``make views``          ``views/``
+1.1      1.0 with the beat error flag (ECO)    1,176 ps  ``make eco-views``      ``views_eco/``
+1.2      1.1, laid out anew                    1,000 ps  ``make grade-views``    ``views_1ghz/``
+=======  ====================================  ========  ======================  ===============
+
 
 2 Placement and pins
 ====================
@@ -118,6 +129,7 @@ Clock         Period    Shift period  Setup and hold uncertainty
 ``ring_clk``  5 ns      10 ns         150 and 8 ps
 ============  ========  ============  ==========================
 
+Release 1.2 runs ``clk`` at 1 ns with the same uncertainties (section 11).
 The two clocks are asynchronous to each other, and every crossing inside the
 block is a held request through a two-flop synchronizer.
 
@@ -171,7 +183,7 @@ It must settle before the first shift edge and stay until the last one, with
 both clocks slowed for shift. The clock pins also carry the shortest and
 longest clock path inside the block, for a chip that times with ideal
 clocks. With propagated clocks every arc already
-counts from the clock pin. The cell area in the models (7,468 um2) is the
+counts from the clock pin. The cell area in the models (7,405 um2) is the
 cells' area, and the abstract gives the outline. The register files have a
 typical view only, and their timing inside the block is derated by 10%.
 
@@ -265,14 +277,15 @@ The figures below were measured on the layout of run L5-f4, with the
 sign-off run SO5 for power and drop and the own checks and ``make views``
 for the rest. The release run R1 rebuilt the same layout from a fresh clone
 and gave the same figures. The register files' figures rest on their typical-only timing
-view and a power estimate, so they are estimates.
+view and a power estimate, so they are estimates. Release 1.2's figures
+are given in section 11.
 
 ==================================================  =====================================  ======
 Figure                                              Value                                  Run
 ==================================================  =====================================  ======
 Outline                                             162.27 by 84.24 um                     L5-f4
 Signal pins on M5, south and north                  455 and 137                            L5-f4
-Power at TT on the workload, all counted           70.8 mW                                SO5
+Power at TT on the workload, all counted            70.8 mW                                SO5
 Register files in it, eight at 4.72 + 2 mW          53.7 mW                                SO5
 Static drop inside the block, ``VDD``               1.73% of the supply                    SO5
 Static drop inside the block, ``VSS``               2.06% of the supply                    SO5
@@ -296,3 +309,157 @@ Insertion delays are late arrivals with the clock pin driven by
 that the models count from, midway between early and late, with nothing
 driving the clock pin. Slack through a model is the least margin left in
 the inequalities of section 7.
+
+
+11 The 1 GHz grade
+==================
+
+Release 1.2 is release 1.1's function clocked at 1,000 ps at SS (0.63 V,
+100 C), with 35 ps setup and 8 ps hold uncertainty. Its RTL is release 1.1's
+with the ECO's patch, and its ports, outline (162.27 by 84.24 um), pin
+positions, pin order and macro places are release 1.1's, so it takes release
+1.1's place on the chip with no change to the floorplan or the fabric's
+routing. The grade's sign-off compares its pins, pin order and outline with
+release 1.1's routed DEF. Placement, cell sizes, thresholds and the clock
+tree are new. Every figure of release 1.2 below was measured on its layout
+run G1.
+
+11.1 Views
+----------
+
+``make grade-views`` writes every view of section 1 from G1's routed
+database into ``build/grade/views`` and checks them as for the other
+releases. All 68 view checks passed on G1. The kept views are in
+``views_1ghz/`` under the names of section 1. The netlist was proved equal
+to release 1.1's patched RTL with ``scan_en`` held at 0.
+
+The pin file and the arc table are equal to release 1.1's. The abstract
+differs only in its obstructions, which also cover the SLVT implant layers
+(``SLVTN`` and ``SLVTP``) over the whole die, because the grade uses SLVT
+cells.
+
+11.2 Differences from release 1.1
+---------------------------------
+
+The grade differs from release 1.1 as given below. Release 1.1's timing
+figures are those of its release run R3, and its leakage was read in the
+same way as the grade's. The ring clock (5 ns), the shift period (10 ns),
+the port budgets and loads of section 7, scan and the register files are
+unchanged.
+
+==========================================  ======================  ======================
+Figure                                      Release 1.1             Release 1.2 (G1)
+==========================================  ======================  ======================
+Crossing and reset bounds                   1,176 ps                1,000 ps
+Fabric port path inside the block           671 ps                  495 ps
+Standard cells                              34,718                  37,067
+SLVT, LVT and RVT shares                    0, 2.8 and 97.2%        0.5, 3.4 and 96.0%
+SLVT and LVT cells                          0 and 961               197 and 1,270
+Hold buffers                                1,868                   2,126
+Logic leakage at SS                         0.064 mW                0.077 mW
+Logic leakage at FF                         0.0035 mW               0.0045 mW
+Setup slack at SS, sign-off                 +54.3 ps                +38.2 ps
+Hold slack at FF, sign-off                  +11.6 ps                +13.3 ps
+Port-register skew at SS, sign-off          21.2 ps                 35.2 ps
+``clk`` latency at SS, sign-off             209 ps                  211 ps
+==========================================  ======================  ======================
+
+The fabric port path inside the block is what remains of the period after
+the setup uncertainty and the 470 ps outside at both ends. Of G1's hold
+buffers, 1,553 were inserted after the clock tree and 573 after global
+routing. Leakage is from ``make grade-leakage`` on the flow's extraction. The
+register files add 1.031 mW at every corner from their typical view, so G1
+leaks 1.109 mW at SS and 1.036 mW at FF in all. The latency is the mean
+clock arrival at the port registers, with the clock pin driven as sign-off
+drives it.
+
+11.3 Clocks
+-----------
+
+The grade's ``clk`` tree on G1 (``make clock-report``) is given below. Its
+insertion delays are defined as in section 10, and the chip's clock tree
+should balance against the grade's own mean.
+
+====================================  =====================  =====================
+Figure (G1)                           SS                     FF
+====================================  =====================  =====================
+``clk`` insertion, min to max         224.5 to 266.1 ps      125.4 to 148.6 ps
+``clk`` insertion, mean               230.2 ps               132.7 ps
+``clk`` skew                          41.6 ps                23.2 ps
+Register files' ``clk`` insertion     225.8 to 256.6 ps      134.3 to 142.5 ps
+Mean register arrival M of ``clk``    196.7 ps               115.9 ps
+====================================  =====================  =====================
+
+The register files' clock pins lie inside the registers' window at both
+corners.
+
+11.4 Timing models
+------------------
+
+The grade's models are written as in section 5 and carry the same arcs. Their
+main figures are compared below, in ps, as read from the func
+models in ``views_eco/`` and ``views_1ghz/``. Each is taken at 20 ps
+transition on the clock and data pins and a 5 fF load, as the worse of rise
+and fall, and the worst pin of each group is named. The arcs count from the
+block's clock pin, so they include the clock insertion delay.
+
+==========================================  ======  ===========================  ===========================
+Arc                                         Corner  Release 1.1                  Release 1.2 (G1)
+==========================================  ======  ===========================  ===========================
+Setup, ``nz_*`` inputs                      SS      199.7 (``nz_data[113]``)     170.3 (``nz_data[49]``)
+Setup, ``x_*`` inputs                       SS      25.1 (``x_data[36]``)        30.5 (``x_data[3]``)
+Setup, ``y_ready``                          SS      282.6                        204.6
+Clock-to-output, ``y_*``                    SS      465.5 (``y_data[31]``)       564.9 (``y_valid``)
+Clock-to-output, ``nz_ready``, ``x_ready``  SS      712.3 (``x_ready``)          555.7 (``x_ready``)
+Hold, fabric inputs                         FF      92.9 (``x_data[60]``)        87.0 (``x_data[17]``)
+Shortest clock-to-output, fabric outputs    FF      179.7 (``y_data[85]``)       186.5 (``y_data[26]``)
+Minimum period of ``clk``                   SS      1,130.9                      969.4
+==========================================  ======  ===========================  ===========================
+
+The cell area in the grade's models is 7,610 um2, against 7,407 um2 in
+release 1.1's.
+
+11.5 Fabric ports at 1 GHz
+--------------------------
+
+The fabric neighbour keeps the 470 ps of section 7 outside the block at
+both ends, counted from the mean clock arrival at the block's registers as
+for release 1.1. At 1 GHz it must meet the following:
+
+* every path from its registers to the ``nz_*``, ``x_*`` and ``y_ready``
+  pins within 470 ps at SS,
+* every path from the ``nz_ready``, ``x_ready`` and ``y_*`` pins to its
+  registers, setup included, within 470 ps at SS,
+* its registers clocked at the block's mean register arrival, because any
+  offset between the two comes out of its 470 ps,
+* drive and load as in section 7, ``BUFx2_ASAP7_75t_R`` on each input and
+  5 fF on each output.
+
+The block meets hold at its own inputs at FF with 0 ps outside, and its
+outputs change no earlier than the hold uncertainty after the mean arrival,
+so no delay for hold is needed outside the block. Through the models on G1 the
+least fabric setup slack at SS is 83.1 ps (``y_ready``) and the least
+fabric hold slack at FF is 29.9 ps (``x_data[14]``), with the checks of
+section 7. Release 1.1's models give 156.7 ps (``x_ready``) and 24.1 ps
+(``nz_data[203]``).
+
+11.6 Power
+----------
+
+Power at TT on the workload and the static drop on each rail are those of
+the grade's sign-off. The power goal is 87.0 mW, and the drop must stay
+within 3% of the supply on each rail, with the chip's bumps and package
+taking what is left as in section 3.
+
+The grade's sign-off run SO7 on G1 gives the figures below. The register
+files count as in section 10, each at its Liberty figure on the workload
+plus the 2 mW estimate, now 7.53 mW each at 1 GHz.
+
+================================  ============  ============
+Figure                            Release 1.1   Release 1.2
+================================  ============  ============
+Power at TT on the workload       70.8 mW       81.0 mW
+Register files in that power      53.7 mW       60.2 mW
+Static drop, VDD                  1.73%         1.98%
+Static drop, VSS                  2.06%         2.32%
+================================  ============  ============

@@ -79,8 +79,12 @@ $(GRADE_SYNTH_DIR)/$(TOP).v: $(GRADE_SYNTH_DIR)/run/done
 GRADE_LAYOUT_HOME = $(GRADE_HOME)/flow
 GRADE_RESULTS     = $(GRADE_LAYOUT_HOME)/results/asap7/spmv_engine/base
 
+# The layout's thread count, at which G1 was built. Runs repeat exactly
+# only at a fixed count.
+GRADE_THREADS = 6
+
 # The layout targets of flow/layout.mk, pointed at the grade
-GRADE_LAYOUT = $(MAKE) --no-print-directory LAYOUT_HOME=$(GRADE_LAYOUT_HOME) \
+GRADE_LAYOUT = $(MAKE) --no-print-directory LAYOUT_HOME=$(GRADE_LAYOUT_HOME) LAYOUT_THREADS=$(GRADE_THREADS) \
   LAYOUT_NETLIST=$(GRADE_SYNTH_DIR)/$(TOP).v LAYOUT_CONFIG=grade/config.mk \
   LAYOUT_SDC=constraints/flow_1ghz.sdc \
   LAYOUT_EXTRA_SOURCES="constraints/flow.sdc $(sort $(wildcard grade/*.tcl))" \

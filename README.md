@@ -8,7 +8,8 @@ binary32 lanes, sends the products through a 4x4 crossbar to four row banks
 that accumulate 1,024-row partial sums in SRAM, and drains finished rows four
 a cycle. A register ring on its own 200 MHz clock sets the column-block count
 and reads status. Eight `fakeregfile_128x64` macros hold the x windows and the
-partial sums.
+partial sums. Release 1.2 is a second speed grade of the same function at
+1 GHz (1,000 ps at SS), laid out anew in the same outline and pins.
 
 ![Placed cells by unit](doc/floorplan.png)
 
@@ -16,7 +17,8 @@ The picture shows the placed cells of layout L5-f4 by unit: the x memories
 and lanes in the west half, the sum memories and banks in the east half, the
 crossbar between them, fabric pins on the south edge and ring, scan, clock
 and reset pins on the north edge. `doc/layout.png` shows the routed wires of
-the same layout.
+the same layout. `doc/floorplan_1ghz.png` and `doc/layout_1ghz.png` show
+the 1 GHz grade's layout G1 in the same way.
 
 ## Releases
 
@@ -29,8 +31,16 @@ ECO and runs `signoff/spmv_engine_eco.toml` on the result. The release run
 R3 did this once from a fresh clone of commit dbc54b1 with an empty
 `build/`, in 54 minutes, and both configurations gave SIGNOFF PASS at the
 release bars with nothing open. Both layouts came out byte for byte as in
-the working runs L5-f4 and E8. Release 1.1 is signed off, and later
-commits change only documents.
+the working runs L5-f4 and E8. Release 1.1 is signed off.
+
+Release 1.2 is the 1 GHz grade (`runs/grade.rst`, the specification,
+section 19). It takes release 1.1's RTL unchanged, synthesizes it at
+1,000 ps and lays it out in release 1.1's outline, pin positions and pin
+order, so that it drops into the same place on the chip. Its configuration
+`signoff/spmv_engine_1ghz.toml` keeps pins, pin order and outline against
+release 1.1's routed DEF and sets goals of 1.0 ns on the period and
+87.0 mW on power. `make signoff` now builds and signs off all three
+releases.
 
 | Release | Commit | Configuration | Run | Verdict |
 |---|---|---|---|---|
@@ -43,41 +53,46 @@ Checks that had nothing to judge (antenna, levels, faults, and for release
 ## Targets and results
 
 The table gives each target of the requirements against the figures of
-release 1.0 (release run R1 on layout L5-f4) and release 1.1 (release run
-R3 on ECO layout E8, equal to the ECO's sign-off run SO6), from the
-sign-off command or from the own checks that `make signoff` runs. The depth-3 throughput comes from
-`make bench-depth3` and `make eco-bench-depth3`. Run names are those of
-`runs/README.rst`.
+release 1.0 (release run R1 on layout L5-f4), release 1.1 (release run R3
+on ECO layout E8, equal to the ECO's sign-off run SO6) and release 1.2, the
+1 GHz grade (sign-off run SO8 on layout G1), from the sign-off command or
+from the own checks that `make signoff` runs. The grade's targets are the
+same but for the period, the stage-balance bar that follows it, the frozen
+outline and pins, and the power goal. The depth-3 throughput comes from
+`make bench-depth3`, `make eco-bench-depth3` and `make grade-bench-depth3`.
+Run names are those of `runs/README.rst`.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Source | State |
-|---|---|---|---|---|---|
-| Core clock, setup at SS | 1,176 ps, 35 ps uncertainty | +54.3 ps | +54.3 ps | sign-off | met |
-| Hold at FF | 8 ps uncertainty | +11.6 ps | +11.6 ps | sign-off | met |
-| Ring clock | 5 ns, asynchronous, 150 ps uncertainty | met | met | sign-off | met |
-| Shift mode at 100 MHz | 10 ns | +916.3 ps | +919.2 ps | sign-off | met |
-| Port budgets and port-register skew | 470 ps fabric, 2.5 ns ring | met, skew 21.2 ps | met, skew 21.2 ps | sign-off | met |
-| Static IR drop per rail | 3% | VDD 1.73%, VSS 2.06% | VDD 1.73%, VSS 2.06% | sign-off | met |
-| SLVT share | at most 32% | 0% | 0% | own check | met |
-| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | sign-off | met |
-| Outline | about 2:1, 53% start; die 13,300 to 13,700 um2 | 162.27 x 84.24 um, 13,670 um2, 59.5% final | the same, 59.5% final | sign-off | met |
-| Latency, beat to partial-sum write | at most 13 cycles | 12 | 12 | bench `test=latency` | met |
-| Throughput at depth 8 (6 or more) | 2.6 products a cycle | 3.352 | 3.352 | bench `test=workload` | met |
-| Throughput at depth 3 | 2.2 products a cycle | 2.499 | 2.499 | `make bench-depth3`, `make eco-bench-depth3` | met |
-| Stage balance, post-route at SS | within 141 ps | 65.1 ps | 65.1 ps | own check | met |
-| Register files clocked in the registers' window | SS and FF | 224 to 243 ps in 220 to 250 ps at SS, 133 to 140 in 124 to 147 ps at FF | the same | own check | met |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off | met |
-| Coverage | 90% lines and branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | sign-off | met |
-| Placed cells | about 36,000 planned, at most 72,000 | 34,696 | 34,718 | sign-off | met |
-| ECO cells added, moved, nets rerouted | goals 26, 0 and 150 at most | | 24, 0 and 74 | sign-off | met |
-| Hand-off views | load as the chip loads them | 68 of 68 view checks | 68 of 68 view checks | `make views`, `make eco-views` | met |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | sign-off | met |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (1 GHz) | Source | State |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS | 1,176 ps (1.0, 1.1), 1,000 ps (1.2), 35 ps uncertainty | +54.3 ps | +54.3 ps | +38.2 ps | sign-off | met |
+| Hold at FF | 8 ps uncertainty | +11.6 ps | +11.6 ps | +13.3 ps | sign-off | met |
+| Ring clock | 5 ns, asynchronous, 150 ps uncertainty | met | met | met | sign-off | met |
+| Shift mode at 100 MHz | 10 ns | +916.3 ps | +919.2 ps | +773.8 ps | sign-off | met |
+| Port budgets and port-register skew | 470 ps fabric, 2.5 ns ring | met, skew 21.2 ps | met, skew 21.2 ps | met, skew 35.2 ps | sign-off | met |
+| Static IR drop per rail | 3% | VDD 1.73%, VSS 2.06% | VDD 1.73%, VSS 2.06% | VDD 1.98%, VSS 2.32% | sign-off | met |
+| Power on the workload at TT | 87.0 mW (1.2) | 70.8 mW | 70.8 mW | 81.0 mW | sign-off | met |
+| SLVT share | at most 32% | 0% | 0% | 0.5% | own check | met |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | sign-off | met |
+| Outline | about 2:1, 53% start; die 13,300 to 13,700 um2; 1.2 keeps 1.1's outline and pins | 162.27 x 84.24 um, 13,670 um2, 59.5% final | the same, 59.5% final | the same, pins and pin order unchanged, 61.1% final | sign-off | met |
+| Latency, beat to partial-sum write | at most 13 cycles | 12 | 12 | 12 | bench `test=latency` | met |
+| Throughput at depth 8 (6 or more) | 2.6 products a cycle | 3.352 | 3.352 | 3.356 | bench `test=workload` | met |
+| Throughput at depth 3 | 2.2 products a cycle | 2.499 | 2.499 | 2.502 | depth-3 runs | met |
+| Stage balance, post-route at SS | 12% of the period (141 ps, 120 ps) | 65.1 ps | 65.1 ps | 53.3 ps | own check | met |
+| Register files clocked in the registers' window | SS and FF | 224 to 243 ps in 220 to 250 ps at SS, 133 to 140 in 124 to 147 ps at FF | the same | 226 to 257 ps in 225 to 266 ps at SS, 134 to 143 in 125 to 149 ps at FF | own check | met |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off | met |
+| Coverage | 90% lines and branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | sign-off | met |
+| Placed cells | about 36,000 planned, at most 72,000 | 34,696 | 34,718 | 37,067 | sign-off | met |
+| ECO cells added, moved, nets rerouted | goals 26, 0 and 150 at most | | 24, 0 and 74 | | sign-off | met |
+| Hand-off views | load as the chip loads them | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | `make views`, `make eco-views`, `make grade-views` | met |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 30 checks passed (SO8) | sign-off | met |
 
 The IR-drop and power figures rest on the register files' typical-only
 model, so they are estimates. Power on the workload is 70.8 mW at the
 typical corner in both releases. Sign-off counts each register file at its
 timing library's figure on the workload, 4.72 mW, plus the specification's
 2 mW estimate, so 53.7 mW of the 70.8 mW are register files, and the drop
-rests on those currents (the integration notes, Power). The planned size was
+rests on those currents (the integration notes, Power). Release 1.2 takes
+81.0 mW at 1 GHz, of which 60.2 mW are register files. The planned size was
 first estimated at about 48,000 placed cells, with far larger multipliers
 and adders than synthesis gives, and is now about 36,000
 (`runs/synth_first.rst`). The RTL of release 1.0 is frozen at commit
@@ -85,6 +100,26 @@ and adders than synthesis gives, and is now about 36,000
 through the patches in `eco/`.
 
 ## Closed and open
+
+Closed in release 1.2:
+
+- The 1 GHz grade meets 1,000 ps at SS with +38.2 ps of setup and +13.3 ps
+  of hold at FF on its first layout, G1, with release 1.1's RTL unchanged.
+  Synthesis at a 720 ps aim from LVT and RVT cells and the layout's own
+  choice of thresholds (0.5% SLVT) were enough, and no fix-up stage was
+  needed (`runs/grade.rst`).
+- The plan came first (the specification, section 19), from three placed
+  runs at 1,000 ps, and a review of it from the requirements alone gave
+  eleven findings, each a row of the design review (rows 25 to 35) with the
+  run or check that covers it.
+- One variable, the core period, now sets the clock of each mode, the
+  crossing and reset bounds, the synthesis aim and margin, the view check's
+  clock table, the stage-balance bar and the bench's period. With it,
+  release 1.0's and 1.1's layouts rebuild byte for byte.
+  `make grade-period-search` finds the release period on the grade's path
+  only in four listed lines (the releases' make default, the locked limits'
+  longest period, and two locked bench defaults that the grade's runs
+  override or do not depend on).
 
 Closed in release 1.1:
 
@@ -109,6 +144,21 @@ second bench, one shared constraint file for both modes, and hand-off views
 checked as the chip team loads them (`runs/closure.rst`).
 
 Open or resting on less than a full check:
+
+- The sign-off RTL check of release 1.2 proves 5,498 of its 5,831
+  registers' next states and rests 333 of 18,842 compare points on 64 random
+  runs of 20,000 cycles, mostly the multipliers' partial products. The
+  sign-off equivalence check proves every register of the grade's final
+  netlist equal to its synthesis, and the equivalence checker proves the
+  grade's hand-off netlist equal to the RTL.
+- The grade's layout constraints leave the core chains' `scan_en` to
+  `scan_out` paths untimed, as the ring chain's already were, because 470 ps
+  at both ends leaves 25 ps at 1,000 ps. Sign-off times them in the shift
+  mode, and the functional mode holds `scan_en` at 0.
+- The grade's clock skew at SS is 41.6 ps against 28.7 ps in release 1.1,
+  and its port-register skew 35.2 ps against a bar of 50 ps.
+- The grade's leakage at SS and FF is read on the flow's extraction, not by
+  the sign-off command, which reads power at TT.
 
 - The testbench's resets at rest still raise `rst_n` on a clock edge, so its
   core_reset run on a netlist in four states from X still shows the six
@@ -169,10 +219,13 @@ also says which tool runs each step.
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | Layout stages under `build/flow`, a database saved after each |
 | `make checks` | The project's own checks (reset X check, scan shift, stage balance, SLVT share, clock report, memory clocks, reset release) |
 | `make views` | Hand-off views under `build/views` and their checks: GDS, LEF, timing models and stand-alone SDCs for both modes at SS and FF, netlist, SPEF, pin order |
-| `make signoff` | Release 1.0 to GDS, its views, own checks and `signoff run signoff/spmv_engine.toml`, then the ECO, its views, own checks and `signoff run signoff/spmv_engine_eco.toml` (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | Release 1.0 to GDS, its views, own checks and `signoff run signoff/spmv_engine.toml`, then the ECO, its views, own checks and `signoff run signoff/spmv_engine_eco.toml`, then the 1 GHz grade with `signoff/spmv_engine_1ghz.toml` (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make eco-sources`, `make eco-synth` | The patched copy of the sources under `build/eco/src`, and its synthesis |
 | `make eco-layout`, `make eco-views`, `make eco-checks` | The ECO on release 1.0's routed database, its hand-off views and own checks |
 | `make eco-paths`, `make eco-bench-depth3` | Slack through the ECO's registers, and throughput at queue depth 3 on the patched sources |
+| `make grade-finish`, `make grade-views`, `make grade-checks` | The 1 GHz grade: synthesis at 1,000 ps and layout under `build/grade`, its hand-off views and own checks (with `make grade-period-search`) |
+| `make grade-stage-triage STAGE=...`, `make grade-triage`, `make grade-leakage`, `make grade-bench-depth3` | The grade's slack by unit and class at a saved stage or routed, leakage at SS and FF, and throughput at queue depth 3 |
+| `make grade-unit-image`, `make grade-layout-image` | The grade's pictures, `doc/floorplan_1ghz.png` (with the threshold mix by unit) and `doc/layout_1ghz.png` |
 | `make timing-triage` | Endpoints by unit and path class, setup at SS and hold at FF in both modes |
 | `make unit-image` | `doc/floorplan.png` from the routed DEF |
 | `make model` | The ordering proofs (needs the `rumur` package) |
@@ -180,8 +233,9 @@ also says which tool runs each step.
 
 `build/` may be a link to a cache folder. A stage is redone when the content
 of its inputs changes. The small text views are kept in `views/` and must
-equal the ones `make views` builds, and the ECO's in `views_eco/` the ones
-`make eco-views` builds.
+equal the ones `make views` builds, the ECO's in `views_eco/` the ones
+`make eco-views` builds, and the grade's in `views_1ghz/` the ones
+`make grade-views` builds.
 
 ## Documents
 
@@ -189,4 +243,4 @@ equal the ones `make views` builds, and the ECO's in `views_eco/` the ones
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/integration.rst`: hand-off views, placement on the bump grid, clocks, resets, budgets and scan
 - `doc/design_review.rst`: the review findings and the tests that cover them
-- `runs/`: the run table and the records of the runs that decided something
+- `runs/`: the run table and the records of the runs that decided something, with the grade's in `runs/grade.rst`
