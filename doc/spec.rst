@@ -731,15 +731,17 @@ needs a reason from a report, a review finding or a failing test, given in
 its commit message and in the run records.
 
 Release 1.0 is built from the frozen RTL. Release 1.1 adds the beat error
-flag as an ECO of release 1.0, whose RTL stays as it is. The releases differ
-as given below.
+flag as an ECO of release 1.0, whose RTL stays as it is. Release 1.2, the
+1 GHz grade of section 19, takes release 1.1's RTL unchanged. The releases
+differ as given below.
 
-=======  ==============================================================
-Release  ``STATUS[19]``
-=======  ==============================================================
-1.0      Reads 0
-1.1      ``BEAT_ERROR``, the beat error flag of section 5.4
-=======  ==============================================================
+=======  ==============================================================  ========
+Release  ``STATUS[19]``                                                  ``clk``
+=======  ==============================================================  ========
+1.0      Reads 0                                                         1,176 ps
+1.1      ``BEAT_ERROR``, the beat error flag of section 5.4              1,176 ps
+1.2      ``BEAT_ERROR``, as release 1.1                                  1,000 ps
+=======  ==============================================================  ========
 
 
 19 The 1 GHz grade
@@ -815,23 +817,23 @@ LVT and RVT cells. Run P2 is synthesized the same way with SLVT cells read as
 well. The table gives the worst slack of each path class in ps, with ideal
 clocks, SS setup in the functional mode and FF hold before hold repair.
 
-==============  ===========  ===========  ===========  ===========
-Path class      P0 setup     P1 setup     P2 setup     P1 hold
-==============  ===========  ===========  ===========  ===========
-Port in         +136.9       +137.6       +129.3       +1.2
-Port out        +213.1       +161.6       +109.3       +52.2
-M1              +82.1        +111.4       +47.8        +46.5
-M2              +111.3       +138.1       +53.7        +32.0
-M3              +132.4       +237.3       +106.0       +39.8
-A1              +121.8       +151.6       +95.5        +40.3
-A2              +103.0       +153.7       +100.3       +32.3
-A3              +235.9       +254.4       +218.4       +46.8
-Other registers +111.0       +134.3       +49.7        +12.5
-Gate enables    +423.7       +437.1       +409.3       +75.2
-Memory inputs   +163.5       +199.3       +115.5       -4.8
-Cells placed    32,945       35,134       34,327
-SLVT share      7.6%         6.9%         4.2%
-==============  ===========  ===========  ===========  ===========
+================  ===========  ===========  ===========  ===========
+Path class        P0 setup     P1 setup     P2 setup     P1 hold
+================  ===========  ===========  ===========  ===========
+Port in           +136.9       +137.6       +129.3       +1.2
+Port out          +213.1       +161.6       +109.3       +52.2
+M1                +82.1        +111.4       +47.8        +46.5
+M2                +111.3       +138.1       +53.7        +32.0
+M3                +132.4       +237.3       +106.0       +39.8
+A1                +121.8       +151.6       +95.5        +40.3
+A2                +103.0       +153.7       +100.3       +32.3
+A3                +235.9       +254.4       +218.4       +46.8
+Other registers   +111.0       +134.3       +49.7        +12.5
+Gate enables      +423.7       +437.1       +409.3       +75.2
+Memory inputs     +163.5       +199.3       +115.5       -4.8
+Cells placed      32,945       35,134       34,327
+SLVT share        7.6%         6.9%         4.2%
+================  ===========  ===========  ===========  ===========
 
 The first multiply stage limits every run. Its worst path runs from the x
 operand register (``operand_x``) through the partial-product array into

@@ -50,6 +50,15 @@ checks are listed below.
        meet the port budgets, the SDCs load alone, and the netlist is proved
        equal to the RTL
 
+The 1 GHz grade runs the same checks on its own layout with ``make
+grade-checks``, at its period, so the stage-balance bar is 120 ps there. Two
+targets serve the grade alone. ``make grade-period-search``
+(``scripts/period_search.py``) passes when no input of the grade's build
+holds the release period (1,176 ps, in ps, ns or with a separator) outside
+the lines listed with a reason. ``make grade-leakage``
+(``scripts/leakage_report.tcl``) reads the power groups at SS and FF and
+fails on a report that lacks a group.
+
 A stage's delay is its data arrival less the clock arrival at the launching
 register, so it holds the clock-to-output, logic and wire but no skew. The
 netlist simulations take the kit's RVT cell models in place, and LVT and SLVT
@@ -252,3 +261,19 @@ included the fragment.
      - The hand-off netlist with one XOR2 swapped for an XNOR2:
        ``make equivalence-handoff``
      - ``NOT equivalent (exit 1, 248 s)``
+   * - Release period search
+     - A file with the line ``set p 1,176`` beside the Makefile, and then a
+       missing file:
+       ``python3 scripts/period_search.py --period-ps 1176 /tmp/bad_period.tcl Makefile``
+     - ``FOUND`` for the planted line and for the Makefile's unlisted default,
+       ``period_search: FAIL: 2 finding(s)``, exit 1; then
+       ``period_search: FAIL: missing /tmp/nonexist``, exit 1
+   * - Leakage report
+     - The first form of the script, which read the report from the command's
+       return value and so got an empty report
+     - ``leakage_report: no Sequential line in the power report``, exit 1
+   * - Reset release, period
+     - The reset-release bench with no period given:
+       ``make reset-release CORE_PERIOD_NS=``
+     - ``reset-release: FAIL in edge``, exit 1 (the bench stops with ``no
+       +period_ns above 0 is given``)
