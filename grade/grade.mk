@@ -136,6 +136,7 @@ grade-views: grade-finish grade-synth
 	  FINAL_DB=$(abspath $(GRADE_RESULTS))/6_final.odb FINAL_GDS=$(GRADE_RESULTS)/6_final.gds \
 	  VIEWS_STAGES=$(GRADE_SYNTH_DIR)/run/stages RTL_FILES="$(eco_files)" \
 	  LIBS="$(GRADE_LIBS)" $(GRADE_VARIABLES)
+	python3 scripts/compare_lef_pins.py views_eco/$(TOP).lef $(GRADE_VIEWS_DIR)/$(TOP).lef
 
 grade-update-views:
 	@mkdir -p views_1ghz

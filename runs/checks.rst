@@ -57,7 +57,9 @@ targets serve the grade alone. ``make grade-period-search``
 holds the release period (1,176 ps, in ps, ns or with a separator) outside
 the lines listed with a reason. ``make grade-leakage``
 (``scripts/leakage_report.tcl``) reads the power groups at SS and FF and
-fails on a report that lacks a group.
+fails on a report that lacks a group. ``make grade-views`` ends by comparing
+the grade's abstract with release 1.1's (``scripts/compare_lef_pins.py``):
+the outline and every pin's direction, use, layer and shapes must be equal.
 
 A stage's delay is its data arrival less the clock arrival at the launching
 register, so it holds the clock-to-output, logic and wire but no skew. The
@@ -277,3 +279,9 @@ included the fragment.
        ``make reset-release CORE_PERIOD_NS=``
      - ``reset-release: FAIL in edge``, exit 1 (the bench stops with ``no
        +period_ns above 0 is given``)
+   * - Abstract against release 1.1's
+     - The grade's abstract with ``nz_data[0]`` moved one M5 track, and then
+       with the outline 0.06 um taller:
+       ``python3 scripts/compare_lef_pins.py views_eco/spmv_engine.lef /tmp/bad.lef``
+     - ``pin nz_data[0] differs``, ``FAIL: 1 difference(s)``, exit 1; then
+       ``outline 162.27 x 84.30 against 162.27 x 84.24``, exit 1
