@@ -127,6 +127,8 @@ foreach line [origin_lines $origin] {
   } else {
     if {[regexp {^set (\w+) +(\[get_\w+ .*\])$} $line -> name value]} {
       dict set collections $name $value
+    } elseif {[regexp {^set (\w+) +\$::env\((\w+)\)$} $line -> name variable]} {
+      dict set collections $name $::env($variable)
     }
     set comment {}
   }

@@ -28,18 +28,18 @@
 # rst_n clears the first flop of the core reset synchronizer at once, and
 # the next two flops retime both edges. The pin follows no clock, so it is
 # bounded like a crossing and has no hold check.
-#   set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+#   set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 #   set_false_path -hold -from [get_ports rst_n]
 #
 # ring_rst_n does the same for the ring synchronizer, with the same bound.
-#   set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
+#   set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
 #   set_false_path -hold -from [get_ports ring_rst_n]
 #
 # Requests and acknowledgements
 # Each is a level held until the far side answers, into a two-flop
 # synchronizer. The first flop is bounded to one core period and has no
 # hold check, because the two clocks are unrelated.
-#   set_max_delay $core_period -ignore_clock_latency -to [get_pins {ring.*_sync.first_stage*/D}]
+#   set_max_delay 1000 -ignore_clock_latency -to [get_pins {ring.*_sync.first_stage*/D}]
 #   set_false_path -hold -to [get_pins {ring.*_sync.first_stage*/D}]
 #
 # Held settings, ring to core
@@ -47,14 +47,14 @@
 # acknowledgement returns. The core loads col_blocks two or more core cycles
 # after the request reaches its synchronizer, so a bound of one core period
 # keeps the data ahead of it.
-#   set_max_delay $core_period -ignore_clock_latency -from [get_cells {ring.settings_data*}] -to [get_cells {ring.col_blocks*}]
+#   set_max_delay 1000 -ignore_clock_latency -from [get_cells {ring.settings_data*}] -to [get_cells {ring.col_blocks*}]
 #   set_false_path -hold -from [get_cells {ring.settings_data*}] -to [get_cells {ring.col_blocks*}]
 #
 # Held status, core to ring
 # status_data loads with the rising request and holds until the
 # acknowledgement returns. The ring loads status_ring two or more ring cycles
 # later, so one core period is ample.
-#   set_max_delay $core_period -ignore_clock_latency -from [get_cells {ring.status_data*}] -to [get_cells {ring.status_ring*}]
+#   set_max_delay 1000 -ignore_clock_latency -from [get_cells {ring.status_data*}] -to [get_cells {ring.status_ring*}]
 #   set_false_path -hold -from [get_cells {ring.status_data*}] -to [get_cells {ring.status_ring*}]
 
 # ============================================================================
