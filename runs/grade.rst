@@ -409,8 +409,13 @@ half under the sum memories, the crossbar in the middle, the drain at the
 south-east corner and the ring at the north-east corner.
 
 
-9 Not checked
-=============
+9 Testbench and what was not checked
+=====================================
+
+The testbench, its patches and the cases were locked for the grade and are
+unchanged. The bench ran at 1 ns through the design description's
+``+period_ns``, and no fault was found in it or in the cases. Its open
+four-state reset race stays as the README lists it.
 
 The grade's register-file figures rest on the typical-only views, as for
 release 1.1. The leakage at SS and FF is read on the flow's extraction, not
