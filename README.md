@@ -209,9 +209,10 @@ Open or resting on less than a full check:
 ## Building
 
 The project needs the installed `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with the ASAP7 platform, OpenSTA, Verilator, Python 3
-with the KLayout module, and the tools named in `tools/README.rst`, which
-also says which tool runs each step.
+OpenROAD-flow-scripts with the ASAP7 platform (its flow folder named by
+`FLOW_HOME`), OpenSTA, Verilator, Python 3 with the KLayout module, and the
+tools named in `tools/README.rst`, which also says which tool runs each
+step.
 
 | Command | Result |
 |---|---|
