@@ -322,7 +322,8 @@ positions, pin order and macro places are release 1.1's, so it takes release
 routing. The grade's sign-off compares its pins, pin order and outline with
 release 1.1's routed DEF. Placement, cell sizes, thresholds and the clock
 tree are new. Every figure of release 1.2 below was measured on its layout
-run G1.
+run G1. The release run R7 rebuilt G1 byte for byte from a fresh clone and
+signed it off at the release bars (the release record).
 
 11.1 Views
 ----------

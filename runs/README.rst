@@ -393,6 +393,37 @@ sign-off command's. P0 to P2 are the placed runs of its plan
      - +13.3
      - 1.98% / 2.32%
      - ``runs/grade.rst``, ``runs/signoff.csv``
+   * - R4
+     - release 1.0 from a fresh clone of commit 1539d16
+     - stopped by hand after about 12 minutes
+     - 
+     - 
+     - 
+     - ``runs/release.rst``
+   * - R5
+     - release 1.0 from a fresh clone of commit 2a53d6b
+     - SIGNOFF FAIL on the rebuilt check (stand-alone SDCs quoted the
+       period's variable name), fixed in ec3f898
+     - 
+     - 
+     - 
+     - ``runs/release.rst``
+   * - R6
+     - L5-f4, then the ECO, from a fresh clone of commit 6a7c5f4
+     - release 1.0 SIGNOFF PASS; ended in the ECO's part when the machine
+       was shut down
+     - +54.3
+     - +11.6
+     - 
+     - ``runs/release.rst``
+   * - R7
+     - L5-f4, E8 and G1, from a fresh clone of commit 6a7c5f4
+     - SIGNOFF PASS at the release bars for all three configurations, 30, 31
+       and 31 checks passed
+     - +54.3, +54.3, +38.2
+     - +11.6, +11.6, +13.3
+     - 1.98% / 2.32% (grade)
+     - ``runs/release.rst``, release 1.2
 
 SO4 repeated the whole run on the same layout after the testbench gained the
 latency check of the issue rules (commit 442bdb8), which changes no input of

@@ -2,8 +2,8 @@
 Release runs
 =====================
 
-Release 1.0 was built and signed off by run R1, and release 1.1 with it by
-run R3. R1 is described first.
+Release 1.0 was built and signed off by run R1, release 1.1 with it by run
+R3, and release 1.2 with both by run R7. R1 is described first.
 
 1 Run
 =====
@@ -202,7 +202,7 @@ part of the release run. No chip-level tool read the views other than the
 open timer and the KLayout module.
 
 
-6 Release run R3
+7 Release run R3
 ================
 
 Release 1.1 was built once from a fresh clone of commit dbc54b1, with
@@ -263,3 +263,134 @@ R3 did not run ``make bench-depth3`` or ``make eco-bench-depth3``, whose
 figures (2.499 products a cycle at depth 3 for both) come from the working
 tree on the same sources.
 
+
+8 Release run R7
+================
+
+Release 1.2 was built once from a fresh clone of commit 6a7c5f4, beside the
+project so that the lock check found the locked limits, with ``build/`` a
+link to an empty folder, by ``make signoff SIGNOFF_FLAGS=--release`` alone.
+Synthesis and layout ran at 8 threads for release 1.0 and the ECO and at 6
+for the grade. That one command rebuilt release 1.0 from its frozen
+sources, wrote its views and ran its own checks and
+``signoff/spmv_engine.toml``; applied the ECO to the routed database it had
+just built and did the same with ``signoff/spmv_engine_eco.toml``; then
+synthesized the grade at 1,000 ps, laid it out under ``build/grade``, wrote
+its views, compared its abstract's outline and pins with release 1.1's, ran
+its own checks with the period search, and ran
+``signoff/spmv_engine_1ghz.toml``. Nothing was reused from earlier builds.
+For its first 20 minutes two CI runs shared the machine with it. The parts
+and their wall times, taken from the start of the command and the times of
+the three sign-off reports, are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Wall time
+     - Result
+   * - Release 1.0: synthesis, layout to GDS, views and their checks, own
+       checks, sign-off
+     - 23 min 37 s
+     - SIGNOFF PASS, 30 checks passed; 68 of 68 view checks
+   * - ECO: patched sources and their synthesis, the ECO layout, views and
+       their checks, own checks, sign-off
+     - 20 min 13 s
+     - SIGNOFF PASS, 31 checks passed; 68 of 68 view checks
+   * - Grade: synthesis at 1,000 ps, layout to GDS, views and their checks,
+       the abstract against release 1.1's, own checks, sign-off
+     - 21 min 0 s
+     - SIGNOFF PASS, 31 checks passed; 68 of 68 view checks; outline and
+       594 pins equal to release 1.1's abstract
+   * - Whole run
+     - 64 min 50 s
+     - exit 0, peak resident memory 6.4 GB
+
+The grade's routed DEF is byte for byte that of layout G1 (SHA-256
+0467272618c4ddec...), and the ``record`` check passed 19 of 19 in each of
+the three configurations, so the figures equal those of R1, SO6 and SO8.
+The own checks passed on all three layouts: the reset X check on the RTL
+and the final netlist and the scan shift through every chain (three seeds
+each), the SLVT share, the stage balance, the memory clocks at SS and FF and the reset
+release. On the grade they read as follows.
+
+.. code-block:: text
+
+   compare_lef_pins: PASS: outline and 594 pins equal to views_eco/spmv_engine.lef
+   period_search: PASS: 84 files hold no 1,176 / 1.176 / 1176 but the allowed lines
+   vt_share: PASS: SLVT 0.5% of 37067 cells, limit 32%
+   stage_balance: PASS: stages within 53.3 ps of each other, limit 120.0 ps
+   memory_clocks: PASS at ss
+   memory_clocks: PASS at ff
+   reset-release: PASS
+   reset_release_timing: PASS at ss
+   reset_release_timing: PASS at ff
+
+The grade's summary lines follow.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 3 s
+   PASS  rebuilt      11 of 11 items passed, 3 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 34 s
+   PASS  grid         7 of 7 items passed, 42 s
+   PASS  size         2 of 2 items passed, 55 s
+   PASS  macros       7 of 7 items passed, 56 s
+   PASS  structure    7 of 7 items passed, 64 s
+   PASS  bench        16 of 16 items passed, 112 s
+   PASS  crossings    8 of 8 items passed, 127 s
+   PASS  frozen       3 of 3 items passed, 148 s
+   PASS  equiv        6 of 6 items passed, 151 s
+   PASS  design       14 of 14 items passed, 152 s
+   PASS  coverage     3 of 3 items passed, 154 s
+   PASS  parasitics   3 of 3 items passed, 177 s
+   PASS  electrical   13 of 13 items passed, 177 s
+   PASS  corners      11 of 11 items passed, 179 s
+   PASS  slack        42 of 42 items passed, 180 s
+   PASS  mutants      2 of 2 items passed, 212 s
+   PASS  lvs          7 of 7 items passed, 221 s
+   PASS  routing      5 of 5 items passed, 281 s
+   PASS  gatesim      24 of 24 items passed, 426 s
+   PASS  drc          3 of 3 items passed, 465 s
+   PASS  power        4 of 4 items passed, 520 s
+   PASS  rtl          7 of 7 items passed, 540 s
+   PASS  ir           2 of 2 items passed, 572 s
+   PASS  exceptions   3 of 3 items passed, 607 s
+   PASS  constrained  19 of 19 items passed, 608 s
+   PASS  clocks       16 of 16 items passed, 608 s
+   PASS  sdc          21 of 21 items passed, 609 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS spmv_engine_1ghz: 31 passed; not applicable: antenna, levels, faults
+
+Its figures line reads setup +38.2 ps at SS (``setup_slack_ns=0.038225``),
+hold +13.3 ps at FF (``hold_slack_ns=0.013295``), 81.0 mW on the workload
+at TT (``power_mw=80.996``), a period of 1 ns and 3.356 products a cycle at
+depth 8. The rtl check's note stands as in SO8: 333 of 18,842 compare
+points rest on random cycles. The DRC check ran the deck on 36 of the die's
+153 windows and left 33,797 markers in 15 rules that stock blocks also
+break.
+
+Three attempts came before R7, each from a fresh clone with an empty build
+folder:
+
+- R4, on commit 1539d16, was stopped by hand after about 12 minutes to add the comparison of the grade's abstract with
+  release 1.1's to ``make grade-views`` (commit 2a53d6b).
+- R5, on commit 2a53d6b, failed release 1.0's sign-off after 28 minutes on
+  the ``rebuilt`` check: the stand-alone SDCs quoted the exceptions'
+  comments with the variable's name, ``$core_period``, in place of its value,
+  so they differed from the committed views. Commit ec3f898 substitutes the
+  value, and the views came out byte for byte as before the period became a
+  variable.
+- R6, on commit 6a7c5f4, gave release 1.0 SIGNOFF PASS with 30 checks and 68
+  of 68 view checks after 26 minutes, and ended in the ECO's part when the
+  machine it ran on was shut down. It gave no verdict for the ECO or the
+  grade.
+
+R7 did not run ``make grade-bench-depth3``, ``make grade-triage`` or
+``make grade-leakage``, whose figures (2.502 products a cycle at depth 3,
+the slack by unit and class, and leakage at SS and FF) come from the working
+tree on the same sources (``runs/grade.rst``).

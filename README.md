@@ -40,12 +40,19 @@ order, so that it drops into the same place on the chip. Its configuration
 `signoff/spmv_engine_1ghz.toml` keeps pins, pin order and outline against
 release 1.1's routed DEF and sets goals of 1.0 ns on the period and
 87.0 mW on power. `make signoff` now builds and signs off all three
-releases.
+releases. The release run R7 did this once from a fresh clone of commit
+6a7c5f4 with an empty `build/`, in 65 minutes, and all three
+configurations gave SIGNOFF PASS at the release bars with nothing open. The
+grade's routed DEF came out byte for byte as in its working run G1, and
+release 1.0's and 1.1's figures equal those of R1 and R3. Release 1.2 is
+signed off. Commits after 6a7c5f4 change only the records, the README and
+the CI script.
 
 | Release | Commit | Configuration | Run | Verdict |
 |---|---|---|---|---|
 | 1.0 | 1861785 | `signoff/spmv_engine.toml` | R1 (`runs/release.rst`) | SIGNOFF PASS at the release bars, 30 checks passed, 68 of 68 view checks |
 | 1.1 | dbc54b1 | `signoff/spmv_engine.toml` and `signoff/spmv_engine_eco.toml` | R3 (`runs/release.rst`, `runs/eco.rst`) | SIGNOFF PASS at the release bars for both, 30 and 31 checks passed, 68 of 68 view checks for each |
+| 1.2 | 6a7c5f4 | `signoff/spmv_engine.toml`, `signoff/spmv_engine_eco.toml` and `signoff/spmv_engine_1ghz.toml` | R7 (`runs/release.rst`, `runs/grade.rst`) | SIGNOFF PASS at the release bars for all three, 30, 31 and 31 checks passed, 68 of 68 view checks for each |
 
 Checks that had nothing to judge (antenna, levels, faults, and for release
 1.0 frozen) are N/A with the command's reason.
@@ -55,8 +62,9 @@ Checks that had nothing to judge (antenna, levels, faults, and for release
 The table gives each target of the requirements against the figures of
 release 1.0 (release run R1 on layout L5-f4), release 1.1 (release run R3
 on ECO layout E8, equal to the ECO's sign-off run SO6) and release 1.2, the
-1 GHz grade (sign-off run SO8 on layout G1), from the sign-off command or
-from the own checks that `make signoff` runs. The grade's targets are the
+1 GHz grade (release run R7 on layout G1, equal to the grade's sign-off
+run SO8), from the sign-off command or from the own checks that `make
+signoff` runs. The grade's targets are the
 same but for the period, the stage-balance bar that follows it, the frozen
 outline and pins, and the power goal. The depth-3 throughput comes from
 `make bench-depth3`, `make eco-bench-depth3` and `make grade-bench-depth3`.
@@ -84,7 +92,7 @@ Run names are those of `runs/README.rst`.
 | Placed cells | about 36,000 planned, at most 72,000 | 34,696 | 34,718 | 37,067 | sign-off | met |
 | ECO cells added, moved, nets rerouted | goals 26, 0 and 150 at most | | 24, 0 and 74 | | sign-off | met |
 | Hand-off views | load as the chip loads them | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | `make views`, `make eco-views`, `make grade-views` | met |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 30 checks passed (SO8) | sign-off | met |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed (R7) | sign-off | met |
 
 The IR-drop and power figures rest on the register files' typical-only
 model, so they are estimates. Power on the workload is 70.8 mW at the
