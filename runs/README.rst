@@ -395,7 +395,7 @@ sign-off command's. P0 to P2 are the placed runs of its plan
      - ``runs/grade.rst``, ``runs/signoff.csv``
    * - R4
      - release 1.0 from a fresh clone of commit 1539d16
-     - stopped by hand after about 12 minutes
+     - stopped after about 12 minutes, to add the abstract comparison
      - 
      - 
      - 

@@ -377,8 +377,9 @@ break.
 Three attempts came before R7, each from a fresh clone with an empty build
 folder:
 
-- R4, on commit 1539d16, was stopped by hand after about 12 minutes to add the comparison of the grade's abstract with
-  release 1.1's to ``make grade-views`` (commit 2a53d6b).
+- R4, on commit 1539d16, was stopped after about 12 minutes to add the
+  comparison of the grade's abstract with release 1.1's to ``make
+  grade-views`` (commit 2a53d6b).
 - R5, on commit 2a53d6b, failed release 1.0's sign-off after 28 minutes on
   the ``rebuilt`` check: the stand-alone SDCs quoted the exceptions'
   comments with the variable's name, ``$core_period``, in place of its value,
@@ -394,3 +395,11 @@ R7 did not run ``make grade-bench-depth3``, ``make grade-triage`` or
 ``make grade-leakage``, whose figures (2.502 products a cycle at depth 3,
 the slack by unit and class, and leakage at SS and FF) come from the working
 tree on the same sources (``runs/grade.rst``).
+
+The test command, ``.ci/run``, ran twice beside R7 from fresh clones with an
+empty ``HOME`` and nothing but ``PATH`` in the environment. On 6a7c5f4 it
+failed 5 of its 8 steps: without ``FLOW_HOME`` the Makefile found no flow
+scripts and no register-file library. Commit 06e961c makes ``.ci/run`` take
+the flow scripts' installed place when the environment names none, and stop
+with its reason when they are missing. On 06e961c it passed 8 of 8 steps in
+8 min 22 s.
