@@ -409,3 +409,112 @@ whole sign-off run.
        the routing gate is stricter than section 16's, limits the port
        statement to P0 and P1, and gives the 3.0 ns capture bound.
      - The specification, section 19
+
+
+5 Review of the release 1.3 plan
+================================
+
+The plan of the spare base and the metal revision (the specification,
+section 20) was reviewed from the requirements, the plan and the change
+request alone, with G1's routed layout and the kit's libraries for figures.
+The review's ten findings are listed below. S1 is the base's layout, M1 the
+metal revision's, and the trial runs of the metal step are named in the
+metal revision's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 36
+     - Six of the ten nets of the base that the flag patch reconnects (the
+       ``nz_valid`` copy, two end-of-block inputs, one valid input, the
+       flag's inverted output and the reset copy) already run on M6 or M7.
+       Routing them again with M5 as the top layer removes that wiring and
+       changes the V5, M6, V6 and M7 masks.
+     - High
+     - A net that only gains a pin keeps its wiring, and only nets that lose
+       a pin are routed again. Three further ways to hold the upper layers
+       were tried. On M1, two nets (``nz_data[49]`` and ``nz_data[177]``
+       inputs) still gain wiring on V5 to M7, so the mask target stands
+       open, as listed in the README.
+     - M1's mask list (``make metal-masks``), ``make metal-mask-check``
+       (a listed miss), sign-off's frozen layers check
+   * - 37
+     - The bank and lane registers sit behind eight clock gates, so a spare
+       flop on the free-running clock could not hold a bank's or lane's
+       state bit, and the rule for further clusters contradicted the rule
+       by unit.
+     - Medium
+     - Each cluster's flop takes the clock net, gate included, that most of
+       its nearest registers share. The floorplan check holds it to a clock
+       that at least a quarter of them share.
+     - ``make spares-floorplan-check`` on S1 (passes; 28 misses on the
+       trial layout with every flop ungated)
+   * - 38
+     - A port maps to three to five nets of the same function through its
+       hold buffers, and the reset synchronizer's output is active low. A
+       query that took the port-side net would skip the hold buffers and
+       miss hold at FF by about 4 to 7 ps.
+     - Medium
+     - Each anchor takes the nets of its function that the endpoint's old
+       next-state logic reads, which keeps the old path's buffers and the
+       active-high reset copy of the old gate.
+     - M1's anchor list, sign-off hold at FF on M1
+   * - 39
+     - The plan said hold at FF grows on the new flag path. The four LVT
+       gates are faster than the old RVT set term, so hold shrinks, to
+       about 20 ps, and the only metal-only hold fix is one ``BUFx2``.
+     - Low
+     - The plan states the smaller hold margin, and the record gives the
+       new paths' hold at FF before and after.
+     - ``make metal-paths`` on S1 and M1
+   * - 40
+     - The flag patch touches 10 nets of the base, not 7, and two of those
+       left out carry M6 and M7 wiring.
+     - Low
+     - The plan recounts, 20 changed nets for the flag and 12 for
+       REVISION, within the written estimate of 80.
+     - M1's changed-net list, goal on nets_rerouted
+   * - 41
+     - The ring has one cluster, and REVISION takes part of it. A later
+       revision can set only two or three more bits before a neighbouring
+       cluster is needed.
+     - Low
+     - Stated as a limit of the plan. Building REVISION into the base would
+       change release 1.2's function, which the base must keep.
+     - The specification, section 20.5
+   * - 42
+     - The cost table gave 0.3 uW of spare leakage, 0.5 points of
+       utilization and 96% RVT registers, against 0.44 uW, 0.65 to 0.73
+       points and 99.2%.
+     - Low
+     - The table is corrected.
+     - The specification, section 20.2
+   * - 43
+     - Nearest-link insertion puts 0 to 4 spare flops on each chain, and
+       each spare flop adds an inversion that the chain report must carry.
+     - Low
+     - Spare flops take links under a cap that keeps the core chains within
+       one flop, and the chain report is written again with them.
+     - ``make spares-floorplan-check`` (chains of 358 and 359 flops),
+       scan shift on S1 and M1
+   * - 44
+     - The 36 spare flops are registers that the RTL lacks, and the plan
+       named no constraint for them in the equivalence checks.
+     - Low
+     - With ``scan_en`` at 0 each holds 0 and drives only a scan input, so
+       the checks see no output that depends on them. The plan says so.
+     - Sign-off equiv and rtl on S1, hand-off netlist equivalence
+   * - 45
+     - A REVISION leg qualified by the ring reset pin rather than its
+       synchronized copy would answer for two or three ring cycles after
+       release while the ring still holds its reset.
+     - Low
+     - The leg takes the read path's existing decode net, which carries the
+       synchronized ring reset.
+     - Bench runs of REVISION in the first ring cycle after each reset

@@ -7,9 +7,13 @@ the memory fabric and returns the finished rows of each 1,024-row block. Three
 valid/ready ports on the core clock ``clk`` carry this traffic. A register ring
 on ``ring_clk`` sets the number of column blocks in a row block and reads
 status. This document gives what is seen at the ports and in the registers
-in release 1.1, which differs from release 1.0 only in ``STATUS[19]``
-(section 4.2). The arithmetic of every returned value is given in the
-Ucluelet-SpMV engine specification, Arithmetic.
+in the release 1.3 metal revision. The release 1.3 base has the function of
+release 1.2, which is that of release 1.1, and differs from the metal
+revision only in the rule that sets ``BEAT_ERROR`` (section 2.6) and in the
+``REVISION`` register (section 4.2). Release 1.0 differs from release 1.1
+only in ``STATUS[19]``. Releases 1.0 and 1.1 run ``clk`` at 1,176 ps, and
+releases 1.2 and 1.3 at 1,000 ps. The arithmetic of every returned value is
+given in the Ucluelet-SpMV engine specification, Arithmetic.
 
 
 1 Ports
@@ -47,7 +51,7 @@ The other ports are listed below. Ring ports are driven by a
 ==============  =====  =========  ====================================  ======  ======================================
 Port            Width  Direction  Clock                                 Budget  Meaning
 ==============  =====  =========  ====================================  ======  ======================================
-clk             1      in                                                       Core clock, 1,176 ps
+clk             1      in                                                       Core clock, 1,000 ps
 rst_n           1      in         none (asynchronous)                           Core reset, active low
 ring_clk        1      in                                                       Ring clock, 5 ns
 ring_rst_n      1      in         none (asynchronous)                           Ring reset, active low
@@ -174,9 +178,8 @@ continue to be taken during the drain whenever a window buffer is free.
 
 A nonzero beat breaks the entry rules of section 2.2 when any entry above its
 lowest end-of-block entry has ``valid`` or ``end_of_block`` high. The engine
-takes such a beat like any other and sets ``BEAT_ERROR`` (``STATUS[19]``,
-section 4.2) at the edge that takes it. The flag changes nothing else, and the
-beat is handled as in release 1.0, by two rules:
+takes such a beat like any other and handles it as in release 1.0, by two
+rules:
 
 * Every entry with ``valid`` high makes a product, whatever its lane. It is
   multiplied by the x value of its column in the window in use for the beat,
@@ -187,23 +190,47 @@ beat is handled as in release 1.0, by two rules:
   against the count in use (section 4.3). Where it ends the last column block
   of a row block, the drained sums include the products of all its lanes.
 
-The three kinds of beat that break the rules are handled as given below.
+An entry above the lowest end-of-block entry that is not padding with
+``end_of_block`` low is of one of three kinds, and one beat can hold entries
+of several kinds. The kinds are handled as given below.
 
 ====  ===========================================  ================================================  ====================
-Kind  Beat                                         Products                                          Column blocks ended
+Kind  Entry above the lowest end-of-block entry    Products                                          Column blocks ended
 ====  ===========================================  ================================================  ====================
-a     Two or more end-of-block entries             Every valid entry, also those at and above the    One
-                                                   second end-of-block entry
-b     A valid entry above the end-of-block entry   Every valid entry, also the one above, with the   One
+a     An end-of-block entry with ``valid`` high    Every valid entry, this one included              One
+b     A valid entry with ``end_of_block`` low      Every valid entry, this one included, with the    One
                                                    window of the column block that the beat ends
-c     An end-of-block entry with ``valid`` low     Every valid entry, none from the upper            One
-      above another end-of-block entry             end-of-block entry
+c     An end-of-block entry with ``valid`` low     Every valid entry, none from this one             One
 ====  ===========================================  ================================================  ====================
 
 The engine counts column blocks and x windows by beats, not by end-of-block
-entries. After a beat of kind a or c, a fabric that counts end-of-block
-entries is one column block ahead of the engine, so the engine expects one
-more column block and its window before the row block ends.
+entries. After a beat that holds kind a or c, a fabric that counts
+end-of-block entries is one column block ahead of the engine, so the engine
+expects one more column block and its window before the row block ends.
+
+A beat sets ``BEAT_ERROR`` (``STATUS[19]``, section 4.2) at the edge that
+takes it, by the kinds of entry that it holds above its lowest end-of-block
+entry, as given below. A kind counts in any lane and any number of times,
+and the other upper entries are padding with ``end_of_block`` low. The flag
+changes nothing else, and release 1.0 has none.
+
+=======================================  ======================  ======================
+Kinds above the lowest end-of-block      1.1, 1.2 and 1.3 base   1.3 metal revision
+=======================================  ======================  ======================
+None                                     Not set                 Not set
+a                                        Set                     Set
+b                                        Set                     Set
+c                                        Set                     Not set
+a and b                                  Set                     Set
+c with a, b or both                      Set                     Set
+=======================================  ======================  ======================
+
+In the metal revision the flag is therefore set by a taken beat in which an
+entry above its lowest end-of-block entry has ``valid`` high, and by nothing
+else. The chip's fabric pads the unused entries after a column block's last
+entry with ``end_of_block`` high and ``valid`` low (kind c), which the engine
+handles correctly. Under the rule of the earlier releases such beats set the
+flag on almost every stream, where it told the chip nothing.
 
 
 3 Latency and throughput
@@ -273,11 +300,19 @@ Address   Name        Access  Reset       Contents
 0x00      ID          RO      0x53504D56  Constant
 0x01      COL_BLOCKS  RW      1           [15:0] column blocks in a row block
 0x02      STATUS      RO      0           Core status, fields below
+0x03      REVISION    RO      0x00000001  Metal revision number, in the 1.3 metal revision
 other                 RO      0           Reads 0, writes are ignored
 ========  ==========  ======  ==========  ===================================================
 
-A write of 0 to ``COL_BLOCKS`` stores 1. A write to a read-only address
-changes nothing and is answered like any other write.
+``REVISION`` is in the 1.3 metal revision, where it reads 0x00000001. In
+releases 1.0 to 1.2 and in the 1.3 base, address 0x03 is unused and reads 0.
+Its value comes from tie connections in the layout, so that a later metal
+revision can change it in metal alone. ``ID`` and ``REVISION`` are constants
+and read the same in the first ring cycle after either reset.
+
+A write of 0 to ``COL_BLOCKS`` stores 1. A write to a read-only address,
+``REVISION`` included, changes nothing and is answered like any other write,
+with the written data in the response.
 
 The fields of ``STATUS`` are given below.
 
@@ -287,8 +322,8 @@ Bits     Field
 15:0     Count of column blocks in use by the core
 17:16    Core state (0 clearing, 1 accumulating, 2 draining)
 18       A settings transfer to the core is pending
-19       ``BEAT_ERROR``, a beat that breaks the entry rules (section 2.6) was
-         taken since the core's reset
+19       ``BEAT_ERROR``, a beat that sets the flag by the rule of section 2.6
+         was taken since the core's reset
 31:20    Row blocks drained since the core's reset, wrapping at 4,096
 =======  ====================================================================
 

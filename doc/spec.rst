@@ -170,11 +170,14 @@ therefore taken at the edge at which the lanes leave it.
 --------------
 
 The entry checks each beat at the pins as it is taken, whether the beat goes
-into the entry register or the skid register. A beat in which any entry above
-the lowest end-of-block entry has ``valid`` or ``end_of_block`` high sets the
-beat error flag at that edge. Only the core reset clears the flag, and it
-reaches the ring in the status word (section 13), where it reads as
-``STATUS[19]``.
+into the entry register or the skid register. In the 1.3 metal revision a
+beat in which any entry above the lowest end-of-block entry has ``valid`` high
+sets the beat error flag at that edge. In releases 1.1 and 1.2 and the 1.3
+base an entry above it with ``valid`` or ``end_of_block`` high sets it, so the
+fabric's padding of a column block's last beat with ``end_of_block`` high and
+``valid`` low sets it on almost every stream. Only the core reset clears the
+flag, and it reaches the ring in the status word (section 13), where it reads
+as ``STATUS[19]``.
 
 The flag changes nothing in the handling of the beat, which is that of
 release 1.0. The entry's window and row-block count, the loader's buffer
@@ -732,16 +735,21 @@ its commit message and in the run records.
 
 Release 1.0 is built from the frozen RTL. Release 1.1 adds the beat error
 flag as an ECO of release 1.0, whose RTL stays as it is. Release 1.2, the
-1 GHz grade of section 19, takes release 1.1's RTL unchanged. The releases
-differ as given below.
+1 GHz grade of section 19, takes release 1.1's RTL unchanged. Release 1.3
+(section 20) has a base with release 1.2's function, and a metal revision
+whose RTL changes are patches over release 1.1's. The releases differ as
+given below.
 
-=======  ==============================================================  ========
-Release  ``STATUS[19]``                                                  ``clk``
-=======  ==============================================================  ========
-1.0      Reads 0                                                         1,176 ps
-1.1      ``BEAT_ERROR``, the beat error flag of section 5.4              1,176 ps
-1.2      ``BEAT_ERROR``, as release 1.1                                  1,000 ps
-=======  ==============================================================  ========
+==================  ==================================================  ==========  ========
+Release             ``STATUS[19]``                                      ``0x03``    ``clk``
+==================  ==================================================  ==========  ========
+1.0                 Reads 0                                             Reads 0     1,176 ps
+1.1                 ``BEAT_ERROR``, the beat error flag of section 5.4  Reads 0     1,176 ps
+1.2                 ``BEAT_ERROR``, as release 1.1                      Reads 0     1,000 ps
+1.3 base            ``BEAT_ERROR``, as release 1.1                      Reads 0     1,000 ps
+1.3 metal revision  ``BEAT_ERROR``, set by a valid entry above the end  REVISION,   1,000 ps
+                    of block alone (section 5.4)                        0x00000001
+==================  ==================================================  ==========  ========
 
 
 19 The 1 GHz grade
@@ -966,3 +974,286 @@ section 16's placed gate of 5% of the period. The last violations are fixed by
 a scripted ECO stage on the routed database. If 1,000 ps is missed after
 three well-founded attempts, the grade's best period and what limits it are
 recorded and the rest of the work goes on at that period.
+
+
+20 Release 1.3: spare cells and a metal revision
+================================================
+
+Chips are built from the 1 GHz grade's base layers. A change asked for after
+the base masks are made must be made in metal alone, with cells that the base
+already holds. Release 1.3 therefore has two layouts. The 1.3 base is release
+1.2's function and targets, laid out again with spare cells designed into it.
+The 1.3 metal revision is the base with the change request of section 20.1
+made from its spares and metal wiring only, with no cell added, removed,
+resized or moved and the fill unchanged. Releases 1.0 to 1.2 keep their own
+layouts, and release 1.2's routed layout still rebuilds byte for byte.
+
+20.1 Change request
+-------------------
+
+The metal revision makes the two changes below. Both are given in the
+interface, and the base reads as release 1.2.
+
+==========  =====================================================================
+Change      Metal revision
+==========  =====================================================================
+Beat flag   ``STATUS[19]`` is set by a taken beat in which an entry above its
+            lowest end-of-block entry has ``valid`` high, and by nothing else.
+            Beats, products and column-block counts are handled as before, and
+            only the core reset clears the flag.
+REVISION    Read-only register at ring address 0x03, reading 0x00000001. Its
+            value comes from tie connections. A write changes nothing and is
+            answered as a write to any read-only register.
+==========  =====================================================================
+
+The old rule also flagged a beat with two or more end-of-block entries and
+none valid above the lowest. With ``e`` the end-of-block bits and ``v`` the
+valid bits of lanes 0 to 3, the flag's set term changes from
+
+    ``e0 (e1 | v1) | (e0 | e1)(e2 | v2) | (e0 | e1 | e2)(e3 | v3)``
+
+to
+
+    ``e0 v1 | (e0 | e1) v2 | (e0 | e1 | e2) v3``
+
+and both are qualified by ``nz_valid`` and ``nz_ready`` as before. The
+response to a read of 0x03 changes only in bit 0 of its data, which becomes 1
+for a read with hop 0 at that address.
+
+20.2 Spare cells
+----------------
+
+The spare plan is written for the kinds of change that a block like this
+usually needs after tape-out, not for the change above: a status or sticky
+flag (one register and a set term), a decode leg (a further address or state
+compare), a mux leg (one more source on a data path), an inverted or gated
+enable, and a constant. Spares come in clusters of the mix below. Each cluster
+can make one such change on its own, and a larger change takes two
+neighbouring clusters.
+
+=====================  =====  ======  =========================================
+Cell                   Count  Vt      Kind of change it serves
+=====================  =====  ======  =========================================
+``NAND2x1``            2      LVT     decode legs, gating
+``NOR2x1``             2      LVT     decode legs, gating
+``AND2x2``             1      LVT     gated enable, qualifier
+``OR2x2``              1      LVT     set term of a flag, merged enables
+``NAND3x1``            1      LVT     three-input decode
+``NOR3x1``             1      LVT     three-input zero compare
+``AO22x1``             1      LVT     mux leg (with decoded selects)
+``AOI21x1``            1      LVT     flag next state with reset
+``OAI21x1``            1      LVT     qualified set or clear term
+``INVx2``              1      LVT     inverted enable or select
+``BUFx2``              1      LVT     a longer new net
+``SDFHx1``             1      RVT     flag or state bit, scan flop
+``TIEHIx1``            1      LVT     constant 1
+``TIELOx1``            1      LVT     constant 0, ties the cluster's inputs
+=====================  =====  ======  =========================================
+
+The gates are LVT because a late fix most often lands on a path that synthesis
+did not plan for, and the flop is RVT like 99% of the block's registers, so
+that its clock-to-output and hold are those of its neighbours. There is no
+multiplexer cell in the library without the barred small sizes, so a mux leg
+is an ``AO22x1`` with a select and its inverse.
+
+The block has 36 clusters of 16 cells, 576 spare cells in all. The table
+gives their cost against release 1.2 (layout G1), from the libraries' areas
+and leakage at TT. The timing cost is measured on the base and recorded with
+its runs.
+
+=======================================  ==============  ======================
+Item                                     G1              Spares added
+=======================================  ==============  ======================
+Placed cells                             37,067          576 (1.6%)
+Standard-cell area                       5,408 um2       64.6 um2 (1.2%)
+Utilization of the rows                  61.1%           about +0.7 points
+Leakage at TT, spare cells               none            about 0.44 uW
+Clock pins on the core and ring trees    5,831           +36
+=======================================  ==============  ======================
+
+20.3 Spread of the spares
+-------------------------
+
+The clusters follow the registers, because a late change is almost always a
+new term in front of an existing register. The layout of G1 shows each bank's
+and each lane's registers spread well beyond their memories, so clusters are
+placed from the registers' own positions rather than from the units' nominal
+regions. The rule is applied to the base's own global placement, as follows.
+
+1. Each unit's registers (banks, lanes, entry, read-out, ring, loader) are
+   grouped by k-means with one cluster for every 200 registers, rounded, and
+   at least one.
+2. Further clusters are placed on the register farthest from every cluster,
+   one at a time, until there are 36.
+3. Each cluster's centre is moved out of any memory and its keep-out, and its
+   cells are placed in a tight block round the centre before the detailed
+   placement legalizes them.
+
+On G1's registers the rule gives 29 clusters from step 1 and every register
+within 15 um of a cluster after step 2. The base is held to every register
+within 18 um of its nearest cluster's centre, on the final layout, which
+leaves 3 um for the legalization and for the base's placement differing from
+G1's.
+
+Most of the block's registers sit behind the banks' and lanes' clock gates,
+so a spare flop on the free-running clock could not hold a bank's or lane's
+state bit. Each cluster's flop therefore takes the clock net, gate included,
+that most registers nearest the cluster share at the spare step. The check
+holds the final layout to a clock that at least a quarter of the registers
+nearest the cluster share, because a cluster between two units can tip
+either way once the placement is final.
+
+20.4 Putting the spares in
+--------------------------
+
+The spares are put in by a step after the global placement (stage 3_3),
+before the resize and the detailed placement, so that the legalizer places
+them and the placement round them is the flow's own. In each cluster the
+``TIELOx1`` ties every input of the cluster's gates. The ``TIEHIx1`` output
+is left for a later constant. The gates and their tie nets are marked
+dont_touch, so that repair neither removes nor buffers them, and the tie
+cells too.
+
+The spare flop is a scan flop in the chains. Its data input is tied low, its
+scan enable is the net of the chain flop it follows, and it is put into the
+nearest chain link of its clock, so that a chain runs through it and a fix
+that uses it stays tested. The sixteen core chains stay balanced within one
+flop: each spare flop takes the nearest link of a chain still under the lower
+cap, and the rest under the upper cap. The chain report is written again with
+the spare flops in it, and the scan shift check reads it, so the extra
+inversion of each spare flop is counted. Its clock pin is on the cluster's
+clock net before the tree is built, so the tree builder balances it like any
+other register. It is not marked dont_touch, because the tree builder must
+connect it, so the repair may size it like any register, and the check holds
+only its kind. A fix that uses a spare
+flop changes only its data input and takes its output. The chain, the clock
+and the scan enable stay as they are, the chain's inversions are unchanged,
+and the fix must show hold at FF on the new data path. A spare flop has no
+reset, so a fix that needs one builds it from spare gates and the core reset
+net.
+
+The project's floorplan and scan check holds the base to this plan: 36
+clusters of the mix above, the largest distance from a register to a
+cluster, every spare gate input on its cluster's tie cell and its output
+unloaded, every spare flop's data input tied low, its clock as above and its
+scan input and output in a balanced chain. The scan shift check flushes the
+chains with the spare flops in them. The spare flops are registers that the
+RTL lacks. With ``scan_en`` at 0 each holds 0 and drives only the next scan
+input, so the equivalence checks see no output that depends on them.
+
+20.5 Metal plan
+---------------
+
+The patch is derived from the RTL change of section 20.1 as gate equations
+and mapped onto the spares of the cluster nearest the register that it feeds. It is
+then proved, not assumed: the sign-off equivalence check compares the metal
+revision's final netlist with the synthesis of the patched RTL, and the
+equivalence checker proves the metal revision's netlist equal to the patched
+RTL. The metal step is a script on the base's routed database. It finds every
+net it needs by its function over ports and registers, never by a netlist
+name, from a random simulation of the base's netlist. Of the nets with the
+function, it takes those that the endpoint's old next-state logic reads, so
+that a new path keeps the old path's input and hold buffers and the reset
+copy of the old gate. It stops if a query finds no net. The same simulation
+first compares every register input of the base with the synthesis of the
+patched RTL, which must differ at exactly the patch's endpoints, and then
+the patch, gate by gate on the cells' functions, with that synthesis. The
+ring address bits are mostly 0 in this simulation, so that a read at 0x03 is
+met often enough.
+
+The flag's new set term is built in the cluster nearest ``entry.beat_error``
+as below, and the flag's next-state gate moves to a spare ``AOI21x1`` that
+takes the flop's inverted output, so that the old set term and next-state gate
+are left in place with their outputs unloaded.
+
+==================  ====================================  ===========
+Spare               Function                              Cells
+==================  ====================================  ===========
+``OR2x2``           ``e0 | e1``                           1
+``NOR3x1``          ``~(e0 | e1 | e2)``                   1
+``AO22x1``          ``e0 v1 | (e0 | e1) v2``              1
+``INVx2``           ``~v3``                               1
+``NOR2x1``          ``(e0 | e1 | e2) v3``                 1
+``AND2x2``          ``nz_valid`` and ready                1
+``OAI21x1``         the inverse of the qualified term     1
+``AOI21x1``         next state with the core reset        1
+==================  ====================================  ===========
+
+The REVISION leg is built in the cluster nearest ``ring.ring_out_frame[0]``.
+It ORs into that bit's next state a term that is high for a valid read with
+hop 0 at address 0x03. The term takes the read path's existing decode net,
+which is low for a valid read with hop 0 and address bits 39 to 36 at 0
+while the synchronized ring reset is low, so the leg has the reset's
+qualification. Spare ``OR2x2`` and ``NAND2x1`` gates decode bits 35 to 32,
+a ``NOR3x1`` joins them, and an ``AO22x1`` ORs the term into the old next
+state. Bit 0 of the value is the cluster's ``TIEHIx1`` on the ``AO22x1``
+input beside the term, and bits 31 to 1 are 0 from the read path's default
+leg. A later revision that sets bit ``k`` takes another ``AO22x1`` or two
+gates on bit ``k``'s path with a tie input, or moves bit 0's tie to the
+cluster's ``TIELOx1``. The ring has one cluster, so only two or three more
+bits fit before a neighbouring cluster is needed.
+
+The estimate, written before the change was mapped, is 8 spares for the flag
+and at most 10 for REVISION, 18 in all, with no spare flop. The mapping
+takes 12. Every net whose
+pins change is routed again: the flag's 8 new nets, its 7 inputs, the flop's
+old and new next-state nets and the cluster's tie net, and for REVISION at
+most 10 new nets, about 10 inputs and the tie nets of its clusters. That is
+about 40 nets, and with as many again for the router's neighbours the
+metal revision reroutes at most 80 nets. Counted on the mapping, the flag
+reconnects 10 nets of the base (six inputs, ``nz_valid``, the ready copy,
+the flag's inverted output and the reset copy), not 7, so the changed nets
+are 20 for the flag and 12 for REVISION.
+
+Only M1 to M5 and the vias V1 to V4 are to change. Six of the ten nets of
+the base that the flag reconnects already run on M6 or M7, so routing them
+again would change those masks. A net that only gains a pin therefore keeps
+its wiring and the router adds the branch, a net that loses a pin (the tie
+nets and the old next-state nets, all below M6) is routed again, and the
+global route of the changed nets is held to M5. The detailed router keeps
+M7 as its top layer, because with M5 it routes every net with wiring above
+M5 anew. Every other net keeps its wiring, and the power grid is not
+touched. The layer-by-layer comparison of the two GDS files lists the masks
+that change.
+
+20.6 Budgets of the new paths
+-----------------------------
+
+The flag's new logic sits on a fabric input path. ``nz_data`` reaches the flag
+register at the edge that takes the beat, with 495 ps inside at 1,000 ps
+(section 19.2). The budget of that path at SS is given below.
+
+==============================================  ===========
+Item                                            Budget
+==============================================  ===========
+Input buffer and hold buffers, as in the base   up to 200 ps
+Wire to the cluster and back                    up to 40 ps
+Four spare gates, LVT                           up to 140 ps
+Setup of the flag register                      about 40 ps
+Margin                                          at least 75 ps
+==============================================  ===========
+
+The four LVT gates are faster than the old RVT set term (about 120 ps
+against 228 ps at SS), so hold at FF shrinks, to about 20 ps by placement
+estimates, while the input's hold buffers stay. A metal-only hold fix has
+only the cluster's ``BUFx2``, so the record gives the new paths' hold at FF
+on the base's extraction before the revision is signed off.
+The REVISION leg runs from ring ports and ring registers to a ring register
+within the ring clock's 5 ns, with 2.5 ns inside for the ports, so only its
+hold at FF needs care. Both are timed by sign-off in both modes, and the
+metal revision's record gives the slack of every path through a changed net
+at SS and FF before and after.
+
+20.7 Flow
+---------
+
+The base has its own build folder and make targets. It takes the grade's
+synthesized netlist and layout settings, adds the spare step of section 20.4,
+and is signed off by its own configuration with release 1.1's outline, pins
+and pin order kept. The metal revision has a build folder of its own too. Its
+step reads the base's routed database, makes the patch, routes the changed
+nets with M5 as their top layer and writes the database, GDS, netlist and
+parasitics of the revision. Its configuration keeps the base layers, pins,
+pin order and outline and the layers from V5 up against the base's routed
+layout, with goals of no cell added, removed, resized or moved and the
+nets rerouted at most this plan's estimate.
