@@ -203,7 +203,7 @@ SIGNOFF_FLAGS ?=
 # then the 1 GHz grade; each has its views, own checks and sign-off
 # configuration
 .PHONY: signoff-release signoff-eco signoff-grade
-signoff: signoff-release signoff-eco signoff-grade
+signoff: signoff-release signoff-eco signoff-grade signoff-spares
 
 signoff-release: finish views final-def checks
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS)
@@ -233,7 +233,7 @@ check-placed: place $(SYNTH_LIBS)
 # Continuous integration
 # ============================================================================
 
-CI_STEPS = ci-bench eco-bench grade-ci place check-placed equivalence-placed early check-floorplan
+CI_STEPS = ci-bench eco-bench grade-ci spares-ci place check-placed equivalence-placed early check-floorplan
 
 ci-bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage
@@ -254,3 +254,4 @@ ci:
 # ECO of release 1.0
 include eco/eco.mk
 include grade/grade.mk
+include spares/spares.mk

@@ -65,6 +65,23 @@ def read_lef_sizes(platform):
     return sizes
 
 
+def read_lef_inputs(platform, masters):
+    inputs = {}
+    for path in glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")):
+        master, pin = None, None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1] if words[1] in masters else None
+                    pin = None
+                elif master and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif master and pin and words[:2] == ["DIRECTION", "INPUT"]:
+                    inputs.setdefault(master, []).append(pin)
+    return inputs
+
+
 def statements(text, section):
     match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section, section), text, re.S | re.M)
     if not match:
@@ -340,6 +357,136 @@ def check_chains(design):
     return lengths
 
 
+
+# ----------------------------------------------------------------------------
+# Spare clusters
+# ----------------------------------------------------------------------------
+
+SPARE_NAME = re.compile(r"^spare_(\d+)_")
+
+
+def read_spare_plan(path):
+    plan = {"mix": {}}
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] in ("clusters", "distance"):
+            plan[words[0]] = float(words[1])
+        elif words[0] in ("gate", "flop", "tie_high", "tie_low"):
+            plan["mix"][words[1]] = (words[0], int(words[2]))
+        else:
+            check(False, f"spare plan: cannot read '{line.strip()}'")
+    return plan
+
+
+def clock_port(design, net_of_pin, instance):
+    # Back from a clock pin through the tree's buffers and inverters to the
+    # first clock gate and on to the port
+    net = net_of_pin.get((instance, "CLK"))
+    gate = None
+    for _ in range(32):
+        if net is None:
+            return None
+        connections = design["nets"].get(net, [])
+        ports = [pin for inst, pin in connections if inst == "PIN"]
+        if ports:
+            return f"{ports[0]} {gate or 'ungated'}"
+        drivers = [(inst, "CLK" if pin == "GCLK" else "A") for inst, pin in connections
+                   if inst in design["components"] and (pin, design["components"][inst][0][:3]) in
+                   {("Y", "BUF"), ("Y", "INV"), ("Y", "CKI"), ("Y", "HB1"), ("GCLK", "ICG")}]
+        if len(drivers) != 1:
+            return None
+        if drivers[0][1] == "CLK" and gate is None:
+            gate = drivers[0][0]
+        net = net_of_pin.get(drivers[0])
+    return None
+
+
+def check_spares(design, plan_path, platform):
+    plan = read_spare_plan(plan_path)
+    lef_inputs = read_lef_inputs(platform, set(plan["mix"]))
+    check(set(lef_inputs) >= {m for m, (kind, _) in plan["mix"].items() if kind in ("gate", "flop")},
+          "spare plan names a master with no input pins in the kit")
+    components = design["components"]
+    net_of_pin = {}
+    pins_of = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            net_of_pin[(instance, pin)] = net
+            pins_of.setdefault(instance, []).append(pin)
+
+    clusters = {}
+    for name, (master, location, _) in components.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            clusters.setdefault(int(match.group(1)), []).append((name, master, location))
+    check(len(clusters) == plan["clusters"], f"{len(clusters)} spare clusters, plan {plan['clusters']:.0f}")
+
+    centres = {}
+    for cluster, cells in sorted(clusters.items()):
+        # The spare flop is left free for the tree and the repair, which may
+        # size it, so only its kind is held
+        def kind_of(master):
+            entry = plan["mix"].get(master)
+            if entry is None and master.startswith("SDFH"):
+                entry = next((e for m, e in plan["mix"].items() if e[0] == "flop" and m.startswith("SDFH")), None)
+                return "flop" if entry else master
+            return master if entry is None or entry[0] != "flop" else "flop"
+        mix = {}
+        for _, master, _ in cells:
+            mix[kind_of(master)] = mix.get(kind_of(master), 0) + 1
+        wanted = {kind_of(master): count for master, (_, count) in plan["mix"].items()}
+        check(mix == wanted, f"spare cluster {cluster} holds {mix}")
+        placed = [location for _, _, location in cells if location]
+        check(len(placed) == len(cells), f"spare cluster {cluster} has unplaced cells")
+        if placed:
+            centres[cluster] = (sum(p[0] for p in placed) / len(placed), sum(p[1] for p in placed) / len(placed))
+
+        kinds = {name: "flop" if kind_of(master) == "flop" else plan["mix"].get(master, ("", 0))[0]
+                 for name, master, _ in cells}
+        tie_low = [name for name, kind in kinds.items() if kind == "tie_low"]
+        tie_nets = {net_of_pin.get((name, "L")) for name in tie_low}
+        for name, kind in kinds.items():
+            if kind == "gate":
+                for pin in lef_inputs.get(components[name][0], []):
+                    check(net_of_pin.get((name, pin)) in tie_nets,
+                          f"spare {name} input {pin} is not on its cluster's tie cell")
+                check((name, "Y") not in net_of_pin or not [
+                    1 for inst, pin in design["nets"][net_of_pin[(name, "Y")]] if (inst, pin) != (name, "Y")],
+                    f"spare {name} drives a load")
+            elif kind == "flop":
+                check(net_of_pin.get((name, "D")) in tie_nets, f"spare flop {name} data input is not tied low")
+
+    # Registers and their clocks
+    registers = {name: location for name, (master, location, _) in components.items()
+                 if re.match(r"^(SDFH|DFF)", master) and not SPARE_NAME.match(name) and location}
+    worst, worst_register = 0.0, None
+    votes = {cluster: {} for cluster in centres}
+    for name, (x, y) in registers.items():
+        cluster, distance = min(((c, ((x - cx) ** 2 + (y - cy) ** 2) ** 0.5) for c, (cx, cy) in centres.items()),
+                                key=lambda item: item[1], default=(None, 0.0))
+        if cluster is None:
+            continue
+        if distance > worst:
+            worst, worst_register = distance, name
+        clock = clock_port(design, net_of_pin, name)
+        votes[cluster][clock] = votes[cluster].get(clock, 0) + 1
+    check(worst <= plan["distance"],
+          f"register {worst_register} lies {worst:.1f} um from its nearest spare cluster (plan {plan['distance']} um)")
+
+    for cluster, cells in sorted(clusters.items()):
+        for name, master, _ in cells:
+            if kind_of(master) != "flop" or not votes.get(cluster):
+                continue
+            # One of its neighbours' clocks, gate included: a quarter at least
+            # of the registers nearest its cluster
+            clock = clock_port(design, net_of_pin, name)
+            share = votes[cluster].get(clock, 0) / sum(votes[cluster].values())
+            check(share >= 0.25, f"spare flop {name} is clocked from {clock}, "
+                  f"which {share:.0%} of its cluster's registers share")
+    return len(clusters), worst
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -351,6 +498,7 @@ def main():
     parser.add_argument("--outline", required=True)
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--spares")
     args = parser.parse_args()
 
     settings = read_make_settings(args.config)
@@ -365,6 +513,9 @@ def main():
     check_pins(design, args.pin_order)
     check_layers(design, settings)
     lengths = check_chains(design)
+    if args.spares:
+        count, worst = check_spares(design, args.spares, args.platform)
+        print(f"spares: {count} clusters, largest register distance {worst:.1f} um")
 
     print(f"utilization {utilization:.1%}, chains {lengths}")
     for failure in failures:

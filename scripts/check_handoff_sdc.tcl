@@ -60,7 +60,7 @@ proc slack_figures {label} {
 
 if {[info exists ::env(HANDOFF_SESSION)]} {
   set corner $::env(HANDOFF_CORNER)
-  foreach vt {RVT LVT} {
+  foreach vt {RVT LVT SLVT} {
     foreach group {AO_%s_211120.lib.gz OA_%s_211120.lib.gz SIMPLE_%s_211120.lib.gz INVBUF_%s_220122.lib.gz} {
       read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group ${vt}_${corner}_nldm]
     }
@@ -79,6 +79,23 @@ if {[info exists ::env(HANDOFF_SESSION)]} {
     exit
   }
 
+  # The project's constraints as the timer writes them out, with the
+  # hand-off file's reference registers where they differ
+  if {$::env(HANDOFF_SESSION) eq "same"} {
+    source /opt/signoff/sdc.tcl
+    read_sdc $::env(HANDOFF_SDC)
+    slack_figures project
+    set written $::env(HANDOFF_SDC)
+    lassign [referenced_delays $written] delays references
+    foreach delay $delays {
+      puts "DELAY [join $delay { }]"
+    }
+    dict for {clock reference} $references {
+      puts "REFERENCE $clock $reference [mean_clock_arrival $clock]"
+    }
+    exit
+  }
+
   # The project's constraints, as sign-off reads them
   set ::clock_tree_built 1
   read_sdc constraints/$::env(HANDOFF_MODE).sdc
@@ -87,6 +104,24 @@ if {[info exists ::env(HANDOFF_SESSION)]} {
 
   set written $::env(HANDOFF_LIB_DIR)/project.sdc
   write_sdc -digits 6 $written
+
+  # Two registers can lie within a hair of the mean arrival, and the timer
+  # that wrote the hand-off file may then have taken the other one
+  set channel [open $written]
+  set lines {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_(?:input|output)_delay \S+ -clock \[get_clocks \{(\S+)\}\] -(?:min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]
+        && [dict exists $::env(HANDOFF_REFERENCES) $clock]} {
+      set named [string map {[ \\[ ] \\]} [dict get $::env(HANDOFF_REFERENCES) $clock]]
+      set line [string map [list "\[get_pins {$pin}\]" "\[get_pins {$named}\]"] $line]
+    }
+    lappend lines $line
+  }
+  close $channel
+  set same [join $lines \n]
+  set channel [open $::env(HANDOFF_LIB_DIR)/project_same.sdc w]
+  puts -nonewline $channel $same
+  close $channel
   lassign [referenced_delays $written] delays references
   foreach delay $delays {
     puts "DELAY [join $delay { }]"
@@ -191,7 +226,7 @@ set work [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"
 file mkdir $work
 set ::env(HANDOFF_LIB_DIR) $work
 foreach corner $corners {
-  foreach vt {RVT LVT} {
+  foreach vt {RVT LVT SLVT} {
     set name asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     set channel [open $platform/lib/NLDM/$name]
     set liberty [read $channel]
@@ -218,8 +253,32 @@ foreach mode $modes {
     verdict [expr {![regexp {reference_pin|at_mean_arrival|clock_tree_built} $text]}] "$mode $corner: no reference register or helper"
     verdict [expr {![regexp {[\s\{\["]/[A-Za-z]} $text]}] "$mode $corner: no absolute path"
 
+    # Reference registers that the hand-off file names in its header
+    set named {}
+    foreach line [split $text \n] {
+      if {[regexp {^#   (\S+)\s+(\S+/CLK)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+$} $line -> clock pin]} {
+        lappend named $clock $pin
+      }
+    }
+    verdict [expr {[llength $named] > 0}] "$mode $corner: header names the reference registers"
+    set ::env(HANDOFF_REFERENCES) $named
+
     set handoff [figures [run_session handoff $mode $corner $sdc]]
     set output  [run_session project $mode $corner $sdc]
+
+    # Where the project's session took other reference registers, the
+    # comparison runs on its constraints with the hand-off file's
+    set differ 0
+    foreach line [split $output \n] {
+      if {[regexp {^REFERENCE (\S+) (\S+) } $line -> clock pin] && [dict exists $named $clock]
+          && [dict get $named $clock] ne [string map {\\ {} \{ {} \} {}} $pin]} {
+        puts "  $mode $corner: $clock reference $pin here, [dict get $named $clock] in the hand-off file"
+        set differ 1
+      }
+    }
+    if {$differ} {
+      set output [run_session same $mode $corner $::env(HANDOFF_LIB_DIR)/project_same.sdc]
+    }
     set project [figures $output]
 
     # Slack against the project's constraints, within 1 ps

@@ -59,7 +59,12 @@ foreach line [split $text "\n"] {
     puts $report "unknown $name"
     continue
   }
-  set net [get_nets -of_objects $pins]
+  # A spare cell's output drives no net at all
+  set net [get_nets -quiet -of_objects $pins]
+  if {$net eq {}} {
+    puts $report [format "unannotated %-28s %-14s %d" $name (none) 0]
+    continue
+  }
   set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
   incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
   puts $report [format "unannotated %-28s %-14s %d" $name [get_full_name $net] $loads]
