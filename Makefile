@@ -233,7 +233,7 @@ check-placed: place $(SYNTH_LIBS)
 # Continuous integration
 # ============================================================================
 
-CI_STEPS = ci-bench eco-bench grade-ci spares-ci place check-placed equivalence-placed early check-floorplan
+CI_STEPS = ci-bench eco-bench grade-ci spares-ci metal-bench place check-placed equivalence-placed early check-floorplan
 
 ci-bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage
@@ -254,4 +254,5 @@ ci:
 # ECO of release 1.0
 include eco/eco.mk
 include grade/grade.mk
+include eco/metal/metal.mk
 include spares/spares.mk
