@@ -203,7 +203,7 @@ SIGNOFF_FLAGS ?=
 # then the 1 GHz grade; each has its views, own checks and sign-off
 # configuration
 .PHONY: signoff-release signoff-eco signoff-grade
-signoff: signoff-release signoff-eco signoff-grade signoff-spares
+signoff: signoff-release signoff-eco signoff-grade signoff-spares signoff-metal
 
 signoff-release: finish views final-def checks
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS)
@@ -256,3 +256,4 @@ include eco/eco.mk
 include grade/grade.mk
 include eco/metal/metal.mk
 include spares/spares.mk
+include eco/metal/layout.mk

@@ -38,6 +38,7 @@ CLASSES = [
     ("reset_sync", "reset synchronizers",       0x000000),
     ("ports",      "port buffers, output logic", 0x6b4423),
     ("untraced",   "logic feeding no unit",     0xff0000),
+    ("spares",     "spare cells",               0x000000),
     ("clock",      "clock tree buffers",        0x5a5a5a),
     ("physical",   "fill, tap and decap",       0xe2e2e2),
 ]
@@ -48,6 +49,7 @@ MACRO_MASTER   = "fakeregfile_128x64"
 PHYSICAL       = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 CLOCK_BUFFER   = re.compile(r"^(clkbuf_|clkload)")
 PORT_BUFFER    = re.compile(r"^(input\d+|output\d+|scan_out_gate_\d+)$")
+SPARE          = re.compile(r"^spare_(\d+)_")
 
 # Test, clock and asynchronous pins say nothing about where logic belongs
 SIDE_PINS      = {"SE", "SI", "CLK", "RESETN", "SETN"}
@@ -145,6 +147,31 @@ def read_def(path):
     return die, components, pins, nets
 
 
+# Routed segments of the named nets, as lists of points
+def read_routes(path, names):
+    text = Path(path).read_text()
+    routes = {}
+    for statement in def_section(text, "NETS"):
+        words = statement.split()
+        if len(words) < 2 or plain(words[1]) not in names:
+            continue
+        segments = []
+        for element in re.split(r"\+ ROUTED |\bNEW ", statement)[1:]:
+            points, last = [], None
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", element):
+                x = last[0] if x == "*" else int(x)
+                y = last[1] if y == "*" else int(y)
+                last = (x, y)
+                points.append(last)
+            if len(points) >= 2:
+                segments.append(points)
+        routes[plain(words[1])] = segments
+    missing = sorted(set(names) - set(routes))
+    if missing:
+        raise ImageError(f"no routing for {', '.join(missing[:4])}")
+    return routes
+
+
 # ----------------------------------------------------------------------------
 # Units
 # ----------------------------------------------------------------------------
@@ -152,6 +179,8 @@ def read_def(path):
 def fixed_class(name, master):
     if PHYSICAL.match(master):
         return "physical"
+    if SPARE.match(name):
+        return "spares"
     if CLOCK_BUFFER.match(name):
         return "clock"
     if PORT_BUFFER.match(name):
@@ -227,7 +256,7 @@ def text_shapes(shapes, string, x, y, size, vertical=False, align="center"):
     shapes.insert(text)
 
 
-def draw(die, components, pins, classes, sizes, run, out, width):
+def draw(die, components, pins, classes, sizes, run, out, width, routes=None):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("floorplan")
@@ -250,6 +279,29 @@ def draw(die, components, pins, classes, sizes, run, out, width):
         top.shapes(layers[classes[name]]).insert(box)
     if len(macros) != 8:
         raise ImageError(f"{len(macros)} register files placed, expected 8")
+
+    # Spare clusters, framed round their cells
+    cluster_layer = layout.layer(103, 0)
+    clusters = defaultdict(list)
+    for name, (master, x, y, orient) in components.items():
+        match = SPARE.match(name)
+        if match:
+            clusters[match.group(1)].append(cell_box(master, x, y, orient, sizes))
+    for boxes in clusters.values():
+        frame = db.Box()
+        for box in boxes:
+            frame += box
+        top.shapes(cluster_layer).insert(db.Path([db.Point(frame.left - 900, frame.bottom - 900),
+                                                  db.Point(frame.right + 900, frame.bottom - 900),
+                                                  db.Point(frame.right + 900, frame.top + 900),
+                                                  db.Point(frame.left - 900, frame.top + 900),
+                                                  db.Point(frame.left - 900, frame.bottom - 900)], 300))
+
+    # Nets drawn as routed
+    route_layer = layout.layer(104, 0)
+    for segments in (routes or {}).values():
+        for points in segments:
+            top.shapes(route_layer).insert(db.Path([db.Point(x, y) for x, y in points], 350))
 
     # Register files
     for name, box in macros:
@@ -293,7 +345,8 @@ def draw(die, components, pins, classes, sizes, run, out, width):
             text_shapes(top.shapes(text_layer), label, (min(xs) + max(xs)) // 2, y, label_size)
 
     # Caption
-    caption = (f"spmv_engine, run {run}: placed cells by unit, routing off, "
+    shown = "changed nets as routed, other routing off" if routes else "routing off"
+    caption = (f"spmv_engine, run {run}: placed cells by unit, {shown}, "
                f"die {die.width() / 1000:.2f} x {die.height() / 1000:.2f} um")
     text_shapes(top.shapes(text_layer), caption, die.center().x, die.top + tick + 5500, 2400)
 
@@ -304,13 +357,18 @@ def draw(die, components, pins, classes, sizes, run, out, width):
     legend_top = die.bottom - tick - 7000
     entries = [(name, text) for name, text, _ in CLASSES if counts[name]]
     entries.append(("macro", "register file, outlined"))
+    if clusters:
+        entries.append(("cluster", f"spare cluster, framed ({len(clusters)})"))
+    if routes:
+        entries.append(("route", f"net changed by the metal revision, as routed ({len(routes)})"))
     for index, (name, text) in enumerate(entries):
         column, row = index % columns, index // columns
         x = die.left - 2000 + column * column_width
         y = legend_top - row * row_height
         swatch = db.Box(x, y - 800, x + 2200, y + 800)
-        top.shapes(macro_layer if name == "macro" else layers[name]).insert(swatch)
-        if name != "macro":
+        top.shapes({"macro": macro_layer, "cluster": cluster_layer, "route": route_layer}.get(name)
+                   or layers[name]).insert(swatch)
+        if name not in ("macro", "cluster", "route"):
             text = f"{text} ({counts[name]:,})"
         text_shapes(top.shapes(text_layer), text, x + 3000, y, 1400, align="left")
     note_y = legend_top - (len(entries) + columns - 1) // columns * row_height - 300
@@ -348,6 +406,8 @@ def draw(die, components, pins, classes, sizes, run, out, width):
     for index, (_, _, colour, _) in enumerate(PIN_GROUPS):
         add_layer(pin_layers[index], colour, colour, 0)
     add_layer(macro_layer, 0xffffff, 0x000000, 0, 2)
+    add_layer(cluster_layer, 0xff00ff, 0xff00ff, 0)
+    add_layer(route_layer, 0xff0000, 0xff0000, 0)
     add_layer(frame_layer, 0x000000, 0x000000, 0)
     add_layer(text_layer, 0x000000, 0xffffff, 0)
     view.max_hier()
@@ -406,6 +466,7 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--vt-table", type=Path, help="also write the threshold mix by unit")
+    parser.add_argument("--nets", type=Path, help="file of nets to draw as routed")
     args = parser.parse_args()
 
     try:
@@ -415,7 +476,13 @@ def main():
         die, components, pins, nets = read_def(args.def_file)
         classes, backward, forward = assign_classes(components, nets, outputs)
         args.out.parent.mkdir(parents=True, exist_ok=True)
-        counts = draw(die, components, pins, classes, sizes, args.run, args.out, args.width)
+        routes = None
+        if args.nets:
+            names = [line.strip() for line in args.nets.read_text().splitlines() if line.strip()]
+            if not names:
+                raise ImageError(f"no net named in {args.nets}")
+            routes = read_routes(args.def_file, set(names))
+        counts = draw(die, components, pins, classes, sizes, args.run, args.out, args.width, routes)
         tag_png(args.out, f"Generated by scripts/unit_image.py from {Path(args.def_file).name} "
                           f"of run {args.run}")
         if args.vt_table:

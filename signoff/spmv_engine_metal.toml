@@ -218,3 +218,44 @@ from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "the reset pins are held inactive while the chains shift"
 
+# ============================================================================
+# Frozen base layers and the revision's own targets
+# ============================================================================
+
+# The base's routed layout is the start. Its cells and fill stay where they
+# are, and the masks from V5 up are not made again.
+[frozen]
+start  = "build/spares/flow/final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the revision is made in metal alone on the base's masks, and only M1 to M5 and V1 to V4 are to be made again, so V5 and above and the power grid on M8 and M9 stay as in the base"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# The plan's estimate, written before the change was mapped (the
+# specification, section 20.5)
+[[goal]]
+figure = "nets_rerouted"
+max    = 80
+
+[[goal]]
+figure = "period_ns"
+max    = 1.0
+
+[[goal]]
+figure = "power_mw"
+max    = 87.0

@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = ["signoff/spmv_engine.limits.toml", "flow/power_sources.toml"]
-design  = "build/grade/design.json"
+design  = "build/spares/design.json"
 patience = 3
 
 name    = "spmv_engine_spares"

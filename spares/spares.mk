@@ -18,6 +18,18 @@ SPARES_LAYOUT = $(MAKE) --no-print-directory LAYOUT_HOME=$(SPARES_LAYOUT_HOME) L
   LAYOUT_EXTRA_SOURCES="constraints/flow.sdc grade/config.mk $(sort $(wildcard spares/*.tcl spares/*.py spares/*.txt))" \
   FLOORPLAN_ARGS="--die $(GRADE_DIE_NM)" $(GRADE_VARIABLES)
 
+# Release 1.1's description with the grade's period and the base's layout
+# settings
+.PHONY: spares-sources
+spares-sources: $(SPARES_HOME)/design.json
+
+$(SPARES_HOME)/design.sha: $(ECO_HOME)/design.json FORCE
+	$(call stamp,$(ECO_HOME)/design.json grade/design.py spares/spares.mk,$(GRADE_PERIOD_PS))
+
+$(SPARES_HOME)/design.json: $(SPARES_HOME)/design.sha
+	python3 grade/design.py --release $(ECO_HOME)/design.json --period-ps $(GRADE_PERIOD_PS) \
+	  --config spares/config.mk --sdc constraints/flow_1ghz.sdc --out $@
+
 SPARES_STAGES = floorplan place cts grt route finish
 .PHONY: $(addprefix spares-,$(SPARES_STAGES)) spares-timing-report spares-def
 
@@ -63,8 +75,16 @@ spares-checks: spares-finish eco-sources spares-floorplan-check
 	$(MAKE) --no-print-directory checks CHECK_RESULTS=$(SPARES_RESULTS) CHECKS_HOME=$(SPARES_CHECKS_HOME) \
 	  XCHECK_RTL_LIST=$(ECO_HOME)/src/tb/xcheck_rtl.f $(GRADE_VARIABLES)
 
-spares-ci: grade-sources
+spares-ci: spares-sources
 	signoff run $(SPARES_CFG) --only lock,design --out $(SPARES_HOME)/ci
 
-signoff-spares: spares-finish spares-views spares-def spares-checks eco-def
+signoff-spares: spares-sources spares-finish spares-views spares-def spares-checks eco-def
 	signoff run $(SPARES_CFG) $(SIGNOFF_FLAGS)
+
+# Pictures of the routed base, named after the run that made them
+SPARES_RUN ?= S1
+
+.PHONY: spares-unit-image
+spares-unit-image: spares-def
+	$(MAKE) --no-print-directory unit-image UNIT_VIEW=$(SPARES_LAYOUT_HOME)/final.def \
+	  UNIT_IMAGE=doc/floorplan_spares.png UNIT_IMAGE_RUN=$(SPARES_RUN)

@@ -21,13 +21,13 @@ metal_bench_field = $$(python3 -c 'import json; print(" ".join(json.load(open("$
 metal-sources: $(METAL_HOME)/design.json
 
 $(METAL_HOME)/sources.sha: FORCE
-	$(call stamp,$(METAL_PATCHES) $(ECO_COPIED) eco/sources.py grade/design.py,$(GRADE_PERIOD_PS))
+	$(call stamp,$(METAL_PATCHES) $(ECO_COPIED) eco/sources.py grade/design.py eco/metal/metal.mk,$(GRADE_PERIOD_PS))
 
 # The revision runs at the grade's period, so its description takes it too
 $(METAL_HOME)/design.json: $(METAL_HOME)/sources.sha
 	python3 eco/sources.py --out $(METAL_HOME) $(METAL_PATCHES)
 	python3 grade/design.py --release $@ --period-ps $(GRADE_PERIOD_PS) \
-	  --config grade/config.mk --sdc constraints/flow_1ghz.sdc --out $@ || { rm -f $@; exit 1; }
+	  --config spares/config.mk --sdc constraints/flow_1ghz.sdc --out $@ || { rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Testbench
