@@ -13,3 +13,10 @@ include $(SPARES_DIR)../grade/config.mk
 # The chains as stitched are kept, so that the spare step can add its flops
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SPARES_DIR)stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(SPARES_DIR)insert.tcl
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Threshold of listed register files' own clock buffers, on the routed layout
+export PRE_FINAL_REPORT_TCL          = $(SPARES_DIR)clock_fix.tcl
