@@ -61,7 +61,7 @@ foreach line [split $text "\n"] {
   }
   # A spare cell's output drives no net at all
   set net [get_nets -quiet -of_objects $pins]
-  if {$net eq {}} {
+  if {$net eq {} || $net eq "NULL"} {
     puts $report [format "unannotated %-28s %-14s %d" $name (none) 0]
     continue
   }

@@ -23,9 +23,10 @@ UNITS = [
     (re.compile(r"^readout\."), "readout"),
     (re.compile(r"^ring\."), "ring"),
     (re.compile(r"^(core|ring)_reset_sync\."), "reset_sync"),
+    (re.compile(r"^spare_\d+_"), "spares"),
 ]
 UNIT_ORDER = ([f"lanes[{i}]" for i in range(4)] + [f"banks[{i}]" for i in range(4)]
-              + ["shuffle", "entry", "loader", "readout", "ring", "reset_sync", "ports"])
+              + ["shuffle", "entry", "loader", "readout", "ring", "reset_sync", "spares", "ports"])
 
 # Registers that end each multiply and add stage, as the stage balance check
 # takes them
