@@ -82,9 +82,19 @@ signoff-spares: spares-sources spares-finish spares-views spares-def spares-chec
 	signoff run $(SPARES_CFG) $(SIGNOFF_FLAGS)
 
 # Pictures of the routed base, named after the run that made them
-SPARES_RUN ?= S1
+SPARES_RUN ?= S2
 
 .PHONY: spares-unit-image
 spares-unit-image: spares-def
 	$(MAKE) --no-print-directory unit-image UNIT_VIEW=$(SPARES_LAYOUT_HOME)/final.def \
 	  UNIT_IMAGE=doc/floorplan_spares.png UNIT_IMAGE_RUN=$(SPARES_RUN)
+
+# Slack by unit and class, and leakage at SS and FF, on the routed base
+.PHONY: spares-triage spares-leakage
+spares-triage: spares-finish
+	$(MAKE) --no-print-directory timing-triage CHECK_RESULTS=$(SPARES_RESULTS) \
+	  CHECKS_HOME=$(SPARES_CHECKS_HOME) $(GRADE_VARIABLES)
+
+spares-leakage: spares-finish
+	$(MAKE) --no-print-directory grade-leakage LEAKAGE_RESULTS=$(SPARES_RESULTS) \
+	  LEAKAGE_HOME=$(SPARES_CHECKS_HOME)/leakage

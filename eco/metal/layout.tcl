@@ -256,14 +256,16 @@ foreach group $groups {
       note [format "  anchor %-14s net %-28s driver %s um from the cluster" $signal [plain [$best getName]] [micron $best_away]]
     }
   }
-  set tie_high [lindex [free_spares $chosen TIEHIx1$suffix] 0]
-  set tie_high_iterm [$tie_high findITerm H]
-  if {[$tie_high_iterm getNet] eq "NULL"} {
-    set tie_net [odb::dbNet_create $block "metal_${chosen}_tie_hi"]
-    $tie_high setDoNotTouch 0
-    $tie_high_iterm connect $tie_net
+  if {[string match "*=tie_hi*" [dict get $group gates]]} {
+    set tie_high [lindex [free_spares $chosen TIEHIx1$suffix] 0]
+    set tie_high_iterm [$tie_high findITerm H]
+    if {[$tie_high_iterm getNet] eq "NULL"} {
+      set tie_net [odb::dbNet_create $block "metal_${chosen}_tie_hi"]
+      $tie_high setDoNotTouch 0
+      $tie_high_iterm connect $tie_net
+    }
+    dict set signals tie_hi [$tie_high_iterm getNet]
   }
-  dict set signals tie_hi [$tie_high_iterm getNet]
 
   # Gates on free spares, in the patch's order
   foreach gate [dict get $group gates] {
