@@ -417,9 +417,8 @@ whole sign-off run.
 The plan of the spare base and the metal revision (the specification,
 section 20) was reviewed from the requirements, the plan and the change
 request alone, with G1's routed layout and the kit's libraries for figures.
-The review's ten findings are listed below. S1 is the base's layout, M1 the
-metal revision's, and the trial runs of the metal step are named in the
-metal revision's record.
+The review's ten findings are listed below. S2 is the base's layout, MR3 the
+metal revision's, and the trial runs are named in the two layouts' records.
 
 .. list-table::
    :header-rows: 1
@@ -439,10 +438,10 @@ metal revision's record.
      - High
      - A net that only gains a pin keeps its wiring, and only nets that lose
        a pin are routed again. Three further ways to hold the upper layers
-       were tried. On M1, two nets (``nz_data[49]`` and ``nz_data[177]``
+       were tried. On MR3, two nets (``nz_data[49]`` and ``nz_data[177]``
        inputs) still gain wiring on V5 to M7, so the mask target stands
        open, as listed in the README.
-     - M1's mask list (``make metal-masks``), ``make metal-mask-check``
+     - MR3's mask list (``make metal-masks``), ``make metal-mask-check``
        (a listed miss), sign-off's frozen layers check
    * - 37
      - The bank and lane registers sit behind eight clock gates, so a spare
@@ -453,8 +452,8 @@ metal revision's record.
      - Each cluster's flop takes the clock net, gate included, that most of
        its nearest registers share. The floorplan check holds it to a clock
        that at least a quarter of them share.
-     - ``make spares-floorplan-check`` on S1 (passes; 28 misses on the
-       trial layout with every flop ungated)
+     - ``make spares-floorplan-check`` on S2 (passes; 28 misses on the
+       trial layout S0 with every flop ungated)
    * - 38
      - A port maps to three to five nets of the same function through its
        hold buffers, and the reset synchronizer's output is active low. A
@@ -464,7 +463,7 @@ metal revision's record.
      - Each anchor takes the nets of its function that the endpoint's old
        next-state logic reads, which keeps the old path's buffers and the
        active-high reset copy of the old gate.
-     - M1's anchor list, sign-off hold at FF on M1
+     - MR3's anchor list, sign-off hold at FF on MR3
    * - 39
      - The plan said hold at FF grows on the new flag path. The four LVT
        gates are faster than the old RVT set term, so hold shrinks, to
@@ -472,14 +471,14 @@ metal revision's record.
      - Low
      - The plan states the smaller hold margin, and the record gives the
        new paths' hold at FF before and after.
-     - ``make metal-paths`` on S1 and M1
+     - ``make metal-paths`` on S2 and MR3
    * - 40
      - The flag patch touches 10 nets of the base, not 7, and two of those
        left out carry M6 and M7 wiring.
      - Low
      - The plan recounts, 20 changed nets for the flag and 12 for
        REVISION, within the written estimate of 80.
-     - M1's changed-net list, goal on nets_rerouted
+     - MR3's changed-net list, goal on nets_rerouted
    * - 41
      - The ring has one cluster, and REVISION takes part of it. A later
        revision can set only two or three more bits before a neighbouring
@@ -502,14 +501,14 @@ metal revision's record.
      - Spare flops take links under a cap that keeps the core chains within
        one flop, and the chain report is written again with them.
      - ``make spares-floorplan-check`` (chains of 358 and 359 flops),
-       scan shift on S1 and M1
+       scan shift on S2 and MR3
    * - 44
      - The 36 spare flops are registers that the RTL lacks, and the plan
        named no constraint for them in the equivalence checks.
      - Low
      - With ``scan_en`` at 0 each holds 0 and drives only a scan input, so
        the checks see no output that depends on them. The plan says so.
-     - Sign-off equiv and rtl on S1, hand-off netlist equivalence
+     - Sign-off equiv and rtl on S2, hand-off netlist equivalence
    * - 45
      - A REVISION leg qualified by the ring reset pin rather than its
        synchronized copy would answer for two or three ring cycles after

@@ -54,7 +54,9 @@ netlist was proved equal to the patched RTL with ``scan_en`` held at 0,
 and its view checks passed 68 of 68.
 
 Release 1.2 is a 1 GHz grade of release 1.1's function with a layout of its
-own, described in section 11. The releases and their views are listed below.
+own, described in section 11. Release 1.3 is that function laid out again
+with spare cells, and a metal revision of it, described in section 12. The
+releases and their views are listed below.
 
 =======  ====================================  ========  ======================  ===============
 Release  Function                              ``clk``   Views built by          Kept views
@@ -62,6 +64,8 @@ Release  Function                              ``clk``   Views built by         
 1.0      Frozen RTL                            1,176 ps  ``make views``          ``views/``
 1.1      1.0 with the beat error flag (ECO)    1,176 ps  ``make eco-views``      ``views_eco/``
 1.2      1.1, laid out anew                    1,000 ps  ``make grade-views``    ``views_1ghz/``
+1.3      1.2 with spare cells (base)           1,000 ps  ``make spares-views``   ``views_spares/``
+1.3      Base with metal revision 1            1,000 ps  ``make metal-views``    ``views_metal/``
 =======  ====================================  ========  ======================  ===============
 
 
@@ -464,3 +468,74 @@ Register files in that power      53.7 mW       60.2 mW
 Static drop, VDD                  1.73%         1.98%
 Static drop, VSS                  2.06%         2.32%
 ================================  ============  ============
+
+
+12 Release 1.3: spare base and metal revision 1
+===============================================
+
+Release 1.3 has two layouts of release 1.2's function at 1,000 ps. The base
+holds 36 clusters of spare cells, so that a later change can be made in
+metal alone. Metal revision 1 is the base with two changes made from its
+spares: the rule of ``BEAT_ERROR`` and the register ``REVISION`` (the
+interface, Beats that break the entry rules and Register map). Both keep
+release 1.1's outline, pin positions and pin order, checked by each one's
+sign-off against release 1.1's routed DEF, and the revision's abstract is
+equal to the base's byte for byte.
+
+12.1 Base
+---------
+
+The base's figures against release 1.2's are given below, from the sign-off
+runs of the base's layout S2 and of G1. Its views are in ``views_spares/``
+and were checked as in section 1 (68 of 68).
+
+==========================================  ======================  ======================
+Figure                                      Release 1.2 (G1)        1.3 base (S2)
+==========================================  ======================  ======================
+Standard cells                              37,067                  37,722, 576 spares
+Cell area                                   5,408 um2               5,512 um2
+Setup slack at SS, sign-off                 +38.2 ps                +107.6 ps
+Hold slack at FF, sign-off                  +13.3 ps                +13.6 ps
+Power at TT on the workload                 81.0 mW                 81.4 mW
+Scan chains, core and ring                  356 or 357, and 116     358 or 359, and 117
+==========================================  ======================  ======================
+
+The spare cells are placed, powered and tied. Each cluster's gates have
+their inputs on the cluster's tie-low cell and their outputs unconnected,
+and its scan flop is in a chain with its data input tied low. The chains
+are therefore longer than release 1.2's, and the chip's test program must
+take the base's chain report (``scan_chains.txt`` of the base's results),
+not release 1.2's. The chains still invert at every flop.
+
+12.2 Metal revision 1
+---------------------
+
+The chip sees two changes. ``STATUS[19]`` is set by a taken beat with a
+valid entry above its lowest end-of-block entry and by nothing else, so the
+fabric's padding of a column block's last beat no longer sets it.
+``REVISION`` at ring address 0x03 reads 0x00000001, where the base and
+every earlier release read 0. Everything else reads and behaves as in the
+base.
+
+The pins, outline, abstract, pin file and arc table are equal to the
+base's. The timing models and stand-alone SDCs are rebuilt from the
+revision's layout (``views_metal/``) and differ from the base's by the
+revision's new paths and by the reference register, which moves each port
+delay by less than 0.4 ps. The port figures that differ are given below,
+from the view checks of both layouts.
+
+==========================================  ======================  ======================
+Figure                                      1.3 base (S2)           Metal revision (MR3)
+==========================================  ======================  ======================
+Worst fabric hold slack at SS               78.7 ps (x_data[30])    55.8 ps (nz_valid)
+Worst fabric hold slack at FF               30.6 ps (x_data[33])    26.8 ps (nz_valid)
+Worst fabric setup slack at SS              135.9 ps (nz_data[114]) 134.7 ps (x_ready)
+Worst ring setup slack at SS                1,676.1 ps              1,647.3 ps
+==========================================  ======================  ======================
+
+The revision changes no cell and no fill. Its masks differ from the base's
+on M2 to M7 and V1 to V6 (the revision's record), so the chip team remakes
+those twelve masks. M1, V0, the cell layers, V7 to V9, M8 and M9 are the
+base's. The target of remaking only M1 to M5 and V1 to V4 was missed,
+because two of the fabric's input nets that the new flag logic reads gain
+wiring on M6 and M7 when the router adds their branches.

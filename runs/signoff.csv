@@ -50,3 +50,37 @@ spmv_engine_eco,synth_cells,30355
 spmv_engine_eco,throughput_margin,0.752
 spmv_engine_eco,timed_endpoints,25479
 spmv_engine_eco,wire_length_um,209431
+spmv_engine_metal,bench_latency_cycles,12
+spmv_engine_metal,bench_products_per_cycle,3.356
+spmv_engine_metal,bench_queue_depth,8
+spmv_engine_metal,cell_area_um2,5511.6
+spmv_engine_metal,core_area_um2,12623.4
+spmv_engine_metal,die_area_um2,13669.6
+spmv_engine_metal,excepted_endpoints,216
+spmv_engine_metal,exceptions,12
+spmv_engine_metal,hold_slack_ns,0.013572
+spmv_engine_metal,max_delays_ns,1
+spmv_engine_metal,period_ns,1
+spmv_engine_metal,power_mw,81.4456
+spmv_engine_metal,setup_slack_ns,0.107579
+spmv_engine_metal,synth_cells,32834
+spmv_engine_metal,throughput_margin,0.756
+spmv_engine_metal,timed_endpoints,25551
+spmv_engine_metal,wire_length_um,224695
+spmv_engine_spares,bench_latency_cycles,12
+spmv_engine_spares,bench_products_per_cycle,3.356
+spmv_engine_spares,bench_queue_depth,8
+spmv_engine_spares,cell_area_um2,5511.6
+spmv_engine_spares,core_area_um2,12623.4
+spmv_engine_spares,die_area_um2,13669.6
+spmv_engine_spares,excepted_endpoints,216
+spmv_engine_spares,exceptions,12
+spmv_engine_spares,hold_slack_ns,0.013566
+spmv_engine_spares,max_delays_ns,1
+spmv_engine_spares,period_ns,1
+spmv_engine_spares,power_mw,81.4442
+spmv_engine_spares,setup_slack_ns,0.107581
+spmv_engine_spares,synth_cells,32712
+spmv_engine_spares,throughput_margin,0.756
+spmv_engine_spares,timed_endpoints,25551
+spmv_engine_spares,wire_length_um,224525

@@ -148,7 +148,7 @@ signoff-metal: metal-layout metal-views metal-def metal-checks spares-def
 	signoff run $(METAL_CFG) $(filter-out --release,$(SIGNOFF_FLAGS))
 
 # The revision's picture with its changed nets drawn as routed
-METAL_RUN ?= M2
+METAL_RUN ?= MR3
 
 .PHONY: metal-unit-image
 metal-unit-image: metal-def

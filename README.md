@@ -9,7 +9,10 @@ that accumulate 1,024-row partial sums in SRAM, and drains finished rows four
 a cycle. A register ring on its own 200 MHz clock sets the column-block count
 and reads status. Eight `fakeregfile_128x64` macros hold the x windows and the
 partial sums. Release 1.2 is a second speed grade of the same function at
-1 GHz (1,000 ps at SS), laid out anew in the same outline and pins.
+1 GHz (1,000 ps at SS), laid out anew in the same outline and pins. Release
+1.3 lays the 1 GHz grade out again with spare cells (the 1.3 base) and makes
+metal revision 1 from those spares: a new rule for the beat error flag and a
+`REVISION` register.
 
 ![Placed cells by unit](doc/floorplan.png)
 
@@ -18,7 +21,10 @@ and lanes in the west half, the sum memories and banks in the east half, the
 crossbar between them, fabric pins on the south edge and ring, scan, clock
 and reset pins on the north edge. `doc/layout.png` shows the routed wires of
 the same layout. `doc/floorplan_1ghz.png` and `doc/layout_1ghz.png` show
-the 1 GHz grade's layout G1 in the same way.
+the 1 GHz grade's layout G1 in the same way, `doc/floorplan_spares.png` the
+1.3 base's layout S2 with its 36 spare clusters framed, and
+`doc/floorplan_metal.png` metal revision 1's layout MR3 with the 32 nets that
+it changed drawn as routed.
 
 ## Releases
 
@@ -45,11 +51,24 @@ releases. The release run R7 did this once from a fresh clone of commit
 configurations gave SIGNOFF PASS at the release bars with nothing open. The
 grade's routed DEF came out byte for byte as in its working run G1, and
 release 1.0's and 1.1's figures equal those of R1 and R3. Release 1.2 is
-signed off. Commits after 6a7c5f4 change only the records, the README and
-the CI script.
+signed off.
+
+Release 1.3 (`runs/spares.rst`, `runs/metal.rst`, the specification,
+section 20) has two layouts. The 1.3 base, `signoff/spmv_engine_spares.toml`,
+is release 1.2's function laid out again in release 1.1's outline and pins
+with 36 clusters of 16 spare cells, placed from the registers' positions
+after global placement. Metal revision 1, `signoff/spmv_engine_metal.toml`,
+is the base with the change of the interface (`STATUS[19]` set only by a
+valid entry above the lowest end-of-block entry, and `REVISION` at ring
+address 0x03 reading 1) made from 12 of the base's spares by a scripted step
+on its routed database, with no cell added, removed, resized or moved.
+The base gave SIGNOFF PASS in its working run SO9. The revision's masks
+above M5 and one count of sign-off's stand open (below), so its
+configuration runs without the release bars. The release run of release 1.3
+is recorded in `runs/release.rst`.
 
 | Release | Commit | Configuration | Run | Verdict |
-|---|---|---|---|---|
+|---|---|---|---|---|---|---|
 | 1.0 | 1861785 | `signoff/spmv_engine.toml` | R1 (`runs/release.rst`) | SIGNOFF PASS at the release bars, 30 checks passed, 68 of 68 view checks |
 | 1.1 | dbc54b1 | `signoff/spmv_engine.toml` and `signoff/spmv_engine_eco.toml` | R3 (`runs/release.rst`, `runs/eco.rst`) | SIGNOFF PASS at the release bars for both, 30 and 31 checks passed, 68 of 68 view checks for each |
 | 1.2 | 6a7c5f4 | `signoff/spmv_engine.toml`, `signoff/spmv_engine_eco.toml` and `signoff/spmv_engine_1ghz.toml` | R7 (`runs/release.rst`, `runs/grade.rst`) | SIGNOFF PASS at the release bars for all three, 30, 31 and 31 checks passed, 68 of 68 view checks for each |
@@ -70,29 +89,30 @@ outline and pins, and the power goal. The depth-3 throughput comes from
 `make bench-depth3`, `make eco-bench-depth3` and `make grade-bench-depth3`.
 Run names are those of `runs/README.rst`.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (1 GHz) | Source | State |
-|---|---|---|---|---|---|---|
-| Core clock, setup at SS | 1,176 ps (1.0, 1.1), 1,000 ps (1.2), 35 ps uncertainty | +54.3 ps | +54.3 ps | +38.2 ps | sign-off | met |
-| Hold at FF | 8 ps uncertainty | +11.6 ps | +11.6 ps | +13.3 ps | sign-off | met |
-| Ring clock | 5 ns, asynchronous, 150 ps uncertainty | met | met | met | sign-off | met |
-| Shift mode at 100 MHz | 10 ns | +916.3 ps | +919.2 ps | +773.8 ps | sign-off | met |
-| Port budgets and port-register skew | 470 ps fabric, 2.5 ns ring | met, skew 21.2 ps | met, skew 21.2 ps | met, skew 35.2 ps | sign-off | met |
-| Static IR drop per rail | 3% | VDD 1.73%, VSS 2.06% | VDD 1.73%, VSS 2.06% | VDD 1.98%, VSS 2.32% | sign-off | met |
-| Power on the workload at TT | 87.0 mW (1.2) | 70.8 mW | 70.8 mW | 81.0 mW | sign-off | met |
-| SLVT share | at most 32% | 0% | 0% | 0.5% | own check | met |
-| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | sign-off | met |
-| Outline | about 2:1, 53% start; die 13,300 to 13,700 um2; 1.2 keeps 1.1's outline and pins | 162.27 x 84.24 um, 13,670 um2, 59.5% final | the same, 59.5% final | the same, pins and pin order unchanged, 61.1% final | sign-off | met |
-| Latency, beat to partial-sum write | at most 13 cycles | 12 | 12 | 12 | bench `test=latency` | met |
-| Throughput at depth 8 (6 or more) | 2.6 products a cycle | 3.352 | 3.352 | 3.356 | bench `test=workload` | met |
-| Throughput at depth 3 | 2.2 products a cycle | 2.499 | 2.499 | 2.502 | depth-3 runs | met |
-| Stage balance, post-route at SS | 12% of the period (141 ps, 120 ps) | 65.1 ps | 65.1 ps | 53.3 ps | own check | met |
-| Register files clocked in the registers' window | SS and FF | 224 to 243 ps in 220 to 250 ps at SS, 133 to 140 in 124 to 147 ps at FF | the same | 226 to 257 ps in 225 to 266 ps at SS, 134 to 143 in 125 to 149 ps at FF | own check | met |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off | met |
-| Coverage | 90% lines and branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | sign-off | met |
-| Placed cells | about 36,000 planned, at most 72,000 | 34,696 | 34,718 | 37,067 | sign-off | met |
-| ECO cells added, moved, nets rerouted | goals 26, 0 and 150 at most | | 24, 0 and 74 | | sign-off | met |
-| Hand-off views | load as the chip loads them | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | `make views`, `make eco-views`, `make grade-views` | met |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed (R7) | sign-off | met |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (1 GHz) | 1.3 base | 1.3 metal revision 1 | Source | State |
+|---|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS | 1,176 ps (1.0, 1.1), 1,000 ps (1.2), 35 ps uncertainty | +54.3 ps | +54.3 ps | +38.2 ps | +107.6 ps | +107.6 ps | sign-off | met |
+| Hold at FF | 8 ps uncertainty | +11.6 ps | +11.6 ps | +13.3 ps | +13.6 ps | +13.6 ps | sign-off | met |
+| Ring clock | 5 ns, asynchronous, 150 ps uncertainty | met | met | met | met | met | sign-off | met |
+| Shift mode at 100 MHz | 10 ns | +916.3 ps | +919.2 ps | +773.8 ps | +775.4 ps | +775.4 ps | sign-off | met |
+| Port budgets and port-register skew | 470 ps fabric, 2.5 ns ring | met, skew 21.2 ps | met, skew 21.2 ps | met, skew 35.2 ps | met, skew 22.8 ps | met, skew 22.8 ps | sign-off | met |
+| Static IR drop per rail | 3% | VDD 1.73%, VSS 2.06% | VDD 1.73%, VSS 2.06% | VDD 1.98%, VSS 2.32% | VDD 1.98%, VSS 2.33% | VDD 1.98%, VSS 2.33% | sign-off | met |
+| Power on the workload at TT | 87.0 mW (1.2) | 70.8 mW | 70.8 mW | 81.0 mW | 81.4 mW | 81.4 mW | sign-off | met |
+| SLVT share | at most 32% | 0% | 0% | 0.5% | 1.8% | 1.8% | own check | met |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | sign-off | met |
+| Masks of the metal revision | M1 to M5 and V1 to V4 | | | | | M2 to M7 and V1 to V6 | `make metal-masks`, sign-off frozen layers | open: V5, M6, V6 and M7 on two nets |
+| Outline | about 2:1, 53% start; die 13,300 to 13,700 um2; 1.2 keeps 1.1's outline and pins | 162.27 x 84.24 um, 13,670 um2, 59.5% final | the same, 59.5% final | the same, pins and pin order unchanged, 61.1% final | the same, pins and pin order unchanged, 62.0% final | the base's, LEF equal to the base's | sign-off | met |
+| Latency, beat to partial-sum write | at most 13 cycles | 12 | 12 | 12 | 12 | 12 | bench `test=latency` | met |
+| Throughput at depth 8 (6 or more) | 2.6 products a cycle | 3.352 | 3.352 | 3.356 | 3.356 | 3.356 | bench `test=workload` | met |
+| Throughput at depth 3 | 2.2 products a cycle | 2.499 | 2.499 | 2.502 | 2.502 | 2.502 | depth-3 runs | met |
+| Stage balance, post-route at SS | 12% of the period (141 ps, 120 ps) | 65.1 ps | 65.1 ps | 53.3 ps | 13.8 ps | 13.8 ps | own check | met |
+| Register files clocked in the registers' window | SS and FF | 224 to 243 ps in 220 to 250 ps at SS, 133 to 140 in 124 to 147 ps at FF | the same | 226 to 257 ps in 225 to 266 ps at SS, 134 to 143 in 125 to 149 ps at FF | 220 to 242 ps in 219 to 253 ps at SS, 128 to 142 in 123 to 143 ps at FF | the same | own check | met |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off | met |
+| Coverage | 90% lines and branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.6% of branches | sign-off | met |
+| Placed cells | about 36,000 planned, at most 72,000 | 34,696 | 34,718 | 37,067 | 37,722, 576 of them spares | 37,722, 12 spares in use | sign-off | met |
+| ECO cells added, moved, nets rerouted | goals 26, 0 and 150 at most (1.1); 0 added, removed, resized or moved and 80 rerouted (1.3 revision) | | 24, 0 and 74 | | | none added, removed, resized or moved by the step (sign-off counts 1 added, the tie-high spare first connected); 32 nets rerouted | sign-off, the step's own compare | met, 1.3's cells_added listed as a tool row |
+| Hand-off views | load as the chip loads them | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | `make views`, `make eco-views`, `make grade-views`, `make spares-views`, `make metal-views` | met |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed (R7) | SIGNOFF PASS, 30 checks passed (SO9) | see the release record | sign-off | met for the base, open rows for the revision |
 
 The IR-drop and power figures rest on the register files' typical-only
 model, so they are estimates. Power on the workload is 70.8 mW at the
@@ -108,6 +128,32 @@ and adders than synthesis gives, and is now about 36,000
 through the patches in `eco/`.
 
 ## Closed and open
+
+Closed in release 1.3:
+
+- The plan came first (the specification, section 20), and a review of it
+  from the requirements, the plan and the change request alone gave ten
+  findings, rows 36 to 45 of the design review, which amended it.
+- The 1.3 base holds 36 clusters of 16 spare cells (two NAND2, two NOR2,
+  AND2, OR2, NAND3, NOR3, AO22, AOI21, OAI21, INV, BUF, a scan flop and two
+  tie cells), every register within 15.7 um of a cluster. Each spare flop
+  is on the clock, gate included, of the registers near it and in a scan
+  chain that stays within one flop of the others. The floorplan check holds
+  the layout to the plan and was seen to fail on planted faults and on the
+  trial layout S0. The base signs off (SO9, 30 checks passed) with +107.6 ps
+  of setup, +13.6 ps of hold and 81.4 mW. Bank 0's register file was
+  clocked 2.2 ps after the registers' window on S1 and is inside it on S2
+  through the SLVT twin of its own clock buffer, swapped on the routed
+  layout.
+- Metal revision 1 is made by `make metal-layout` on the base's routed
+  database from 12 spares (8 for the flag, 4 and a tie-high for
+  `REVISION`), with no cell added, removed, resized or moved and 32 nets
+  rerouted against a written estimate of 80. Its anchors are found by
+  function, the patch is simulated against the patched RTL's synthesis
+  before the layout, and sign-off's equivalence and the equivalence
+  checker prove it. Its bench fails on release 1.1's RTL with 888 errors
+  and passes on the revision's. Its abstract equals the base's, and its
+  views pass 68 of 68 checks.
 
 Closed in release 1.2:
 
@@ -152,6 +198,30 @@ second bench, one shared constraint file for both modes, and hand-off views
 checked as the chip team loads them (`runs/closure.rst`).
 
 Open or resting on less than a full check:
+
+- Metal revision 1 remakes M2 to M7 and V1 to V6, not M1 to M5 and V1 to V4
+  alone. Two input nets of the fabric (`nz_data[49]` and `nz_data[177]`
+  after their buffers) gain new V5 and M6 shapes, and one loses a V6 via
+  and M7 wire, when the router adds the flag's branches. Three ways of
+  routing were tried (`runs/metal.rst`, section 3). Sign-off's frozen
+  layers check fails on V5, M6, V6 and M7, which stand in
+  `signoff/pending`, so the revision's configuration runs without
+  `--release` and is SIGNOFF OPEN on its listed rows alone.
+- Sign-off counts one cell added in metal revision 1 where none was: the
+  tie-high spare of the ring's cluster, which had no net in the base and
+  carries `REVISION`'s bit 0 in the revision. The two DEF files hold the same
+  79,499 components with the same masters and places, and the metal step's
+  own compare of every cell stands in. The row in `signoff/pending` starts
+  with 'tool:'.
+- One spare flop was pushed by the chains' cap to a link 98 um away, a long
+  scan wire across the die that meets timing in both modes.
+- The base's routed setup slack is 70 ps above G1's on the same netlist,
+  from the later steps taking other paths on a placement that differs by
+  the spare cells. It brought more LVT and SLVT cells (8.1% and 1.8%) and
+  60% to 100% more logic leakage, under 0.05 mW.
+- Mutant draws at seeds other than the default's, run on the revision's
+  RTL, caught 23 to 29 of 30; the survivors sit in release 1.0's logic and
+  have no new test (`runs/metal_function.rst`).
 
 - The sign-off RTL check of release 1.2 proves 5,498 of its 5,831
   registers' next states and rests 333 of 18,842 compare points on 64 random
@@ -223,18 +293,23 @@ tools named in `tools/README.rst`, which also says which tool runs each
 step.
 
 | Command | Result |
-|---|---|
+|---|---|---|---|
 | `make synth` | Synthesized netlist, `build/synth/spmv_engine.v` |
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | Layout stages under `build/flow`, a database saved after each |
 | `make checks` | The project's own checks (reset X check, scan shift, stage balance, SLVT share, clock report, memory clocks, reset release) |
 | `make views` | Hand-off views under `build/views` and their checks: GDS, LEF, timing models and stand-alone SDCs for both modes at SS and FF, netlist, SPEF, pin order |
-| `make signoff` | Release 1.0 to GDS, its views, own checks and `signoff run signoff/spmv_engine.toml`, then the ECO, its views, own checks and `signoff run signoff/spmv_engine_eco.toml`, then the 1 GHz grade with `signoff/spmv_engine_1ghz.toml` (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | Release 1.0 to GDS, its views, own checks and `signoff run signoff/spmv_engine.toml`, then the ECO, its views, own checks and `signoff run signoff/spmv_engine_eco.toml`, then the 1 GHz grade with `signoff/spmv_engine_1ghz.toml`, the 1.3 base with `signoff/spmv_engine_spares.toml` and metal revision 1 with `signoff/spmv_engine_metal.toml` (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make eco-sources`, `make eco-synth` | The patched copy of the sources under `build/eco/src`, and its synthesis |
 | `make eco-layout`, `make eco-views`, `make eco-checks` | The ECO on release 1.0's routed database, its hand-off views and own checks |
 | `make eco-paths`, `make eco-bench-depth3` | Slack through the ECO's registers, and throughput at queue depth 3 on the patched sources |
 | `make grade-finish`, `make grade-views`, `make grade-checks` | The 1 GHz grade: synthesis at 1,000 ps and layout under `build/grade`, its hand-off views and own checks (with `make grade-period-search`) |
 | `make grade-stage-triage STAGE=...`, `make grade-triage`, `make grade-leakage`, `make grade-bench-depth3` | The grade's slack by unit and class at a saved stage or routed, leakage at SS and FF, and throughput at queue depth 3 |
 | `make grade-unit-image`, `make grade-layout-image` | The grade's pictures, `doc/floorplan_1ghz.png` (with the threshold mix by unit) and `doc/layout_1ghz.png` |
+| `make spares-finish`, `make spares-views`, `make spares-checks`, `make spares-floorplan-check` | The 1.3 base: layout with spare clusters under `build/spares`, its views and own checks, and the spare plan's check |
+| `make spares-triage`, `make spares-leakage`, `make spares-unit-image` | The base's slack by unit and class, leakage at SS and FF, and `doc/floorplan_spares.png` |
+| `make metal-sources`, `make metal-bench`, `make metal-bench-base`, `make metal-synth` | The revision's patched sources under `build/metal`, its bench, the bench on release 1.1's RTL (which must fail), and its synthesis |
+| `make metal-layout`, `make metal-views`, `make metal-checks` | Metal revision 1 on the base's routed database, its views and own checks |
+| `make metal-masks`, `make metal-mask-check`, `make metal-paths`, `make metal-unit-image` | The GDS layers that differ from the base's, the same held to M1 to M5 and V1 to V4, timing through every changed net on both layouts, and `doc/floorplan_metal.png` |
 | `make timing-triage` | Endpoints by unit and path class, setup at SS and hold at FF in both modes |
 | `make unit-image` | `doc/floorplan.png` from the routed DEF |
 | `make model` | The ordering proofs (needs the `rumur` package) |
