@@ -61,7 +61,16 @@ $(METAL_ANCHORS): $(METAL_SYNTH_DIR)/$(TOP).v $(SPARES_RESULTS)/6_final.v eco/me
 	$(call publish,$@.new,$@)
 
 $(METAL_LAYOUT_HOME)/inputs.sha: $(METAL_ANCHORS) FORCE
-	$(call stamp,$(METAL_ANCHORS) eco/metal/patch.txt $(METAL_START_FILES) eco/metal/layout.tcl spares/config.mk grade/config.mk flow/config.mk constraints/flow_1ghz.sdc constraints/flow.sdc constraints/common.sdc,$(LAYOUT_DONT_USE) $(GRADE_PERIOD_PS))
+	$(call stamp,$(METAL_ANCHORS) eco/metal/patch.txt $(METAL_START_FILES) eco/metal/layout.tcl eco/metal/route.tcl eco/metal/splice.tcl spares/config.mk grade/config.mk flow/config.mk constraints/flow_1ghz.sdc constraints/flow.sdc constraints/common.sdc,$(LAYOUT_DONT_USE) $(GRADE_PERIOD_PS))
+
+# Files that the three metal steps hand on: the edits write the changed
+# nets and the base's cells, the routing step the changed nets' wiring
+METAL_STEP_FILES = METAL_REPORT=$(abspath $(METAL_LAYOUT_HOME)/metal_report.txt) \
+  METAL_NETS=$(abspath $(METAL_LAYOUT_HOME)/changed_nets.txt) \
+  METAL_CELLS=$(abspath $(METAL_LAYOUT_HOME)/base_cells.txt) \
+  METAL_SPLICE=$(abspath $(METAL_LAYOUT_HOME)/splice.tcl) \
+  METAL_ROUTE_DRC=$(abspath $(METAL_LAYOUT_HOME)/route_drc.rpt) \
+  METAL_FINAL_DRC=$(abspath $(METAL_LAYOUT_HOME)/final_drc.rpt)
 
 # The patch, the stock final report (extraction and the routed netlist) and
 # the GDS. The chains are the base's.
@@ -73,7 +82,11 @@ $(METAL_RESULTS)/6_final.odb: $(METAL_LAYOUT_HOME)/inputs.sha
 	cp $(SPARES_RESULTS)/scan_chains.txt $(METAL_RESULTS)/scan_chains.txt
 	$(METAL_FLOW) run RUN_SCRIPT=$(abspath eco/metal/layout.tcl) RUN_LOG_NAME_STEM=6_0_metal \
 	  METAL_PATCH=$(abspath eco/metal/patch.txt) METAL_ANCHORS=$(abspath $(METAL_ANCHORS)) \
-	  METAL_REPORT=$(abspath $(METAL_LAYOUT_HOME)/metal_report.txt)
+	  $(METAL_STEP_FILES)
+	$(METAL_FLOW) run RUN_SCRIPT=$(abspath eco/metal/route.tcl) RUN_LOG_NAME_STEM=6_0_metal_route \
+	  $(METAL_STEP_FILES)
+	$(METAL_FLOW) run RUN_SCRIPT=$(abspath eco/metal/splice.tcl) RUN_LOG_NAME_STEM=6_0_metal_splice \
+	  $(METAL_STEP_FILES)
 	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
 	$(METAL_FLOW) do-6_report
 	$(METAL_FLOW) do-gds
@@ -108,7 +121,7 @@ metal-update-views:
 	@mkdir -p views_metal
 	cp $(addprefix $(METAL_VIEWS_DIR)/,$(VIEWS_KEPT)) views_metal/
 
-metal-checks: metal-layout metal-sources metal-paths metal-masks
+metal-checks: metal-layout metal-sources metal-paths metal-masks metal-mask-check
 	$(MAKE) --no-print-directory checks CHECK_RESULTS=$(METAL_RESULTS) CHECKS_HOME=$(METAL_CHECKS_HOME) \
 	  XCHECK_RTL_LIST=$(METAL_HOME)/src/tb/xcheck_rtl.f $(GRADE_VARIABLES)
 

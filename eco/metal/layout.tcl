@@ -164,9 +164,8 @@ proc free_spares {cluster master} {
 # Edits
 # ----------------------------------------------------------------------------
 
-# Nets that lose a pin are routed again. A net of the base that only gains
-# a pin keeps its wiring, and the router adds the branch to the new pin, so
-# that its wires above M5 stay as they are.
+# Every net whose pins change is recorded; the nets that lose a pin are
+# told apart in the report.
 set touched {}
 set lost {}
 proc touch {net} {
@@ -187,16 +186,12 @@ proc rewire {iterm net} {
   }
   $iterm connect $net
   touch $net
+  dict lappend ::new_pins $net [list [$iterm getInst] [[$iterm getMTerm] getName]]
 }
+set new_pins [dict create]
 
 set suffix _ASAP7_75t_L
 set used_spares {}
-
-# Wires above M5 elsewhere make the detailed router take every such net
-# anew if its top layer is M5, so the global route of the changed nets
-# alone is held to M5
-set_routing_layers -signal M2-M5
-global_route -start_incremental
 
 foreach group $groups {
   set target [find_register [dict get $group near]]
@@ -297,52 +292,48 @@ foreach group $groups {
 }
 
 # ----------------------------------------------------------------------------
-# Routing of the changed nets, M5 at most
+# The changed nets, for the routing step
 # ----------------------------------------------------------------------------
 
+# A net that loses a pin, or is new, is routed anew under M5 by the routing
+# step. A net of the base that only gains pins keeps its wiring, and the
+# routing step adds a branch from that wiring to each new pin. Every other
+# net is held as it is.
 note "nets with changed pins: [llength $touched]"
+set net_list [open $::env(METAL_NETS) w]
 foreach net $touched {
   set wire [$net getWire]
-  if {[lsearch -exact $lost $net] >= 0 && $wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    note "  [plain [$net getName]]: lost a pin, routed again"
+  if {[lsearch -exact $lost $net] >= 0} {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set kind lost
+    note "  [plain [$net getName]]: lost a pin, routed anew"
   } elseif {$wire ne "NULL"} {
-    note "  [plain [$net getName]]: gained a pin, wiring kept"
+    set kind gained
+    note "  [plain [$net getName]]: gained [llength [dict get $new_pins $net]] pin(s), wiring kept, branch added"
   } else {
+    set kind new
     note "  [plain [$net getName]]: new"
   }
-}
-
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-
-# ----------------------------------------------------------------------------
-# Base layers unchanged
-# ----------------------------------------------------------------------------
-
-set end_cells [cell_record]
-set differ 0
-dict for {name entry} $start_cells {
-  if {![dict exists $end_cells $name]} {
-    note "removed $name"
-    incr differ
-  } elseif {[dict get $end_cells $name] ne $entry} {
-    note "changed $name: $entry to [dict get $end_cells $name]"
-    incr differ
+  set pins {}
+  if {$kind eq "gained"} {
+    foreach pin [dict get $new_pins $net] {
+      lappend pins [list [[lindex $pin 0] getName] [lindex $pin 1]]
+    }
   }
+  puts $net_list [list [$net getName] $kind $pins]
 }
-dict for {name entry} $end_cells {
-  if {![dict exists $start_cells $name]} {
-    note "added $name"
-    incr differ
-  }
-}
-note "cells added, removed, moved or resized: $differ"
-if {$differ > 0} {
-  utl::error FLW 965 "$differ cells of the base changed"
-}
+close $net_list
 note "spares used: [llength $used_spares]"
 close $report
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# The base's cells as they stood, for the check after the splice
+set record [open $::env(METAL_CELLS) w]
+dict for {name entry} $start_cells {
+  puts $record [list $name {*}$entry]
+}
+close $record
+
+orfs_write_db $::env(RESULTS_DIR)/metal_patched.odb
+write_def $::env(RESULTS_DIR)/metal_patched.def
