@@ -417,7 +417,7 @@ whole sign-off run.
 The plan of the spare base and the metal revision (the specification,
 section 20) was reviewed from the requirements, the plan and the change
 request alone, with G1's routed layout and the kit's libraries for figures.
-The review's ten findings are listed below. S2 is the base's layout, MR3 the
+The review's ten findings are listed below. S2 is the base's layout, MR4 the
 metal revision's, and the trial runs are named in the two layouts' records.
 
 .. list-table::
@@ -437,12 +437,14 @@ metal revision's, and the trial runs are named in the two layouts' records.
        changes the V5, M6, V6 and M7 masks.
      - High
      - A net that only gains a pin keeps its wiring, and only nets that lose
-       a pin are routed again. Three further ways to hold the upper layers
-       were tried. On MR3, two nets (``nz_data[49]`` and ``nz_data[177]``
-       inputs) still gain wiring on V5 to M7, so the mask target stands
-       open, as listed in the README.
-     - MR3's mask list (``make metal-masks``), ``make metal-mask-check``
-       (a listed miss), sign-off's frozen layers check
+       a pin are routed again. In the base's own routing session this still
+       left two nets (``nz_data[49]`` and ``nz_data[177]`` inputs) with new
+       wiring on V5 to M7 (MR3). The step now routes in a session of its
+       own, where every unchanged net is special wiring and a gained net's
+       kept wiring is a pin that its new branch joins, so MR4 changes only
+       M2 to M5 and V1 to V4.
+     - MR4's mask list (``make metal-masks``), ``make metal-mask-check``,
+       sign-off's frozen layers check
    * - 37
      - The bank and lane registers sit behind eight clock gates, so a spare
        flop on the free-running clock could not hold a bank's or lane's
@@ -463,7 +465,7 @@ metal revision's, and the trial runs are named in the two layouts' records.
      - Each anchor takes the nets of its function that the endpoint's old
        next-state logic reads, which keeps the old path's buffers and the
        active-high reset copy of the old gate.
-     - MR3's anchor list, sign-off hold at FF on MR3
+     - MR4's anchor list, sign-off hold at FF on MR4
    * - 39
      - The plan said hold at FF grows on the new flag path. The four LVT
        gates are faster than the old RVT set term, so hold shrinks, to
@@ -471,14 +473,14 @@ metal revision's, and the trial runs are named in the two layouts' records.
      - Low
      - The plan states the smaller hold margin, and the record gives the
        new paths' hold at FF before and after.
-     - ``make metal-paths`` on S2 and MR3
+     - ``make metal-paths`` on S2 and MR4
    * - 40
      - The flag patch touches 10 nets of the base, not 7, and two of those
        left out carry M6 and M7 wiring.
      - Low
      - The plan recounts, 20 changed nets for the flag and 12 for
        REVISION, within the written estimate of 80.
-     - MR3's changed-net list, goal on nets_rerouted
+     - MR4's changed-net list, goal on nets_rerouted
    * - 41
      - The ring has one cluster, and REVISION takes part of it. A later
        revision can set only two or three more bits before a neighbouring
@@ -501,7 +503,7 @@ metal revision's, and the trial runs are named in the two layouts' records.
      - Spare flops take links under a cap that keeps the core chains within
        one flop, and the chain report is written again with them.
      - ``make spares-floorplan-check`` (chains of 358 and 359 flops),
-       scan shift on S2 and MR3
+       scan shift on S2 and MR4
    * - 44
      - The 36 spare flops are registers that the RTL lacks, and the plan
        named no constraint for them in the equivalence checks.

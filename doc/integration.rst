@@ -534,8 +534,6 @@ Worst ring setup slack at SS                1,676.1 ps              1,647.3 ps
 ==========================================  ======================  ======================
 
 The revision changes no cell and no fill. Its masks differ from the base's
-on M2 to M7 and V1 to V6 (the revision's record), so the chip team remakes
-those twelve masks. M1, V0, the cell layers, V7 to V9, M8 and M9 are the
-base's. The target of remaking only M1 to M5 and V1 to V4 was missed,
-because two of the fabric's input nets that the new flag logic reads gain
-wiring on M6 and M7 when the router adds their branches.
+on M2 to M5 and V1 to V4 (the revision's record), so the chip team remakes
+those eight masks. M1, V0, the cell layers, V5 to V9, M6 to M9 and the
+power grid are the base's.

@@ -285,3 +285,49 @@ included the fragment.
        ``python3 scripts/compare_lef_pins.py views_eco/spmv_engine.lef /tmp/bad.lef``
      - ``pin nz_data[0] differs``, ``FAIL: 1 difference(s)``, exit 1; then
        ``outline 162.27 x 84.30 against 162.27 x 84.24``, exit 1
+   * - Floorplan check, spares
+     - The base's placed layout with a cluster's tie-low cell moved, with a
+       spare cell removed, with the largest register-to-cluster distance held
+       to 10 um, and layout S0, whose spare flops were clocked by the core
+       clock alone: ``python3 scripts/check_floorplan.py --spares ...``
+     - A failure for each run (the moved tie, the missing cell, the
+       registers beyond 10 um, and 28 spare flops on the wrong clock), exit 1
+       each
+   * - Patch mapping
+     - ``eco/metal/patch.txt`` with one inverter's input on the wrong anchor,
+       and then the base's own synthesis given as the revision's:
+       ``python3 eco/metal/map_patch.py ...``
+     - The patch differs from the revision's synthesis in random simulation,
+       exit 1; then ``the RTL changes [], the patch ...``, exit 1
+   * - Mask list held to M1 to M5
+     - The base's GDS against layout MR3, whose two input nets climbed to M6
+       and M7: ``make metal-mask-check``
+     - ``compare_gds_layers: FAIL`` on V5, M6, V6 and M7, exit 1
+   * - Metal step, routing layers
+     - The routing step with its highest layer read as M4 in place of M5, on
+       MR4's patched design (a copy of ``eco/metal/route.tcl`` changed in that
+       one line)
+     - ``[ERROR FLW-0974] _09664_ routed on M5``, exit 2
+   * - Metal step, base cells unchanged
+     - MR4's splice with the record of the base's cells changed to give
+       ``_34255_`` an RVT master (in the earlier step, MR3, a planted Vt swap
+       in the layout gave the same error)
+     - ``changed _34255_: INVx2_ASAP7_75t_R ... to INVx2_ASAP7_75t_L``,
+       ``[ERROR FLW-0965] 1 cells of the base changed``, exit 2
+   * - Metal step, wiring of the splice
+     - MR4's wiring script with one branch via (``b37 VIA34`` of ``_05733_``)
+       deleted; the step's own first versions, whose branches met the kept
+       wiring by overlap, gave 64, 24, 13 and 18 faults
+     - 9 faults (dead ends of ``_05733_``), ``[ERROR FLW-0986] 9 wiring
+       faults after the splice``, exit 2
+   * - Metal step, rules after the splice
+     - MR4's wiring script with one branch point of ``_05733_`` moved 36 nm,
+       run through a copy of ``eco/metal/splice.tcl`` without the wiring
+       check ahead of it; the step's own earlier version, which held no cut of
+       the kept wiring in the routing session, gave 5
+     - 6 violations (short, corner and end-of-line spacing, minimum area and
+       others), ``[ERROR FLW-0987] 6 routing rule violations after the
+       splice``, exit 2
+   * - Stand-alone SDC check, same-reference session
+     - The base's func SS SDC with 2 ps added to one fabric input delay
+     - FAIL on the port delay, ``check_handoff_sdc`` exit 1

@@ -58,15 +58,15 @@ spmv_engine_metal,core_area_um2,12623.4
 spmv_engine_metal,die_area_um2,13669.6
 spmv_engine_metal,excepted_endpoints,216
 spmv_engine_metal,exceptions,12
-spmv_engine_metal,hold_slack_ns,0.013572
+spmv_engine_metal,hold_slack_ns,0.013568
 spmv_engine_metal,max_delays_ns,1
 spmv_engine_metal,period_ns,1
-spmv_engine_metal,power_mw,81.4456
-spmv_engine_metal,setup_slack_ns,0.107579
+spmv_engine_metal,power_mw,81.4457
+spmv_engine_metal,setup_slack_ns,0.107581
 spmv_engine_metal,synth_cells,32834
 spmv_engine_metal,throughput_margin,0.756
 spmv_engine_metal,timed_endpoints,25551
-spmv_engine_metal,wire_length_um,224695
+spmv_engine_metal,wire_length_um,224711
 spmv_engine_spares,bench_latency_cycles,12
 spmv_engine_spares,bench_products_per_cycle,3.356
 spmv_engine_spares,bench_queue_depth,8

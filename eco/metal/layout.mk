@@ -155,13 +155,14 @@ metal-paths-run:
 	@NET_LIST=$(METAL_CHECKS_HOME)/paths/nets.txt \
 	  $(call timing_run,scripts/net_paths.tcl,$(METAL_PATHS_CORNER),$(METAL_CHECKS_HOME)/paths/$(METAL_PATHS_LAYOUT)_$(METAL_PATHS_MODE)_$(METAL_PATHS_CORNER).log,net_paths: PASS)
 
-# The masks above M5 stand open in signoff/pending, so the release bars,
-# which allow nothing open, are not asked of the revision
+# Sign-off's count of cells added stands open in signoff/pending as a
+# fault of the command, so the release bars, which allow nothing open, are
+# not asked of the revision
 signoff-metal: metal-layout metal-views metal-def metal-checks spares-def
 	signoff run $(METAL_CFG) $(filter-out --release,$(SIGNOFF_FLAGS))
 
 # The revision's picture with its changed nets drawn as routed
-METAL_RUN ?= MR3
+METAL_RUN ?= MR4
 
 .PHONY: metal-unit-image
 metal-unit-image: metal-def
