@@ -525,12 +525,12 @@ delay by less than 0.4 ps. The port figures that differ are given below,
 from the view checks of both layouts.
 
 ==========================================  ======================  ======================
-Figure                                      1.3 base (S2)           Metal revision (MR3)
+Figure                                      1.3 base (S2)           Metal revision (MR4)
 ==========================================  ======================  ======================
-Worst fabric hold slack at SS               78.7 ps (x_data[30])    55.8 ps (nz_valid)
-Worst fabric hold slack at FF               30.6 ps (x_data[33])    26.8 ps (nz_valid)
-Worst fabric setup slack at SS              135.9 ps (nz_data[114]) 134.7 ps (x_ready)
-Worst ring setup slack at SS                1,676.1 ps              1,647.3 ps
+Worst fabric hold slack at SS               78.7 ps (x_data[30])    57.5 ps (nz_valid)
+Worst fabric hold slack at FF               30.6 ps (x_data[33])    27.8 ps (nz_valid)
+Worst fabric setup slack at SS              135.9 ps (nz_data[114]) 134.4 ps (x_ready)
+Worst ring setup slack at SS                1,676.1 ps              1,641.3 ps
 ==========================================  ======================  ======================
 
 The revision changes no cell and no fill. Its masks differ from the base's

@@ -425,6 +425,92 @@ sign-off command's. P0 to P2 are the placed runs of its plan
      - 1.98% / 2.32% (grade)
      - ``runs/release.rst``, release 1.2
 
+Release 1.3's runs are listed below: the base's layouts and sign-off
+(``runs/spares.rst``), the metal step's runs and the revision's sign-off
+(``runs/metal.rst``), and the release runs (``runs/release.rst``). Figures
+of S0 to S2 are the flow's final report, the others the sign-off command's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - IR drop VDD / VSS
+     - Record
+   * - S0
+     - the grade's netlist with spare clusters, each spare flop ungated
+     - trial; 28 of 36 spare flops fail the floorplan check's clock rule
+     - +28.3
+     - 
+     - 
+     - ``runs/spares.rst``
+   * - S1
+     - spare flops on their nearest registers' clock nets
+     - floorplan check passed; bank 0's register file clocked outside the
+       registers' window
+     - +100.6
+     - +14.1
+     - 
+     - ``runs/spares.rst``
+   * - S2
+     - S1 with bank 0's register file on an SLVT clock buffer
+     - the base's layout
+     - +100.6
+     - +14.1
+     - 
+     - ``runs/spares.rst``
+   * - SO9
+     - S2, with ``--record``
+     - SIGNOFF PASS, 30 checks passed
+     - +107.6
+     - +13.6
+     - 1.98% / 2.33%
+     - ``runs/spares.rst``, ``runs/signoff.csv``
+   * - T1 to T6, MR1 to MR3
+     - metal step in the base's own routing session, on S0, S1 and S2
+     - masks above M5 changed on 1 to 2,300 nets (``runs/metal.rst``,
+       section 3)
+     - 
+     - 
+     - 
+     - ``runs/metal.rst``
+   * - SO10
+     - MR2, with ``--record``
+     - SIGNOFF FAIL on frozen layers V5, M6, V6, M7 and on cells added
+       (2), 28 checks passed
+     - +107.6
+     - +13.6
+     - 1.98% / 2.33%
+     - ``runs/metal.rst``
+   * - T7, MR4
+     - metal step routing the changed nets in a session of their own, on S2
+     - MR4: only M2 to M5 and V1 to V4 changed, 0 wiring faults, 0 rule
+       violations, 0 cells changed
+     - 
+     - 
+     - 
+     - ``runs/metal.rst``
+   * - SO11
+     - MR4, with ``--record``
+     - SIGNOFF OPEN on the 'tool:' row of cells added alone, 29 checks
+       passed, frozen layers V5 to M9 unchanged
+     - +107.6
+     - +13.6
+     - 1.98% / 2.33%
+     - ``runs/metal.rst``, ``runs/signoff.csv``
+   * - R8
+     - all five configurations from a fresh clone of commit c623c2f (MR3's
+       metal step)
+     - releases 1.0, 1.1 and 1.2 SIGNOFF PASS at the release bars; stopped
+       in the base's views, since the metal step had changed (MR4)
+     - +54.3, +54.3, +38.2
+     - +11.6, +11.6, +13.3
+     - 
+     - ``runs/release.rst``
+
 SO4 repeated the whole run on the same layout after the testbench gained the
 latency check of the issue rules (commit 442bdb8), which changes no input of
 the layout. It took 16 minutes on 8 threads and ended as follows.

@@ -403,3 +403,19 @@ scripts and no register-file library. Commit 06e961c makes ``.ci/run`` take
 the flow scripts' installed place when the environment names none, and stop
 with its reason when they are missing. On 06e961c it passed 8 of 8 steps in
 8 min 22 s.
+
+
+9 Release run R8
+================
+
+Release 1.3 was first built from a fresh clone of commit c623c2f, whose
+metal step still routed in the base's own session (layout MR3), with
+``build/`` a link to an empty folder, by ``make signoff
+SIGNOFF_FLAGS=--release``. Release 1.0, the ECO and the grade gave SIGNOFF
+PASS at the release bars (30, 31 and 31 checks passed, setup +54.3, +54.3
+and +38.2 ps, hold +11.6, +11.6 and +13.3 ps), and the grade's routed DEF
+was again byte for byte G1's. The run was stopped in the base's view
+checks, after about 2 h 20 min, because the metal step had changed (MR4,
+commit 05a60da), so its metal revision would not have been the one
+released. The machine was shared with the metal revision's working runs
+for most of that time.

@@ -23,7 +23,7 @@ and reset pins on the north edge. `doc/layout.png` shows the routed wires of
 the same layout. `doc/floorplan_1ghz.png` and `doc/layout_1ghz.png` show
 the 1 GHz grade's layout G1 in the same way, `doc/floorplan_spares.png` the
 1.3 base's layout S2 with its 36 spare clusters framed, and
-`doc/floorplan_metal.png` metal revision 1's layout MR3 with the 32 nets that
+`doc/floorplan_metal.png` metal revision 1's layout MR4 with the 32 nets that
 it changed drawn as routed.
 
 ## Releases
@@ -62,13 +62,15 @@ is the base with the change of the interface (`STATUS[19]` set only by a
 valid entry above the lowest end-of-block entry, and `REVISION` at ring
 address 0x03 reading 1) made from 12 of the base's spares by a scripted step
 on its routed database, with no cell added, removed, resized or moved.
-The base gave SIGNOFF PASS in its working run SO9. The revision's masks
-above M5 and one count of sign-off's stand open (below), so its
-configuration runs without the release bars. The release run of release 1.3
-is recorded in `runs/release.rst`.
+The base gave SIGNOFF PASS in its working run SO9. The revision changes
+only the M2 to M5 and V1 to V4 masks (its working run SO11 on layout MR4).
+One count of sign-off's, a cell added where none was, stands open as a
+fault of the command (below), so the revision's configuration runs without
+the release bars and is SIGNOFF OPEN on that row alone. The release run of
+release 1.3 is recorded in `runs/release.rst`.
 
 | Release | Commit | Configuration | Run | Verdict |
-|---|---|---|---|---|---|---|
+|---|---|---|---|---|
 | 1.0 | 1861785 | `signoff/spmv_engine.toml` | R1 (`runs/release.rst`) | SIGNOFF PASS at the release bars, 30 checks passed, 68 of 68 view checks |
 | 1.1 | dbc54b1 | `signoff/spmv_engine.toml` and `signoff/spmv_engine_eco.toml` | R3 (`runs/release.rst`, `runs/eco.rst`) | SIGNOFF PASS at the release bars for both, 30 and 31 checks passed, 68 of 68 view checks for each |
 | 1.2 | 6a7c5f4 | `signoff/spmv_engine.toml`, `signoff/spmv_engine_eco.toml` and `signoff/spmv_engine_1ghz.toml` | R7 (`runs/release.rst`, `runs/grade.rst`) | SIGNOFF PASS at the release bars for all three, 30, 31 and 31 checks passed, 68 of 68 view checks for each |
@@ -100,7 +102,7 @@ Run names are those of `runs/README.rst`.
 | Power on the workload at TT | 87.0 mW (1.2) | 70.8 mW | 70.8 mW | 81.0 mW | 81.4 mW | 81.4 mW | sign-off | met |
 | SLVT share | at most 32% | 0% | 0% | 0.5% | 1.8% | 1.8% | own check | met |
 | Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | sign-off | met |
-| Masks of the metal revision | M1 to M5 and V1 to V4 | | | | | M2 to M7 and V1 to V6 | `make metal-masks`, sign-off frozen layers | open: V5, M6, V6 and M7 on two nets |
+| Masks of the metal revision | M1 to M5 and V1 to V4 | | | | | M2 to M5 and V1 to V4 | `make metal-masks`, `make metal-mask-check`, sign-off frozen layers | met |
 | Outline | about 2:1, 53% start; die 13,300 to 13,700 um2; 1.2 keeps 1.1's outline and pins | 162.27 x 84.24 um, 13,670 um2, 59.5% final | the same, 59.5% final | the same, pins and pin order unchanged, 61.1% final | the same, pins and pin order unchanged, 62.0% final | the base's, LEF equal to the base's | sign-off | met |
 | Latency, beat to partial-sum write | at most 13 cycles | 12 | 12 | 12 | 12 | 12 | bench `test=latency` | met |
 | Throughput at depth 8 (6 or more) | 2.6 products a cycle | 3.352 | 3.352 | 3.356 | 3.356 | 3.356 | bench `test=workload` | met |
@@ -154,6 +156,15 @@ Closed in release 1.3:
   checker prove it. Its bench fails on release 1.1's RTL with 888 errors
   and passes on the revision's. Its abstract equals the base's, and its
   views pass 68 of 68 checks.
+- Metal revision 1 remakes only M2 to M5 and V1 to V4, the target. The step
+  routes the changed nets in a session of their own, read from the patched
+  DEF, with every other net held as special wiring, and splices their
+  wiring back; a net of the base that gains a pin keeps its wiring and gets
+  a branch from it. The splice fails on any open, rule violation or changed
+  cell. Sign-off's frozen check finds V5 to M9 unchanged, and the own mask
+  check passes. Three earlier ways of routing, in the base's own session,
+  left two input nets with new wiring on V5 to M7 (`runs/metal.rst`,
+  section 3).
 
 Closed in release 1.2:
 
@@ -199,20 +210,21 @@ checked as the chip team loads them (`runs/closure.rst`).
 
 Open or resting on less than a full check:
 
-- Metal revision 1 remakes M2 to M7 and V1 to V6, not M1 to M5 and V1 to V4
-  alone. Two input nets of the fabric (`nz_data[49]` and `nz_data[177]`
-  after their buffers) gain new V5 and M6 shapes, and one loses a V6 via
-  and M7 wire, when the router adds the flag's branches. Three ways of
-  routing were tried (`runs/metal.rst`, section 3). Sign-off's frozen
-  layers check fails on V5, M6, V6 and M7, which stand in
-  `signoff/pending`, so the revision's configuration runs without
-  `--release` and is SIGNOFF OPEN on its listed rows alone.
 - Sign-off counts one cell added in metal revision 1 where none was: the
   tie-high spare of the ring's cluster, which had no net in the base and
   carries `REVISION`'s bit 0 in the revision. The two DEF files hold the same
   79,499 components with the same masters and places, and the metal step's
-  own compare of every cell stands in. The row in `signoff/pending` starts
-  with 'tool:'.
+  own compare of every cell's master, place and orientation stands in. The
+  row in `signoff/pending` starts with 'tool:', and it was tried again on
+  MR4 with the same figure. The revision's configuration therefore runs
+  without `--release` and is SIGNOFF OPEN on that row alone.
+- The metal step's splice writes a gained net's kept wiring back as the
+  DEF gives it, with a point added where its branch meets it: the shapes
+  are the base's, but the encoding of those 15 nets differs from the
+  base's database.
+- The revision's RTL check (SO11) rests 431 of 18,878 compare points on 64
+  random runs of 20,000 cycles; the equivalence check proves every register
+  of the final netlist equal to the revision's synthesis.
 - One spare flop was pushed by the chains' cap to a link 98 um away, a long
   scan wire across the die that meets timing in both modes.
 - The base's routed setup slack is 70 ps above G1's on the same netlist,
