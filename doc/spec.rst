@@ -1208,13 +1208,20 @@ are 20 for the flag and 12 for REVISION.
 Only M1 to M5 and the vias V1 to V4 are to change. Six of the ten nets of
 the base that the flag reconnects already run on M6 or M7, so routing them
 again would change those masks. A net that only gains a pin therefore keeps
-its wiring and the router adds the branch, a net that loses a pin (the tie
-nets and the old next-state nets, all below M6) is routed again, and the
-global route of the changed nets is held to M5. The detailed router keeps
-M7 as its top layer, because with M5 it routes every net with wiring above
-M5 anew. Every other net keeps its wiring, and the power grid is not
-touched. The layer-by-layer comparison of the two GDS files lists the masks
-that change.
+its wiring and the router adds the branch, and a net that loses a pin (the
+tie nets and the old next-state nets, all below M6) is routed again. Every
+other net keeps its wiring, and the power grid is not touched. The
+layer-by-layer comparison of the two GDS files lists the masks that change.
+
+Amended after the metal step's runs (the metal revision's record): routed
+in the base's own session, where the router may move any loaded net and
+routes anew every net with wiring above its top layer, two reconnected
+input nets still gained wiring on V5 to M7. The changed nets are therefore
+routed in a session of their own, read from the patched design, in which
+every other net is special wiring that the router neither routes nor moves
+and a gained net's kept wiring is a pin that its branch joins, on M2 to M5
+alone. Their wiring is then spliced into the patched database, which is
+checked for opens, rule violations and changed cells.
 
 20.6 Budgets of the new paths
 -----------------------------
@@ -1252,7 +1259,8 @@ synthesized netlist and layout settings, adds the spare step of section 20.4,
 and is signed off by its own configuration with release 1.1's outline, pins
 and pin order kept. The metal revision has a build folder of its own too. Its
 step reads the base's routed database, makes the patch, routes the changed
-nets with M5 as their top layer and writes the database, GDS, netlist and
+nets on M2 to M5 in a session of their own (section 20.5), splices their
+wiring in and writes the database, GDS, netlist and
 parasitics of the revision. Its configuration keeps the base layers, pins,
 pin order and outline and the layers from V5 up against the base's routed
 layout, with goals of no cell added, removed, resized or moved and the
