@@ -510,6 +510,16 @@ of S0 to S2 are the flow's final report, the others the sign-off command's.
      - +11.6, +11.6, +13.3
      - 
      - ``runs/release.rst``
+   * - R9
+     - S2 and MR4 with L5-f4, E8 and G1, from a fresh clone of commit
+       42d37bf
+     - SIGNOFF PASS at the release bars for releases 1.0, 1.1, 1.2 and the
+       1.3 base (30, 31, 31 and 31 checks passed); metal revision 1
+       SIGNOFF OPEN on its 'tool:' row alone, 30 checks passed
+     - +54.3, +54.3, +38.2, +107.6, +107.6
+     - +11.6, +11.6, +13.3, +13.6, +13.6
+     - 1.98% / 2.33% (base and revision)
+     - ``runs/release.rst``, release 1.3
 
 SO4 repeated the whole run on the same layout after the testbench gained the
 latency check of the issue rules (commit 442bdb8), which changes no input of

@@ -419,3 +419,71 @@ checks, after about 2 h 20 min, because the metal step had changed (MR4,
 commit 05a60da), so its metal revision would not have been the one
 released. The machine was shared with the metal revision's working runs
 for most of that time.
+
+
+10 Release run R9
+=================
+
+Release 1.3 was built once from a fresh clone of commit 42d37bf, beside
+the project so that the lock check found the locked limits, with
+``build/`` a link to an empty folder, by ``make signoff
+SIGNOFF_FLAGS=--release`` alone. That one command rebuilt release 1.0, the
+ECO of release 1.1 and the 1 GHz grade as in R7, then laid out the 1.3 base
+with its spares, wrote and checked its views, ran its own checks and the
+spare plan's floorplan check and ``signoff/spmv_engine_spares.toml`` at the
+release bars; then synthesized the metal revision's patched RTL, ran the
+metal step on the base's routed database, wrote and checked its views, ran
+its own checks with the timing of every changed net, the mask list and the
+mask check held to M1 to M5 and V1 to V4, and ran
+``signoff/spmv_engine_metal.toml``. The metal revision's configuration runs
+without ``--release``, since its count of cells added stands open as a
+'tool:' row, so the release bars, which allow nothing open, are not asked of
+it. Nothing was reused from earlier builds. For its first 13 minutes a CI
+run shared the machine with it. The parts and their wall times, from the
+start of the command and the times of the five sign-off reports, are given
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Wall time
+     - Result
+   * - Release 1.0
+     - 41 min 48 s
+     - SIGNOFF PASS at the release bars, 30 checks passed; 68 of 68 view
+       checks
+   * - ECO of release 1.1
+     - 37 min 42 s
+     - SIGNOFF PASS at the release bars, 31 checks passed; 68 of 68 view
+       checks
+   * - 1 GHz grade (release 1.2)
+     - 37 min 23 s
+     - SIGNOFF PASS at the release bars, 31 checks passed; 68 of 68 view
+       checks; outline and pins equal to release 1.1's abstract
+   * - 1.3 base: layout with spares, views, own checks, floorplan check,
+       sign-off
+     - 34 min 58 s
+     - SIGNOFF PASS at the release bars, 31 checks passed; 68 of 68 view
+       checks
+   * - 1.3 metal revision: synthesis, metal step, views, own checks, mask
+       list and mask check, sign-off
+     - 43 min 29 s
+     - SIGNOFF OPEN, 30 checks passed, open only on the 'tool:' row of cells added (1, where none was); 68 of 68 view checks; LEF equal to the base's; mask check passed
+   * - Whole run
+     - 195 min 20 s
+     - exit 0
+
+The grade's routed DEF is byte for byte G1's (SHA-256 0467272618c4ddec...),
+the base's is S2's (5564f6d1b3d1a147...), and the metal revision's is
+MR4's (6412fd4da039eab5...): the metal step wrote the same wiring script
+and reported 0 wiring faults, 0 rule violations and 0 cells changed. The
+metal revision's figures equal SO11's: setup +107.6 ps at SS, hold
++13.6 ps at FF, drop 1.98% on VDD and 2.33% on VSS, 81.4 mW, 32 nets
+rerouted, and the frozen check found V5 to M9 unchanged. Its record check
+passed 19 of 19 against SO11's row.
+
+CI ran on commit 42d37bf beside the start of R9, from a fresh clone with
+nothing but HOME and PATH in its environment: ``.ci/run`` passed 10 of 10
+steps in 13 min 4 s, among them the base's and the metal revision's
+configurations with ``--only lock,design`` (the revision's with its bench).

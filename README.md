@@ -66,14 +66,20 @@ The base gave SIGNOFF PASS in its working run SO9. The revision changes
 only the M2 to M5 and V1 to V4 masks (its working run SO11 on layout MR4).
 One count of sign-off's, a cell added where none was, stands open as a
 fault of the command (below), so the revision's configuration runs without
-the release bars and is SIGNOFF OPEN on that row alone. The release run of
-release 1.3 is recorded in `runs/release.rst`.
+the release bars and is SIGNOFF OPEN on that row alone. The release run R9
+built all five configurations once from a fresh clone of commit 42d37bf
+with an empty `build/`, in 195 minutes: releases 1.0, 1.1 and 1.2 and the 1.3 base
+gave SIGNOFF PASS at the release bars, and metal revision 1 gave SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed. The
+grade's and the base's routed DEFs came out byte for byte as G1 and S2, and
+the metal step wrote the same wiring as MR4 (`runs/release.rst`). Later
+commits change only records and the README.
 
 | Release | Commit | Configuration | Run | Verdict |
 |---|---|---|---|---|
 | 1.0 | 1861785 | `signoff/spmv_engine.toml` | R1 (`runs/release.rst`) | SIGNOFF PASS at the release bars, 30 checks passed, 68 of 68 view checks |
 | 1.1 | dbc54b1 | `signoff/spmv_engine.toml` and `signoff/spmv_engine_eco.toml` | R3 (`runs/release.rst`, `runs/eco.rst`) | SIGNOFF PASS at the release bars for both, 30 and 31 checks passed, 68 of 68 view checks for each |
 | 1.2 | 6a7c5f4 | `signoff/spmv_engine.toml`, `signoff/spmv_engine_eco.toml` and `signoff/spmv_engine_1ghz.toml` | R7 (`runs/release.rst`, `runs/grade.rst`) | SIGNOFF PASS at the release bars for all three, 30, 31 and 31 checks passed, 68 of 68 view checks for each |
+| 1.3 | 42d37bf | the three above, `signoff/spmv_engine_spares.toml` and `signoff/spmv_engine_metal.toml` | R9 (`runs/release.rst`, `runs/spares.rst`, `runs/metal.rst`) | SIGNOFF PASS at the release bars for the first four, 30, 31, 31 and 31 checks passed; metal revision 1 without the release bars, SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed; 68 of 68 view checks for each |
 
 Checks that had nothing to judge (antenna, levels, faults, and for release
 1.0 frozen) are N/A with the command's reason.
@@ -114,7 +120,7 @@ Run names are those of `runs/README.rst`.
 | Placed cells | about 36,000 planned, at most 72,000 | 34,696 | 34,718 | 37,067 | 37,722, 576 of them spares | 37,722, 12 spares in use | sign-off | met |
 | ECO cells added, moved, nets rerouted | goals 26, 0 and 150 at most (1.1); 0 added, removed, resized or moved and 80 rerouted (1.3 revision) | | 24, 0 and 74 | | | none added, removed, resized or moved by the step (sign-off counts 1 added, the tie-high spare first connected); 32 nets rerouted | sign-off, the step's own compare | met, 1.3's cells_added listed as a tool row |
 | Hand-off views | load as the chip loads them | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | `make views`, `make eco-views`, `make grade-views`, `make spares-views`, `make metal-views` | met |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed (R7) | SIGNOFF PASS, 30 checks passed (SO9) | see the release record | sign-off | met for the base, open rows for the revision |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed (R7) | SIGNOFF PASS at the release bars, 31 checks passed (R9) | SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed (R9) | sign-off | met for the base; the revision open on a 'tool:' row alone |
 
 The IR-drop and power figures rest on the register files' typical-only
 model, so they are estimates. Power on the workload is 70.8 mW at the
