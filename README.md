@@ -68,11 +68,12 @@ One count of sign-off's, a cell added where none was, stands open as a
 fault of the command (below), so the revision's configuration runs without
 the release bars and is SIGNOFF OPEN on that row alone. The release run R9
 built all five configurations once from a fresh clone of commit 42d37bf
-with an empty `build/`, in 195 minutes: releases 1.0, 1.1 and 1.2 and the 1.3 base
-gave SIGNOFF PASS at the release bars, and metal revision 1 gave SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed. The
-grade's and the base's routed DEFs came out byte for byte as G1 and S2, and
-the metal step wrote the same wiring as MR4 (`runs/release.rst`). Later
-commits change only records and the README.
+with an empty `build/`, in 195 minutes: releases 1.0, 1.1 and 1.2 and the
+1.3 base gave SIGNOFF PASS at the release bars, and metal revision 1 gave
+SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed.
+The grade's, the base's and the revision's routed DEFs came out byte for
+byte as G1, S2 and MR4 (`runs/release.rst`). Later commits change only
+documents and records.
 
 | Release | Commit | Configuration | Run | Verdict |
 |---|---|---|---|---|
