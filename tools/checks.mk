@@ -30,6 +30,7 @@ TIMING_TREE      ?= 1
 CELL_MODEL_DIR    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RVT_CELL_MODELS   = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
 CLOCK_GATE_MODEL  = $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RTL_CELL_MODELS  ?= $(CLOCK_GATE_MODEL)
 VT_CELL_MODELS    = $(CHECKS_HOME)/cells/vt_cells.v
 
 $(VT_CELL_MODELS): scripts/vt_cell_models.py
@@ -63,7 +64,7 @@ need_file = test -f $(2) || { echo "$(1): FAIL: missing $(2)"; exit 1; }
 xcheck-rtl:
 	@mkdir -p $(CHECKS_HOME)/xcheck
 	@$(call seeded_runs,xcheck-rtl,$(CHECKS_HOME)/xcheck/rtl, \
-	  $(CHECK_SIM) -f $(XCHECK_RTL_LIST) -v $(CLOCK_GATE_MODEL) --top xcheck_tb,XCHECK PASS)
+	  $(CHECK_SIM) -f $(XCHECK_RTL_LIST) $(addprefix -v ,$(RTL_CELL_MODELS)) --top xcheck_tb,XCHECK PASS)
 
 xcheck-netlist: $(VT_CELL_MODELS)
 	@$(call need_file,xcheck-netlist,$(XCHECK_NETLIST))
