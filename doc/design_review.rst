@@ -519,3 +519,118 @@ metal revision's, and the trial runs are named in the two layouts' records.
      - The leg takes the read path's existing decode net, which carries the
        synchronized ring reset.
      - Bench runs of REVISION in the first ring cycle after each reset
+
+
+6 Review of the release 1.4 plan
+================================
+
+The power plan of release 1.4 (the specification, section 21) was reviewed
+from the requirements, the plan and the grade's power record alone. The
+review worked the cases of a read after a stall, read data held behind a
+stopped clock, a read and a write of one address in one cycle, scan shift
+and capture, the first access after each reset, the memory clock's arrival
+at FF behind a gate, hold at the memory inputs and the power estimate. The
+read after a stall, held read data, scan, the resets, enables unknown after
+power-up, hold at the memory inputs and the estimate's arithmetic held. The
+review's ten findings are listed below. P1 to P9 are the release's layouts
+and SO12 its sign-off run, named in the release's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 46
+     - A memory gate hung on a net below a lane's gate gets no clock edge in
+       a cycle where the loader writes while the lane is stalled, so the
+       x word is lost and y is wrong.
+     - High
+     - Taps are taken only from the free-running tree: the leaf search
+       stops at every clock gate. The clock step on the routed layout traces
+       every memory gate's clock to ``clk`` through buffers alone and stops
+       the flow otherwise.
+     - The trace in ``lowpower/clock_fix.tcl`` on P9 (seen to fail with a
+       lane gate planted above a memory buffer), sign-off gatesim and equiv
+       on P9
+   * - 47
+     - A tap range of 121 to 142 ps, from the gate's largest delay and the
+       tree's mean ratio, lands the pin 2.4 ps ahead of the FF window with
+       the gate's smallest delay, and 0.1 ps after the SS window at the
+       other end.
+     - Medium
+     - The gates take their SLVT twins before the tap is chosen, so the gate
+       is a smaller share of the path, and on the routed layout each
+       memory's gates and buffers take the threshold twins chosen from the
+       arrivals of every pair at SS and FF together.
+     - ``make lowpower-clock-search``, the memory clock check at SS and FF
+       on P9
+   * - 48
+     - A memory's read and write clocks on different taps leave the order
+       of a read and a write of one address in one cycle to the layout.
+     - Medium
+     - Both gates of a memory hang on one tap, through one buffer or one
+       each, and take the same thresholds. The banks never use a word read
+       at the edge that writes it: at distance 5 the write-stage register
+       is forwarded (section 6).
+     - The memory clock check's ``rclk`` and ``wclk`` columns on P9, bench
+       ``test=hazards`` on RTL and sign-off gatesim
+   * - 49
+     - The enable slacks, windows and taps came from G1, while the release
+       is laid out as the 1.3 base.
+     - Medium
+     - The release's own layout gives them: the memory clock check now
+       lists each gate's clock arrival and its enable's setup and hold
+       slack.
+     - The memory clock check at SS and FF on P9, the release's record
+   * - 50
+     - Sign-off counts no internal power on the register files' address,
+       data and mask pins, about 3.7 mW on the workload, more than the
+       estimate's 3.5 mW margin.
+     - Medium
+     - The target is sign-off's figure, which the limits name. The bus
+       power that sign-off leaves out is computed beside it from the same
+       activity and reported.
+     - ``make lowpower-power-split`` on SO12
+   * - 51
+     - If synthesis dropped a ``REVISION`` bit's read-mux term, or repair
+       moved a tie from its partner, moving the bit's connection in metal
+       would change nothing.
+     - Medium
+     - The ties are kept by synthesis as instantiated cells and are
+       dont_touch in the layout with their nets, and each unused tie is
+       placed against its bit's tie.
+     - The floorplan check's revision ties on P9 (every used tie drives
+       one load, every pair within the bar); no trial metal change was made
+   * - 52
+     - The G1 classes add to 80.98 mW in the plan's rounded table, the
+       tree's 3.30 mW was given as G1's, and the leaf lever is 0.245 mW.
+     - Low
+     - The text is corrected, and the script's sum is to 0.01 mW of the
+       unrounded figures.
+     - The specification, section 21.5, ``make lowpower-power-split``
+   * - 53
+     - The memory clock buffers were taken to be gone once the gates drive
+       the macros, so the estimate's row is off by about 0.05 mW.
+     - Low
+     - Each memory keeps a buffer of its own, which now drives the two
+       gates. The plan says so.
+     - The power split of SO12
+   * - 54
+     - An asynchronous reset asserted inside the gate's setup window could
+       give a runt pulse on a memory clock.
+     - Low
+     - None needed: the core reset is synchronized (section 11), so the
+       enables change only after a clock edge.
+     - Bench ``test=core_reset`` in mid-traffic, sign-off timing of the
+       synchronizer's paths
+   * - 55
+     - A tap high in the tree feeds a long wire to its gate, which adds load
+       and skew after the tree is built.
+     - Low
+     - The memory's buffer stands beside its gates and isolates the tap,
+       and the repair runs after the gates are hung.
+     - Sign-off hold at FF and the memory clock check on P9

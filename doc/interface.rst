@@ -7,12 +7,14 @@ the memory fabric and returns the finished rows of each 1,024-row block. Three
 valid/ready ports on the core clock ``clk`` carry this traffic. A register ring
 on ``ring_clk`` sets the number of column blocks in a row block and reads
 status. This document gives what is seen at the ports and in the registers
-in the release 1.3 metal revision. The release 1.3 base has the function of
+in the release 1.3 metal revision and in release 1.4, which has the same
+function in its RTL. Release 1.4 gates the register files' clocks inside
+the engine, which changes nothing at the ports. The release 1.3 base has the function of
 release 1.2, which is that of release 1.1, and differs from the metal
 revision only in the rule that sets ``BEAT_ERROR`` (section 2.6) and in the
 ``REVISION`` register (section 4.2). Release 1.0 differs from release 1.1
 only in ``STATUS[19]``. Releases 1.0 and 1.1 run ``clk`` at 1,176 ps, and
-releases 1.2 and 1.3 at 1,000 ps. The arithmetic of every returned value is
+releases 1.2, 1.3 and 1.4 at 1,000 ps. The arithmetic of every returned value is
 given in the Ucluelet-SpMV engine specification, Arithmetic.
 
 
@@ -215,7 +217,7 @@ and the other upper entries are padding with ``end_of_block`` low. The flag
 changes nothing else, and release 1.0 has none.
 
 =======================================  ======================  ======================
-Kinds above the lowest end-of-block      1.1, 1.2 and 1.3 base   1.3 metal revision
+Kinds above the lowest end-of-block      1.1, 1.2 and 1.3 base   1.3 metal revision, 1.4
 =======================================  ======================  ======================
 None                                     Not set                 Not set
 a                                        Set                     Set
@@ -300,14 +302,16 @@ Address   Name        Access  Reset       Contents
 0x00      ID          RO      0x53504D56  Constant
 0x01      COL_BLOCKS  RW      1           [15:0] column blocks in a row block
 0x02      STATUS      RO      0           Core status, fields below
-0x03      REVISION    RO      0x00000001  Metal revision number, in the 1.3 metal revision
+0x03      REVISION    RO      0x00000001  Revision number, in the 1.3 metal revision and 1.4
 other                 RO      0           Reads 0, writes are ignored
 ========  ==========  ======  ==========  ===================================================
 
-``REVISION`` is in the 1.3 metal revision, where it reads 0x00000001. In
-releases 1.0 to 1.2 and in the 1.3 base, address 0x03 is unused and reads 0.
-Its value comes from tie connections in the layout, so that a later metal
-revision can change it in metal alone. ``ID`` and ``REVISION`` are constants
+``REVISION`` numbers the revisions of the function. It is in the 1.3 metal
+revision and in release 1.4, which has the same function, and reads
+0x00000001 in both. In releases 1.0 to 1.2 and in the 1.3 base, address 0x03
+is unused and reads 0. Its value comes from tie connections in the layout
+(in release 1.4 one tie cell a bit, with a tie of the other value beside
+it), so that a later metal revision can change it in metal alone. ``ID`` and ``REVISION`` are constants
 and read the same in the first ring cycle after either reset.
 
 A write of 0 to ``COL_BLOCKS`` stores 1. A write to a read-only address,

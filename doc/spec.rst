@@ -737,8 +737,10 @@ Release 1.0 is built from the frozen RTL. Release 1.1 adds the beat error
 flag as an ECO of release 1.0, whose RTL stays as it is. Release 1.2, the
 1 GHz grade of section 19, takes release 1.1's RTL unchanged. Release 1.3
 (section 20) has a base with release 1.2's function, and a metal revision
-whose RTL changes are patches over release 1.1's. The releases differ as
-given below.
+whose RTL changes are patches over release 1.1's. Release 1.4 (section 21)
+takes the metal revision's function into its RTL, as a further patch that
+also gates the register files' port clocks. The releases differ as given
+below.
 
 ==================  ==================================================  ==========  ========
 Release             ``STATUS[19]``                                      ``0x03``    ``clk``
@@ -749,6 +751,8 @@ Release             ``STATUS[19]``                                      ``0x03``
 1.3 base            ``BEAT_ERROR``, as release 1.1                      Reads 0     1,000 ps
 1.3 metal revision  ``BEAT_ERROR``, set by a valid entry above the end  REVISION,   1,000 ps
                     of block alone (section 5.4)                        0x00000001
+1.4                 ``BEAT_ERROR``, as the metal revision               REVISION,   1,000 ps
+                                                                        0x00000001
 ==================  ==================================================  ==========  ========
 
 
@@ -1265,3 +1269,367 @@ parasitics of the revision. Its configuration keeps the base layers, pins,
 pin order and outline and the layers from V5 up against the base's routed
 layout, with goals of no cell added, removed, resized or moved and the
 nets rerouted at most this plan's estimate.
+
+
+21 Release 1.4: power
+=====================
+
+Release 1.4 is a low-power base of the 1 GHz grade. Its RTL carries metal
+revision 1's function (section 20.1), and it is laid out as the 1.3 base is,
+with the spare clusters of section 20.2, in release 1.1's outline, pins and
+pin order. Its one power change in the RTL gates each register file's read
+clock and write clock by that port's own access. The other levers found in
+the grade's power are estimated here and kept in reserve.
+
+21.1 Targets
+------------
+
+The release's targets are those of the 1.3 base but for power and function,
+as listed below.
+
+==========================================  ==================================
+Item                                        Release 1.4
+==========================================  ==================================
+Power on the workload at TT, 1,000 ps       At most 70.0 mW
+Function                                    Metal revision 1's, in the RTL
+Core clock at SS                            1,000 ps, as the grade
+Outline, pins and pin order                 Release 1.1's
+Spare cells                                 36 clusters, as the 1.3 base
+==========================================  ==================================
+
+21.2 Where the power goes
+-------------------------
+
+Sign-off reads 81.00 mW for the grade (layout G1) and 81.44 mW for the 1.3
+base (layout S2) on the bench's workload at TT, 10,363.5 ns at 1 GHz. The
+table below splits both figures by class of cell, in mW. Each instance's
+power is taken from the sign-off run, and the parts of a register file or a
+flop are divided by the Liberty energy of its pins and their toggle rates in
+the same workload run. Unrounded, the classes add up to sign-off's figure
+within 0.01 mW.
+
+==================================================  ==========  ==========
+Class                                               G1          S2
+==================================================  ==========  ==========
+Register files, read clock pins (``rclk``)          21.52       21.52
+Register files, write clock pins (``wclk``)         21.52       21.52
+Register files, other pins and leakage              1.18        1.18
+Register files, 2 mW estimate each                  16.00       16.00
+Clock tree buffers                                  3.04        3.30
+Memory clock buffers                                0.26        0.25
+Clock gates of the lanes and banks                  0.014       0.015
+Flop clock pins                                     5.91        5.92
+Flops, rest                                         3.00        3.04
+Combinational logic                                 8.00        8.13
+Hold buffers (2,126 and 2,028)                      0.54        0.53
+Spare cells                                                     0.04
+Total                                               81.00       81.44
+==================================================  ==========  ==========
+
+The register files' rows are estimates, because they rest on the register
+files' typical-only model. That model charges 1.345 pJ on each edge of
+``rclk`` and ``wclk`` whatever the enables, 2.69 pJ a cycle, so each of the
+16 clock pins draws 2.69 mW at 1 GHz. The other pins' row holds the enable
+pins (0.03 mW), the read data wires (0.12 mW) and the leakage. Sign-off
+counts no internal power on the address, data and mask buses, which the
+Liberty gives 0.013 pJ an edge (about 3.7 mW on the workload), and this plan
+counts them in the same way.
+
+A flop's clock-pin power is its Liberty CLK-pin energy at a 20 ps clock
+slew, with the energy's conditions weighted by the duties of the flop's
+pins, times the CLK pin's toggle rate. It agrees with sign-off within 1.2%
+on the 213 flops of G1 whose other pins never toggle. Clock tree buffers
+are the cells traced back from every clock pin to a clock port or a clock
+gate, all of them named ``clkbuf``. The memory clock buffers among them
+(``clkbuf_memory``) drive the register files' clock pins.
+
+Leakage is given below in mW. The register files' leakage comes from their
+typical view at every corner and is an estimate. The logic's leakage at SS
+and FF is that of the grade's and the 1.3 base's records.
+
+==================================  ==========  ==========  ==========
+Class                               TT          SS          FF
+==================================  ==========  ==========  ==========
+Register files                      1.031       1.031       1.031
+Logic (G1)                          0.007       0.077       0.0045
+Logic (S2)                          0.015       0.126       0.0089
+==================================  ==========  ==========  ==========
+
+21.3 Register file accesses
+---------------------------
+
+The duty of a port is the fraction of the workload for which its enable is
+high at the macro pin, from the sign-off workload run on the final netlist.
+Every clock pin toggles 2.0 times a ns. The four x memories see the same
+accesses, because the lanes advance together.
+
+================================  ==========  ==========
+Memory                            Read        Write
+================================  ==========  ==========
+``banks[0]``                      0.819       0.831
+``banks[1]``                      0.810       0.822
+``banks[2]``                      0.823       0.835
+``banks[3]``                      0.810       0.822
+``lanes[0]`` to ``lanes[3]``      0.872       0.099
+================================  ==========  ==========
+
+A sum memory is read and written for nearly every product that its bank
+takes, 0.839 a cycle at 3.356 products a cycle. An x memory is read for
+every advance of its lane and written only while a window loads, 1,024
+x beats in 10,363 cycles.
+
+21.4 Memory clock gates
+-----------------------
+
+Inside the memory wrapper, each port's clock passes a clock gate of its own,
+an ``ICGx2_ASAP7_75t_R`` behind the wrapper ``memory_clock_gate``. The read
+gate is enabled by the port's ``read_enable`` and the write gate by
+``write_enable``, and both take ``scan_en`` as test enable. The gate drives
+the macro's clock pin with no buffer after it. The macro ignores an edge
+with its enable low, so read data and stored words are as before. The block
+holds 16 such gates.
+
+Each pin saves 2.69 pJ for every cycle without its access, 2.69 mW times
+(1 - duty) at 1 GHz. The saving of each memory is given below in mW, as an
+estimate on the typical-only model.
+
+================================  ==========  ==========  ==========
+Memory                            Read        Write       Both
+================================  ==========  ==========  ==========
+``banks[0]``                      0.488       0.454       0.942
+``banks[1]``                      0.512       0.479       0.991
+``banks[2]``                      0.477       0.443       0.920
+``banks[3]``                      0.512       0.478       0.990
+Each of ``lanes[0]`` to ``[3]``   0.345       2.424       2.769
+All eight                                                 14.92
+================================  ==========  ==========  ==========
+
+The 16 gates take 4.43 um2 (0.277 um2 each), 0.08% of G1's standard-cell
+area. By their Liberty at TT, their own clock and output pins and the
+2.19 fF that each adds to the tree draw about 0.03 mW together. The
+macros' 25 fF clock pins then switch only with an access, which saves
+about 0.07 mW in the memory clock buffers.
+
+The gate latches its enable at its own clock pin, which the tree reaches
+one gate delay ahead of the macro's pin. At SS the gate's clock to output
+delay is 119 to 124 ps (20 to 40 ps slew, 30 fF), and its enable setup is
+48 to 71 ps against the macro's 50 ps at ``ren_in`` and ``wen_in``. The
+enables' slack at the macro pins of G1, setup at SS and hold at FF, and
+their estimated setup slack at the gate are given below in ps. The estimate
+takes the 124 ps delay, the 71 ps setup and the tap window given further
+on.
+
+================================  ==========  ==================  ==========
+Memory                            G1, SS      At the gate, SS     G1 hold,
+                                  setup       (estimate)          FF
+================================  ==========  ==================  ==========
+``banks[0]``                      +326.7      +170 to +191        +39.9
+``banks[1]``                      +229.1      +98 to +119         +38.6
+``banks[2]``                      +186.4      +51 to +72          +41.0
+``banks[3]``                      +300.9      +175 to +196        +33.4
+``lanes[0]``                      +534.6      +397 to +417        +57.5
+``lanes[1]``                      +443.6      +318 to +339        +62.0
+``lanes[2]``                      +566.9      +430 to +450        +34.8
+``lanes[3]``                      +570.8      +435 to +456        +37.7
+================================  ==========  ==================  ==========
+
+The banks' enables come closest, at about +51 ps in ``banks[2]``, so the
+layout's repair must keep those paths short.
+
+Each gate's clock pin is taken off before the tree is built and hung on the
+register tree afterwards, with a buffer of its own beside the gate, at the
+tap that lands the gated clock at the macro pin nearest the registers' mean
+arrival (section 19.6). On G1 the window is 224.5 to 266.1 ps at SS (mean
+230.2 ps) and 125.4 to 148.6 ps at FF (mean 132.7 ps). The gate's delay
+grows 2.2 times from FF to SS (55.6 to 124.2 ps), the tree's 1.7 times, so
+a pin landed at the SS mean through the RVT gate would come about 9 ps
+ahead of the window at FF. The layout therefore gives each memory gate its
+SLVT twin, which has the same footprint and pins, before the tap is chosen,
+so that the gate takes a smaller share of the memory's clock path. The tap
+is the input net of one of the three leaf buffers nearest the memory, or a
+net up to three levels above it. The choice is made on placement
+parasitics, so on the routed layout each memory's gates and buffers take
+the threshold twins (LVT, RVT or SLVT) that put both pins nearest the
+window's mean at SS and FF together. A search on a routed layout gives the
+arrivals of every pair of thresholds at both corners, and the chosen pairs
+are applied by a step on the next layout's routed database, which moves no
+cell and no wire. The memory clock check holds the layout to both windows.
+Taps are taken only from the free-running tree, because a memory gate below
+a lane's or bank's gate would miss the accesses made while that gate is
+closed, and the same step traces every memory gate's clock to ``clk``
+through buffers alone. Both gates of a memory hang on one tap and take the
+same thresholds, and the banks never use a word read at the edge that
+writes it (section 6), so the order of the two clocks does not matter. The
+core reset reaches the enables through its synchronizer, so an enable
+changes only after a clock edge.
+
+At FF the macro pins of G1 are clocked at 134.3 to 142.5 ps, so with the
+gates the hold slack at the macro inputs changes by at most 3 ps for the
+worse, against +19.2 ps on G1's worst data pin. The gate's enable hold at
+FF is -24 to -16 ps, and its clock arrives at about 70 to 82 ps, ahead of
+every register that launches an enable. No hold buffer is expected on the
+enables.
+
+21.5 Levers in reserve
+----------------------
+
+The other levers are estimated from the split of section 21.2 on G1, as
+bounds in mW. None is planned for the RTL now.
+
+====================================  ==========  ================================
+Lever                                 Saving      Cost
+====================================  ==========  ================================
+Gates for the readout, loader and     up to 0.5   Three gates, an enable path
+entry registers                                   each as the lanes' gates
+Bank registers held without a valid   up to 0.46  Gates by stage, enables from
+item                                              the valid bits
+Clock tree leaves and wire rule       up to 0.3   Skew, slew and routing tracks
+Hold buffers                          up to 0.54  Chain order, clock taps, delay
+                                                  cells
+Operand isolation in the banks and    up to 0.88  A gate or hold per operand bit,
+lanes                                             on the stages' paths
+Thresholds                            under 0.01  Setup at SS
+====================================  ==========  ================================
+
+Registers. Of the 5,831 flops, 886 run on the free clock. The readout's 283
+registers draw 0.334 mW at their clock pins and 0.005 mW otherwise, because
+they change only in a drain (``y_valid`` high 4.9% of the time), so a gate
+that opens for the drain saves up to about 0.32 mW. The loader's 76
+registers (0.085 mW at the clock pins) take an x beat in 10% of the cycles,
+up to 0.08 mW. The entry's 459 registers (0.511 mW) take a beat in 79% of
+the cycles, up to 0.11 mW. The banks' 3,212 registers draw 3.31 mW at their
+clock pins, with the bank gates open in 91.8% of the cycles while the
+operand stage holds a valid item 79.1% of the time. Gating every bank stage
+by its valid bit would save at most 13.9% of that, 0.46 mW. The lanes' gates
+are open in 87.5% of the cycles and their items are valid 91.5% of the time,
+so the lanes have nothing to gain.
+
+Clock tree. Of the 3.30 mW of G1's tree and memory clock buffers, the load pins' capacitance takes
+1.65 mW, which only fewer clock pins would change. The buffers' own power
+is 1.10 mW (0.79 mW in the leaves) and the wires' switching 0.56 mW.
+On S2 a ``BUFx8`` leaf draws 31% less than a ``BUFx12f`` leaf, so G1's 132
+``BUFx12f`` leaves as ``BUFx8`` would save up to 0.25 mW if no leaf were
+added. A wider-spacing rule acts only on the wires' 0.56 mW. Together they
+are estimated at no more than 0.3 mW, and both are paid for in the tree's
+skew (41.6 ps on G1 within the 50 ps allowance).
+
+Hold buffers. G1's 2,126 hold buffers draw 0.54 mW. They sit on the scan
+links from one flop's QN to the next flop's SI (852, 0.15 mW, and they
+toggle with the functional data), between the ``nz_data`` pins and their
+input buffers (430, 0.16 mW), on paths into flop D pins (284, 0.05 mW), on
+the macro inputs (215, 0.09 mW) and on other logic (0.09 mW). Scan chains
+stitched by clock arrival, an earlier tap for the port registers and the
+library's delay cells in place of chains of ``BUFx2`` and ``BUFx4`` would
+remove some of them. The scan links and the port inputs keep G1's least
+hold slack (+14.2 and +14.6 ps), so any change must be repaired at FF.
+
+Operand isolation. Combinational logic draws 8.00 mW, 2.97 mW of it in the
+lanes and 4.51 mW in the banks, when unnamed logic is given the unit of the
+registers that it feeds. In the banks the operand registers load in every
+open cycle, valid or not, so isolation pays only together with the bank
+stage gates above and saves at most 13.9% of the banks' logic, 0.63 mW. In
+the lanes an item is invalid at most 8.5% of the time, at most 0.25 mW.
+
+Thresholds. The logic's leakage is 0.007 mW at TT on G1, 0.077 mW at SS and
+0.0045 mW at FF, and the register files' 1.031 mW does not depend on the
+logic's thresholds. Fewer LVT and SLVT cells would save no measurable power
+and would cost setup at SS.
+
+21.6 Estimate against the target
+--------------------------------
+
+The estimate below starts from the 1.3 base, whose layout the release
+follows, and is in mW. The new rule of the beat error flag replaces the old
+set term with about ten gates, at the logic's mean of 0.28 uW a cell
+(8.00 mW over 28,860 cells), and the ties draw only leakage.
+
+==================================================  ==========
+Item                                                Power
+==================================================  ==========
+1.3 base on the workload at TT (S2)                 81.44
+Memory clock gates, idle edges of 16 pins           -14.92
+Macro clock pins no longer switched when idle       -0.07
+The 16 gates                                        +0.03
+``REVISION`` ties and the flag's new rule           under 0.01
+Release 1.4 (estimate)                              66.5
+Target                                              70.0
+==================================================  ==========
+
+The memory clock gates alone reach the target with 3.5 mW to spare (from
+G1's 81.00 mW the same steps give 66.0 mW). The target is sign-off's
+figure, which counts no internal power on the register files' address,
+data and mask pins. The Liberty gives those pins about 3.7 mW on the
+workload, more than the margin, so that part is computed beside sign-off's
+figure from the same activity and reported with it. The estimate rests on the
+register files' typical-only model, which sign-off also uses, so the
+release's sign-off figure is comparable with it. The other levers are kept
+in reserve, because together they save at most about 2.7 mW, each costs
+setup, skew or hold margin, and the RTL would change in several units. Should
+the release's layout come out above 70.0 mW, the readout gate would be
+taken first and the bank stage gates with operand isolation next.
+
+21.7 ``REVISION`` from tie cells
+--------------------------------
+
+The function is metal revision 1's, with the beat error flag's rule and the
+``REVISION`` register at 0x03 reading 0x00000001 (the interface, sections
+2.6 and 4.2). Synthesis builds both from the RTL, so no spare cell is used
+and every spare cluster stays free. ``REVISION`` is read from 32 tie cells,
+one per bit, and each has an unused tie of the other value placed beside
+it, as given below.
+
+==========  =========================  =========================
+Bits        Tie used                   Unused tie beside it
+==========  =========================  =========================
+0           ``TIEHIx1_ASAP7_75t_R``    ``TIELOx1_ASAP7_75t_R``
+31 to 1     ``TIELOx1_ASAP7_75t_R``    ``TIEHIx1_ASAP7_75t_R``
+==========  =========================  =========================
+
+The ties are kept through synthesis and the layout's repair. A later metal
+revision changes any bit by moving its one connection to the tie beside it,
+in metal alone. The 64 ties take 2.80 um2 and draw no dynamic power.
+
+21.8 Scan
+---------
+
+The memory gates' test enable is ``scan_en``. In shift each gate passes the
+clock, so the register files are clocked every cycle as in release 1.3. In
+capture the memory clocks follow the access enables, as in the functional
+mode. The macros are on no chain, and the chains are those of the 1.3 base.
+The flow's own constraints leave ``scan_en`` free (section 12), so the
+paths into the gates' test enables are timed and get hold repair.
+
+21.9 Spare cells
+----------------
+
+The spare clusters are those of section 20.2, put in by the step of section
+20.4 with two changes. On S2 one spare flop was linked into a chain 98 um
+from its cluster, because the nearest chains were already at the cap when
+its cluster's turn came, and its link out was not counted. Release 1.4
+shares the core spare flops out among the chains together: a flop's link
+length is the farther of its two new neighbours, the flops are brought to
+the lower cap first and then to the upper cap so that the chains stay
+within one flop of each other, and the smallest bar at which that can be
+done is found. The floorplan and scan check now bars any scan link through
+a spare flop above 40 um, two cluster pitches (the die's 13,670 um2 shared
+by 36 clusters is 380 um2 each, a pitch of about 19.5 um).
+
+A spare flop takes the clock that most registers nearest its cluster share.
+Where several units meet, that clock may hold little more than a quarter of
+them, and the detailed placement can tip it below the check's quarter (on
+the first layout of release 1.4, cluster 35 held 21%). A cluster whose
+chosen clock holds less than 35% of its registers is moved halfway, at most
+4 um, towards the registers on that clock.
+
+21.10 Flow
+----------
+
+The release has its own build folder, make targets and sign-off
+configuration, with a power goal of 70.0 mW. Its RTL change is a patch
+applied after release 1.1's and the metal revision's. Synthesis, the spare
+step and the layout are those of the 1.3 base, with the memory gates hung on
+the register tree by the rule of section 21.4. The power split of
+section 21.2 is made again on the release's sign-off run. The layout's
+constraints hold the multiply and add stages to 84% of the period, because
+repair lengthens no path that meets its clock and the stage spread came out
+at 156.7 ps without that budget (the release's record).
