@@ -257,3 +257,4 @@ include grade/grade.mk
 include eco/metal/metal.mk
 include spares/spares.mk
 include eco/metal/layout.mk
+include lowpower/lowpower.mk

@@ -320,13 +320,19 @@ def check_chains(design):
                     if ports and check(net_of_pin.get((instance, "B")) in scan_enable_nets,
                                        f"scan output gate {instance} is not enabled by scan_en"):
                         targets.extend(("PIN", name) for name in ports)
+                        for name in ports:
+                            output_gate[name] = instance
         return targets
 
+    output_gate = {}
+    orders = []
     lengths = []
     on_chain = set()
     for chain in range(CLOCK_CHAINS + RING_CHAINS):
         port = f"scan_in[{chain}]"
         net = next((name for name, connections in pins_of_net.items() if ("PIN", port) in connections), None)
+        order = [port]
+        orders.append(order)
         if not check(net is not None, f"{port} drives nothing"):
             lengths.append(0)
             continue
@@ -338,10 +344,12 @@ def check_chains(design):
             instance, pin = targets[0]
             if instance == "PIN":
                 check(pin == f"scan_out[{chain}]", f"chain {chain} ends on {pin}")
+                order.append(output_gate[pin])
                 break
             if not check(instance not in on_chain, f"chain {chain} loops at {instance}"):
                 break
             on_chain.add(instance)
+            order.append(instance)
             length += 1
             last = instance
             net = net_of_pin.get((instance, "QN"))
@@ -354,7 +362,7 @@ def check_chains(design):
     clock_lengths = lengths[:CLOCK_CHAINS]
     check(max(clock_lengths) - min(clock_lengths) <= 1,
           f"clock chains are unbalanced: {min(clock_lengths)} to {max(clock_lengths)} flops")
-    return lengths
+    return lengths, orders
 
 
 
@@ -487,6 +495,105 @@ def check_spares(design, plan_path, platform):
                   f"which {share:.0%} of its cluster's registers share")
     return len(clusters), worst
 
+
+def longest_spare_link(design, orders, limit):
+    # Straight distance between cell origins. A chain's first flop is
+    # measured from its scan_in pin.
+    def origin(name):
+        if name in design["components"]:
+            return design["components"][name][1]
+        return design["pins"].get(name, (None, None))[1]
+
+    links = []
+    for order in orders:
+        for index, name in enumerate(order):
+            if not SPARE_NAME.match(name):
+                continue
+            for pair in [(order[index - 1], name)] + [(name, after) for after in order[index + 1:index + 2]]:
+                here, there = origin(pair[0]), origin(pair[1])
+                if check(here is not None and there is not None, f"scan link {pair[0]} to {pair[1]} is not placed"):
+                    links.append((((here[0] - there[0]) ** 2 + (here[1] - there[1]) ** 2) ** 0.5, pair))
+    if not check(links, "no spare flop found on a scan chain"):
+        return None
+    longest = max(links)
+    over = [link for link in links if link[0] > limit]
+    check(not over, f"{len(over)} scan links through spare flops exceed {limit:.1f} um, longest "
+          f"{longest[1][0]} to {longest[1][1]} at {longest[0]:.1f} um")
+    return longest
+
+
+# ----------------------------------------------------------------------------
+# Revision ties
+# ----------------------------------------------------------------------------
+
+REVISION_VALUE   = 0x00000001
+REVISION_BITS    = 32
+REVISION_TIE     = re.compile(r"^ring\.revision\.bits\[(\d+)\]\.(high|low)\.(value|other)_tie$")
+NOT_LOGIC        = re.compile(r"^(TIE|FILLER|DECAP|TAPCELL|BUF|HB|INV)")
+
+# A metal revision changes a bit by moving its one wire from the bit's tie
+# to the unused tie. Within 2.0 um between origins (about seven rows) that
+# new wire is a short jog on the lower layers beside the read logic.
+REVISION_PAIR_UM = 2.0
+
+
+def check_revision_ties(design):
+    components = design["components"]
+    nets = design["nets"]
+    nets_of = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            nets_of.setdefault(instance, []).append(net)
+
+    ties = {}
+    for name in components:
+        if not name.startswith("ring.revision."):
+            continue
+        match = REVISION_TIE.match(name)
+        if not check(match and int(match.group(1)) < REVISION_BITS, f"revision cell {name} is not a bit's tie"):
+            continue
+        key = (int(match.group(1)), match.group(3))
+        if check(key not in ties, f"revision bit {key[0]} has a second {key[1]} tie {name}"):
+            ties[key] = name
+
+    pairs, driving, farthest = 0, 0, (-1.0, None)
+    for bit in range(REVISION_BITS):
+        value_tie, other_tie = ties.get((bit, "value")), ties.get((bit, "other"))
+        if not check(value_tie and other_tie, f"revision bit {bit} has no tie pair"):
+            continue
+        pairs += 1
+
+        # Cell values
+        wanted, unused = ("TIEHI", "TIELO") if REVISION_VALUE >> bit & 1 else ("TIELO", "TIEHI")
+        value_master, other_master = components[value_tie][0], components[other_tie][0]
+        check(value_master.startswith(wanted), f"revision bit {bit} is tied by {value_master}, want {wanted}")
+        check(other_master.startswith(unused), f"revision bit {bit} unused tie is {other_master}, want {unused}")
+
+        # One load gate on the used tie
+        loads = [(instance, pin) for net in nets_of.get(value_tie, [])
+                 for instance, pin in nets[net] if instance != value_tie]
+        gates = sorted({instance for instance, _ in loads})
+        if (check(loads, f"revision bit {bit} tie {value_tie} drives nothing") and
+                check(len(gates) == 1, f"revision bit {bit} tie drives {len(loads)} pins on "
+                      f"{len(gates)} cells {gates[:3]}, want one gate") and
+                check(gates[0] in components and not NOT_LOGIC.match(components[gates[0]][0]),
+                      f"revision bit {bit} tie drives {gates[0]} "
+                      f"({components.get(gates[0], ('a port',))[0]}), not a logic gate")):
+            driving += 1
+
+        # Unused tie free and beside it
+        stray = [(instance, pin) for net in nets_of.get(other_tie, [])
+                 for instance, pin in nets[net] if instance != other_tie]
+        check(not stray, f"revision bit {bit} unused tie {other_tie} drives {stray[:3]}")
+        here, there = components[value_tie][1], components[other_tie][1]
+        if check(here and there, f"revision bit {bit} ties are not placed"):
+            distance = ((here[0] - there[0]) ** 2 + (here[1] - there[1]) ** 2) ** 0.5
+            farthest = max(farthest, (distance, bit))
+            check(distance <= REVISION_PAIR_UM, f"revision bit {bit} ties lie {distance:.2f} um apart "
+                  f"(bar {REVISION_PAIR_UM:.1f} um)")
+    return pairs, driving, farthest
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -499,6 +606,8 @@ def main():
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--spares")
+    parser.add_argument("--spare-link-um", type=float)
+    parser.add_argument("--revision-ties", action="store_true")
     args = parser.parse_args()
 
     settings = read_make_settings(args.config)
@@ -512,10 +621,22 @@ def main():
     check_macros(design, core, halo, sizes)
     check_pins(design, args.pin_order)
     check_layers(design, settings)
-    lengths = check_chains(design)
+    lengths, orders = check_chains(design)
     if args.spares:
         count, worst = check_spares(design, args.spares, args.platform)
         print(f"spares: {count} clusters, largest register distance {worst:.1f} um")
+    if args.spare_link_um is not None:
+        link = longest_spare_link(design, orders, args.spare_link_um)
+        if link:
+            print(f"spare links: longest {link[0]:.1f} um, {link[1][0]} to {link[1][1]} "
+                  f"(bar {args.spare_link_um:.1f} um)")
+    if args.revision_ties:
+        pairs, driving, farthest = check_revision_ties(design)
+        spread = "no pair placed" if farthest[1] is None else \
+            f"farthest pair {farthest[0]:.2f} um at bit {farthest[1]}"
+        loads = "every used tie drives one load" if pairs and driving == pairs else \
+            f"{driving} of {pairs} used ties drive one load"
+        print(f"revision ties: {pairs} pairs, {spread} (bar {REVISION_PAIR_UM:.1f} um), {loads}")
 
     print(f"utilization {utilization:.1%}, chains {lengths}")
     for failure in failures:

@@ -83,6 +83,27 @@ foreach memory $memories {
   puts $row
 }
 
+# ----------------------------------------------------------------------------
+# Memory clock gates
+# ----------------------------------------------------------------------------
+
+# Where the register files' port clocks are gated, the gates' enables are
+# timed against the gate's own clock pin, which the tree reaches one gate
+# delay ahead of the memory. The test enable is held in this mode.
+set gates [get_cells -quiet -filter "ref_name =~ ICGx2_*" *_gate.latch_gate]
+if {[llength $gates] > 0} {
+  puts ""
+  puts [format "%-45s %7s %15s" gate "CLK" "enable"]
+  puts [format "%-45s %7s %15s" "" ps "setup/hold"]
+  foreach gate $gates {
+    set name [get_full_name $gate]
+    set row  [format "%-45s %7.1f" $name [arrival [get_pins $name/CLK]]]
+    set pins [get_pins $name/ENA]
+    append row [format " %7.1f/%-7.1f" [worst_slack $pins to max] [worst_slack $pins to min]]
+    puts $row
+  }
+}
+
 puts ""
 puts [format "FIGURE memory_clock_%s_min_ps %.1f" $corner_name [tcl::mathfunc::min {*}$memory_arrivals]]
 puts [format "FIGURE memory_clock_%s_max_ps %.1f" $corner_name [tcl::mathfunc::max {*}$memory_arrivals]]

@@ -1,0 +1,223 @@
+# ============================================================================
+# cts_finish.tcl : hang the memory clock gates, then repair
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_SOURCE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Register clock window
+# ----------------------------------------------------------------------------
+
+set core_clock [get_clocks clk]
+set register_arrivals {}
+foreach pin [all_registers -rise_clock $core_clock -edge_triggered -clock_pins] {
+  if {[get_property [get_property $pin instance] ref_name] ne "fakeregfile_128x64"} {
+    lappend register_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set window_low  [tcl::mathfunc::min {*}$register_arrivals]
+set window_high [tcl::mathfunc::max {*}$register_arrivals]
+set window_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / double([llength $register_arrivals])}]
+puts [format "cts: register clock arrivals %.1f to %.1f ps, mean %.1f ps" \
+        $window_low $window_high $window_mean]
+
+# ----------------------------------------------------------------------------
+# Memory clocks
+# ----------------------------------------------------------------------------
+
+# Leaf buffers of the tree grown from one clock net, found through buffers
+# only. A leaf drives register clock pins. Clock gates end the search, so
+# that no memory hangs on a gated clock, and a buffer that feeds only clock
+# gates is not a leaf, since it sits several levels higher.
+proc leaf_buffers {root} {
+  set leaves  {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+        set drives_registers 1
+      }
+    }
+    if {$drives_registers} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend leaves [$iterm getInst]
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+# Buffers from a tap net to a memory's two clock gates: one for both gates,
+# or one for each
+proc hang_gates {gates tap_net master_name split name} {
+  set block   [ord::get_db_block]
+  set master  [[ord::get_db] findMaster $master_name]
+  set created {}
+  set groups  [expr {$split ? [lmap gate $gates {list $gate}] : [list $gates]}]
+  set index   0
+  foreach group $groups {
+    set buffer_name [expr {$split ? "${name}_$index" : $name}]
+    incr index
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    set net    [odb::dbNet_create $block "${buffer_name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach gate $group {
+      [$gate findITerm CLK] connect $net
+      lassign [$gate getLocation] gate_x gate_y
+      incr x $gate_x
+      incr y $gate_y
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend created [list $buffer $net]
+  }
+  return $created
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc unhang_gates {created} {
+  foreach pair $created {
+    lassign $pair buffer net
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+set block [ord::get_db_block]
+set memories [dict create]
+foreach entry $::memory_gates {
+  lassign $entry inst_name pin gate_name root_name
+  set pins  {}
+  set gates {}
+  if {[dict exists $memories $inst_name]} {
+    set pins  [dict get $memories $inst_name pins]
+    set gates [dict get $memories $inst_name gates]
+  }
+  dict set memories $inst_name root $root_name
+  dict set memories $inst_name pins [linsert $pins end $pin]
+  dict set memories $inst_name gates [linsert $gates end [$block findInst $gate_name]]
+}
+
+# Each memory's two gates are fed through buffers of their own from the
+# input net of one of the three nearest leaf buffers, or from a net up to
+# three levels above it, since the gate's own delay comes on top of the
+# buffer's. The buffers stand beside the gates and are the tree's own, so
+# that the memories' delay follows the registers' from corner to corner. The
+# tap, the buffer and one buffer or one for each gate are chosen by the
+# arrival they give at the memory's pins, nearest the registers' mean.
+set count 0
+dict for {inst_name memory_entry} $memories {
+  set memory [$block findInst $inst_name]
+  set pins   [dict get $memory_entry pins]
+  set gates  [dict get $memory_entry gates]
+  lassign [[$memory findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
+
+  set ranked {}
+  foreach leaf [leaf_buffers [$block findNet [dict get $memory_entry root]]] {
+    lassign [$leaf getLocation] x y
+    lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf]
+  }
+  set candidates [lrange [lsort -integer -index 0 $ranked] 0 2]
+
+  set name "clkbuf_memory_$count"
+  incr count
+  set best ""
+  foreach candidate $candidates {
+    set leaf [lindex $candidate 1]
+
+    # Taps: the leaf's input net, and the nets up to three levels above it
+    set taps [list [[$leaf findITerm A] getNet]]
+    for {set level 1} {$level <= 3} {incr level} {
+      set upper [driver_of [lindex $taps end]]
+      if {$upper eq "NULL" || ![regexp {^BUF} [[$upper getMaster] getName]]} {
+        break
+      }
+      lappend taps [[$upper findITerm A] getNet]
+    }
+
+    foreach tap_net $taps {
+      foreach master_name $::env(CTS_BUF_LIST) {
+        foreach split {0 1} {
+          set created [hang_gates $gates $tap_net $master_name $split $name]
+          estimate_parasitics -placement
+          set arrivals [lmap pin $pins {get_property [get_pins $inst_name/$pin] arrival_max_rise}]
+          set arrival  [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+          set error    [expr {abs($arrival - $window_mean)}]
+          if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $tap_net $master_name $split $arrival [$leaf getName]]
+          }
+          unhang_gates $created
+        }
+      }
+    }
+  }
+
+  lassign $best error tap_net master_name split arrival leaf_name
+  hang_gates $gates $tap_net $master_name $split $name
+  puts [format "cts: %s gates clocked by %s, %s%s, from %s near %s, %.1f ps" \
+          $inst_name $name $master_name [expr {$split ? " for each gate" : ""}] [$tap_net getName] \
+          $leaf_name $arrival]
+}
+
+# Every gate taken off before the tree must be back on it
+foreach entry $::memory_gates {
+  lassign $entry inst_name pin gate_name
+  if {[[[$block findInst $gate_name] findITerm CLK] getNet] eq "NULL"} {
+    error "cts: $gate_name of $inst_name/$pin is left without a clock"
+  }
+}
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
