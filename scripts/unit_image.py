@@ -345,10 +345,17 @@ def draw(die, components, pins, classes, sizes, run, out, width, routes=None):
             text_shapes(top.shapes(text_layer), label, (min(xs) + max(xs)) // 2, y, label_size)
 
     # Caption
-    shown = "changed nets as routed, other routing off" if routes else "routing off"
-    caption = (f"spmv_engine, run {run}: placed cells by unit, {shown}, "
-               f"die {die.width() / 1000:.2f} x {die.height() / 1000:.2f} um")
-    text_shapes(top.shapes(text_layer), caption, die.center().x, die.top + tick + 5500, 2400)
+    # With routed nets drawn the caption is too wide for one line
+    size = f"die {die.width() / 1000:.2f} x {die.height() / 1000:.2f} um"
+    if routes:
+        captions = [f"spmv_engine, run {run}: placed cells by unit, {size}",
+                    "changed nets as routed, other routing off"]
+    else:
+        captions = [f"spmv_engine, run {run}: placed cells by unit, routing off, {size}"]
+    caption_step = 2900
+    for index, caption in enumerate(captions):
+        y = die.top + tick + 5500 + (len(captions) - 1 - index) * caption_step
+        text_shapes(top.shapes(text_layer), caption, die.center().x, y, 2400)
 
     # Legend
     columns = 4
@@ -414,7 +421,7 @@ def draw(die, components, pins, classes, sizes, run, out, width, routes=None):
 
     margin = 4000
     bottom = note_y
-    top_y = die.top + tick + 9000
+    top_y = die.top + tick + 9000 + (len(captions) - 1) * caption_step
     target = db.DBox(-margin / 1000, bottom / 1000, (die.right + margin) / 1000, top_y / 1000)
     height = round(width * target.height() / target.width())
     view.save_image_with_options(str(out), width, height, 0, 1, 0, target, False)
