@@ -43,10 +43,12 @@ include tools/checks.mk
 # $(call stamp,FILES,WORDS) writes the hash of the files' contents and the
 # words into the target, and rewrites it only when the hash changes. A stage
 # that depends on its stamp is redone for new contents, never for new dates.
+# The new hash goes to a file named after the shell's process, so that two
+# makes of the release run can check one stamp at once.
 define stamp
 @mkdir -p $(@D)
-@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.$$$$ && \
+  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 # $(call publish,FROM,TO) copies a result only when its contents changed
@@ -193,20 +195,51 @@ final-def: finish
 	VIEWS_STEP=def VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(LAYOUT_HOME) \
 	  $(OPENROAD_EXE) -no_init -exit -log $(LAYOUT_HOME)/final_def.log scripts/write_views.tcl
 
-# The views and the project's own checks, then the command's; make -k runs
-# the command even where an own check fails
+# Each configuration has its views, own checks and sign-off run
 # SIGNOFF_FLAGS=--release applies the release bars, --record renews the
 # figures in runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 from its frozen sources, then the ECO on its routed database,
-# then the 1 GHz grade; each has its views, own checks and sign-off
-# configuration
-.PHONY: signoff-release signoff-eco signoff-grade
-signoff: signoff-release signoff-eco signoff-grade signoff-spares signoff-metal
+# Release run
+# What several configurations read is made first, one step at a time: the
+# libraries, every patched copy of the sources, every synthesis, and release
+# 1.0's floorplan, which rewrites flow/pin_order.txt that every layout's
+# stamp reads. The six configurations then build side by side, each layout
+# at its own thread count; make -k carries on with the others where one fails.
+SIGNOFF_JOBS   ?= 6
+SIGNOFF_SHARED  = libs grade-libs eco-sources grade-sources spares-sources metal-sources lowpower-sources \
+                  synth eco-synth grade-synth metal-synth lowpower-synth $(FLOORPLAN_DIR)/outline.mk
 
-signoff-release: finish views final-def checks
-	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS)
+.PHONY: signoff-prepare signoff-all signoff-release release-checks signoff-eco signoff-grade
+signoff:
+	$(MAKE) --no-print-directory -j1 signoff-prepare
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) --output-sync=recurse signoff-all
+
+signoff-prepare: $(SIGNOFF_SHARED)
+
+signoff-all: signoff-release signoff-eco signoff-grade signoff-spares signoff-metal signoff-lowpower
+
+# Sign-off slots
+# A sign-off run takes a large share of the memory, so at most two run at
+# once: each configuration holds the lock of its slot for the length of its
+# run. Release 1.0 and its ECO share slot 1, the 1.3 base and its metal
+# revision slot 2, so that the two chains overlap. Every run with --record
+# rewrites runs/signoff.csv, so then all of them take slot 1.
+SIGNOFF_SLOT_release  = 1
+SIGNOFF_SLOT_eco      = 1
+SIGNOFF_SLOT_grade    = 1
+SIGNOFF_SLOT_spares   = 2
+SIGNOFF_SLOT_metal    = 2
+SIGNOFF_SLOT_lowpower = 2
+signoff_slot = mkdir -p build && \
+  flock build/signoff_slot_$(if $(filter --record,$(SIGNOFF_FLAGS)),1,$(SIGNOFF_SLOT_$(1))).lock
+
+signoff-release: finish views final-def release-checks
+	$(call signoff_slot,release) signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS)
+
+# The own checks read the routed netlist, so they wait for the layout
+release-checks: finish
+	$(MAKE) --no-print-directory checks
 
 early: placed-def
 	signoff run $(SIGNOFF_CFG) --early $(LAYOUT_HOME)/placed.def
@@ -233,7 +266,8 @@ check-placed: place $(SYNTH_LIBS)
 # Continuous integration
 # ============================================================================
 
-CI_STEPS = ci-bench eco-bench grade-ci spares-ci metal-bench place check-placed equivalence-placed early check-floorplan
+CI_STEPS = ci-bench eco-bench grade-ci spares-ci metal-bench lowpower-ci place check-placed equivalence-placed early \
+           check-floorplan
 
 ci-bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage

@@ -50,8 +50,9 @@ ECO_PATCH       = $(ECO_LAYOUT_HOME)/patch.tcl
 ECO_START_FILES = $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.v \
                   $(LAYOUT_RESULTS)/6_final.spef $(LAYOUT_RESULTS)/scan_chains.txt
 
-# The stock flow, working in the ECO's folder on the frozen floorplan
-ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow, working in the ECO's folder on the frozen floorplan, one
+# job at a time as in the layout targets
+ECO_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(ECO_LAYOUT_HOME)) \
   FLOORPLAN_DIR=$(abspath $(FLOORPLAN_DIR)) \
@@ -71,7 +72,7 @@ $(ECO_PATCH): $(ECO_SYNTH_DIR)/$(TOP).v $(LAYOUT_RESULTS)/6_final.v eco/patch_ne
 	  $(addprefix --lib ,$(SYNTH_LIBS)) --tcl $@.new --report $(ECO_LAYOUT_HOME)/patch.txt
 	$(call publish,$@.new,$@)
 
-$(ECO_LAYOUT_HOME)/inputs.sha: $(ECO_PATCH) FORCE
+$(ECO_LAYOUT_HOME)/inputs.sha: $(ECO_PATCH) $(ECO_START_FILES) FORCE
 	$(call stamp,$(ECO_PATCH) $(ECO_START_FILES) eco/layout.tcl flow/config.mk $(LAYOUT_SDC) constraints/common.sdc,$(LAYOUT_DONT_USE) $(CORE_PERIOD_PS))
 
 # The patch, the stock final report (extraction and the routed netlist)
@@ -129,7 +130,7 @@ eco-bench: eco-sources
 	signoff run $(ECO_SIGNOFF_CFG) --only lock,design,bench --out $(ECO_HOME)/ci
 
 signoff-eco: final-def eco-layout eco-views eco-def eco-checks
-	signoff run $(ECO_SIGNOFF_CFG) $(SIGNOFF_FLAGS)
+	$(call signoff_slot,eco) signoff run $(ECO_SIGNOFF_CFG) $(SIGNOFF_FLAGS)
 
 # Slack into and out of the registers that the ECO added or changed, in
 # both modes at SS and FF, with the ECO's extracted parasitics

@@ -23,8 +23,10 @@ include tools/layout.mk
 LAYOUT_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
 # The netlist and SDC come from synthesis: the stock flow takes them as
-# its own first results and is told never to remake them.
-LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# its own first results and is told never to remake them. It runs one job at
+# a time even under make -j, because some of its targets (do-gds) name their
+# steps as goals in the order they must run.
+LAYOUT_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
   WORK_HOME=$(abspath $(LAYOUT_HOME)) \
   FLOORPLAN_DIR=$(abspath $(FLOORPLAN_DIR)) \
@@ -51,11 +53,11 @@ LAYOUT_SOURCES = $(LAYOUT_NETLIST) $(LAYOUT_SDC) constraints/common.sdc flow/con
 
 $(LAYOUT_HOME)/inputs.sha: $(LAYOUT_NETLIST) FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(LAYOUT_DONT_USE) $(CORE_PERIOD_PS) $(FLOORPLAN_ARGS)'; sha256sum $(LAYOUT_SOURCES); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else \
+	@{ echo '$(LAYOUT_DONT_USE) $(CORE_PERIOD_PS) $(FLOORPLAN_ARGS)'; sha256sum $(LAYOUT_SOURCES); } | sha256sum > $@.$$$$ && \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else \
 	  if [ -f $@ ]; then echo "layout inputs changed: saved stages cleared"; \
 	    rm -f $(LAYOUT_RESULTS)/[2-6]_* $(FLOORPLAN_DIR)/outline.mk; fi; \
-	  mv $@.new $@; fi
+	  mv $@.$$$$ $@; fi
 
 # A new outline invalidates every stage from the floorplan on
 $(FLOORPLAN_DIR)/outline.mk: $(LAYOUT_HOME)/inputs.sha

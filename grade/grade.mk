@@ -171,8 +171,8 @@ grade-stage-triage:
 grade-ci: grade-sources
 	signoff run $(GRADE_CFG) --only lock,design --out $(GRADE_HOME)/ci
 
-signoff-grade: grade-finish grade-views grade-def grade-checks eco-def
-	signoff run $(GRADE_CFG) $(SIGNOFF_FLAGS)
+signoff-grade: grade-sources grade-finish grade-views grade-def grade-checks eco-def
+	$(call signoff_slot,grade) signoff run $(GRADE_CFG) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # The release period left on the grade's path

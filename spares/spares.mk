@@ -79,7 +79,7 @@ spares-ci: spares-sources
 	signoff run $(SPARES_CFG) --only lock,design --out $(SPARES_HOME)/ci
 
 signoff-spares: spares-sources spares-finish spares-views spares-def spares-checks eco-def
-	signoff run $(SPARES_CFG) $(SIGNOFF_FLAGS)
+	$(call signoff_slot,spares) signoff run $(SPARES_CFG) $(SIGNOFF_FLAGS)
 
 # Pictures of the routed base, named after the run that made them
 SPARES_RUN ?= S2

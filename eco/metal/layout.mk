@@ -36,8 +36,9 @@ METAL_ANCHORS     = $(METAL_LAYOUT_HOME)/anchors.tcl
 METAL_START_FILES = $(SPARES_RESULTS)/6_final.odb $(SPARES_RESULTS)/6_final.v \
                     $(SPARES_RESULTS)/scan_chains.txt
 
-# The stock flow, working in the revision's folder on the base's floorplan
-METAL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow, working in the revision's folder on the base's floorplan,
+# one job at a time as in the layout targets
+METAL_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath spares/config.mk) \
   WORK_HOME=$(abspath $(METAL_LAYOUT_HOME)) \
   FLOORPLAN_DIR=$(abspath $(SPARES_LAYOUT_HOME)/floorplan) \
@@ -60,7 +61,7 @@ $(METAL_ANCHORS): $(METAL_SYNTH_DIR)/$(TOP).v $(SPARES_RESULTS)/6_final.v eco/me
 	  --sparse 'ring_in_frame\[(3[4-9]|4[0-6])\]' --tcl $@.new --report $(METAL_LAYOUT_HOME)/anchors.txt
 	$(call publish,$@.new,$@)
 
-$(METAL_LAYOUT_HOME)/inputs.sha: $(METAL_ANCHORS) FORCE
+$(METAL_LAYOUT_HOME)/inputs.sha: $(METAL_ANCHORS) $(METAL_START_FILES) FORCE
 	$(call stamp,$(METAL_ANCHORS) eco/metal/patch.txt $(METAL_START_FILES) eco/metal/layout.tcl eco/metal/route.tcl eco/metal/splice.tcl spares/config.mk grade/config.mk flow/config.mk constraints/flow_1ghz.sdc constraints/flow.sdc constraints/common.sdc,$(LAYOUT_DONT_USE) $(GRADE_PERIOD_PS))
 
 # Files that the three metal steps hand on: the edits write the changed
@@ -159,7 +160,7 @@ metal-paths-run:
 # fault of the command, so the release bars, which allow nothing open, are
 # not asked of the revision
 signoff-metal: metal-layout metal-views metal-def metal-checks spares-def
-	signoff run $(METAL_CFG) $(filter-out --release,$(SIGNOFF_FLAGS))
+	$(call signoff_slot,metal) signoff run $(METAL_CFG) $(filter-out --release,$(SIGNOFF_FLAGS))
 
 # The revision's picture with its changed nets drawn as routed
 METAL_RUN ?= MR4
