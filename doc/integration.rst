@@ -55,18 +55,21 @@ and its view checks passed 68 of 68.
 
 Release 1.2 is a 1 GHz grade of release 1.1's function with a layout of its
 own, described in section 11. Release 1.3 is that function laid out again
-with spare cells, and a metal revision of it, described in section 12. The
-releases and their views are listed below.
+with spare cells, and a metal revision of it, described in section 12.
+Release 1.4 is the metal revision's function in RTL, with the register
+files' clocks gated, laid out as the 1.3 base is, described in section 13.
+The releases and their views are listed below.
 
-=======  ====================================  ========  ======================  ===============
-Release  Function                              ``clk``   Views built by          Kept views
-=======  ====================================  ========  ======================  ===============
-1.0      Frozen RTL                            1,176 ps  ``make views``          ``views/``
-1.1      1.0 with the beat error flag (ECO)    1,176 ps  ``make eco-views``      ``views_eco/``
-1.2      1.1, laid out anew                    1,000 ps  ``make grade-views``    ``views_1ghz/``
-1.3      1.2 with spare cells (base)           1,000 ps  ``make spares-views``   ``views_spares/``
-1.3      Base with metal revision 1            1,000 ps  ``make metal-views``    ``views_metal/``
-=======  ====================================  ========  ======================  ===============
+=======  =====================================  ========  ========================  ===================
+Release  Function                               ``clk``   Views built by            Kept views
+=======  =====================================  ========  ========================  ===================
+1.0      Frozen RTL                             1,176 ps  ``make views``            ``views/``
+1.1      1.0 with the beat error flag (ECO)     1,176 ps  ``make eco-views``        ``views_eco/``
+1.2      1.1, laid out anew                     1,000 ps  ``make grade-views``      ``views_1ghz/``
+1.3      1.2 with spare cells (base)            1,000 ps  ``make spares-views``     ``views_spares/``
+1.3      Base with metal revision 1             1,000 ps  ``make metal-views``      ``views_metal/``
+1.4      Revision 1's function, gated memories  1,000 ps  ``make lowpower-views``   ``views_lowpower/``
+=======  =====================================  ========  ========================  ===================
 
 
 2 Placement and pins
@@ -524,16 +527,82 @@ revision's new paths and by the reference register, which moves each port
 delay by less than 0.4 ps. The port figures that differ are given below,
 from the view checks of both layouts.
 
-==========================================  ======================  ======================
-Figure                                      1.3 base (S2)           Metal revision (MR4)
-==========================================  ======================  ======================
-Worst fabric hold slack at SS               78.7 ps (x_data[30])    57.5 ps (nz_valid)
-Worst fabric hold slack at FF               30.6 ps (x_data[33])    27.8 ps (nz_valid)
-Worst fabric setup slack at SS              135.9 ps (nz_data[114]) 134.4 ps (x_ready)
-Worst ring setup slack at SS                1,676.1 ps              1,641.3 ps
-==========================================  ======================  ======================
+==========================================  ========================  ======================
+Figure                                      1.3 base (S2)             Metal revision (MR4)
+==========================================  ========================  ======================
+Worst fabric hold slack at SS               78.7 ps (x_data[30])      57.5 ps (nz_valid)
+Worst fabric hold slack at FF               30.6 ps (x_data[33])      27.8 ps (nz_valid)
+Worst fabric setup slack at SS              135.9 ps (nz_data[114])   134.4 ps (x_ready)
+Worst ring setup slack at SS                1,676.1 ps                1,641.3 ps
+==========================================  ========================  ======================
 
 The revision changes no cell and no fill. Its masks differ from the base's
 on M2 to M5 and V1 to V4 (the revision's record), so the chip team remakes
 those eight masks. M1, V0, the cell layers, V5 to V9, M6 to M9 and the
 power grid are the base's.
+
+
+13 Release 1.4: low-power base
+==============================
+
+Release 1.4 is a base of the 1 GHz grade with metal revision 1's function
+in its RTL (the interface), laid out again with spare clusters in release
+1.1's outline, pin positions and pin order. Inside the block each register
+file's read clock and write clock pass a clock gate of their own, opened by
+that port's access and by ``scan_en``. Nothing changes at the ports, and
+the block's clocks, modes, resets and scan ports are as in release 1.3.
+
+13.1 Function
+-------------
+
+The chip sees metal revision 1's function. ``STATUS[19]`` is set by a taken
+beat with a valid entry above its lowest end-of-block entry, and
+``REVISION`` at ring address 0x03 reads 0x00000001. Each of its 32 bits
+comes from a tie cell of its own with an unused tie of the other value
+beside it, so a later metal revision can change the value in metal alone.
+
+13.2 Figures
+------------
+
+The release's figures against the 1.3 base's are given below, from the
+sign-off runs SO12 on the release's layout P9 and SO9 on S2. Its views are
+in ``views_lowpower/`` and were checked as in section 1 (68 of 68).
+
+==========================================  ======================  ======================
+Figure                                      1.3 base (S2)           Release 1.4 (P9)
+==========================================  ======================  ======================
+Standard cells                              37,722, 576 spares      39,199, 576 spares
+Setup slack at SS, sign-off                 +107.6 ps               +94.5 ps
+Hold slack at FF, sign-off                  +13.6 ps                +12.1 ps
+Shift slack at SS, sign-off                 +775.4 ps               +769.5 ps
+Port-register skew                          22.8 ps                 20.8 ps
+Power at TT on the workload                 81.4 mW                 66.2 mW
+Register files in that power                60.2 mW                 45.3 mW
+Static drop, VDD and VSS                    1.98% and 2.33%         1.54% and 2.05%
+SLVT share                                  1.8%                    4.0%
+Scan chains, core and ring                  358 or 359, and 117     358 or 359, and 117
+==========================================  ======================  ======================
+
+13.3 Power
+----------
+
+Power is counted as in section 10: each register file at its Liberty figure
+on the workload plus the 2 mW estimate. With the gates, a register file's
+clock pins switch only in the cycles that read or write it, and the x
+memories are written in about 10% of the cycles, so the register files'
+share falls from 60.2 mW to 45.3 mW. The split by class is in the release's
+record. Sign-off counts no internal power on the register files' address,
+data and mask pins, to which the Liberty gives about 3.7 mW on the
+workload, so the chip's power budget should take 69.8 mW for the block.
+
+13.4 Other differences for the chip
+-----------------------------------
+
+The scan chains hold the spare flops as in the 1.3 base, with every spare
+flop linked within 4.5 um of its neighbours, so the chip's test program
+must take the release's chain report (``scan_chains.txt`` of its results).
+In shift the memory clocks run every cycle, as in every earlier release. In
+capture they follow the access enables, so a capture cycle with no access
+leaves a register file untouched. The timing models and stand-alone SDCs
+are the release's own, and its abstract's outline and pins equal release
+1.1's.

@@ -521,6 +521,92 @@ of S0 to S2 are the flow's final report, the others the sign-off command's.
      - 1.98% / 2.33% (base and revision)
      - ``runs/release.rst``, release 1.3
 
+Release 1.4's runs are listed below (``runs/lowpower.rst``). Figures of P1
+to P9 are the flow's final report, SO12's the sign-off command's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - IR drop VDD / VSS
+     - Record
+   * - P1
+     - release 1.4's netlist with spares; memory gates hung after the tree
+     - trial; the tree step stopped on a script fault (gate lists), memory
+       pins estimated 305 to 330 ps against 230 to 240 ps
+     - 
+     - 
+     - 
+     - ``runs/lowpower.rst``
+   * - P2
+     - taps up to three levels above the leaf
+     - trial, to global routing; memory pins estimated 252 to 282 ps
+     - 
+     - 
+     - 
+     - ``runs/lowpower.rst``
+   * - P3
+     - routed, spare links by the new rule
+     - 8 memory pins after the window at SS, a spare flop's clock share 21%;
+       power alone 65.98 mW
+     - +23.8
+     - +11.3
+     - passed (power and drop only)
+     - ``runs/lowpower.rst``
+   * - P4
+     - LVT memory gates, cluster move
+     - 14 memory pins before the window at SS; floorplan check passed
+     - +20.1
+     - +7.5
+     - 
+     - ``runs/lowpower.rst``
+   * - P5
+     - SLVT memory gates
+     - threshold search made on it
+     - +31.4
+     - +6.9
+     - 
+     - ``runs/lowpower.rst``
+   * - P6
+     - P5 with its thresholds (first choice rule)
+     - one memory pin 0.8 ps before the window at SS
+     - +31.4
+     - +7.0
+     - 
+     - ``runs/lowpower.rst``
+   * - P7
+     - P5 with its thresholds (corrected rule)
+     - memory clocks passed; stage spread 156.7 ps against 120 ps
+     - +31.4
+     - +7.0
+     - 
+     - ``runs/lowpower.rst``
+   * - P8
+     - stage budget of 84% in the layout constraints
+     - stage spread 43.4 ps; four memory pins outside with P5's thresholds
+     - +50.5
+     - +12.3
+     - 
+     - ``runs/lowpower.rst``
+   * - P9
+     - P8 with its own thresholds
+     - every own check passed
+     - +50.5
+     - +12.3
+     - 
+     - ``runs/lowpower.rst``
+   * - SO12
+     - P9, with ``--record``
+     - SIGNOFF PASS, 30 checks passed, 66.16 mW against the 70.0 mW goal
+     - +94.5
+     - +12.1
+     - 1.54% / 2.05%
+     - ``runs/lowpower.rst``
+
 SO4 repeated the whole run on the same layout after the testbench gained the
 latency check of the issue rules (commit 442bdb8), which changes no input of
 the layout. It took 16 minutes on 8 threads and ended as follows.

@@ -331,3 +331,41 @@ included the fragment.
    * - Stand-alone SDC check, same-reference session
      - The base's func SS SDC with 2 ps added to one fabric input delay
      - FAIL on the port delay, ``check_handoff_sdc`` exit 1
+   * - Release 1.4 memory gate trace
+     - P5's routed database with ``clkbuf_memory_4``'s input moved onto
+       ``lanes[0]``'s gated clock, then ``lowpower/clock_fix.tcl``
+     - ``[ERROR FLW-0944] clock fix: lanes\[0\].lane.x_memory.read_gate.latch_gate
+       is clocked through lanes\[0\].lane.lane_gate.latch_gate, not through
+       buffers from clk``; with the gate itself moved, ``FLW-0943``
+   * - Release 1.4 spare link bar
+     - The 1.3 base's routed DEF with ``--spare-link-um 40``
+     - ``FAIL 2 scan links through spare flops exceed 40.0 um, longest
+       spare_27_SDFHx1_13 ... at 107.3 um``, exit 1
+   * - Release 1.4 revision ties
+     - Seven copies of P5's DEF: an unused tie moved 10 um, a second load on
+       a bit's net, a bit's net removed, a pair missing, bit 0 tied low, a
+       load on an unused tie, a buffer as a bit's load
+     - One FAIL line each (``revision bit 5 ties lie 9.63 um apart``,
+       ``... drives 2 pins on 2 cells``, ``... drives nothing``, ``revision
+       bit 17 has no tie pair``, ``... want TIEHI``, ``... unused tie ...
+       drives``, ``... not a logic gate``), exit 1 each
+   * - Release 1.4 memory gate and access monitors
+     - The clock-gate bench's ``core_reset`` run on release 1.4's RTL with
+       ``read_gate`` enabled always, and with ``write_gate`` fed from the read
+       enable; and with the memory gates on the ``ICGx1`` cell
+     - ``BENCH FAIL`` with 31,236 and 82,089 errors (``1 read clock edges
+       with read enable 0``, ``0 write clock edges with write enable 1``);
+       ``24 clock gates watched``, BENCH FAIL
+   * - Power split
+     - The grade's sign-off power table cut short mid-line and at a line
+       end, one hold buffer's power raised by 0.02 mW, a bad line in the
+       activity file, the activity file missing
+     - ``power_split: FAIL`` (``unreadable line``, ``19361 components without
+       power``, ``the classes add up to 81.0164 mW``, ``missing file``), exit
+       1 each
+   * - Memory clock threshold choice
+     - P5's search read with the window's half width in place of the
+       distance to the edge on each side (the first rule)
+     - The choice put ``lanes[0]`` 0.8 ps before the window at SS on P6, and
+       the memory clock check failed, exit 1; the corrected rule keeps every
+       pin inside on P7 and P9
