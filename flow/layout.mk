@@ -46,7 +46,9 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 # ----------------------------------------------------------------------------
 
 # Everything the layout reads. A change of content, not of date, clears the
-# saved stages, so that the next target runs again from the floorplan.
+# saved stages, so that the next target runs again from the floorplan. The
+# stock flow's first database and its constraints go too, since they are
+# made from the constraints, which the flow is told never to remake.
 LAYOUT_SOURCES = $(LAYOUT_NETLIST) $(LAYOUT_SDC) constraints/common.sdc flow/config.mk flow/pin_order.txt \
                  $(sort $(wildcard flow/*.tcl flow/*.py)) tools/layout.mk tools/place_settings.tcl \
                  $(filter-out flow/config.mk,$(LAYOUT_CONFIG)) $(LAYOUT_EXTRA_SOURCES)
@@ -56,7 +58,7 @@ $(LAYOUT_HOME)/inputs.sha: $(LAYOUT_NETLIST) FORCE
 	@{ echo '$(LAYOUT_DONT_USE) $(CORE_PERIOD_PS) $(FLOORPLAN_ARGS)'; sha256sum $(LAYOUT_SOURCES); } | sha256sum > $@.$$$$ && \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else \
 	  if [ -f $@ ]; then echo "layout inputs changed: saved stages cleared"; \
-	    rm -f $(LAYOUT_RESULTS)/[2-6]_* $(FLOORPLAN_DIR)/outline.mk; fi; \
+	    rm -f $(LAYOUT_RESULTS)/1_synth.* $(LAYOUT_RESULTS)/[2-6]_* $(FLOORPLAN_DIR)/outline.mk; fi; \
 	  mv $@.$$$$ $@; fi
 
 # A new outline invalidates every stage from the floorplan on
