@@ -18,18 +18,48 @@ estimate_parasitics -placement
 # Register clock window
 # ----------------------------------------------------------------------------
 
+# The gated memory clocks scale otherwise than the tree from corner to
+# corner, so the window is read at the slow and the fast corner alike
+proc scene_arrival {pin scene} {
+  sta::with_output_to_variable report { report_arrival -scene $scene $pin }
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $report -> value]} {
+    error "cts: no rising clock arrival at [get_full_name $pin] in scene $scene"
+  }
+  return $value
+}
+
 set core_clock [get_clocks clk]
-set register_arrivals {}
+set scenes {slow fast}
+set register_pins {}
 foreach pin [all_registers -rise_clock $core_clock -edge_triggered -clock_pins] {
   if {[get_property [get_property $pin instance] ref_name] ne "fakeregfile_128x64"} {
-    lappend register_arrivals [get_property $pin arrival_max_rise]
+    lappend register_pins $pin
   }
 }
-set window_low  [tcl::mathfunc::min {*}$register_arrivals]
-set window_high [tcl::mathfunc::max {*}$register_arrivals]
-set window_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / double([llength $register_arrivals])}]
-puts [format "cts: register clock arrivals %.1f to %.1f ps, mean %.1f ps" \
-        $window_low $window_high $window_mean]
+set ::windows [dict create]
+foreach scene $scenes {
+  set register_arrivals [lmap pin $register_pins {scene_arrival $pin $scene}]
+  set low  [tcl::mathfunc::min {*}$register_arrivals]
+  set high [tcl::mathfunc::max {*}$register_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / double([llength $register_arrivals])}]
+  dict set ::windows $scene [list $low $high $mean]
+  puts [format "cts: register clock arrivals at %s %.1f to %.1f ps, mean %.1f ps" $scene $low $high $mean]
+}
+
+# Distance of a memory's pins from the registers' mean, as a share of the
+# way to the window's edge on that side, the worse of both corners
+proc window_share {inst_name pins} {
+  set worst 0.0
+  dict for {scene window} $::windows {
+    lassign $window low high mean
+    foreach pin $pins {
+      set time [scene_arrival [get_pins $inst_name/$pin] $scene]
+      set share [expr {$time < $mean ? ($mean - $time) / ($mean - $low) : ($time - $mean) / ($high - $mean)}]
+      set worst [expr {max($worst, $share)}]
+    }
+  }
+  return $worst
+}
 
 # ----------------------------------------------------------------------------
 # Memory clocks
@@ -143,7 +173,8 @@ foreach entry $::memory_gates {
 # buffer's. The buffers stand beside the gates and are the tree's own, so
 # that the memories' delay follows the registers' from corner to corner. The
 # tap, the buffer and one buffer or one for each gate are chosen by the
-# arrival they give at the memory's pins, nearest the registers' mean.
+# arrivals they give at the memory's pins at both corners, nearest the
+# registers' mean as a share of the way to the window's edge.
 set count 0
 dict for {inst_name memory_entry} $memories {
   set memory [$block findInst $inst_name]
@@ -179,11 +210,9 @@ dict for {inst_name memory_entry} $memories {
         foreach split {0 1} {
           set created [hang_gates $gates $tap_net $master_name $split $name]
           estimate_parasitics -placement
-          set arrivals [lmap pin $pins {get_property [get_pins $inst_name/$pin] arrival_max_rise}]
-          set arrival  [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-          set error    [expr {abs($arrival - $window_mean)}]
-          if {$best eq "" || $error < [lindex $best 0]} {
-            set best [list $error $tap_net $master_name $split $arrival [$leaf getName]]
+          set share [window_share $inst_name $pins]
+          if {$best eq "" || $share < [lindex $best 0]} {
+            set best [list $share $tap_net $master_name $split [$leaf getName]]
           }
           unhang_gates $created
         }
@@ -191,11 +220,11 @@ dict for {inst_name memory_entry} $memories {
     }
   }
 
-  lassign $best error tap_net master_name split arrival leaf_name
+  lassign $best share tap_net master_name split leaf_name
   hang_gates $gates $tap_net $master_name $split $name
-  puts [format "cts: %s gates clocked by %s, %s%s, from %s near %s, %.1f ps" \
+  puts [format "cts: %s gates clocked by %s, %s%s, from %s near %s, %.2f of the way to the window's edge" \
           $inst_name $name $master_name [expr {$split ? " for each gate" : ""}] [$tap_net getName] \
-          $leaf_name $arrival]
+          $leaf_name $share]
 }
 
 # Every gate taken off before the tree must be back on it

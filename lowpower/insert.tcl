@@ -18,7 +18,7 @@ foreach line [split [read [open $spare_dir/plan.txt]] "\n"] {
   }
   switch -- [lindex $line 0] {
     clusters { set spare_count [lindex $line 1] }
-    distance { }
+    distance { set spare_distance [lindex $line 1] }
     gate     { lappend spare_mix [lindex $line 1] [lindex $line 2] }
     flop     { set spare_flop [lindex $line 1] }
     tie_high { set spare_tie_hi [lindex $line 1] }
@@ -102,7 +102,7 @@ close $macro_file
 # ----------------------------------------------------------------------------
 
 set core [$block getCoreArea]
-exec python3 $spare_dir/clusters.py --registers $work/spare_registers.txt \
+exec python3 [file dirname [file normalize [info script]]]/clusters.py --registers $work/spare_registers.txt \
   --macros $work/spare_macros.txt --count $spare_count --margin 1.5 \
   --core [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
          [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}] \
@@ -204,6 +204,31 @@ foreach centre $centres {
   if {$length > 4.0} {
     set dx [expr {$dx * 4.0 / $length}]
     set dy [expr {$dy * 4.0 / $length}]
+  }
+
+  # The move must keep every register of the cluster within the plan's
+  # distance less 2 um, which the later placement may use up
+  set reach [expr {$spare_distance - 2.0}]
+  set points {}
+  dict for {vote vote_points} $voter_points {
+    if {[lindex $vote 0] == $cluster} {
+      lappend points {*}$vote_points
+    }
+  }
+  for {set halving 0} {$halving < 4} {incr halving} {
+    set farthest 0.0
+    foreach point $points {
+      set farthest [expr {max($farthest, hypot([lindex $point 0] - $cx - $dx, [lindex $point 1] - $cy - $dy))}]
+    }
+    if {$farthest <= $reach} {
+      break
+    }
+    set dx [expr {$dx / 2.0}]
+    set dy [expr {$dy / 2.0}]
+  }
+  if {$farthest > $reach} {
+    set dx 0.0
+    set dy 0.0
   }
   dict set cluster_centre $cluster [list [expr {$cx + $dx}] [expr {$cy + $dy}]]
   puts [format "spares: cluster %d holds %d of %d registers on its clock, moved %.1f um" \

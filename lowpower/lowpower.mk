@@ -86,7 +86,7 @@ LOWPOWER_LAYOUT = $(MAKE) --no-print-directory LAYOUT_HOME=$(LOWPOWER_LAYOUT_HOM
   LAYOUT_NETLIST=$(LOWPOWER_SYNTH_DIR)/$(TOP).v LAYOUT_CONFIG=lowpower/config.mk \
   LAYOUT_SDC=constraints/flow_lowpower.sdc \
   LAYOUT_EXTRA_SOURCES="constraints/flow.sdc constraints/flow_1ghz.sdc grade/config.mk spares/config.mk \
-    $(sort $(wildcard spares/*.tcl spares/*.py spares/*.txt lowpower/*.tcl lowpower/*.txt))" \
+    $(sort $(wildcard spares/*.tcl spares/*.py spares/*.txt lowpower/*.tcl lowpower/*.py lowpower/*.txt))" \
   FLOORPLAN_ARGS="--die $(GRADE_DIE_NM)" $(GRADE_VARIABLES)
 
 LOWPOWER_STAGES = floorplan place cts grt route finish
