@@ -178,7 +178,7 @@ lowpower-power-split:
 	  --out $(LOWPOWER_CHECKS_HOME)/power/split_1ghz.txt --csv $(LOWPOWER_CHECKS_HOME)/power/split_1ghz.csv
 
 # Pictures of the routed release, named after the run that made them
-LOWPOWER_RUN ?= P9
+LOWPOWER_RUN ?= P12
 
 .PHONY: lowpower-unit-image lowpower-triage lowpower-leakage
 lowpower-unit-image: lowpower-def

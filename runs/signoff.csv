@@ -53,20 +53,20 @@ spmv_engine_eco,wire_length_um,209431
 spmv_engine_lowpower,bench_latency_cycles,12
 spmv_engine_lowpower,bench_products_per_cycle,3.356
 spmv_engine_lowpower,bench_queue_depth,8
-spmv_engine_lowpower,cell_area_um2,5567.59
+spmv_engine_lowpower,cell_area_um2,5543.29
 spmv_engine_lowpower,core_area_um2,12623.4
 spmv_engine_lowpower,die_area_um2,13669.6
 spmv_engine_lowpower,excepted_endpoints,216
 spmv_engine_lowpower,exceptions,12
-spmv_engine_lowpower,hold_slack_ns,0.012071
+spmv_engine_lowpower,hold_slack_ns,0.007785
 spmv_engine_lowpower,max_delays_ns,1
 spmv_engine_lowpower,period_ns,1
-spmv_engine_lowpower,power_mw,66.1598
-spmv_engine_lowpower,setup_slack_ns,0.094484
+spmv_engine_lowpower,power_mw,66.1908
+spmv_engine_lowpower,setup_slack_ns,0.042087
 spmv_engine_lowpower,synth_cells,33564
 spmv_engine_lowpower,throughput_margin,0.756
 spmv_engine_lowpower,timed_endpoints,25583
-spmv_engine_lowpower,wire_length_um,219789
+spmv_engine_lowpower,wire_length_um,215909
 spmv_engine_metal,bench_latency_cycles,12
 spmv_engine_metal,bench_products_per_cycle,3.356
 spmv_engine_metal,bench_queue_depth,8
