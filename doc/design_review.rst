@@ -532,8 +532,8 @@ and capture, the first access after each reset, the memory clock's arrival
 at FF behind a gate, hold at the memory inputs and the power estimate. The
 read after a stall, held read data, scan, the resets, enables unknown after
 power-up, hold at the memory inputs and the estimate's arithmetic held. The
-review's ten findings are listed below. P1 to P9 are the release's layouts
-and SO12 its sign-off run, named in the release's record.
+review's ten findings are listed below. P1 to P12 are the release's layouts
+and SO13 its sign-off run, named in the release's record.
 
 .. list-table::
    :header-rows: 1
@@ -553,9 +553,9 @@ and SO12 its sign-off run, named in the release's record.
        stops at every clock gate. The clock step on the routed layout traces
        every memory gate's clock to ``clk`` through buffers alone and stops
        the flow otherwise.
-     - The trace in ``lowpower/clock_fix.tcl`` on P9 (seen to fail with a
+     - The trace in ``lowpower/clock_fix.tcl`` on P12 (seen to fail with a
        lane gate planted above a memory buffer), sign-off gatesim and equiv
-       on P9
+       on P12
    * - 47
      - A tap range of 121 to 142 ps, from the gate's largest delay and the
        tree's mean ratio, lands the pin 2.4 ps ahead of the FF window with
@@ -563,11 +563,13 @@ and SO12 its sign-off run, named in the release's record.
        other end.
      - Medium
      - The gates take their SLVT twins before the tap is chosen, so the gate
-       is a smaller share of the path, and on the routed layout each
-       memory's gates and buffers take the threshold twins chosen from the
-       arrivals of every pair at SS and FF together.
+       is a smaller share of the path, the tap is chosen by the arrivals at
+       both corners, and on the routed layout each memory's gates and
+       buffers take the threshold twins chosen from the arrivals of every
+       pair at SS and FF together. On P10, with the tap chosen at SS alone,
+       no pair put ``lanes[2]`` inside the FF window.
      - ``make lowpower-clock-search``, the memory clock check at SS and FF
-       on P9
+       on P12
    * - 48
      - A memory's read and write clocks on different taps leave the order
        of a read and a write of one address in one cycle to the layout.
@@ -576,7 +578,7 @@ and SO12 its sign-off run, named in the release's record.
        each, and take the same thresholds. The banks never use a word read
        at the edge that writes it: at distance 5 the write-stage register
        is forwarded (section 6).
-     - The memory clock check's ``rclk`` and ``wclk`` columns on P9, bench
+     - The memory clock check's ``rclk`` and ``wclk`` columns on P12, bench
        ``test=hazards`` on RTL and sign-off gatesim
    * - 49
      - The enable slacks, windows and taps came from G1, while the release
@@ -585,7 +587,7 @@ and SO12 its sign-off run, named in the release's record.
      - The release's own layout gives them: the memory clock check now
        lists each gate's clock arrival and its enable's setup and hold
        slack.
-     - The memory clock check at SS and FF on P9, the release's record
+     - The memory clock check at SS and FF on P12, the release's record
    * - 50
      - Sign-off counts no internal power on the register files' address,
        data and mask pins, about 3.7 mW on the workload, more than the
@@ -594,7 +596,7 @@ and SO12 its sign-off run, named in the release's record.
      - The target is sign-off's figure, which the limits name. The bus
        power that sign-off leaves out is computed beside it from the same
        activity and reported.
-     - ``make lowpower-power-split`` on SO12
+     - ``make lowpower-power-split`` on SO13
    * - 51
      - If synthesis dropped a ``REVISION`` bit's read-mux term, or repair
        moved a tie from its partner, moving the bit's connection in metal
@@ -603,7 +605,7 @@ and SO12 its sign-off run, named in the release's record.
      - The ties are kept by synthesis as instantiated cells and are
        dont_touch in the layout with their nets, and each unused tie is
        placed against its bit's tie.
-     - The floorplan check's revision ties on P9 (every used tie drives
+     - The floorplan check's revision ties on P12 (every used tie drives
        one load, every pair within the bar); no trial metal change was made
    * - 52
      - The G1 classes add to 80.98 mW in the plan's rounded table, the
@@ -618,7 +620,7 @@ and SO12 its sign-off run, named in the release's record.
      - Low
      - Each memory keeps a buffer of its own, which now drives the two
        gates. The plan says so.
-     - The power split of SO12
+     - The power split of SO13
    * - 54
      - An asynchronous reset asserted inside the gate's setup window could
        give a runt pulse on a memory clock.
@@ -633,4 +635,4 @@ and SO12 its sign-off run, named in the release's record.
      - Low
      - The memory's buffer stands beside its gates and isolates the tap,
        and the repair runs after the gates are hung.
-     - Sign-off hold at FF and the memory clock check on P9
+     - Sign-off hold at FF and the memory clock check on P12

@@ -565,22 +565,22 @@ beside it, so a later metal revision can change the value in metal alone.
 ------------
 
 The release's figures against the 1.3 base's are given below, from the
-sign-off runs SO12 on the release's layout P9 and SO9 on S2. Its views are
+sign-off runs SO13 on the release's layout P12 and SO9 on S2. Its views are
 in ``views_lowpower/`` and were checked as in section 1 (68 of 68).
 
 ==========================================  ======================  ======================
-Figure                                      1.3 base (S2)           Release 1.4 (P9)
+Figure                                      1.3 base (S2)           Release 1.4 (P12)
 ==========================================  ======================  ======================
-Standard cells                              37,722, 576 spares      39,199, 576 spares
-Setup slack at SS, sign-off                 +107.6 ps               +94.5 ps
-Hold slack at FF, sign-off                  +13.6 ps                +12.1 ps
-Shift slack at SS, sign-off                 +775.4 ps               +769.5 ps
-Port-register skew                          22.8 ps                 20.8 ps
+Standard cells                              37,722, 576 spares      38,738, 576 spares
+Setup slack at SS, sign-off                 +107.6 ps               +42.1 ps
+Hold slack at FF, sign-off                  +13.6 ps                +7.8 ps
+Shift slack at SS, sign-off                 +775.4 ps               +762.1 ps
+Port-register skew                          22.8 ps                 14.6 ps
 Power at TT on the workload                 81.4 mW                 66.2 mW
 Register files in that power                60.2 mW                 45.3 mW
-Static drop, VDD and VSS                    1.98% and 2.33%         1.54% and 2.05%
-SLVT share                                  1.8%                    4.0%
-Scan chains, core and ring                  358 or 359, and 117     358 or 359, and 117
+Static drop, VDD and VSS                    1.98% and 2.33%         1.55% and 2.05%
+SLVT share                                  1.8%                    2.8%
+Scan chains, core and ring                  358 or 359, and 117     358 or 359, and 118
 ==========================================  ======================  ======================
 
 13.3 Power
@@ -593,13 +593,13 @@ memories are written in about 10% of the cycles, so the register files'
 share falls from 60.2 mW to 45.3 mW. The split by class is in the release's
 record. Sign-off counts no internal power on the register files' address,
 data and mask pins, to which the Liberty gives about 3.7 mW on the
-workload, so the chip's power budget should take 69.8 mW for the block.
+workload, so the chip's power budget should take 69.9 mW for the block.
 
 13.4 Other differences for the chip
 -----------------------------------
 
 The scan chains hold the spare flops as in the 1.3 base, with every spare
-flop linked within 4.5 um of its neighbours, so the chip's test program
+flop linked within 3.8 um of its neighbours, so the chip's test program
 must take the release's chain report (``scan_chains.txt`` of its results).
 In shift the memory clocks run every cycle, as in every earlier release. In
 capture they follow the access enables, so a capture cycle with no access

@@ -1447,7 +1447,10 @@ ahead of the window at FF. The layout therefore gives each memory gate its
 SLVT twin, which has the same footprint and pins, before the tap is chosen,
 so that the gate takes a smaller share of the memory's clock path. The tap
 is the input net of one of the three leaf buffers nearest the memory, or a
-net up to three levels above it. The choice is made on placement
+net up to three levels above it, and the tap, the buffer and one buffer or
+one for each gate are chosen by the arrivals at the slow and the fast
+corner together, each as a share of the way from the registers' mean to
+the window's edge on its side. The choice is made on placement
 parasitics, so on the routed layout each memory's gates and buffers take
 the threshold twins (LVT, RVT or SLVT) that put both pins nearest the
 window's mean at SS and FF together. A search on a routed layout gives the
@@ -1614,12 +1617,20 @@ done is found. The floorplan and scan check now bars any scan link through
 a spare flop above 40 um, two cluster pitches (the die's 13,670 um2 shared
 by 36 clusters is 380 um2 each, a pitch of about 19.5 um).
 
+The cluster centres are found as in section 20.3 and then refined: the
+cluster that holds the register farthest from every cluster moves to the
+middle of its registers' extent while that lowers the largest distance. On
+release 1.4's placement the base's rule left a register 18.4 um from its
+cluster at insertion, against the plan's 18 um, and the refinement brings
+it to about 16 um, which leaves room for the detailed placement.
+
 A spare flop takes the clock that most registers nearest its cluster share.
 Where several units meet, that clock may hold little more than a quarter of
 them, and the detailed placement can tip it below the check's quarter (on
 the first layout of release 1.4, cluster 35 held 21%). A cluster whose
 chosen clock holds less than 35% of its registers is moved halfway, at most
-4 um, towards the registers on that clock.
+4 um, towards the registers on that clock, as long as every register of the
+cluster stays within 16 um of it.
 
 21.10 Flow
 ----------

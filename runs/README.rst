@@ -522,7 +522,8 @@ of S0 to S2 are the flow's final report, the others the sign-off command's.
      - ``runs/release.rst``, release 1.3
 
 Release 1.4's runs are listed below (``runs/lowpower.rst``). Figures of P1
-to P9 are the flow's final report, SO12's the sign-off command's.
+to P12 are the flow's final report, SO12's and SO13's the sign-off
+command's.
 
 .. list-table::
    :header-rows: 1
@@ -594,7 +595,8 @@ to P9 are the flow's final report, SO12's the sign-off command's.
      - ``runs/lowpower.rst``
    * - P9
      - P8 with its own thresholds
-     - every own check passed
+     - every own check passed; not repeated from a clean start, since the
+       flow had kept its first constraints from P7
      - +50.5
      - +12.3
      - 
@@ -605,6 +607,36 @@ to P9 are the flow's final report, SO12's the sign-off command's.
      - +94.5
      - +12.1
      - 1.54% / 2.05%
+     - ``runs/lowpower.rst``
+   * - P10
+     - P9's inputs from a clean start (R10's layout)
+     - floorplan check failed (a register 18.7 um from its cluster); no
+       thresholds put lanes[2] inside the FF window
+     - +26.0
+     - +9.9
+     - 
+     - ``runs/lowpower.rst``
+   * - P11
+     - taps chosen at both corners, cluster centres refined
+     - floorplan check passed; the threshold search found a pair for every
+       memory
+     - +11.3
+     - +12.9
+     - 
+     - ``runs/lowpower.rst``
+   * - P12
+     - P11 with its own thresholds
+     - every own check passed
+     - +11.3
+     - +8.0
+     - 
+     - ``runs/lowpower.rst``
+   * - SO13
+     - P12, with ``--record``
+     - SIGNOFF PASS, 30 checks passed, 66.19 mW against the 70.0 mW goal
+     - +42.1
+     - +7.8
+     - 1.55% / 2.05%
      - ``runs/lowpower.rst``
 
 SO4 repeated the whole run on the same layout after the testbench gained the
