@@ -638,6 +638,24 @@ command's.
      - +7.8
      - 1.55% / 2.05%
      - ``runs/lowpower.rst``
+   * - R10
+     - all six configurations from a fresh clone of commit 1063fb4
+     - stopped after 30 minutes: release 1.4's layout (P10) failed the
+       floorplan check; the other layouts equal R9's
+     - 
+     - 
+     - 
+     - ``runs/release.rst``, release 1.4
+   * - R11
+     - P12 with L5-f4, E8, G1, S2 and MR4, from a fresh clone of commit
+       9f4609c
+     - SIGNOFF PASS at the release bars for releases 1.0, 1.1, 1.2, the 1.3
+       base and release 1.4 (30, 31, 31, 31 and 31 checks passed); metal
+       revision 1 SIGNOFF OPEN on its 'tool:' row alone; 1 h 42 min
+     - +54.3, +54.3, +38.2, +107.6, +107.6, +42.1
+     - +11.6, +11.6, +13.3, +13.6, +13.6, +7.8
+     - 1.55% / 2.05% (release 1.4)
+     - ``runs/release.rst``, release 1.4
 
 SO4 repeated the whole run on the same layout after the testbench gained the
 latency check of the issue rules (commit 442bdb8), which changes no input of

@@ -487,3 +487,73 @@ CI ran on commit 42d37bf beside the start of R9, from a fresh clone with
 nothing but HOME and PATH in its environment: ``.ci/run`` passed 10 of 10
 steps in 13 min 4 s, among them the base's and the metal revision's
 configurations with ``--only lock,design`` (the revision's with its bench).
+
+
+11 Release run R11
+==================
+
+Release 1.4 was built once from a fresh clone of commit 9f4609c, beside
+the project so that the lock check found the locked limits, with
+``build/`` a link to an empty folder, by ``make signoff
+SIGNOFF_FLAGS=--release`` alone. That one command first made, one step at
+a time, what several configurations read: the libraries, the patched
+copies of the sources, the five syntheses and release 1.0's floorplan. It
+then built the six configurations side by side under ``make -j 6`` in four
+chains (release 1.0 then the ECO of release 1.1, the 1 GHz grade, the 1.3
+base then metal revision 1, and release 1.4), each layout at its pinned
+thread count (8 for release 1.0 and the ECO, 6 for the others), with at
+most two sign-off runs at once, releases 1.0 to 1.2 in one slot and the 1.3
+base, the metal revision and release 1.4 in the other. The metal
+revision's configuration runs without ``--release``, as in R9. Nothing was
+reused from earlier builds. For its first 15 minutes a CI run shared the
+machine with it. The sign-off runs' verdicts and the times at which their
+reports were written, from the start of the command, are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Report written after
+     - Result
+   * - Release 1.0
+     - 54 min 59 s
+     - SIGNOFF PASS at the release bars, 30 checks passed; 68 of 68 view checks
+   * - ECO of release 1.1
+     - 1 h 16 min 48 s
+     - SIGNOFF PASS at the release bars, 31 checks passed; 68 of 68 view checks
+   * - 1 GHz grade (release 1.2)
+     - 1 h 35 min 49 s
+     - SIGNOFF PASS at the release bars, 31 checks passed; 68 of 68 view checks
+   * - 1.3 base
+     - 1 h 0 min 39 s
+     - SIGNOFF PASS at the release bars, 31 checks passed; 68 of 68 view checks
+   * - 1.3 metal revision
+     - 1 h 28 min 53 s
+     - SIGNOFF OPEN, 30 checks passed, open only on the 'tool:' row of cells added (1, where none was); 68 of 68 view checks; mask check passed
+   * - Release 1.4
+     - 1 h 41 min 47 s
+     - SIGNOFF PASS at the release bars, 31 checks passed (record 19 of 19 against SO13's row); 68 of 68 view checks; outline and pins equal to release 1.1's abstract
+   * - Whole run
+     - 1 h 41 min 53 s
+     - exit 0
+
+The routed DEFs are byte for byte those of the working runs: the grade's
+G1's (SHA-256 0467272618c4ddec...), the base's S2's (5564f6d1b3d1a147...),
+the metal revision's MR4's (6412fd4da039eab5...) and release 1.4's P12's
+(7a903ebb17834eb9...). Release 1.4's figures equal SO13's: setup +42.1 ps
+at SS, hold +7.8 ps at FF, drop 1.55% on VDD and 2.05% on VSS, 66.19 mW
+against the 70.0 mW goal. Its record check passed 19 of 19 against SO13's row, as did every other configuration's against its own. The metal revision's tool row was tried again in this run with the same figure.
+
+A first release run, R10, on commit 1063fb4, was stopped after 30 minutes:
+its release 1.4 layout (P10) was not P9, since P9 had been laid out with
+the stock flow's first constraints kept from an earlier run, and P10 failed
+the floorplan check (a register 18.7 um from its spare cluster) and could
+not have met the memory window at FF. The flow now clears those
+constraints with the saved stages, and release 1.4 was laid out again
+(P11, P12). By then R10 had laid out release 1.0, the ECO, the grade and
+the base, with DEFs byte for byte those of R9.
+
+CI ran on commit 9f4609c beside the start of R11, from a fresh clone with
+nothing but HOME and PATH in its environment: ``.ci/run`` passed 11 of 11
+steps in 14 min 41 s, among them release 1.4's configuration with
+``--only lock,design,bench``.

@@ -12,7 +12,10 @@ partial sums. Release 1.2 is a second speed grade of the same function at
 1 GHz (1,000 ps at SS), laid out anew in the same outline and pins. Release
 1.3 lays the 1 GHz grade out again with spare cells (the 1.3 base) and makes
 metal revision 1 from those spares: a new rule for the beat error flag and a
-`REVISION` register.
+`REVISION` register. Release 1.4 is a low-power base of the 1 GHz grade
+with metal revision 1's function in its RTL, in which each register file's
+read and write clocks run only in the cycles that use them: 66.2 mW on the
+workload against the grade's 81.0 mW.
 
 ![Placed cells by unit](doc/floorplan.png)
 
@@ -24,7 +27,8 @@ the same layout. `doc/floorplan_1ghz.png` and `doc/layout_1ghz.png` show
 the 1 GHz grade's layout G1 in the same way, `doc/floorplan_spares.png` the
 1.3 base's layout S2 with its 36 spare clusters framed, and
 `doc/floorplan_metal.png` metal revision 1's layout MR4 with the 32 nets that
-it changed drawn as routed.
+it changed drawn as routed, and `doc/floorplan_lowpower.png` release 1.4's
+layout P12 with its spare clusters framed.
 
 ## Releases
 
@@ -72,8 +76,27 @@ with an empty `build/`, in 195 minutes: releases 1.0, 1.1 and 1.2 and the
 1.3 base gave SIGNOFF PASS at the release bars, and metal revision 1 gave
 SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed.
 The grade's, the base's and the revision's routed DEFs came out byte for
-byte as G1, S2 and MR4 (`runs/release.rst`). Later commits change only
-documents and records.
+byte as G1, S2 and MR4 (`runs/release.rst`).
+
+Release 1.4 (`runs/lowpower.rst`, the specification, section 21) takes
+metal revision 1's function into its RTL, as a patch over the revision's
+that also puts a clock gate of its own in front of each register file's
+read clock and write clock, opened by that port's access and by
+`scan_en`. `REVISION` reads 1 from 32 tie cells, each with a tie of the
+other value beside it. It is synthesized at the grade's period and laid
+out as the 1.3 base is, spares included, in release 1.1's outline, pins
+and pin order. Its configuration `signoff/spmv_engine_lowpower.toml` keeps
+those against release 1.1's routed DEF and sets goals of 1.0 ns on the
+period and 70.0 mW on power. Its working run SO13 on layout P12 gave
+SIGNOFF PASS with 66.19 mW. `make signoff` now builds the six
+configurations side by side in four chains, with at most two sign-off runs
+at once. The release run R11 built all six configurations once from a fresh
+clone of commit 9f4609c with an empty `build/`, in 1 h 42 min: releases
+1.0, 1.1 and 1.2, the 1.3 base and release 1.4 gave SIGNOFF PASS at the
+release bars, and metal revision 1 gave SIGNOFF OPEN on its 'tool:' row of
+cells added alone. Every routed DEF came out byte for byte as in its
+working run, release 1.4's as P12 (`runs/release.rst`, section 11). Later
+commits change only documents and records.
 
 | Release | Commit | Configuration | Run | Verdict |
 |---|---|---|---|---|
@@ -81,6 +104,7 @@ documents and records.
 | 1.1 | dbc54b1 | `signoff/spmv_engine.toml` and `signoff/spmv_engine_eco.toml` | R3 (`runs/release.rst`, `runs/eco.rst`) | SIGNOFF PASS at the release bars for both, 30 and 31 checks passed, 68 of 68 view checks for each |
 | 1.2 | 6a7c5f4 | `signoff/spmv_engine.toml`, `signoff/spmv_engine_eco.toml` and `signoff/spmv_engine_1ghz.toml` | R7 (`runs/release.rst`, `runs/grade.rst`) | SIGNOFF PASS at the release bars for all three, 30, 31 and 31 checks passed, 68 of 68 view checks for each |
 | 1.3 | 42d37bf | the three above, `signoff/spmv_engine_spares.toml` and `signoff/spmv_engine_metal.toml` | R9 (`runs/release.rst`, `runs/spares.rst`, `runs/metal.rst`) | SIGNOFF PASS at the release bars for the first four, 30, 31, 31 and 31 checks passed; metal revision 1 without the release bars, SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed; 68 of 68 view checks for each |
+| 1.4 | 9f4609c | the five above and `signoff/spmv_engine_lowpower.toml` | R11 (`runs/release.rst`, `runs/lowpower.rst`) | SIGNOFF PASS at the release bars for releases 1.0 to 1.2, the 1.3 base and release 1.4, 30, 31, 31, 31 and 31 checks passed; metal revision 1 without the release bars, SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed; 68 of 68 view checks for each |
 
 Checks that had nothing to judge (antenna, levels, faults, and for release
 1.0 frozen) are N/A with the command's reason.
@@ -91,37 +115,41 @@ The table gives each target of the requirements against the figures of
 release 1.0 (release run R1 on layout L5-f4), release 1.1 (release run R3
 on ECO layout E8, equal to the ECO's sign-off run SO6) and release 1.2, the
 1 GHz grade (release run R7 on layout G1, equal to the grade's sign-off
-run SO8), from the sign-off command or from the own checks that `make
+run SO8), the 1.3 base and metal revision 1 (release run R9, equal to
+SO9 and SO11) and release 1.4 (release run R11 on layout P12, equal to its
+sign-off run SO13),
+from the sign-off command or from the own checks that `make
 signoff` runs. The grade's targets are the
 same but for the period, the stage-balance bar that follows it, the frozen
 outline and pins, and the power goal. The depth-3 throughput comes from
-`make bench-depth3`, `make eco-bench-depth3` and `make grade-bench-depth3`.
+`make bench-depth3`, `make eco-bench-depth3`, `make grade-bench-depth3` and
+`make lowpower-bench-depth3`.
 Run names are those of `runs/README.rst`.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (1 GHz) | 1.3 base | 1.3 metal revision 1 | Source | State |
-|---|---|---|---|---|---|---|---|---|
-| Core clock, setup at SS | 1,176 ps (1.0, 1.1), 1,000 ps (1.2), 35 ps uncertainty | +54.3 ps | +54.3 ps | +38.2 ps | +107.6 ps | +107.6 ps | sign-off | met |
-| Hold at FF | 8 ps uncertainty | +11.6 ps | +11.6 ps | +13.3 ps | +13.6 ps | +13.6 ps | sign-off | met |
-| Ring clock | 5 ns, asynchronous, 150 ps uncertainty | met | met | met | met | met | sign-off | met |
-| Shift mode at 100 MHz | 10 ns | +916.3 ps | +919.2 ps | +773.8 ps | +775.4 ps | +775.4 ps | sign-off | met |
-| Port budgets and port-register skew | 470 ps fabric, 2.5 ns ring | met, skew 21.2 ps | met, skew 21.2 ps | met, skew 35.2 ps | met, skew 22.8 ps | met, skew 22.8 ps | sign-off | met |
-| Static IR drop per rail | 3% | VDD 1.73%, VSS 2.06% | VDD 1.73%, VSS 2.06% | VDD 1.98%, VSS 2.32% | VDD 1.98%, VSS 2.33% | VDD 1.98%, VSS 2.33% | sign-off | met |
-| Power on the workload at TT | 87.0 mW (1.2) | 70.8 mW | 70.8 mW | 81.0 mW | 81.4 mW | 81.4 mW | sign-off | met |
-| SLVT share | at most 32% | 0% | 0% | 0.5% | 1.8% | 1.8% | own check | met |
-| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | sign-off | met |
-| Masks of the metal revision | M1 to M5 and V1 to V4 | | | | | M2 to M5 and V1 to V4 | `make metal-masks`, `make metal-mask-check`, sign-off frozen layers | met |
-| Outline | about 2:1, 53% start; die 13,300 to 13,700 um2; 1.2 keeps 1.1's outline and pins | 162.27 x 84.24 um, 13,670 um2, 59.5% final | the same, 59.5% final | the same, pins and pin order unchanged, 61.1% final | the same, pins and pin order unchanged, 62.0% final | the base's, LEF equal to the base's | sign-off | met |
-| Latency, beat to partial-sum write | at most 13 cycles | 12 | 12 | 12 | 12 | 12 | bench `test=latency` | met |
-| Throughput at depth 8 (6 or more) | 2.6 products a cycle | 3.352 | 3.352 | 3.356 | 3.356 | 3.356 | bench `test=workload` | met |
-| Throughput at depth 3 | 2.2 products a cycle | 2.499 | 2.499 | 2.502 | 2.502 | 2.502 | depth-3 runs | met |
-| Stage balance, post-route at SS | 12% of the period (141 ps, 120 ps) | 65.1 ps | 65.1 ps | 53.3 ps | 13.8 ps | 13.8 ps | own check | met |
-| Register files clocked in the registers' window | SS and FF | 224 to 243 ps in 220 to 250 ps at SS, 133 to 140 in 124 to 147 ps at FF | the same | 226 to 257 ps in 225 to 266 ps at SS, 134 to 143 in 125 to 149 ps at FF | 220 to 242 ps in 219 to 253 ps at SS, 128 to 142 in 123 to 143 ps at FF | the same | own check | met |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off | met |
-| Coverage | 90% lines and branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.6% of branches | sign-off | met |
-| Placed cells | about 36,000 planned, at most 72,000 | 34,696 | 34,718 | 37,067 | 37,722, 576 of them spares | 37,722, 12 spares in use | sign-off | met |
-| ECO cells added, moved, nets rerouted | goals 26, 0 and 150 at most (1.1); 0 added, removed, resized or moved and 80 rerouted (1.3 revision) | | 24, 0 and 74 | | | none added, removed, resized or moved by the step (sign-off counts 1 added, the tie-high spare first connected); 32 nets rerouted | sign-off, the step's own compare | met, 1.3's cells_added listed as a tool row |
-| Hand-off views | load as the chip loads them | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | `make views`, `make eco-views`, `make grade-views`, `make spares-views`, `make metal-views` | met |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed (R7) | SIGNOFF PASS at the release bars, 31 checks passed (R9) | SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed (R9) | sign-off | met for the base; the revision open on a 'tool:' row alone |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (1 GHz) | 1.3 base | 1.3 metal revision 1 | Release 1.4 | Source | State |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS | 1,176 ps (1.0, 1.1), 1,000 ps (1.2 to 1.4), 35 ps uncertainty | +54.3 ps | +54.3 ps | +38.2 ps | +107.6 ps | +107.6 ps | +42.1 ps | sign-off | met |
+| Hold at FF | 8 ps uncertainty | +11.6 ps | +11.6 ps | +13.3 ps | +13.6 ps | +13.6 ps | +7.8 ps | sign-off | met |
+| Ring clock | 5 ns, asynchronous, 150 ps uncertainty | met | met | met | met | met | met | sign-off | met |
+| Shift mode at 100 MHz | 10 ns | +916.3 ps | +919.2 ps | +773.8 ps | +775.4 ps | +775.4 ps | +762.1 ps | sign-off | met |
+| Port budgets and port-register skew | 470 ps fabric, 2.5 ns ring | met, skew 21.2 ps | met, skew 21.2 ps | met, skew 35.2 ps | met, skew 22.8 ps | met, skew 22.8 ps | met, skew 14.6 ps | sign-off | met |
+| Static IR drop per rail | 3% | VDD 1.73%, VSS 2.06% | VDD 1.73%, VSS 2.06% | VDD 1.98%, VSS 2.32% | VDD 1.98%, VSS 2.33% | VDD 1.98%, VSS 2.33% | VDD 1.55%, VSS 2.05% | sign-off | met |
+| Power on the workload at TT | 87.0 mW (1.2), 70.0 mW (1.4) | 70.8 mW | 70.8 mW | 81.0 mW | 81.4 mW | 81.4 mW | 66.2 mW | sign-off | met |
+| SLVT share | at most 32% | 0% | 0% | 0.5% | 1.8% | 1.8% | 2.8% | own check | met |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | sign-off | met |
+| Masks of the metal revision | M1 to M5 and V1 to V4 | | | | | M2 to M5 and V1 to V4 |  | `make metal-masks`, `make metal-mask-check`, sign-off frozen layers | met |
+| Outline | about 2:1, 53% start; die 13,300 to 13,700 um2; 1.2 keeps 1.1's outline and pins | 162.27 x 84.24 um, 13,670 um2, 59.5% final | the same, 59.5% final | the same, pins and pin order unchanged, 61.1% final | the same, pins and pin order unchanged, 62.0% final | the base's, LEF equal to the base's | the same, pins and pin order unchanged, 62.2% final | sign-off | met |
+| Latency, beat to partial-sum write | at most 13 cycles | 12 | 12 | 12 | 12 | 12 | 12 | bench `test=latency` | met |
+| Throughput at depth 8 (6 or more) | 2.6 products a cycle | 3.352 | 3.352 | 3.356 | 3.356 | 3.356 | 3.356 | bench `test=workload` | met |
+| Throughput at depth 3 | 2.2 products a cycle | 2.499 | 2.499 | 2.502 | 2.502 | 2.502 | 2.502 | depth-3 runs | met |
+| Stage balance, post-route at SS | 12% of the period (141 ps, 120 ps) | 65.1 ps | 65.1 ps | 53.3 ps | 13.8 ps | 13.8 ps | 27.2 ps | own check | met |
+| Register files clocked in the registers' window | SS and FF | 224 to 243 ps in 220 to 250 ps at SS, 133 to 140 in 124 to 147 ps at FF | the same | 226 to 257 ps in 225 to 266 ps at SS, 134 to 143 in 125 to 149 ps at FF | 220 to 242 ps in 219 to 253 ps at SS, 128 to 142 in 123 to 143 ps at FF | the same | 241 to 250 ps in 235 to 258 ps at SS, 131 to 144 in 129 to 153 ps at FF, through their gates | own check | met |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off | met |
+| Coverage | 90% lines and branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.6% of branches | 99.5% of lines, 99.6% of branches | sign-off | met |
+| Placed cells | about 36,000 planned, at most 72,000 | 34,696 | 34,718 | 37,067 | 37,722, 576 of them spares | 37,722, 12 spares in use | 38,738, 576 of them spares | sign-off | met |
+| ECO cells added, moved, nets rerouted | goals 26, 0 and 150 at most (1.1); 0 added, removed, resized or moved and 80 rerouted (1.3 revision) | | 24, 0 and 74 | | | none added, removed, resized or moved by the step (sign-off counts 1 added, the tie-high spare first connected); 32 nets rerouted |  | sign-off, the step's own compare | met, 1.3's cells_added listed as a tool row |
+| Hand-off views | load as the chip loads them | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | `make views`, `make eco-views`, `make grade-views`, `make spares-views`, `make metal-views` | met |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed (R7) | SIGNOFF PASS at the release bars, 31 checks passed (R9) | SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed (R9) | SIGNOFF PASS at the release bars, 31 checks passed (R11) | sign-off | met for the base; the revision open on a 'tool:' row alone |
 
 The IR-drop and power figures rest on the register files' typical-only
 model, so they are estimates. Power on the workload is 70.8 mW at the
@@ -129,7 +157,14 @@ typical corner in both releases. Sign-off counts each register file at its
 timing library's figure on the workload, 4.72 mW, plus the specification's
 2 mW estimate, so 53.7 mW of the 70.8 mW are register files, and the drop
 rests on those currents (the integration notes, Power). Release 1.2 takes
-81.0 mW at 1 GHz, of which 60.2 mW are register files. The planned size was
+81.0 mW at 1 GHz, of which 60.2 mW are register files. Release 1.4 takes
+66.2 mW on the same workload (SO13): register files 45.3 mW (read clock
+pins 18.2, write clock pins 10.0, the 2 mW estimates 16.0, the rest 1.2),
+flop clock pins 5.9, other flop power 3.0, combinational logic 8.1, clock
+tree, memory buffers and gates 3.4, hold buffers 0.5 and spares 0.04
+(`make lowpower-power-split`, `runs/lowpower.rst`). Sign-off counts no
+internal power on the register files' address, data and mask pins, which
+the Liberty gives another 3.7 mW. The planned size was
 first estimated at about 48,000 placed cells, with far larger multipliers
 and adders than synthesis gives, and is now about 36,000
 (`runs/synth_first.rst`). The RTL of release 1.0 is frozen at commit
@@ -137,6 +172,38 @@ and adders than synthesis gives, and is now about 36,000
 through the patches in `eco/`.
 
 ## Closed and open
+
+Closed in release 1.4:
+
+- The plan came first (the specification, section 21): the grade's power
+  split by class from its sign-off run, the register files' duties on the
+  workload, the levers with their estimates and costs, and the target. A
+  fresh review from the requirements, the plan and the grade's power
+  record alone gave ten findings, rows 46 to 55 of the design review, each
+  with the check or run that covers it.
+- Each register file's read and write clocks pass a clock gate of their own
+  (16 `ICGx2` cells behind the memory wrapper), opened by the port's access
+  and by `scan_en`. Power fell from 81.0 mW (G1) to 66.2 mW, against the
+  70.0 mW goal, and the clock pins' saving, 14.92 mW, is the plan's
+  estimate exactly. The other levers were not needed.
+- The gated memory clocks land inside the registers' window at SS and FF:
+  the gates take their SLVT twins before the tree, hang on the free-running
+  tree by a tap chosen for the registers' mean, and on the routed layout
+  take the gate and buffer thresholds that a search at both corners
+  chooses. Every memory gate's clock is traced to `clk` through buffers
+  alone.
+- `REVISION` reads 1 from 32 tie cells kept through synthesis and repair,
+  each with an unused tie of the other value within 2 um, held by the
+  floorplan check. The testbench is the locked one with the metal
+  revision's patches, and a further patch only adds the memory gate and
+  access monitors, which were seen to fail on two planted faults.
+- The spare flops link into the chains within 3.8 um, and the floorplan
+  check now bars a spare link over 40 um (the 1.3 base's 98 um link fails
+  it). The cluster centres are refined for the farthest register (16.1 um
+  routed against the plan's 18 um). The stage budget in the layout
+  constraints brought the stage spread from 156.7 ps to 27.2 ps.
+- `make signoff` builds the six configurations side by side: the release
+  run R11 took 1 h 42 min for six, against R9's 195 min for five.
 
 Closed in release 1.3:
 
@@ -217,13 +284,27 @@ checked as the chip team loads them (`runs/closure.rst`).
 
 Open or resting on less than a full check:
 
+- Release 1.4's memory clock thresholds are chosen on one routed layout
+  (P11) and applied on the next (P12), which repeats it exactly at the
+  pinned thread count; a change of any earlier input needs `make
+  lowpower-clock-search` again.
+- No trial metal change of a `REVISION` bit was made on release 1.4.
+- Release 1.4's stage budget cost cells and threshold: 38,738 standard
+  cells against the base's 37,722, 2.8% SLVT and 12.6% LVT, and 0.15 mW of
+  logic leakage at SS against the base's 0.13 mW. Its setup slack is
+  +42.1 ps and its hold slack +7.8 ps at FF, the least of the releases.
+- Release 1.4's RTL check rests 334 of 18,893 compare points on random
+  runs; the equivalence check proves every register of its final netlist.
+- The clock-gate bench with the memory monitors runs on RTL only (sign-off
+  runs it in the coverage and mutant checks), not on a netlist.
+
 - Sign-off counts one cell added in metal revision 1 where none was: the
   tie-high spare of the ring's cluster, which had no net in the base and
   carries `REVISION`'s bit 0 in the revision. The two DEF files hold the same
   79,499 components with the same masters and places, and the metal step's
   own compare of every cell's master, place and orientation stands in. The
   row in `signoff/pending` starts with 'tool:', and it was tried again on
-  MR4 with the same figure. The revision's configuration therefore runs
+  MR4 and again in the release run R11 with the same figure. The revision's configuration therefore runs
   without `--release` and is SIGNOFF OPEN on that row alone.
 - The metal step's splice writes a gained net's kept wiring back as the
   DEF gives it, with a point added where its branch meets it: the shapes
@@ -232,8 +313,10 @@ Open or resting on less than a full check:
 - The revision's RTL check (SO11) rests 431 of 18,878 compare points on 64
   random runs of 20,000 cycles; the equivalence check proves every register
   of the final netlist equal to the revision's synthesis.
-- One spare flop was pushed by the chains' cap to a link 98 um away, a long
-  scan wire across the die that meets timing in both modes.
+- In the 1.3 base one spare flop was pushed by the chains' cap to a link
+  98 um away, a long scan wire across the die that meets timing in both
+  modes. Release 1.4 shares the spare flops out among the chains together
+  and bars such links.
 - The base's routed setup slack is 70 ps above G1's on the same netlist,
   from the later steps taking other paths on a placement that differs by
   the spare cells. It brought more LVT and SLVT cells (8.1% and 1.8%) and
@@ -317,7 +400,7 @@ step.
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | Layout stages under `build/flow`, a database saved after each |
 | `make checks` | The project's own checks (reset X check, scan shift, stage balance, SLVT share, clock report, memory clocks, reset release) |
 | `make views` | Hand-off views under `build/views` and their checks: GDS, LEF, timing models and stand-alone SDCs for both modes at SS and FF, netlist, SPEF, pin order |
-| `make signoff` | Release 1.0 to GDS, its views, own checks and `signoff run signoff/spmv_engine.toml`, then the ECO, its views, own checks and `signoff run signoff/spmv_engine_eco.toml`, then the 1 GHz grade with `signoff/spmv_engine_1ghz.toml`, the 1.3 base with `signoff/spmv_engine_spares.toml` and metal revision 1 with `signoff/spmv_engine_metal.toml` (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | Every configuration to GDS with its views, own checks and sign-off run: release 1.0 (`signoff/spmv_engine.toml`) then the ECO (`signoff/spmv_engine_eco.toml`), the 1 GHz grade (`signoff/spmv_engine_1ghz.toml`), the 1.3 base (`signoff/spmv_engine_spares.toml`) then metal revision 1 (`signoff/spmv_engine_metal.toml`), and release 1.4 (`signoff/spmv_engine_lowpower.toml`), the four chains side by side (`SIGNOFF_JOBS`, default 6) with at most two sign-off runs at once; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make eco-sources`, `make eco-synth` | The patched copy of the sources under `build/eco/src`, and its synthesis |
 | `make eco-layout`, `make eco-views`, `make eco-checks` | The ECO on release 1.0's routed database, its hand-off views and own checks |
 | `make eco-paths`, `make eco-bench-depth3` | Slack through the ECO's registers, and throughput at queue depth 3 on the patched sources |
@@ -329,6 +412,9 @@ step.
 | `make metal-sources`, `make metal-bench`, `make metal-bench-base`, `make metal-synth` | The revision's patched sources under `build/metal`, its bench, the bench on release 1.1's RTL (which must fail), and its synthesis |
 | `make metal-layout`, `make metal-views`, `make metal-checks` | Metal revision 1 on the base's routed database, its views and own checks |
 | `make metal-masks`, `make metal-mask-check`, `make metal-paths`, `make metal-unit-image` | The GDS layers that differ from the base's, the same held to M1 to M5 and V1 to V4, timing through every changed net on both layouts, and `doc/floorplan_metal.png` |
+| `make lowpower-sources`, `make lowpower-synth`, `make lowpower-bench`, `make lowpower-bench-depth3` | Release 1.4's patched sources under `build/lowpower`, its synthesis, its bench and throughput at queue depth 3 |
+| `make lowpower-finish`, `make lowpower-views`, `make lowpower-checks`, `make lowpower-floorplan-check` | Release 1.4's layout under `build/lowpower`, its views, own checks and the floorplan, spare, spare link and revision tie check |
+| `make lowpower-clock-search`, `make lowpower-power-split`, `make lowpower-triage`, `make lowpower-leakage`, `make lowpower-unit-image` | Memory clock arrival for every gate and buffer threshold at SS and FF with the choice for `lowpower/clock_fixes.txt`, the power split by class of release 1.4 and the grade, slack by unit and class, leakage at SS and FF, and `doc/floorplan_lowpower.png` |
 | `make timing-triage` | Endpoints by unit and path class, setup at SS and hold at FF in both modes |
 | `make unit-image` | `doc/floorplan.png` from the routed DEF |
 | `make model` | The ordering proofs (needs the `rumur` package) |
@@ -337,8 +423,9 @@ step.
 `build/` may be a link to a cache folder. A stage is redone when the content
 of its inputs changes. The small text views are kept in `views/` and must
 equal the ones `make views` builds, the ECO's in `views_eco/` the ones
-`make eco-views` builds, and the grade's in `views_1ghz/` the ones
-`make grade-views` builds.
+`make eco-views` builds, the grade's in `views_1ghz/` the ones
+`make grade-views` builds, and so on for `views_spares/`, `views_metal/`
+and `views_lowpower/`.
 
 ## Documents
 
@@ -346,4 +433,4 @@ equal the ones `make views` builds, the ECO's in `views_eco/` the ones
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/integration.rst`: hand-off views, placement on the bump grid, clocks, resets, budgets and scan
 - `doc/design_review.rst`: the review findings and the tests that cover them
-- `runs/`: the run table and the records of the runs that decided something, with the grade's in `runs/grade.rst`
+- `runs/`: the run table and the records of the runs that decided something, with the grade's in `runs/grade.rst` and release 1.4's in `runs/lowpower.rst`
