@@ -1644,3 +1644,254 @@ section 21.2 is made again on the release's sign-off run. The layout's
 constraints hold the multiply and add stages to 84% of the period, because
 repair lengthens no path that meets its clock and the stage spread came out
 at 156.7 ps without that budget (the release's record).
+
+
+22 Release 1.5: compact derivative
+==================================
+
+Release 1.5 is release 1.4 with a conflict queue of three entries, laid out
+in the outline that the rule of section 14.1 gives to its own synthesis.
+The chip carries 64 engines, and its cost-down variant asks for an engine at
+least 10% smaller than release 1.1's 13,670 um2 die, with release 1.4's
+function, clock and power. The queue depth is the block's area lever
+(section 2), accepted at three to eight entries, and at three entries the
+sustained random-row run must reach 2.2 products a cycle.
+
+22.1 Targets
+------------
+
+Every target of release 1.4 holds. The items that differ are listed below.
+
+==========================================  ==================================
+Item                                        Release 1.5
+==========================================  ==================================
+Conflict-queue depth                        3
+Throughput on the workload                  At least 2.2 products a cycle
+Die area                                    11,000 to 12,300 um2
+Outline                                     Section 14.1's rule on its own
+                                            synthesis
+Pin order                                   Release 1.1's on each edge
+Pin positions                               The release's own
+Spare cells                                 31 clusters (section 22.7)
+Power on the workload at TT, 1,000 ps       At most 70.0 mW
+==========================================  ==================================
+
+22.2 Area of release 1.4
+------------------------
+
+Release 1.4's routed layout (P12) is split below by unit, in um2 of placed
+area. Cells without a unit in their name take the unit of the registers that
+they feed. The crossbar's take logic feeds queue registers, so it is counted
+in the queues and the crossbar's row holds only its own registers. Each lane
+and bank holds its register file (280.9 um2). Fill, taps, decap, spares, the
+clock tree, the port buffers and the reset synchronizers are counted apart.
+
+==========================================  ==========  ==========
+Unit                                        Cells       Area
+==========================================  ==========  ==========
+Conflict queues, four banks                 12,452      1,825.6
+Banks, rest (issue, hazard, adder, write)   7,857       2,260.9
+Lanes, four                                 11,899      2,787.1
+Crossbar registers                          304         33.5
+Beat entry                                  2,194       332.0
+Read-out                                    1,407       203.3
+Ring                                        805         114.4
+x-window loader                             442         58.5
+Fill, taps, decap, spares, tree, ports      43,969      4,614.7
+Placed in all                               81,329      12,229.9
+Die (162.27 x 84.24 um)                                 13,669.6
+==========================================  ==========  ==========
+
+The same layout is split by class of cell below.
+
+==========================================  ==========  ==========
+Class                                       Cells       Area
+==========================================  ==========  ==========
+Register files                              8           2,247.2
+Flops                                       5,831       2,126.8
+Logic                                       27,450      2,922.8
+Hold buffers                                1,938       165.6
+Other repair buffers and port buffers       2,543       193.7
+Clock tree buffers                          312         60.5
+Clock gates                                 24          6.5
+Spare cells                                 576         64.6
+Revision ties                               64          2.8
+Fill                                        19,018      396.1
+Taps                                        2,131       62.1
+Decap                                       21,434      3,981.2
+==========================================  ==========  ==========
+
+Repair's resizing adds almost nothing to the area. Of the 32,425 cells that
+keep their synthesized names, the flops grow by 426.2 um2, of which 415.2
+um2 is the swap to scan flops, and the other cells shrink by 12.2 um2. The
+stage budget of section 21.10 shows instead as 2,000 rebuffered nets and 675
+remapped cells (69.8 um2). The conflict queues are 15% of the placed area
+and hold a third of the registers (1,936 of 5,831).
+
+22.3 Synthesis at depth 3
+-------------------------
+
+Release 1.4's RTL was synthesized at 1,000 ps with each queue depth, as the
+release's flow synthesizes it. The areas below are from the LEF sizes of the
+cells, without the register files (the synthesis log's areas count each
+register file at its Liberty area of 275.2 um2).
+
+==========================================  ==========  ==========
+Item                                        Depth 8     Depth 3
+==========================================  ==========  ==========
+Cells                                       33,564      24,761
+Registers                                   5,831       4,511
+Cell area                                   4,666 um2   3,432 um2
+Conflict queues, four banks                 1,623.9     508.4
+Registers of one bank's queue               484         154
+Slack estimate at 1,000 ps                  +2 ps       +1 ps
+==========================================  ==========  ==========
+
+Only the queues and the crossbar change with the depth. A queue entry holds
+the product, its row and its valid bit, and the issue logic compares every
+pair of entries for age and row, so the entries fall from 8 to 3 and the
+pair compares from 56 to 6 in each bank. The crossbar's free-entry count
+and its fit test keep their five-bit width, and its area falls from 33.1 to
+26.7 um2. The lanes, the read-out, the ring and the loader are within 1% of
+their depth-8 figures, and the entry comes out 3% larger (231.0 against
+223.3 um2). The forwarding paths of section 6 are
+unchanged, because they depend on the adder's stages and not on the queue.
+A full queue stops the lanes more often, which the throughput goal allows
+for, and the locked bench gives 2.502 products a cycle at depth 3.
+
+22.4 Outline
+------------
+
+The rule of section 14.1 applied to the depth-3 synthesis gives the outline
+below. The core's height is rounded up to whole rows and until the register
+files' M4 pins fall on tracks, as for every outline.
+
+=============================================  ====================
+Quantity                                       Value
+=============================================  ====================
+Macro area (8 x 8.36 x 33.6 um)                2,247 um2
+Cell area (synthesis at depth 3)               3,432 um2
+Core area ((3,432 + 2,247) / 0.53)             10,715 um2
+Core as built (272 rows)                       146.394 x 73.44 um
+Die (core and 2.16 um margins)                 150.714 x 77.76 um
+Die area                                       11,719.5 um2
+Against release 1.1's 13,669.6 um2             -14.3%
+=============================================  ====================
+
+On a chip of 64 engines the die saves 124,800 um2, about 0.125 mm2.
+
+22.5 Macros and channels
+------------------------
+
+The 146.4 um core is too narrow for the arrangement of section 14.2. Four
+back-to-back pairs of 16.8 um with two edge channels of 15.1 um and three
+pair channels of 16.2 um need 146.0 um before the pairs are moved onto M5
+tracks, and no such placement is left. The memories are placed again from
+the data flow instead, as follows.
+
+* Lane 0's memory stands alone against the core's west edge, mirrored, so its
+  pins face east into the lanes. Bank 3's stands against the east edge,
+  unmirrored, with its pins facing west into the banks.
+* Lanes 1 and 2 share a pair centred a quarter of the way across the core,
+  over the middle of the lanes.
+* Lane 3 and bank 0 share a pair on the middle line, lane 3's memory west of
+  it with its pins facing the lanes and bank 0's east of it with its pins
+  facing the banks.
+* Banks 1 and 2 share a pair three quarters of the way across.
+
+The eight pin edges then face four channels of two pin edges each, rather
+than three such channels and two edge channels of one. The channels are
+17.7, 17.8, 17.8 and 17.4 um of rows, against 14.2 to 20.4 um in release
+1.1's outline, and no memory's back faces a channel. The floorplan script
+keeps section 14.2's pairs wherever they fit, so every earlier outline is
+unchanged. The memories take the north 33.6 um of the core and leave 39.8 um
+of rows below them.
+
+The crossbar's 200 or so wires run from the lanes in the west half to the
+banks in the east half. With a pair on the middle line they cross below the
+memories, where the 39.8 um of rows give about 830 M4 tracks, and over the
+memories on M5 and above. The crossbar therefore needs under a quarter of
+one horizontal layer where it crosses.
+
+22.6 Pins
+---------
+
+The pin order is release 1.1's on both edges, and the positions follow the
+outline by the rule of section 14.3. The 258 nonzero pins now lie 0.240 um
+(five M5 tracks) apart, against 0.288 um, and the 197 x and drain pins
+0.336 um (seven tracks), against 0.384 um. Each pin still has four free M5
+tracks beside it, and the nearest memory is 42 um north of the south edge,
+so no pin shares its access with a memory's. The north edge's 137 pins
+keep their groups, with the scan pairs 4.42 um apart.
+
+22.7 Power grid, spares and scan
+--------------------------------
+
+The power grid of section 15 is used as it stands, since its straps repeat
+by pitch from the core's edges. The bump grid of 40 um gives the 150.7 by
+77.8 um die the same eight pads as the larger die (columns at 20 to 140 um,
+rows at 20 and 60 um), and so the same 81 feed points on the M9 straps. The
+current falls with the power (section 22.8) while the straps from each pad
+to the far corners are no longer, so the drop is expected to stay under
+release 1.4's 1.55% and 2.05%.
+
+The spare plan keeps section 20.2's mix and the base's density of one
+cluster for each 380 um2 of die, which gives 31 clusters (496 cells) on
+11,720 um2. By the rule of section 20.3 the units' registers give about 21
+clusters (two for each bank and lane, two for the entry, one each for the
+read-out, the ring and the loader), and the rest go to the registers
+farthest from any cluster. Every register stays within 18 um of a cluster's
+centre, and the floorplan and scan check bars any scan link through a spare
+flop above two cluster pitches, 2 x (11,720 / 31)^0.5 = 38.9 um.
+
+The 4,495 core scan flops and the 30 core spare flops share the 16 core
+chains, about 276 flops each, against 358 in release 1.4. The ring chain is
+unchanged.
+
+22.8 Estimates
+--------------
+
+The estimates below were made from the depth-3 synthesis and release 1.4's
+sign-off run (SO13) before the release's first layout was read. Power is
+in mW on the workload at TT. The register files' clock pins are gated by
+their accesses (section 21.4), and at depth 3 the same workload takes
+3,356 / 2,502 = 1.34 times as many cycles, so their power per cycle falls in
+that ratio. The 2 mW estimates do not change.
+
+==========================================  ============  ============  ==========================================
+Item                                        Release 1.4   Estimate      Risk
+==========================================  ============  ============  ==========================================
+Placed cells                                38,738        28,500        Hold buffers on the narrower window
+Die area                                    13,669.6      11,719.5      None, the rule's figure
+Utilization after placement                 62.2%         about 60%     Repair on the crossbar's longer wires
+Register file clock pins                    28.1          21.0          Loader writes that do not scale
+Register files, other pins and leakage      1.2           1.1
+Register files, 2 mW estimates              16.0          16.0
+Flop clock pins                             5.9           4.6
+Flops, rest, and logic                      11.1          8.3           Activity of the workload at depth 3
+Clock tree, memory buffers, gates           3.4           2.9
+Hold buffers and spares                     0.6           0.5
+Power                                       66.2          54.4
+Setup slack at SS                           +42.1 ps      +35 to +45    Crossbar below the middle pair
+Hold slack at FF                            +7.8 ps       +5 to +10     Macro inputs in the channels
+Static drop, VDD and VSS                    1.55, 2.05%   under 2.1%
+==========================================  ============  ============  ==========================================
+
+The register files' window (section 21.4) is the tightest item. A smaller
+die gives a tree with fewer levels and a narrower spread of register
+arrivals, so a memory's tap has fewer nets to choose from and its threshold
+steps of about 15 ps at SS are coarse against the window.
+
+22.9 Flow
+---------
+
+The release has its own build folder, make targets and sign-off
+configuration. Its one RTL change is a patch that sets ``QUEUE_DEPTH`` to 3,
+applied after release 1.4's. Synthesis, the spare step, the memory gates'
+taps and thresholds and the stage budget are release 1.4's. The floorplan,
+pin, grid, spare and tree scripts are release 1.4's and find the outline and
+the objects by query. Only the spare plan's count and the memory clock
+thresholds, which follow the outline, are the release's own files. The
+sign-off configuration keeps release 1.1's pin order under ``[frozen]``,
+with the outline and pin positions new, and its goals are a period of at
+most 1.0 ns, at most 70.0 mW and the die area above.
