@@ -636,3 +636,78 @@ and SO13 its sign-off run, named in the release's record.
      - The memory's buffer stands beside its gates and isolates the tap,
        and the repair runs after the gates are hung.
      - Sign-off hold at FF and the memory clock check on P12
+
+
+7 Review of the release 1.5 plan
+================================
+
+The plan of the compact derivative (the specification, section 22) was
+reviewed from the requirements, the plan and release 1.4's records alone.
+The review worked a repeated row that fills a three-entry queue while the
+adder forwards, a full queue and a stalled beat in the first cycle after
+each reset, the throughput goal's formula at depth 3, the fabric pins on
+the shorter south edge, the register files' clock window, the drop on the
+new die, the farthest register from its spare cluster and the stage budget
+in a smaller die. A cycle model written from the RTL, with two planted
+faults that it caught, found no product lost, reordered or stalled for good
+in directed cases and 700 random runs. The resets, the formula (2.2 at
+depth 3, against the bench's 2.502), the south pins, the drop (a sheet model
+gives about 1.5% on each rail), the spare rule and the stage budget held.
+The review's six findings are listed below. C1 to C3 are the release's
+layouts and SO14 its sign-off run, named in the release's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 56
+     - 40 um2 more of cells (1.2%) moves the outline to 280 rows and a
+       12,088 um2 die, where section 14.2's pairs fit again, and the plan
+       called the die's risk none. Its own unit rows gave 3,544 um2, not
+       3,432, because the banks' issue select was left out.
+     - Medium
+     - The outline is taken from the release's own synthesis, the step
+       and the headroom are stated, and the banks' rest has a depth-3 row
+       (section 22.4).
+     - ``make compact-floorplan-check`` with ``--synthesis``, seen failing
+       on a padded outline
+   * - 57
+     - The unit table counted the register files in the lanes and banks
+       and again in a row of their own, so it added to 14,230 um2 against a
+       13,669.6 um2 die, and the queues' shares were misstated.
+     - Low
+     - The table adds to the placed total, and the shares are a third of
+       the standard cells' area and of the registers.
+     - ``scripts/area_split.py`` on P12
+   * - 58
+     - The power estimate left out the register files' other pins and
+       leakage (1.16 mW) and scaled their clock pins by the bench window's
+       1.34, not the power run's 1.32.
+     - Low
+     - Both are corrected, giving 54.7 mW.
+     - The power split of SO14
+   * - 59
+     - The north edge holds 137 pins, not 55, chains 8 to 15 are 2.69 um
+       apart, and ``clk`` now enters over the middle pair of memories
+       rather than a channel.
+     - Low
+     - The count and spacings are corrected. The pin order is kept, so the
+       clock runs over lane 3's memory on M5 and above, and the tree's
+       insertion delay is read on the layout.
+     - The clock report of C3 and sign-off's clock checks in SO14
+   * - 60
+     - The plan counted 4,495 core scan flops, which includes the ring
+       chain's 117.
+     - Low
+     - 4,378, with about 276 flops a chain.
+     - The floorplan and scan check's chain list on C3
+   * - 61
+     - The plan's own figures give about 29,900 placed cells, not 28,500.
+     - Low
+     - The estimate is corrected.
+     - The cell count of C3

@@ -1725,7 +1725,8 @@ Repair's resizing adds almost nothing to the area. Of the 32,425 cells that
 keep their synthesized names, the flops grow by 426.2 um2, of which 415.2
 um2 is the swap to scan flops, and the other cells shrink by 12.2 um2. The
 stage budget of section 21.10 shows instead as 2,000 rebuffered nets and 675
-remapped cells (69.8 um2). The conflict queues are 15% of the placed area
+remapped cells (69.8 um2). The conflict queues take a third of the
+standard cells' area without fill, taps and decap (1,825.6 of 5,543.3 um2)
 and hold a third of the registers (1,936 of 5,831).
 
 22.3 Synthesis at depth 3
@@ -1743,14 +1744,17 @@ Cells                                       33,564      24,761
 Registers                                   5,831       4,511
 Cell area                                   4,666 um2   3,432 um2
 Conflict queues, four banks                 1,623.9     508.4
+Banks, rest, without register files         996.9       888.1
 Registers of one bank's queue               484         154
 Slack estimate at 1,000 ps                  +2 ps       +1 ps
 ==========================================  ==========  ==========
 
-Only the queues and the crossbar change with the depth. A queue entry holds
-the product, its row and its valid bit, and the issue logic compares every
-pair of entries for age and row, so the entries fall from 8 to 3 and the
-pair compares from 56 to 6 in each bank. The crossbar's free-entry count
+Only the queues, the banks' issue select and the crossbar change with the
+depth. A queue entry holds the product, its row and its valid bit, and the
+issue logic compares every pair of entries for age and row, so the entries
+fall from 8 to 3 and the pair compares from 56 to 6 in each bank. The issue
+select that feeds each bank's operand registers is counted in the bank's
+rest, which falls by 108.8 um2. The crossbar's free-entry count
 and its fit test keep their five-bit width, and its area falls from 33.1 to
 26.7 um2. The lanes, the read-out, the ring and the loader are within 1% of
 their depth-8 figures, and the entry comes out 3% larger (231.0 against
@@ -1779,6 +1783,14 @@ Against release 1.1's 13,669.6 um2             -14.3%
 =============================================  ====================
 
 On a chip of 64 engines the die saves 124,800 um2, about 0.125 mm2.
+
+The outline lies close to a step of the rule. The macros' M4 pins reach
+their tracks only every eighth row, so 40 um2 more of cells (1.2%) would
+give 280 rows and a die of 151.254 x 79.92 um (12,088 um2, 11.6% below
+release 1.1's). At 3,474.5 um2 and above, section 14.2's four pairs fit
+again, and sections 22.5 to 22.7 would change with them. The die goal holds
+up to 3,684 um2 of cells. A later change of the RTL must therefore be sized
+against this step before its layout is started.
 
 22.5 Macros and channels
 ------------------------
@@ -1822,7 +1834,13 @@ outline by the rule of section 14.3. The 258 nonzero pins now lie 0.240 um
 0.336 um (seven tracks), against 0.384 um. Each pin still has four free M5
 tracks beside it, and the nearest memory is 42 um north of the south edge,
 so no pin shares its access with a memory's. The north edge's 137 pins
-keep their groups, with the scan pairs 4.42 um apart.
+keep their groups, with the scan pairs of chains 0 to 7 4.42 um apart and
+those of chains 8 to 15 2.69 um apart. The middle of the north edge, where
+``clk``, ``rst_n`` and ``scan_en`` enter, now lies over the middle pair of
+memories (x = 67.1 to 83.9 um) rather than a channel, so the clock input
+runs over lane 3's memory on M5 and above before it reaches the tree's root
+in the rows below. The ring pins in the east fifth lie over bank 3's memory,
+and the ring node sits in the rows south of it.
 
 22.7 Power grid, spares and scan
 --------------------------------
@@ -1844,9 +1862,9 @@ farthest from any cluster. Every register stays within 18 um of a cluster's
 centre, and the floorplan and scan check bars any scan link through a spare
 flop above two cluster pitches, 2 x (11,720 / 31)^0.5 = 38.9 um.
 
-The 4,495 core scan flops and the 30 core spare flops share the 16 core
+The 4,378 core scan flops and the 30 core spare flops share the 16 core
 chains, about 276 flops each, against 358 in release 1.4. The ring chain is
-unchanged.
+unchanged at 117 flops.
 
 22.8 Estimates
 --------------
@@ -1854,24 +1872,25 @@ unchanged.
 The estimates below were made from the depth-3 synthesis and release 1.4's
 sign-off run (SO13) before the release's first layout was read. Power is
 in mW on the workload at TT. The register files' clock pins are gated by
-their accesses (section 21.4), and at depth 3 the same workload takes
-3,356 / 2,502 = 1.34 times as many cycles, so their power per cycle falls in
-that ratio. The 2 mW estimates do not change.
+their accesses (section 21.4). At depth 3 the bench's window grows by
+3,356 / 2,502 = 1.34, and about 600 cycles of the 10,363.5 ns power run do
+not scale, so the run grows about 1.32 times and the accesses per cycle fall
+in that ratio. The 2 mW estimates do not change.
 
 ==========================================  ============  ============  ==========================================
 Item                                        Release 1.4   Estimate      Risk
 ==========================================  ============  ============  ==========================================
-Placed cells                                38,738        28,500        Hold buffers on the narrower window
-Die area                                    13,669.6      11,719.5      None, the rule's figure
+Placed cells                                38,738        29,900        Hold buffers on the narrower window
+Die area                                    13,669.6      11,719.5      The step at 280 rows (section 22.4)
 Utilization after placement                 62.2%         about 60%     Repair on the crossbar's longer wires
-Register file clock pins                    28.1          21.0          Loader writes that do not scale
+Register file clock pins                    28.1          21.3          Loader writes that do not scale
 Register files, other pins and leakage      1.2           1.1
 Register files, 2 mW estimates              16.0          16.0
 Flop clock pins                             5.9           4.6
 Flops, rest, and logic                      11.1          8.3           Activity of the workload at depth 3
 Clock tree, memory buffers, gates           3.4           2.9
 Hold buffers and spares                     0.6           0.5
-Power                                       66.2          54.4
+Power                                       66.2          54.7
 Setup slack at SS                           +42.1 ps      +35 to +45    Crossbar below the middle pair
 Hold slack at FF                            +7.8 ps       +5 to +10     Macro inputs in the channels
 Static drop, VDD and VSS                    1.55, 2.05%   under 2.1%
