@@ -204,11 +204,12 @@ SIGNOFF_FLAGS ?=
 # What several configurations read is made first, one step at a time: the
 # libraries, every patched copy of the sources, every synthesis, and release
 # 1.0's floorplan, which rewrites flow/pin_order.txt that every layout's
-# stamp reads. The six configurations then build side by side, each layout
+# stamp reads. The seven configurations then build side by side, each layout
 # at its own thread count; make -k carries on with the others where one fails.
 SIGNOFF_JOBS   ?= 6
 SIGNOFF_SHARED  = libs grade-libs eco-sources grade-sources spares-sources metal-sources lowpower-sources \
-                  synth eco-synth grade-synth metal-synth lowpower-synth $(FLOORPLAN_DIR)/outline.mk
+                  compact-sources synth eco-synth grade-synth metal-synth lowpower-synth compact-synth \
+                  $(FLOORPLAN_DIR)/outline.mk
 
 .PHONY: signoff-prepare signoff-all signoff-release release-checks signoff-eco signoff-grade
 signoff:
@@ -217,7 +218,8 @@ signoff:
 
 signoff-prepare: $(SIGNOFF_SHARED)
 
-signoff-all: signoff-release signoff-eco signoff-grade signoff-spares signoff-metal signoff-lowpower
+signoff-all: signoff-release signoff-eco signoff-grade signoff-spares signoff-metal signoff-lowpower \
+             signoff-compact
 
 # Sign-off slots
 # A sign-off run takes a large share of the memory, so at most two run at
@@ -231,6 +233,7 @@ SIGNOFF_SLOT_grade    = 1
 SIGNOFF_SLOT_spares   = 2
 SIGNOFF_SLOT_metal    = 2
 SIGNOFF_SLOT_lowpower = 2
+SIGNOFF_SLOT_compact  = 1
 signoff_slot = mkdir -p build && \
   flock build/signoff_slot_$(if $(filter --record,$(SIGNOFF_FLAGS)),1,$(SIGNOFF_SLOT_$(1))).lock
 
@@ -266,7 +269,7 @@ check-placed: place $(SYNTH_LIBS)
 # Continuous integration
 # ============================================================================
 
-CI_STEPS = ci-bench eco-bench grade-ci spares-ci metal-bench lowpower-ci place check-placed equivalence-placed early \
+CI_STEPS = ci-bench eco-bench grade-ci spares-ci metal-bench lowpower-ci compact-ci place check-placed equivalence-placed early \
            check-floorplan
 
 ci-bench:
@@ -292,3 +295,4 @@ include eco/metal/metal.mk
 include spares/spares.mk
 include eco/metal/layout.mk
 include lowpower/lowpower.mk
+include compact/compact.mk

@@ -135,6 +135,10 @@ def fixed_outline(die_width, die_height, macro_height):
 # Macros
 # ----------------------------------------------------------------------------
 
+class NarrowCore(Exception):
+    pass
+
+
 def place_memories(x_memories, sum_memories, core, macro_size):
     # Four memories a half sit in two back-to-back pairs, pins facing out:
     # the even one keeps its pins west (R0), the odd one is mirrored (MY).
@@ -176,7 +180,7 @@ def place_memories(x_memories, sum_memories, core, macro_size):
             lefts[pair] -= SITE_WIDTH
         highest = lefts[pair] - pair_gap - snap_up(pair_width, SITE_WIDTH)
         if lefts[pair] < edge_gap:
-            sys.exit("floorplan: the core is too narrow for the memory channels")
+            raise NarrowCore()
 
     y = core[3] - macro_height
     memories = x_memories + sum_memories
@@ -185,6 +189,73 @@ def place_memories(x_memories, sum_memories, core, macro_size):
         left = core[0] + lefts[pair]
         placements.append((memories[2 * pair], left, y, "R0"))
         placements.append((memories[2 * pair + 1], left + back_to_back, y, "MY"))
+    return placements
+
+
+def place_memories_flush(x_memories, sum_memories, core, macro_size):
+    # A core too narrow for four pairs and their five channels takes lane
+    # 0's and bank 3's memories alone against its west and east edges, pins
+    # facing in, so that no channel runs along a core edge. Three pairs sit
+    # between them: lanes 1 and 2 over the middle of the lanes, lane 3 and
+    # bank 0 on the middle line with their pins facing their own halves, and
+    # banks 1 and 2 over the middle of the banks.
+    macro_width, macro_height = macro_size
+    back_to_back = snap_up(macro_width + MACRO_BACK_GAP, SITE_WIDTH)
+    pair_width = snap_up(back_to_back + macro_width, SITE_WIDTH)
+    pair_gap = snap_up(MIN_CHANNEL + 2 * MACRO_HALO, SITE_WIDTH)
+    core_width = core[2] - core[0]
+
+    def track_offset(edge):
+        return (core[0] + edge - M5_OFFSET) % M5_PITCH
+
+    def west_pins_clear(edge):
+        return 0 < track_offset(edge) < M5_PITCH // 2
+
+    def east_pins_clear(edge):
+        return track_offset(edge) > M5_PITCH // 2
+
+    # West single, pins east, its back against the core edge or within the
+    # keep-out of it
+    west = 0
+    while not east_pins_clear(west + macro_width):
+        west += SITE_WIDTH
+    east = (core_width - macro_width) // SITE_WIDTH * SITE_WIDTH
+    while not west_pins_clear(east):
+        east -= SITE_WIDTH
+    if west > MACRO_HALO or core_width - east - macro_width > MACRO_HALO:
+        sys.exit("floorplan: no site puts an end memory's pins clear of the M5 tracks")
+
+    # Pairs from the data flow, then moved as little as needed to leave
+    # every channel its rows
+    centres = [core_width // 4, core_width // 2, core_width * 3 // 4]
+    lefts = [(centre - pair_width // 2) // SITE_WIDTH * SITE_WIDTH for centre in centres]
+
+    def pair_clear(left):
+        return west_pins_clear(left) and east_pins_clear(left + back_to_back + macro_width)
+
+    lowest = west + macro_width + pair_gap
+    for pair in range(3):
+        lefts[pair] = max(lefts[pair], lowest)
+        while not pair_clear(lefts[pair]):
+            lefts[pair] += SITE_WIDTH
+        lowest = lefts[pair] + pair_width + pair_gap
+    highest = east - pair_gap - pair_width
+    for pair in reversed(range(3)):
+        lefts[pair] = min(lefts[pair], highest)
+        while not pair_clear(lefts[pair]):
+            lefts[pair] -= SITE_WIDTH
+        highest = lefts[pair] - pair_gap - pair_width
+    if lefts[0] < west + macro_width + pair_gap:
+        sys.exit("floorplan: the core is too narrow for the memory channels")
+
+    y = core[3] - macro_height
+    memories = x_memories + sum_memories
+    placements = [(memories[0], core[0] + west, y, "MY")]
+    for pair in range(3):
+        left = core[0] + lefts[pair]
+        placements.append((memories[2 * pair + 1], left, y, "R0"))
+        placements.append((memories[2 * pair + 2], left + back_to_back, y, "MY"))
+    placements.append((memories[7], core[0] + east, y, "R0"))
     return placements
 
 
@@ -347,9 +418,12 @@ def main():
 
     # x memories above the lanes in the west half, partial-sum memories
     # above the banks in the east half
-    placements = place_memories([memories["lane"][i] for i in range(4)],
-                                [memories["bank"][i] for i in range(4)],
-                                core, macro_size)
+    x_memories = [memories["lane"][i] for i in range(4)]
+    sum_memories = [memories["bank"][i] for i in range(4)]
+    try:
+        placements = place_memories(x_memories, sum_memories, core, macro_size)
+    except NarrowCore:
+        placements = place_memories_flush(x_memories, sum_memories, core, macro_size)
 
     gaps = channels(placements, core, macro_size[0])
     if min(gaps) < MIN_CHANNEL:

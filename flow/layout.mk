@@ -127,8 +127,10 @@ check-floorplan: placed-def
 	  --config flow/config.mk --outline $(FLOORPLAN_DIR)/outline.mk \
 	  --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR)
 
+# Bump feed points, written for sign-off's drop analysis
+POWER_SOURCES_FILE ?= flow/power_sources.toml
 power-sources: floorplan
-	LAYOUT_RESULTS=$(LAYOUT_RESULTS) POWER_SOURCES=flow/power_sources.toml $(OPENROAD_EXE) -no_init -exit -log $(LAYOUT_HOME)/power_sources.log \
+	LAYOUT_RESULTS=$(LAYOUT_RESULTS) POWER_SOURCES=$(POWER_SOURCES_FILE) $(OPENROAD_EXE) -no_init -exit -log $(LAYOUT_HOME)/power_sources.log \
 	  flow/power_sources.tcl
 
 # The picture is drawn by the open viewer from a DEF, since it cannot read

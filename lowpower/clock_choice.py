@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--ss", required=True)
     parser.add_argument("--ff", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--search", default="lowpower-clock-search", help="the make target that ran the search")
     args = parser.parse_args()
 
     corners = {"ss": read_search(args.ss), "ff": read_search(args.ff)}
@@ -66,7 +67,7 @@ def main():
         out.write("# ============================================================================\n")
         out.write("# clock_fixes.txt : thresholds of the memory clock gates and buffers\n")
         out.write("# ============================================================================\n\n")
-        out.write("# Written by lowpower/clock_choice.py from make lowpower-clock-search.\n")
+        out.write(f"# Written by lowpower/clock_choice.py from make {args.search}.\n")
         out.write("# Register file                Gate Buffer Worst distance from the window's\n")
         out.write("#                                          mean, as a share of the way to its edge\n")
         out.write("\n".join(lines) + "\n")

@@ -21,7 +21,13 @@ proc twin {inst flavour} {
   }
 }
 
-foreach line [split [read [open [file dirname [file normalize [info script]]]/clock_fixes.txt]] "\n"] {
+# A derivative in another outline names its own choice in MEMORY_CLOCK_FIXES
+set fixes [file dirname [file normalize [info script]]]/clock_fixes.txt
+if {[info exists ::env(MEMORY_CLOCK_FIXES)]} {
+  set fixes $::env(MEMORY_CLOCK_FIXES)
+}
+
+foreach line [split [read [open $fixes]] "\n"] {
   set line [string trim $line]
   if {$line eq "" || [string match "#*" $line]} {
     continue

@@ -175,6 +175,12 @@ foreach entry $::memory_gates {
 # tap, the buffer and one buffer or one for each gate are chosen by the
 # arrivals they give at the memory's pins at both corners, nearest the
 # registers' mean as a share of the way to the window's edge.
+# A derivative may offer the memory buffers other thresholds than the tree's
+set tap_buffers $::env(CTS_BUF_LIST)
+if {[info exists ::env(MEMORY_TAP_BUFFERS)]} {
+  set tap_buffers $::env(MEMORY_TAP_BUFFERS)
+}
+
 set count 0
 dict for {inst_name memory_entry} $memories {
   set memory [$block findInst $inst_name]
@@ -206,7 +212,7 @@ dict for {inst_name memory_entry} $memories {
     }
 
     foreach tap_net $taps {
-      foreach master_name $::env(CTS_BUF_LIST) {
+      foreach master_name $tap_buffers {
         foreach split {0 1} {
           set created [hang_gates $gates $tap_net $master_name $split $name]
           estimate_parasitics -placement

@@ -10,8 +10,14 @@ set spare_dir [file normalize [file dirname [info script]]/../spares]
 # Plan
 # ----------------------------------------------------------------------------
 
+# A derivative in another outline names its own plan in SPARE_PLAN
+set spare_plan $spare_dir/plan.txt
+if {[info exists ::env(SPARE_PLAN)]} {
+  set spare_plan $::env(SPARE_PLAN)
+}
+
 set spare_mix {}
-foreach line [split [read [open $spare_dir/plan.txt]] "\n"] {
+foreach line [split [read [open $spare_plan]] "\n"] {
   set line [string trim $line]
   if {$line eq "" || [string match "#*" $line]} {
     continue

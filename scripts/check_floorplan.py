@@ -166,6 +166,53 @@ def check_outline(design, core, sizes):
     return utilization
 
 
+# Outline rule of the specification, section 14: 53% starting utilization
+# of the synthesized netlist, about 2:1, 2.16 um margins, rounded up to rows
+# and sites. The macros' M4 pins must also land on tracks, which can add up
+# to eight rows.
+START_UTILIZATION = 0.53
+CORE_MARGIN_UM    = 2.16
+SITE_UM           = 0.054
+ROW_UM            = 0.27
+ROUNDING_ROWS     = 9
+INSTANCE          = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+NOT_INSTANCE      = {"module", "input", "output", "inout", "wire", "assign", "reg"}
+
+
+def check_rule(design, core, sizes, netlist_path):
+    if not check(os.path.isfile(netlist_path), f"no synthesized netlist {netlist_path}"):
+        return None
+    used = 0.0
+    count = 0
+    with open(netlist_path) as netlist:
+        for line in netlist:
+            match = INSTANCE.match(line)
+            if not match or match.group(1) in NOT_INSTANCE:
+                continue
+            if not check(match.group(1) in sizes, f"synthesis: no LEF size for {match.group(1)}"):
+                continue
+            width, height = sizes[match.group(1)]
+            used += width * height
+            count += 1
+    if not check(count > 0, f"no cells read from {netlist_path}"):
+        return None
+
+    die = design["die"]
+    margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
+    check(all(abs(margin - CORE_MARGIN_UM) < 0.001 for margin in margins),
+          f"core margins {margins} um, want {CORE_MARGIN_UM} um")
+    width, height = core[2] - core[0], core[3] - core[1]
+    needed = used / START_UTILIZATION
+    rounding = ROUNDING_ROWS * ROW_UM * width + SITE_UM * height
+    check(width * height >= needed - 0.01,
+          f"core {width * height:.0f} um2 is below the {needed:.0f} um2 that 53% of the synthesis needs")
+    check(width * height <= needed + rounding,
+          f"core {width * height:.0f} um2 exceeds the {needed:.0f} um2 that 53% of the synthesis needs "
+          f"by more than the rounding of {rounding:.0f} um2")
+    check(1.9 <= width / height <= 2.1, f"core {width:.2f} x {height:.2f} um is not 2:1 within rounding")
+    return count, used, needed, width * height
+
+
 # ----------------------------------------------------------------------------
 # Macros and keep-outs
 # ----------------------------------------------------------------------------
@@ -188,33 +235,42 @@ def check_macros(design, core, halo, sizes):
         side = "west" if "lane" in name else "east" if "bank" in name else None
         if not check(side is not None, f"memory {name} belongs to no lane or bank"):
             continue
-        in_half = box[2] <= middle if side == "west" else box[0] >= middle
+        # The middle pair of a narrow core straddles the middle line, so a
+        # memory's half is that of its centre
+        centre = (box[0] + box[2]) / 2
+        in_half = centre < middle if side == "west" else centre > middle
         check(in_half, f"memory {name} is not in the {side} half")
         check(abs(box[3] - core[3]) < 0.05, f"memory {name} is not flush with the north core edge")
         halves[side].append((box[0], name, box))
-
     for side, placed in halves.items():
-        placed.sort()
-        if not check(len(placed) == MACROS_PER_HALF, f"{len(placed)} memories in the {side} half, want 4"):
-            continue
-        boxes = [box for _, _, box in placed]
-        for index, (_, name, box) in enumerate(placed):
-            # Pins are on the west edge at N, so back-to-back pairs read N, FN
-            wanted = "N" if index % 2 == 0 else "FN"
-            check(box[4] == wanted, f"memory {name} is {box[4]}, want {wanted} (pins facing out)")
-            if index % 2 == 1:
-                back_gap = box[0] - boxes[index - 1][2]
-                check(0.018 <= back_gap < 0.1, f"pair ending at {name} is not back to back")
-        between = (boxes[1][2] + halo, boxes[2][0] - halo)
-        outer = (core[0], boxes[0][0] - halo) if side == "west" else (boxes[3][2] + halo, core[2])
-        for low, high in (between, outer):
-            check(high - low >= MIN_CHANNEL_UM - 0.01,
-                  f"{side} channel at x = {low:.2f} um has {high - low:.2f} um of rows")
+        check(len(placed) == MACROS_PER_HALF, f"{len(placed)} memories in the {side} half, want 4")
 
-    if len(halves["west"]) == MACROS_PER_HALF and len(halves["east"]) == MACROS_PER_HALF:
-        middle_gap = (min(box[0] for _, _, box in halves["east"]) -
-                      max(box[2] for _, _, box in halves["west"]) - 2 * halo)
-        check(middle_gap >= MIN_CHANNEL_UM, f"middle channel has {middle_gap:.2f} um of rows")
+    # Pins are on the west edge at N and on the east edge at FN. Every pin
+    # edge faces a channel of rows; every other edge is back to back with
+    # another memory or against the core edge, inside the keep-out.
+    placed = sorted((box[0], name, box) for name, box in macros.items())
+    for index, (_, name, box) in enumerate(placed):
+        if not check(box[4] in ("N", "FN"), f"memory {name} is {box[4]}, want N or FN"):
+            continue
+        west = placed[index - 1][2] if index > 0 else None
+        east = placed[index + 1][2] if index + 1 < len(placed) else None
+        pins_west = box[4] == "N"
+        facing, facing_edge = (west, "west") if pins_west else (east, "east")
+        backing, backing_edge = (east, "east") if pins_west else (west, "west")
+        if facing is None:
+            low, high = (core[0], box[0] - halo) if pins_west else (box[2] + halo, core[2])
+        else:
+            low, high = (facing[2] + halo, box[0] - halo) if pins_west else (box[2] + halo, facing[0] - halo)
+        check(high - low >= MIN_CHANNEL_UM - 0.01,
+              f"memory {name} pins face a {facing_edge} channel of {high - low:.2f} um of rows")
+        if backing is None:
+            gap = core[2] - box[2] if pins_west else box[0] - core[0]
+            check(-0.001 <= gap <= halo, f"memory {name} backs onto the core's {backing_edge} edge "
+                  f"{gap:.3f} um away, not within its keep-out")
+        else:
+            gap = backing[0] - box[2] if pins_west else box[0] - backing[2]
+            backed = backing[4] == ("FN" if pins_west else "N")
+            check(backed and 0.018 <= gap < 0.1, f"memory {name} is not back to back with its {backing_edge} neighbour")
 
     # No cell within a memory's keep-out
     keep_outs = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in macros.values()]
@@ -607,6 +663,9 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--spares")
     parser.add_argument("--spare-link-um", type=float)
+    parser.add_argument("--spare-link-pitches", type=float,
+                        help="bar on spare scan links in cluster pitches, the root of die area over clusters")
+    parser.add_argument("--synthesis", help="hold the outline to the rule applied to this netlist")
     parser.add_argument("--revision-ties", action="store_true")
     args = parser.parse_args()
 
@@ -618,6 +677,12 @@ def main():
     design = read_def(args.def_path)
 
     utilization = check_outline(design, core, sizes)
+    if args.synthesis:
+        rule = check_rule(design, core, sizes, args.synthesis)
+        if rule:
+            count, used, needed, core_area = rule
+            print(f"outline rule: {count} cells of {used:.0f} um2 in synthesis need {needed:.0f} um2 of core, "
+                  f"core {core_area:.0f} um2 (+{100 * (core_area / needed - 1):.2f}%)")
     check_macros(design, core, halo, sizes)
     check_pins(design, args.pin_order)
     check_layers(design, settings)
@@ -625,6 +690,11 @@ def main():
     if args.spares:
         count, worst = check_spares(design, args.spares, args.platform)
         print(f"spares: {count} clusters, largest register distance {worst:.1f} um")
+    if args.spare_link_pitches is not None:
+        if check(args.spares, "--spare-link-pitches needs --spares"):
+            die = design["die"]
+            clusters = read_spare_plan(args.spares)["clusters"]
+            args.spare_link_um = args.spare_link_pitches * ((die[2] - die[0]) * (die[3] - die[1]) / clusters) ** 0.5
     if args.spare_link_um is not None:
         link = longest_spare_link(design, orders, args.spare_link_um)
         if link:
