@@ -58,7 +58,9 @@ own, described in section 11. Release 1.3 is that function laid out again
 with spare cells, and a metal revision of it, described in section 12.
 Release 1.4 is the metal revision's function in RTL, with the register
 files' clocks gated, laid out as the 1.3 base is, described in section 13.
-The releases and their views are listed below.
+Release 1.5 is release 1.4 at a conflict-queue depth of 3 in a smaller
+outline of its own, described in section 14. The releases and their views
+are listed below.
 
 =======  =====================================  ========  ========================  ===================
 Release  Function                               ``clk``   Views built by            Kept views
@@ -69,6 +71,7 @@ Release  Function                               ``clk``   Views built by        
 1.3      1.2 with spare cells (base)            1,000 ps  ``make spares-views``     ``views_spares/``
 1.3      Base with metal revision 1             1,000 ps  ``make metal-views``      ``views_metal/``
 1.4      Revision 1's function, gated memories  1,000 ps  ``make lowpower-views``   ``views_lowpower/``
+1.5      1.4 at queue depth 3, smaller outline  1,000 ps  ``make compact-views``    ``views_compact/``
 =======  =====================================  ========  ========================  ===================
 
 
@@ -606,3 +609,81 @@ capture they follow the access enables, so a capture cycle with no access
 leaves a register file untouched. The timing models and stand-alone SDCs
 are the release's own, and its abstract's outline and pins equal release
 1.1's.
+
+
+14 Release 1.5: compact derivative
+==================================
+
+Release 1.5 is release 1.4 with a conflict queue of three entries in place
+of eight, laid out in an outline of its own that the specification's rule
+gives to its synthesis. Its function, clocks, modes, resets, scan ports and
+pin order are release 1.4's, and only the outline and the pin positions are
+new. It serves the chip's cost-down variant.
+
+14.1 Abstract
+-------------
+
+The abstract is 150.714 x 77.76 um (11,719.5 um2) against release 1.1's
+162.27 x 84.24 um (13,669.6 um2), 14.3% smaller. On a chip of 64 engines the
+blocks take 124,800 um2 less, about 0.125 mm2, before any change to the
+chip's floorplan around them. The 594 pins keep release 1.1's edges, layers
+and order, which ``make compact-views`` checks against release 1.1's
+abstract. Their positions follow the shorter edges: the 258 nonzero pins
+lie 0.240 um apart and the 197 x and drain pins 0.336 um apart, against
+0.288 um and 0.384 um, so the fabric's wires must be redrawn to the new
+pins. On the north edge ``clk``, ``rst_n`` and ``scan_en`` stay at the
+middle, now over two memories, and the ring pins in the east fifth. The
+block still takes the 40 um bump registration of section 3 at its origin,
+with eight pads over it. Its abstract holds 31 ``VDD`` and 32 ``VSS``
+shapes on M9, against 34 of each in release 1.4's.
+
+14.2 Figures
+------------
+
+The release's figures against release 1.4's are given below, from the
+sign-off runs SO14 on the release's layout C3 and SO13 on P12. Its views are
+in ``views_compact/`` and were checked as in section 1 (68 of 68).
+
+==========================================  ======================  ======================
+Figure                                      Release 1.4 (P12)       Release 1.5 (C3)
+==========================================  ======================  ======================
+Die                                         13,669.6 um2            11,719.5 um2
+Standard cells                              38,738, 576 spares      28,714, 496 spares
+Setup slack at SS, sign-off                 +42.1 ps                +99.2 ps
+Hold slack at FF, sign-off                  +7.8 ps                 +6.4 ps
+Shift slack at SS, sign-off                 +762.1 ps               +777.8 ps
+Port-register skew                          14.6 ps                 8.0 ps
+Power at TT on the workload                 66.2 mW                 52.7 mW
+Static drop, VDD and VSS                    1.55% and 2.05%         1.38% and 1.44%
+SLVT share                                  2.8%                    3.2%
+Scan chains, core and ring                  358 or 359, and 118     275 or 276, and 117
+Products a cycle on the workload            3.356                   2.502
+==========================================  ======================  ======================
+
+14.3 Throughput and power
+-------------------------
+
+At three entries a bank's queue fills more often on a run of one row, and
+the lanes then wait. On the bench's workload of random rows the engine takes
+2.502 products a cycle, against 3.356 at eight entries and the goal of 2.2
+at three. The pseudo-channel delivers 27 GB/s, which in 8-byte entries is
+3.375 G nonzeros a second. At 1 GHz release 1.5 takes 2.502 G products a
+second on such a stream, 74% of the channel's rate, against 3.356 G (99.4%)
+for release 1.4, so on random rows the fabric waits on ``nz_ready`` and the
+channel runs at about three quarters of its rate. A chip that needs the channel's
+full rate on such streams must keep release 1.4.
+
+Power is counted as in section 13.3. The same workload takes 1.32 times as
+long at depth 3, so the register files are clocked in fewer of its cycles
+and the release takes 52.7 mW against release 1.4's 66.2 mW. With the
+register files' bus pins, which sign-off does not count (3.1 mW), the
+chip's power budget should take 55.9 mW for the block.
+
+14.4 Other differences for the chip
+-----------------------------------
+
+The timing models, stand-alone SDCs and scan chain report are the
+release's own. The chains hold 275 or 276 flops (the ring chain 117), so
+the chip's test program must take the release's chain report. The memory
+clocks are gated as in release 1.4. Nothing else differs at the ports.
+

@@ -1870,7 +1870,9 @@ unchanged at 117 flops.
 --------------
 
 The estimates below were made from the depth-3 synthesis and release 1.4's
-sign-off run (SO13) before the release's first layout was read. Power is
+sign-off run (SO13). The release's first layout, C1, had been run to try
+the floorplan script on the new netlist, and only its tree and its
+floorplan check were read before the plan was written. Power is
 in mW on the workload at TT. The register files' clock pins are gated by
 their accesses (section 21.4). At depth 3 the bench's window grows by
 3,356 / 2,502 = 1.34, and about 600 cycles of the 10,363.5 ns power run do

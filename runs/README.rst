@@ -657,6 +657,52 @@ command's.
      - 1.55% / 2.05% (release 1.4)
      - ``runs/release.rst``, release 1.4
 
+Release 1.5's runs are listed below (``runs/compact.rst``). Figures of C1
+to C3 are the flow's final report, SO14's the sign-off command's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - IR drop VDD / VSS
+     - Record
+   * - C1
+     - release 1.5's netlist at depth 3 in its own outline (150.714 x
+       77.76 um), release 1.4's memory thresholds
+     - floorplan check passed; no threshold pair put lanes[3] inside the
+       register window (best share 1.23)
+     - +13.5
+     - +9.3
+     - 
+     - ``runs/compact.rst``
+   * - C2
+     - SLVT memory buffers offered at the tap step
+     - the threshold search found a pair for every memory (worst share
+       0.88)
+     - +31.9
+     - +2.9
+     - 
+     - ``runs/compact.rst``
+   * - C3
+     - C2 with its own thresholds
+     - every own check passed; routing equal to C2's
+     - +31.9
+     - +7.1
+     - 
+     - ``runs/compact.rst``
+   * - SO14
+     - C3, with ``--record``
+     - SIGNOFF PASS, 30 checks passed, 11,720 um2 and 52.74 mW against
+       the goals of 12,300 um2 and 70.0 mW
+     - +99.2
+     - +6.4
+     - 1.38% / 1.44%
+     - ``runs/compact.rst``
+
 SO4 repeated the whole run on the same layout after the testbench gained the
 latency check of the issue rules (commit 442bdb8), which changes no input of
 the layout. It took 16 minutes on 8 threads and ended as follows.

@@ -61,6 +61,18 @@ fails on a report that lacks a group. ``make grade-views`` ends by comparing
 the grade's abstract with release 1.1's (``scripts/compare_lef_pins.py``):
 the outline and every pin's direction, use, layer and shapes must be equal.
 
+Release 1.5 runs the same checks on its own layout with ``make
+compact-checks``. Its floorplan check also holds the outline to the rule on
+the release's own synthesis (``--synthesis``: 53% of the synthesized cell
+and macro area, rounded up by at most nine rows and a site, about 2:1, and
+2.16 um margins), and the spare links to two cluster pitches of its own die
+(``--spare-link-pitches 2``). The memory arrangement is checked by rule for
+every release: each memory's pin edge faces a channel of at least 14 um of
+rows, and its other edge lies back to back with another memory or against
+the core edge inside the keep-out. ``make compact-views`` ends by comparing
+the release's abstract with release 1.1's with ``--order-only``: each pin's
+direction, use, layers and edge, and the order along each edge.
+
 A stage's delay is its data arrival less the clock arrival at the launching
 register, so it holds the clock-to-output, logic and wire but no skew. The
 netlist simulations take the kit's RVT cell models in place, and LVT and SLVT
@@ -369,3 +381,29 @@ included the fragment.
      - The choice put ``lanes[0]`` 0.8 ps before the window at SS on P6, and
        the memory clock check failed, exit 1; the corrected rule keeps every
        pin inside on P7 and P9
+   * - Release 1.5 outline rule
+     - C1's DEF and outline widened by 5.4 um (a padded die), checked with
+       ``--synthesis`` against the depth-3 synthesis
+     - ``FAIL core 11148 um2 exceeds the 10715 um2 that 53% of the
+       synthesis needs by more than the rounding of 373 um2``, and bank 3's
+       memory backs onto the east edge 5.410 um away, exit 1
+   * - Memory arrangement
+     - C1's DEF with lane 0's memory turned from FN to N
+     - ``FAIL memory lanes[0].lane.x_memory.macro pins face a west channel
+       of -1.08 um of rows`` and ``... is not back to back with its east
+       neighbour``, exit 1
+   * - Spare link bar in cluster pitches
+     - C1's DEF with ``--spare-link-pitches 0.1``
+     - ``FAIL 15 scan links through spare flops exceed 1.9 um``, exit 1
+   * - Pin order on a new outline
+     - Release 1.4's abstract with the shapes of ``nz_data[0]`` and
+       ``nz_data[1]`` swapped, compared with ``--order-only``
+     - ``south edge order differs from position 2 on``, FAIL, exit 1
+   * - Area split
+     - P12's DEF with one hold buffer's master unknown, a component line
+       without its dash, a stray line after the pins, the DEF cut short,
+       an unknown master in the netlist, an ``always`` statement in the
+       netlist, no flow folder, a missing file
+     - ``no LEF size for BUFx4_ASAP7_75t_Q``, ``unparsed component``,
+       ``unparsed line``, ``no END DESIGN``, ``no LEF size``, ``unparsed
+       statement`` and the missing file or folder, exit 1 each

@@ -33,6 +33,23 @@ spmv_engine_1ghz,synth_cells,32712
 spmv_engine_1ghz,throughput_margin,0.756
 spmv_engine_1ghz,timed_endpoints,25479
 spmv_engine_1ghz,wire_length_um,220873
+spmv_engine_compact,bench_latency_cycles,12
+spmv_engine_compact,bench_products_per_cycle,2.502
+spmv_engine_compact,bench_queue_depth,3
+spmv_engine_compact,cell_area_um2,4117.87
+spmv_engine_compact,core_area_um2,10751.2
+spmv_engine_compact,die_area_um2,11719.5
+spmv_engine_compact,excepted_endpoints,216
+spmv_engine_compact,exceptions,12
+spmv_engine_compact,hold_slack_ns,0.006373
+spmv_engine_compact,max_delays_ns,1
+spmv_engine_compact,period_ns,1
+spmv_engine_compact,power_mw,52.7403
+spmv_engine_compact,setup_slack_ns,0.099159
+spmv_engine_compact,synth_cells,24761
+spmv_engine_compact,throughput_margin,0.302
+spmv_engine_compact,timed_endpoints,20293
+spmv_engine_compact,wire_length_um,139270
 spmv_engine_eco,bench_latency_cycles,12
 spmv_engine_eco,bench_products_per_cycle,3.352
 spmv_engine_eco,bench_queue_depth,8

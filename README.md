@@ -15,7 +15,10 @@ metal revision 1 from those spares: a new rule for the beat error flag and a
 `REVISION` register. Release 1.4 is a low-power base of the 1 GHz grade
 with metal revision 1's function in its RTL, in which each register file's
 read and write clocks run only in the cycles that use them: 66.2 mW on the
-workload against the grade's 81.0 mW.
+workload against the grade's 81.0 mW. Release 1.5 is a compact derivative
+of release 1.4 with a conflict queue of three entries, in an outline of its
+own 14.3% smaller than release 1.1's: 11,719.5 um2 of die against
+13,669.6 um2.
 
 ![Placed cells by unit](doc/floorplan.png)
 
@@ -28,7 +31,8 @@ the 1 GHz grade's layout G1 in the same way, `doc/floorplan_spares.png` the
 1.3 base's layout S2 with its 36 spare clusters framed, and
 `doc/floorplan_metal.png` metal revision 1's layout MR4 with the 32 nets that
 it changed drawn as routed, and `doc/floorplan_lowpower.png` release 1.4's
-layout P12 with its spare clusters framed.
+layout P12 with its spare clusters framed, and `doc/floorplan_compact.png`
+release 1.5's layout C3 in its smaller outline.
 
 ## Releases
 
@@ -95,8 +99,22 @@ clone of commit 9f4609c with an empty `build/`, in 1 h 42 min: releases
 1.0, 1.1 and 1.2, the 1.3 base and release 1.4 gave SIGNOFF PASS at the
 release bars, and metal revision 1 gave SIGNOFF OPEN on its 'tool:' row of
 cells added alone. Every routed DEF came out byte for byte as in its
-working run, release 1.4's as P12 (`runs/release.rst`, section 11). Later
-commits change only documents and records.
+working run, release 1.4's as P12 (`runs/release.rst`, section 11).
+
+Release 1.5 (`runs/compact.rst`, the specification, section 22) is release
+1.4 with `QUEUE_DEPTH` set to 3 by a patch over release 1.4's. It is
+synthesized at the grade's period and laid out as release 1.4 is, in the
+outline that the rule of 53% starting utilization, about 2:1 and 2.16 um
+margins gives to its own synthesis: 150.714 x 77.76 um, 11,719.5 um2 against
+release 1.1's 13,669.6 um2, 14.3% smaller (0.125 mm2 on a chip of 64
+engines). Four pairs of memories no longer fit that core, so lane 0's and
+bank 3's memories stand against the core's edges and three pairs between
+them. Its configuration `signoff/spmv_engine_compact.toml` keeps release
+1.1's pin order against its routed DEF, with new pin positions, and sets
+goals of 1.0 ns on the period, 70.0 mW on power and 11,000 to 12,300 um2 of
+die. Its working run SO14 on layout C3 gave SIGNOFF PASS with 52.74 mW and
+2.502 products a cycle against the 2.2 required at depth 3. `make signoff`
+now builds the seven configurations side by side.
 
 | Release | Commit | Configuration | Run | Verdict |
 |---|---|---|---|---|
@@ -116,40 +134,42 @@ release 1.0 (release run R1 on layout L5-f4), release 1.1 (release run R3
 on ECO layout E8, equal to the ECO's sign-off run SO6) and release 1.2, the
 1 GHz grade (release run R7 on layout G1, equal to the grade's sign-off
 run SO8), the 1.3 base and metal revision 1 (release run R9, equal to
-SO9 and SO11) and release 1.4 (release run R11 on layout P12, equal to its
-sign-off run SO13),
+SO9 and SO11), release 1.4 (release run R11 on layout P12, equal to its
+sign-off run SO13) and release 1.5 (its sign-off run SO14 on layout C3),
 from the sign-off command or from the own checks that `make
 signoff` runs. The grade's targets are the
 same but for the period, the stage-balance bar that follows it, the frozen
-outline and pins, and the power goal. The depth-3 throughput comes from
+outline and pins, and the power goal. Release 1.5 runs at queue depth 3, so
+its bench's workload gives its depth-3 throughput, and the die area is a
+goal of its own. The depth-3 throughput comes from
 `make bench-depth3`, `make eco-bench-depth3`, `make grade-bench-depth3` and
 `make lowpower-bench-depth3`.
 Run names are those of `runs/README.rst`.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (1 GHz) | 1.3 base | 1.3 metal revision 1 | Release 1.4 | Source | State |
-|---|---|---|---|---|---|---|---|---|---|
-| Core clock, setup at SS | 1,176 ps (1.0, 1.1), 1,000 ps (1.2 to 1.4), 35 ps uncertainty | +54.3 ps | +54.3 ps | +38.2 ps | +107.6 ps | +107.6 ps | +42.1 ps | sign-off | met |
-| Hold at FF | 8 ps uncertainty | +11.6 ps | +11.6 ps | +13.3 ps | +13.6 ps | +13.6 ps | +7.8 ps | sign-off | met |
-| Ring clock | 5 ns, asynchronous, 150 ps uncertainty | met | met | met | met | met | met | sign-off | met |
-| Shift mode at 100 MHz | 10 ns | +916.3 ps | +919.2 ps | +773.8 ps | +775.4 ps | +775.4 ps | +762.1 ps | sign-off | met |
-| Port budgets and port-register skew | 470 ps fabric, 2.5 ns ring | met, skew 21.2 ps | met, skew 21.2 ps | met, skew 35.2 ps | met, skew 22.8 ps | met, skew 22.8 ps | met, skew 14.6 ps | sign-off | met |
-| Static IR drop per rail | 3% | VDD 1.73%, VSS 2.06% | VDD 1.73%, VSS 2.06% | VDD 1.98%, VSS 2.32% | VDD 1.98%, VSS 2.33% | VDD 1.98%, VSS 2.33% | VDD 1.55%, VSS 2.05% | sign-off | met |
-| Power on the workload at TT | 87.0 mW (1.2), 70.0 mW (1.4) | 70.8 mW | 70.8 mW | 81.0 mW | 81.4 mW | 81.4 mW | 66.2 mW | sign-off | met |
-| SLVT share | at most 32% | 0% | 0% | 0.5% | 1.8% | 1.8% | 2.8% | own check | met |
-| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | sign-off | met |
-| Masks of the metal revision | M1 to M5 and V1 to V4 | | | | | M2 to M5 and V1 to V4 |  | `make metal-masks`, `make metal-mask-check`, sign-off frozen layers | met |
-| Outline | about 2:1, 53% start; die 13,300 to 13,700 um2; 1.2 keeps 1.1's outline and pins | 162.27 x 84.24 um, 13,670 um2, 59.5% final | the same, 59.5% final | the same, pins and pin order unchanged, 61.1% final | the same, pins and pin order unchanged, 62.0% final | the base's, LEF equal to the base's | the same, pins and pin order unchanged, 62.2% final | sign-off | met |
-| Latency, beat to partial-sum write | at most 13 cycles | 12 | 12 | 12 | 12 | 12 | 12 | bench `test=latency` | met |
-| Throughput at depth 8 (6 or more) | 2.6 products a cycle | 3.352 | 3.352 | 3.356 | 3.356 | 3.356 | 3.356 | bench `test=workload` | met |
-| Throughput at depth 3 | 2.2 products a cycle | 2.499 | 2.499 | 2.502 | 2.502 | 2.502 | 2.502 | depth-3 runs | met |
-| Stage balance, post-route at SS | 12% of the period (141 ps, 120 ps) | 65.1 ps | 65.1 ps | 53.3 ps | 13.8 ps | 13.8 ps | 27.2 ps | own check | met |
-| Register files clocked in the registers' window | SS and FF | 224 to 243 ps in 220 to 250 ps at SS, 133 to 140 in 124 to 147 ps at FF | the same | 226 to 257 ps in 225 to 266 ps at SS, 134 to 143 in 125 to 149 ps at FF | 220 to 242 ps in 219 to 253 ps at SS, 128 to 142 in 123 to 143 ps at FF | the same | 241 to 250 ps in 235 to 258 ps at SS, 131 to 144 in 129 to 153 ps at FF, through their gates | own check | met |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off | met |
-| Coverage | 90% lines and branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.6% of branches | 99.5% of lines, 99.6% of branches | sign-off | met |
-| Placed cells | about 36,000 planned, at most 72,000 | 34,696 | 34,718 | 37,067 | 37,722, 576 of them spares | 37,722, 12 spares in use | 38,738, 576 of them spares | sign-off | met |
-| ECO cells added, moved, nets rerouted | goals 26, 0 and 150 at most (1.1); 0 added, removed, resized or moved and 80 rerouted (1.3 revision) | | 24, 0 and 74 | | | none added, removed, resized or moved by the step (sign-off counts 1 added, the tie-high spare first connected); 32 nets rerouted |  | sign-off, the step's own compare | met, 1.3's cells_added listed as a tool row |
-| Hand-off views | load as the chip loads them | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | `make views`, `make eco-views`, `make grade-views`, `make spares-views`, `make metal-views` | met |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed (R7) | SIGNOFF PASS at the release bars, 31 checks passed (R9) | SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed (R9) | SIGNOFF PASS at the release bars, 31 checks passed (R11) | sign-off | met for the base; the revision open on a 'tool:' row alone |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (1 GHz) | 1.3 base | 1.3 metal revision 1 | Release 1.4 | Release 1.5 | Source | State |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS | 1,176 ps (1.0, 1.1), 1,000 ps (1.2 to 1.5), 35 ps uncertainty | +54.3 ps | +54.3 ps | +38.2 ps | +107.6 ps | +107.6 ps | +42.1 ps | +99.2 ps | sign-off | met |
+| Hold at FF | 8 ps uncertainty | +11.6 ps | +11.6 ps | +13.3 ps | +13.6 ps | +13.6 ps | +7.8 ps | +6.4 ps | sign-off | met |
+| Ring clock | 5 ns, asynchronous, 150 ps uncertainty | met | met | met | met | met | met | met | sign-off | met |
+| Shift mode at 100 MHz | 10 ns | +916.3 ps | +919.2 ps | +773.8 ps | +775.4 ps | +775.4 ps | +762.1 ps | +777.8 ps | sign-off | met |
+| Port budgets and port-register skew | 470 ps fabric, 2.5 ns ring | met, skew 21.2 ps | met, skew 21.2 ps | met, skew 35.2 ps | met, skew 22.8 ps | met, skew 22.8 ps | met, skew 14.6 ps | met, skew 8.0 ps | sign-off | met |
+| Static IR drop per rail | 3% | VDD 1.73%, VSS 2.06% | VDD 1.73%, VSS 2.06% | VDD 1.98%, VSS 2.32% | VDD 1.98%, VSS 2.33% | VDD 1.98%, VSS 2.33% | VDD 1.55%, VSS 2.05% | VDD 1.38%, VSS 1.44% | sign-off | met |
+| Power on the workload at TT | 87.0 mW (1.2), 70.0 mW (1.4, 1.5) | 70.8 mW | 70.8 mW | 81.0 mW | 81.4 mW | 81.4 mW | 66.2 mW | 52.7 mW | sign-off | met |
+| SLVT share | at most 32% | 0% | 0% | 0.5% | 1.8% | 1.8% | 2.8% | 3.2% | own check | met |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | sign-off | met |
+| Masks of the metal revision | M1 to M5 and V1 to V4 | | | | | M2 to M5 and V1 to V4 |  |  | `make metal-masks`, `make metal-mask-check`, sign-off frozen layers | met |
+| Outline | about 2:1, 53% start; die 13,300 to 13,700 um2 (1.5: 11,000 to 12,300 um2 on its own synthesis); 1.2 to 1.4 keep 1.1's outline and pins, 1.5 its pin order | 162.27 x 84.24 um, 13,670 um2, 59.5% final | the same, 59.5% final | the same, pins and pin order unchanged, 61.1% final | the same, pins and pin order unchanged, 62.0% final | the base's, LEF equal to the base's | the same, pins and pin order unchanged, 62.2% final | its own by the rule: 150.714 x 77.76 um, 11,719.5 um2 (goal 11,000 to 12,300), pin order unchanged, 59.7% final | sign-off | met |
+| Latency, beat to partial-sum write | at most 13 cycles | 12 | 12 | 12 | 12 | 12 | 12 | 12 | bench `test=latency` | met |
+| Throughput at depth 8 (6 or more) | 2.6 products a cycle | 3.352 | 3.352 | 3.356 | 3.356 | 3.356 | 3.356 | (depth 3) | bench `test=workload` | met |
+| Throughput at depth 3 | 2.2 products a cycle | 2.499 | 2.499 | 2.502 | 2.502 | 2.502 | 2.502 | 2.502 | depth-3 runs | met |
+| Stage balance, post-route at SS | 12% of the period (141 ps, 120 ps) | 65.1 ps | 65.1 ps | 53.3 ps | 13.8 ps | 13.8 ps | 27.2 ps | 27.0 ps | own check | met |
+| Register files clocked in the registers' window | SS and FF | 224 to 243 ps in 220 to 250 ps at SS, 133 to 140 in 124 to 147 ps at FF | the same | 226 to 257 ps in 225 to 266 ps at SS, 134 to 143 in 125 to 149 ps at FF | 220 to 242 ps in 219 to 253 ps at SS, 128 to 142 in 123 to 143 ps at FF | the same | 241 to 250 ps in 235 to 258 ps at SS, 131 to 144 in 129 to 153 ps at FF, through their gates | 221 to 229 ps in 219 to 234 ps at SS, 115 to 121 in 114 to 131 ps at FF, through their gates | own check | met |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off | met |
+| Coverage | 90% lines and branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.6% of branches | 99.5% of lines, 99.6% of branches | 99.5% of lines, 99.6% of branches | sign-off | met |
+| Placed cells | about 36,000 planned, at most 72,000 (1.5: 64,000) | 34,696 | 34,718 | 37,067 | 37,722, 576 of them spares | 37,722, 12 spares in use | 38,738, 576 of them spares | 28,714, 496 of them spares | sign-off | met |
+| ECO cells added, moved, nets rerouted | goals 26, 0 and 150 at most (1.1); 0 added, removed, resized or moved and 80 rerouted (1.3 revision) | | 24, 0 and 74 | | | none added, removed, resized or moved by the step (sign-off counts 1 added, the tie-high spare first connected); 32 nets rerouted |  |  | sign-off, the step's own compare | met, 1.3's cells_added listed as a tool row |
+| Hand-off views | load as the chip loads them | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | `make views`, `make eco-views`, `make grade-views`, `make spares-views`, `make metal-views`, `make lowpower-views`, `make compact-views` | met |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed (R7) | SIGNOFF PASS at the release bars, 31 checks passed (R9) | SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed (R9) | SIGNOFF PASS at the release bars, 31 checks passed (R11) | SIGNOFF PASS, 30 checks passed (SO14) | sign-off | met for the base; the revision open on a 'tool:' row alone |
 
 The IR-drop and power figures rest on the register files' typical-only
 model, so they are estimates. Power on the workload is 70.8 mW at the
@@ -164,7 +184,13 @@ flop clock pins 5.9, other flop power 3.0, combinational logic 8.1, clock
 tree, memory buffers and gates 3.4, hold buffers 0.5 and spares 0.04
 (`make lowpower-power-split`, `runs/lowpower.rst`). Sign-off counts no
 internal power on the register files' address, data and mask pins, which
-the Liberty gives another 3.7 mW. The planned size was
+the Liberty gives another 3.7 mW. Release 1.5 takes 52.7 mW (SO14), over a
+run 1.32 times as long at depth 3: register files 38.4 mW (clock pins 21.3,
+the 2 mW estimates 16.0, the rest 1.2), flop clock pins 4.2, other flop
+power 2.3, combinational logic 5.2, clock tree, memory buffers and gates
+2.2, hold buffers 0.4 and spares 0.03 (`make compact-power-split`,
+`runs/compact.rst`), and 3.1 mW more on the register files' buses. The
+planned size was
 first estimated at about 48,000 placed cells, with far larger multipliers
 and adders than synthesis gives, and is now about 36,000
 (`runs/synth_first.rst`). The RTL of release 1.0 is frozen at commit
@@ -172,6 +198,27 @@ and adders than synthesis gives, and is now about 36,000
 through the patches in `eco/`.
 
 ## Closed and open
+
+Closed in release 1.5:
+
+- The plan came first (the specification, section 22): release 1.4's area
+  by unit and class, the synthesis at depth 3 against depth 8, the outline
+  by the rule, the memories placed again for the narrower core, pins, grid,
+  spares, scan and estimates. A fresh review worked the depth-3 queue with
+  a forwarding row, the resets, the throughput formula, the pins, the
+  memory window, the drop, the spares and the stage budget, and gave six
+  findings, rows 56 to 61 of the design review, each fixed in the plan.
+- The die is 11,719.5 um2, 14.3% below release 1.1's, from the rule applied
+  to the release's own synthesis, and the floorplan check holds the outline
+  to that rule (it fails on a padded outline). Lane 0's and bank 3's
+  memories stand against the core's edges with three pairs between them,
+  every pin edge facing a channel of 17.4 um or more.
+- Every target of release 1.4 holds on C3: setup +99.2 ps, hold +6.4 ps,
+  shift +777.8 ps, drop 1.38% and 1.44%, 3.2% SLVT, stage spread 27.0 ps,
+  latency 12, 2.502 products a cycle at depth 3, 52.74 mW, and every
+  register file clocked inside the registers' window at SS and FF. The
+  smaller tree first left `lanes[3]` outside the window with every pair of
+  thresholds (C1), and the tap step now also offers SLVT memory buffers.
 
 Closed in release 1.4:
 
@@ -283,6 +330,18 @@ second bench, one shared constraint file for both modes, and hand-off views
 checked as the chip team loads them (`runs/closure.rst`).
 
 Open or resting on less than a full check:
+
+- Release 1.5's memory clock thresholds are chosen on C2 and applied on
+  C3, which repeats C2 exactly up to that step at the pinned thread count.
+  `lanes[2]`'s memory clock is 1.0 ps after the earliest register at FF,
+  and its hold slack (+6.4 ps) is the least of the releases.
+- Release 1.5's outline lies 40 um2 of cells (1.2%) below the rule's step
+  to 280 rows, so a later change of its RTL must be sized against that
+  step (the specification, section 22.4).
+- Release 1.5's RTL check rests 423 of 14,929 compare points on random
+  runs; the equivalence check proves every register of its final netlist.
+- No chip router has read release 1.5's abstract, whose pin positions are
+  new.
 
 - Release 1.4's memory clock thresholds are chosen on one routed layout
   (P11) and applied on the next (P12), which repeats it exactly at the
@@ -400,7 +459,7 @@ step.
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | Layout stages under `build/flow`, a database saved after each |
 | `make checks` | The project's own checks (reset X check, scan shift, stage balance, SLVT share, clock report, memory clocks, reset release) |
 | `make views` | Hand-off views under `build/views` and their checks: GDS, LEF, timing models and stand-alone SDCs for both modes at SS and FF, netlist, SPEF, pin order |
-| `make signoff` | Every configuration to GDS with its views, own checks and sign-off run: release 1.0 (`signoff/spmv_engine.toml`) then the ECO (`signoff/spmv_engine_eco.toml`), the 1 GHz grade (`signoff/spmv_engine_1ghz.toml`), the 1.3 base (`signoff/spmv_engine_spares.toml`) then metal revision 1 (`signoff/spmv_engine_metal.toml`), and release 1.4 (`signoff/spmv_engine_lowpower.toml`), the four chains side by side (`SIGNOFF_JOBS`, default 6) with at most two sign-off runs at once; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make signoff` | Every configuration to GDS with its views, own checks and sign-off run: release 1.0 (`signoff/spmv_engine.toml`) then the ECO (`signoff/spmv_engine_eco.toml`), the 1 GHz grade (`signoff/spmv_engine_1ghz.toml`), the 1.3 base (`signoff/spmv_engine_spares.toml`) then metal revision 1 (`signoff/spmv_engine_metal.toml`), release 1.4 (`signoff/spmv_engine_lowpower.toml`) and release 1.5 (`signoff/spmv_engine_compact.toml`), the five chains side by side (`SIGNOFF_JOBS`, default 6) with at most two sign-off runs at once; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make eco-sources`, `make eco-synth` | The patched copy of the sources under `build/eco/src`, and its synthesis |
 | `make eco-layout`, `make eco-views`, `make eco-checks` | The ECO on release 1.0's routed database, its hand-off views and own checks |
 | `make eco-paths`, `make eco-bench-depth3` | Slack through the ECO's registers, and throughput at queue depth 3 on the patched sources |
@@ -415,6 +474,8 @@ step.
 | `make lowpower-sources`, `make lowpower-synth`, `make lowpower-bench`, `make lowpower-bench-depth3` | Release 1.4's patched sources under `build/lowpower`, its synthesis, its bench and throughput at queue depth 3 |
 | `make lowpower-finish`, `make lowpower-views`, `make lowpower-checks`, `make lowpower-floorplan-check` | Release 1.4's layout under `build/lowpower`, its views, own checks and the floorplan, spare, spare link and revision tie check |
 | `make lowpower-clock-search`, `make lowpower-power-split`, `make lowpower-triage`, `make lowpower-leakage`, `make lowpower-unit-image` | Memory clock arrival for every gate and buffer threshold at SS and FF with the choice for `lowpower/clock_fixes.txt`, the power split by class of release 1.4 and the grade, slack by unit and class, leakage at SS and FF, and `doc/floorplan_lowpower.png` |
+| `make compact-sources`, `make compact-synth`, `make compact-bench`, `make compact-finish`, `make compact-views`, `make compact-checks`, `make compact-floorplan-check` | Release 1.5's patched sources under `build/compact`, its synthesis, bench, layout in its own outline, views, own checks and the floorplan, outline rule, spare and revision tie check |
+| `make compact-power-sources`, `make compact-clock-search`, `make compact-power-split`, `make compact-triage`, `make compact-leakage`, `make compact-unit-image` | Bump feed points of its die (`compact/power_sources.toml`), the memory clock search for `compact/clock_fixes.txt`, the power split, slack by unit and class, leakage at SS and FF, and `doc/floorplan_compact.png` |
 | `make timing-triage` | Endpoints by unit and path class, setup at SS and hold at FF in both modes |
 | `make unit-image` | `doc/floorplan.png` from the routed DEF |
 | `make model` | The ordering proofs (needs the `rumur` package) |
@@ -424,8 +485,8 @@ step.
 of its inputs changes. The small text views are kept in `views/` and must
 equal the ones `make views` builds, the ECO's in `views_eco/` the ones
 `make eco-views` builds, the grade's in `views_1ghz/` the ones
-`make grade-views` builds, and so on for `views_spares/`, `views_metal/`
-and `views_lowpower/`.
+`make grade-views` builds, and so on for `views_spares/`, `views_metal/`,
+`views_lowpower/` and `views_compact/`.
 
 ## Documents
 
@@ -433,4 +494,4 @@ and `views_lowpower/`.
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/integration.rst`: hand-off views, placement on the bump grid, clocks, resets, budgets and scan
 - `doc/design_review.rst`: the review findings and the tests that cover them
-- `runs/`: the run table and the records of the runs that decided something, with the grade's in `runs/grade.rst` and release 1.4's in `runs/lowpower.rst`
+- `runs/`: the run table and the records of the runs that decided something, with the grade's in `runs/grade.rst`, release 1.4's in `runs/lowpower.rst` and release 1.5's in `runs/compact.rst`
