@@ -81,9 +81,9 @@ COMPACT_THREADS = 6
 COMPACT_LAYOUT = $(MAKE) --no-print-directory LAYOUT_HOME=$(COMPACT_LAYOUT_HOME) LAYOUT_THREADS=$(COMPACT_THREADS) \
   LAYOUT_NETLIST=$(COMPACT_SYNTH_DIR)/$(TOP).v LAYOUT_CONFIG=compact/config.mk \
   LAYOUT_SDC=constraints/flow_lowpower.sdc \
-  LAYOUT_EXTRA_SOURCES="constraints/flow.sdc constraints/flow_1ghz.sdc grade/config.mk spares/config.mk lowpower/config.mk \
-    $(sort $(wildcard spares/*.tcl spares/*.py spares/*.txt lowpower/*.tcl lowpower/*.py compact/*.txt))" \
-  FLOORPLAN_ARGS= $(GRADE_VARIABLES)
+  LAYOUT_EXTRA_SOURCES="constraints/flow.sdc constraints/flow_1ghz.sdc grade/config.mk grade/grade.mk spares/config.mk \
+    lowpower/config.mk $(sort $(wildcard spares/*.tcl spares/*.py spares/*.txt lowpower/*.tcl lowpower/*.py compact/*.txt))" \
+  FLOORPLAN_ARGS= SPARE_PLAN_DIE_NM="$(GRADE_DIE_NM)" $(GRADE_VARIABLES)
 
 COMPACT_STAGES = floorplan place cts grt route finish
 .PHONY: $(addprefix compact-,$(COMPACT_STAGES)) compact-timing-report compact-def compact-placed-def
@@ -128,13 +128,15 @@ compact-update-views:
 	@mkdir -p views_compact
 	cp $(addprefix $(COMPACT_VIEWS_DIR)/,$(VIEWS_KEPT)) views_compact/
 
-# Floorplan, chains, the spare plan, the outline against the rule applied to
-# this synthesis, and the longest scan link through a spare flop
+# Floorplan, chains, the spare plan at its density on this die, the outline
+# against the rule applied to this synthesis, and the longest scan link
+# through a spare flop
 compact-floorplan-check: compact-def
 	python3 scripts/check_floorplan.py --def $(COMPACT_LAYOUT_HOME)/final.def \
 	  --config flow/config.mk --outline $(COMPACT_LAYOUT_HOME)/floorplan/outline.mk \
-	  --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR) --spares compact/plan.txt \
-	  --spare-link-pitches 2 --revision-ties --synthesis $(COMPACT_SYNTH_DIR)/$(TOP).v
+	  --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR) --spares spares/plan.txt \
+	  --spare-plan-die $(GRADE_DIE_NM) --spare-link-pitches 2 --revision-ties \
+	  --synthesis $(COMPACT_SYNTH_DIR)/$(TOP).v
 
 compact-checks: compact-finish compact-sources compact-floorplan-check
 	$(MAKE) --no-print-directory checks CHECK_RESULTS=$(COMPACT_RESULTS) CHECKS_HOME=$(COMPACT_CHECKS_HOME) \

@@ -2,8 +2,8 @@
 # config.mk : layout settings of release 1.5
 # ============================================================================
 # Release 1.5 is laid out as release 1.4 is, in the outline that the
-# floorplan script sizes from its own synthesis. Only the spare plan and the
-# memory clock thresholds, which follow the outline, are its own.
+# floorplan script sizes from its own synthesis. The spare count follows the
+# die, and only the memory clock thresholds and buffers are its own.
 
 COMPACT_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 include $(COMPACT_DIR)../lowpower/config.mk
@@ -12,7 +12,9 @@ include $(COMPACT_DIR)../lowpower/config.mk
 # Placement
 # ----------------------------------------------------------------------------
 
-export SPARE_PLAN         = $(COMPACT_DIR)plan.txt
+# The spare plan's count holds for release 1.1's die, which make passes in
+# here, and the spare step scales it to this die's area
+export SPARE_PLAN_DIE_NM
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -672,8 +672,9 @@ layouts and SO14 its sign-off run, named in the release's record.
        3,432, because the banks' issue select was left out.
      - Medium
      - The outline is taken from the release's own synthesis, the step
-       and the headroom are stated, and the banks' rest has a depth-3 row
-       (section 22.4).
+       and the headroom are stated, the banks' rest has a depth-3 row, and
+       the spare step scales the plan's count by the die area rather than
+       taking a fixed 31 (sections 22.4 and 22.7).
      - ``make compact-floorplan-check`` with ``--synthesis``, seen failing
        on a padded outline
    * - 57

@@ -1614,8 +1614,9 @@ length is the farther of its two new neighbours, the flops are brought to
 the lower cap first and then to the upper cap so that the chains stay
 within one flop of each other, and the smallest bar at which that can be
 done is found. The floorplan and scan check now bars any scan link through
-a spare flop above 40 um, two cluster pitches (the die's 13,670 um2 shared
-by 36 clusters is 380 um2 each, a pitch of about 19.5 um).
+a spare flop above two cluster pitches (the die's 13,670 um2 shared by 36
+clusters is 380 um2 each, a pitch of about 19.5 um), 39.0 um. The bar was a
+fixed 40 um until release 1.5, which derives it from each die.
 
 The cluster centres are found as in section 20.3 and then refined: the
 cluster that holds the register farthest from every cluster moves to the
@@ -1853,9 +1854,10 @@ current falls with the power (section 22.8) while the straps from each pad
 to the far corners are no longer, so the drop is expected to stay under
 release 1.4's 1.55% and 2.05%.
 
-The spare plan keeps section 20.2's mix and the base's density of one
-cluster for each 380 um2 of die, which gives 31 clusters (496 cells) on
-11,720 um2. By the rule of section 20.3 the units' registers give about 21
+The spare plan keeps section 20.2's mix and the base's density of 36
+clusters on release 1.1's 13,670 um2 die, about one for each 380 um2. The
+spare step scales the plan's count by the die area, which gives
+round(36 x 11,719.5 / 13,669.6) = 31 clusters (496 cells). By the rule of section 20.3 the units' registers give about 21
 clusters (two for each bank and lane, two for the entry, one each for the
 read-out, the ring and the loader), and the rest go to the registers
 farthest from any cluster. Every register stays within 18 um of a cluster's
@@ -1911,8 +1913,10 @@ configuration. Its one RTL change is a patch that sets ``QUEUE_DEPTH`` to 3,
 applied after release 1.4's. Synthesis, the spare step, the memory gates'
 taps and thresholds and the stage budget are release 1.4's. The floorplan,
 pin, grid, spare and tree scripts are release 1.4's and find the outline and
-the objects by query. Only the spare plan's count and the memory clock
-thresholds, which follow the outline, are the release's own files. The
+the objects by query. The spare step takes the plan of section 20.2 and
+scales its count by the die area, and the floorplan check does the same.
+Only the memory clock thresholds, which the search chooses on the
+release's own layout, are a file of the release's own. The
 sign-off configuration keeps release 1.1's pin order under ``[frozen]``,
 with the outline and pin positions new, and its goals are a period of at
 most 1.0 ns, at most 70.0 mW and the die area above.

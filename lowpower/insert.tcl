@@ -10,14 +10,8 @@ set spare_dir [file normalize [file dirname [info script]]/../spares]
 # Plan
 # ----------------------------------------------------------------------------
 
-# A derivative in another outline names its own plan in SPARE_PLAN
-set spare_plan $spare_dir/plan.txt
-if {[info exists ::env(SPARE_PLAN)]} {
-  set spare_plan $::env(SPARE_PLAN)
-}
-
 set spare_mix {}
-foreach line [split [read [open $spare_plan]] "\n"] {
+foreach line [split [read [open $spare_dir/plan.txt]] "\n"] {
   set line [string trim $line]
   if {$line eq "" || [string match "#*" $line]} {
     continue
@@ -31,6 +25,17 @@ foreach line [split [read [open $spare_plan]] "\n"] {
     tie_low  { set spare_tie_lo [lindex $line 1] }
     default  { utl::error FLW 910 "spare plan: cannot read '$line'" }
   }
+}
+
+# The plan's count is for the die named in SPARE_PLAN_DIE_NM. Another outline
+# keeps that density of clusters, so the count follows its die area.
+if {[info exists ::env(SPARE_PLAN_DIE_NM)]} {
+  lassign $::env(SPARE_PLAN_DIE_NM) plan_width plan_height
+  set die [$block getDieArea]
+  set dbu_nm [expr {[$block getDbUnitsPerMicron] / 1000.0}]
+  set die_share [expr {double([$die dx]) * [$die dy] / ($dbu_nm * $dbu_nm) / (double($plan_width) * $plan_height)}]
+  set spare_count [expr {round($spare_count * $die_share)}]
+  puts [format "spares: %d clusters at the plan's density, die %.4f of the plan's" $spare_count $die_share]
 }
 
 # ----------------------------------------------------------------------------

@@ -124,17 +124,13 @@ lowpower-update-views:
 	@mkdir -p views_lowpower
 	cp $(addprefix $(LOWPOWER_VIEWS_DIR)/,$(VIEWS_KEPT)) views_lowpower/
 
-# The 36 clusters sit about 19.5 um apart on the 13,670 um2 die, so a scan
-# link beyond two pitches leaves the spare flop's own part of the block.
-LOWPOWER_SPARE_LINK_UM = 40
-
 # Floorplan, chains, the spare plan and the longest scan link through a
 # spare flop on the routed layout
 lowpower-floorplan-check: lowpower-def
 	python3 scripts/check_floorplan.py --def $(LOWPOWER_LAYOUT_HOME)/final.def \
 	  --config flow/config.mk --outline $(LOWPOWER_LAYOUT_HOME)/floorplan/outline.mk \
 	  --pin-order flow/pin_order.txt --platform $(PLATFORM_DIR) --spares spares/plan.txt \
-	  --spare-link-um $(LOWPOWER_SPARE_LINK_UM) --revision-ties
+	  --spare-link-pitches 2 --revision-ties
 
 # The RTL instantiates tie cells beside the clock gates
 LOWPOWER_CELL_MODELS = $(CLOCK_GATE_MODEL) $(CELL_MODEL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v

@@ -11,11 +11,11 @@ specification, section 22). ``make compact-sources`` applies
 ``compact/rtl.patch`` after release 1.4's patches, ``make compact-synth``
 synthesizes the copy at the grade's period and aim, and ``make
 compact-finish`` lays it out in ``build/compact`` with release 1.4's hooks.
-The floorplan script sizes the outline from the netlist (no ``--die``), and
-``compact/config.mk`` adds only the release's spare plan
-(``compact/plan.txt``, 31 clusters), its memory clock thresholds
-(``compact/clock_fixes.txt``) and the memory buffers offered at the tap
-step. Every layout run used 6 threads and took about eight minutes from the
+The floorplan script sizes the outline from the netlist (no ``--die``), the
+spare step scales the plan's 36 clusters on release 1.1's die to 31 on this
+one, and ``compact/config.mk`` adds only the release's memory clock
+thresholds (``compact/clock_fixes.txt``) and the memory buffers offered at
+the tap step. Every layout run used 6 threads and took about eight minutes from the
 netlist to GDS. The release's layout is C3.
 
 The synthesis at depth 3 gave 24,769 cells, 4,511 of them registers, and
@@ -75,6 +75,37 @@ thresholds still on its memory clock (LVT gate, RVT buffer, late by about
 8 ps). C3 applies the pairs chosen on C2 at the finishing step. Its routed
 database up to that step is byte for byte C2's (``5_2_route.odb``), and its
 hold is +7.1 ps.
+
+
+Congestion and placement
+------------------------
+
+The placement picture of each run was read at the end of global placement
+(``make compact-placed-def`` and ``make unit-image`` on the placed DEF).
+The units sit as in the plan. The lanes fill the west half in lane order,
+and lane 3's cells also take the channel between the lanes' pair and the
+middle pair. The banks fill the east half, with part of bank 0 in the
+channel east of the middle pair. The crossbar's registers sit below the
+middle pair, where its wires cross, the loader at the south middle, the
+read-out in the south-east, and the ring node in the channel west of bank
+3's memory under its pins. Global routing on C3 gives the figures below,
+beside P12's.
+
+==========================================  ==============  ==============
+Item                                        P12             C3
+==========================================  ==============  ==============
+Overflow of the first routes, tracks        1,303           662
+Overflow after the extra iterations         2               2
+Usage of all routing tracks                 21.7%           16.7%
+Tightest area, share of what routing fills  110%            86%
+Detailed routing violations                 0               0
+==========================================  ==============  ==============
+
+The tightest area on C3 is 44.5 to 46.7 um by 53.6 to 55.9 um, at the pin
+edge of ``lanes[2]``'s memory, where its address and data pins meet the
+channel. C1 gave 783 tracks of first overflow and the same final figures.
+The smaller core is less crowded than P12's because the queues' cells went
+with the area.
 
 
 3 Area

@@ -467,8 +467,18 @@ def clock_port(design, net_of_pin, instance):
     return None
 
 
-def check_spares(design, plan_path, platform):
+def plan_clusters(design, plan, plan_die):
+    # The plan's count keeps its density of clusters on another die
+    if not plan_die:
+        return plan["clusters"]
+    die = design["die"]
+    share = (die[2] - die[0]) * (die[3] - die[1]) / (plan_die[0] / 1000 * plan_die[1] / 1000)
+    return float(round(plan["clusters"] * share))
+
+
+def check_spares(design, plan_path, platform, plan_die=None):
     plan = read_spare_plan(plan_path)
+    plan["clusters"] = plan_clusters(design, plan, plan_die)
     lef_inputs = read_lef_inputs(platform, set(plan["mix"]))
     check(set(lef_inputs) >= {m for m, (kind, _) in plan["mix"].items() if kind in ("gate", "flop")},
           "spare plan names a master with no input pins in the kit")
@@ -663,6 +673,8 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--spares")
     parser.add_argument("--spare-link-um", type=float)
+    parser.add_argument("--spare-plan-die", nargs=2, type=int, metavar=("WIDTH_NM", "HEIGHT_NM"),
+                        help="the die of the plan's count, which scales with the die area")
     parser.add_argument("--spare-link-pitches", type=float,
                         help="bar on spare scan links in cluster pitches, the root of die area over clusters")
     parser.add_argument("--synthesis", help="hold the outline to the rule applied to this netlist")
@@ -688,12 +700,12 @@ def main():
     check_layers(design, settings)
     lengths, orders = check_chains(design)
     if args.spares:
-        count, worst = check_spares(design, args.spares, args.platform)
+        count, worst = check_spares(design, args.spares, args.platform, args.spare_plan_die)
         print(f"spares: {count} clusters, largest register distance {worst:.1f} um")
     if args.spare_link_pitches is not None:
         if check(args.spares, "--spare-link-pitches needs --spares"):
             die = design["die"]
-            clusters = read_spare_plan(args.spares)["clusters"]
+            clusters = plan_clusters(design, read_spare_plan(args.spares), args.spare_plan_die)
             args.spare_link_um = args.spare_link_pitches * ((die[2] - die[0]) * (die[3] - die[1]) / clusters) ** 0.5
     if args.spare_link_um is not None:
         link = longest_spare_link(design, orders, args.spare_link_um)

@@ -245,8 +245,9 @@ Closed in release 1.4:
   revision's patches, and a further patch only adds the memory gate and
   access monitors, which were seen to fail on two planted faults.
 - The spare flops link into the chains within 3.8 um, and the floorplan
-  check now bars a spare link over 40 um (the 1.3 base's 98 um link fails
-  it). The cluster centres are refined for the farthest register (16.1 um
+  check now bars a spare link over two cluster pitches (40 um, and 39.0 um
+  since release 1.5 derives it from the die; the 1.3 base's 98 um link
+  fails it). The cluster centres are refined for the farthest register (16.1 um
   routed against the plan's 18 um). The stage budget in the layout
   constraints brought the stage spread from 156.7 ps to 27.2 ps.
 - `make signoff` builds the six configurations side by side: the release
