@@ -656,6 +656,25 @@ command's.
      - +11.6, +11.6, +13.3, +13.6, +13.6, +7.8
      - 1.55% / 2.05% (release 1.4)
      - ``runs/release.rst``, release 1.4
+   * - R12
+     - all seven configurations from a fresh clone of commit 7c91d6d
+     - stopped after 36 minutes, before any sign-off run, when the spare
+       count was derived from the die; its DEFs equal G1, S2, P12 and C3
+     - 
+     - 
+     - 
+     - ``runs/release.rst``, release 1.5
+   * - R13
+     - C3 with L5-f4, E8, G1, S2, MR4 and P12, from a fresh clone of commit
+       94fee2e
+     - SIGNOFF PASS at the release bars for releases 1.0, 1.1, 1.2, the 1.3
+       base, release 1.4 and release 1.5 (30, 31, 31, 31, 31 and 31 checks
+       passed); metal revision 1 SIGNOFF OPEN on its 'tool:' row alone;
+       1 h 57 min
+     - +54.3, +54.3, +38.2, +107.6, +107.6, +42.1, +99.2
+     - +11.6, +11.6, +13.3, +13.6, +13.6, +7.8, +6.4
+     - 1.38% / 1.44% (release 1.5)
+     - ``runs/release.rst``, release 1.5
 
 Release 1.5's runs are listed below (``runs/compact.rst``). Figures of C1
 to C3 are the flow's final report, SO14's the sign-off command's.

@@ -15,8 +15,8 @@ The floorplan script sizes the outline from the netlist (no ``--die``), the
 spare step scales the plan's 36 clusters on release 1.1's die to 31 on this
 one, and ``compact/config.mk`` adds only the release's memory clock
 thresholds (``compact/clock_fixes.txt``) and the memory buffers offered at
-the tap step. Every layout run used 6 threads and took about eight minutes from the
-netlist to GDS. The release's layout is C3.
+the tap step. Every layout run used 6 threads and took about eight minutes
+from the netlist to GDS. The release's layout is C3.
 
 The synthesis at depth 3 gave 24,769 cells, 4,511 of them registers, and
 5,633.0 um2 with the register files at their Liberty area, with 1 ps of
@@ -58,17 +58,18 @@ The cause is the smaller tree. On 11,720 um2 the tree has one level of
 buffers below its root net, so every memory's gates hang on the root net
 (``clknet_0_clk``) and only the buffer between them sets the arrival. The
 registers' window at SS is 13.8 ps wide against 22.8 ps on P12, while one
-threshold step of the buffer moves a memory by about 15 ps at SS. A trial in
-the timer on C1's routed database (not a layout run) swapped ``lanes[3]``'s
+threshold step of the buffer moves a memory by about 15 ps at SS, so the
+buffer itself had to change. C2 offers the tap step the SLVT twins of the
+tree's three buffers beside the LVT ones (``MEMORY_TAP_BUFFERS``), so that
+its estimate can choose another buffer. A trial in the timer on C1's routed
+database (not a layout run), made while C2 ran, swapped ``lanes[3]``'s
 buffer through eight sizes and three thresholds with each gate threshold,
-and a ``BUFx8`` in place of the tap step's ``BUFx4f`` put it at a share of
-0.45. C2 therefore offers the tap step the SLVT twins of the tree's three
-buffers beside the LVT ones (``MEMORY_TAP_BUFFERS``), so that its estimate
-can choose a stronger or faster buffer. It took ``BUFx8`` SLVT for
-``lanes[3]`` and ``BUFx4f`` SLVT, one for each gate, for ``lanes[0]`` and
-``lanes[1]``, and the search on C2 found a pair for every memory, the worst
-at a share of 0.88 (``lanes[2]``). C2 was first started and stopped by hand
-in its tree step, and then run again from the floorplan.
+and a ``BUFx8`` in place of the ``BUFx4f`` put it at a share of 0.45. C2's
+tap step took ``BUFx8`` SLVT for ``lanes[3]`` and ``BUFx4f`` SLVT, one for
+each gate, for ``lanes[0]`` and ``lanes[1]``, and the search on C2 found a
+pair for every memory, the worst at a share of 0.88 (``lanes[2]``). C2 was
+first started and stopped by hand in its tree step, and then run again
+from the floorplan.
 
 C2's hold of +2.9 ps is at ``lanes[3]``'s write address, with release 1.4's
 thresholds still on its memory clock (LVT gate, RVT buffer, late by about
@@ -80,9 +81,11 @@ hold is +7.1 ps.
 Congestion and placement
 ------------------------
 
-The placement picture of each run was read at the end of global placement
-(``make compact-placed-def`` and ``make unit-image`` on the placed DEF).
-The units sit as in the plan. The lanes fill the west half in lane order,
+The three runs share one placement: their placed databases
+(``3_place.odb``) are byte for byte equal, since the runs differ only from
+the tree step on. Its picture was read at the end of placement (``make
+compact-placed-def`` and ``make unit-image`` on the placed DEF), and the
+units sit as in the plan. The lanes fill the west half in lane order,
 and lane 3's cells also take the channel between the lanes' pair and the
 middle pair. The banks fill the east half, with part of bank 0 in the
 channel east of the middle pair. The crossbar's registers sit below the
@@ -380,6 +383,12 @@ on the RTL and netlist, scan shift through every chain, the SLVT share
 check at SS and FF, and the reset release. ``make compact-views`` wrote and
 checked the hand-off views (68 of 68) and found the abstract's 594 pins on
 release 1.1's edges and in its order.
+
+The release run R13 built release 1.5 again from a fresh clone of commit
+94fee2e with the six other configurations. Its routed DEF was byte for
+byte C3's, and its sign-off at the release bars gave SIGNOFF PASS with 31
+checks passed and SO14's figures, its record check 19 of 19 against SO14's
+row (the release record, section 12).
 
 
 10 Not checked and weak points

@@ -557,3 +557,79 @@ CI ran on commit 9f4609c beside the start of R11, from a fresh clone with
 nothing but HOME and PATH in its environment: ``.ci/run`` passed 11 of 11
 steps in 14 min 41 s, among them release 1.4's configuration with
 ``--only lock,design,bench``.
+
+
+12 Release run R13
+==================
+
+Release 1.5 was built once from a fresh clone of commit 94fee2e, beside
+the project so that the lock check found the locked limits, with ``build/``
+a link to an empty folder, by ``make signoff SIGNOFF_FLAGS=--release``
+alone. That one command first made, one step at a time, the libraries, the
+patched copies of the sources, the six syntheses and release 1.0's
+floorplan. It then built the seven configurations side by side under
+``make -j 6`` in five chains (release 1.0 then the ECO of release 1.1, the
+1 GHz grade, the 1.3 base then metal revision 1, release 1.4, and release
+1.5), each layout at its pinned thread count (8 for release 1.0 and the
+ECO, 6 for the others), with at most two sign-off runs at once, releases
+1.0 to 1.2 and release 1.5 in one slot and the 1.3 base, the metal
+revision and release 1.4 in the other. The metal revision's configuration
+runs without ``--release``, as in R9 and R11. Nothing was reused from
+earlier builds. For its first 15 minutes a CI run shared the machine with
+it. The sign-off runs' verdicts and the times at which their reports were
+written, from the start of the command, are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Report written after
+     - Result
+   * - Release 1.0
+     - 54 min 52 s
+     - SIGNOFF PASS at the release bars, 30 checks passed; 68 of 68 view checks
+   * - ECO of release 1.1
+     - 1 h 38 min 31 s
+     - SIGNOFF PASS at the release bars, 31 checks passed; 68 of 68 view checks
+   * - 1 GHz grade (release 1.2)
+     - 1 h 19 min 15 s
+     - SIGNOFF PASS at the release bars, 31 checks passed; 68 of 68 view checks
+   * - 1.3 base
+     - 1 h 1 min 55 s
+     - SIGNOFF PASS at the release bars, 31 checks passed; 68 of 68 view checks
+   * - 1.3 metal revision
+     - 1 h 54 min 23 s
+     - SIGNOFF OPEN, 30 checks passed, open only on the 'tool:' row of cells added (1, where none was); 68 of 68 view checks
+   * - Release 1.4
+     - 1 h 29 min 36 s
+     - SIGNOFF PASS at the release bars, 31 checks passed (record 19 of 19 against SO13's row); 68 of 68 view checks; outline and pins equal to release 1.1's abstract
+   * - Release 1.5
+     - 1 h 56 min 43 s
+     - SIGNOFF PASS at the release bars, 31 checks passed (record 19 of 19 against SO14's row); 68 of 68 view checks; 594 pins on release 1.1's edges and in its order
+   * - Whole run
+     - 1 h 56 min 50 s
+     - exit 0
+
+The routed DEFs are byte for byte those of the working runs: the grade's
+G1's (SHA-256 0467272618c4ddec...), the base's S2's (5564f6d1b3d1a147...),
+the metal revision's MR4's (6412fd4da039eab5...), release 1.4's P12's
+(7a903ebb17834eb9...) and release 1.5's C3's (d3e50e6dd4dd31b2...). Release
+1.5's figures equal SO14's: die 11,720 um2 against the goal of 11,000 to
+12,300 um2, 52.74 mW against 70.0 mW, setup +99.2 ps at SS, hold +6.4 ps at
+FF, drop 1.38% on VDD and 1.44% on VSS, 2.502 products a cycle at depth 3.
+Every configuration's record check passed against its own row. The metal
+revision's tool row was tried again in this run with the same figure (1).
+
+A first release run, R12, on commit 7c91d6d, was stopped after 36 minutes,
+before any sign-off run, when the spare step was changed to derive release
+1.5's cluster count from its die rather than read it from a copy of the
+plan. By then R12 had laid out every configuration but the metal revision,
+with routed DEFs byte for byte those of the working runs (G1, S2, P12 and
+C3), and the layouts of release 1.4 and release 1.5 built on the changed
+scripts in the working build were again byte for byte P12 and C3.
+
+CI ran on commit 94fee2e beside the start of R13, from a fresh clone with
+nothing but HOME and PATH in its environment: ``.ci/run`` passed 12 of 12
+steps in 14 min 20 s, among them release 1.5's configuration with
+``--only lock,design,bench``. It had passed the same 12 steps on commit
+7c91d6d beside R12 in 15 min 18 s.

@@ -114,7 +114,14 @@ them. Its configuration `signoff/spmv_engine_compact.toml` keeps release
 goals of 1.0 ns on the period, 70.0 mW on power and 11,000 to 12,300 um2 of
 die. Its working run SO14 on layout C3 gave SIGNOFF PASS with 52.74 mW and
 2.502 products a cycle against the 2.2 required at depth 3. `make signoff`
-now builds the seven configurations side by side.
+now builds the seven configurations side by side. The release run R13
+built all seven once from a fresh clone of commit 94fee2e with an empty
+`build/`, in 1 h 57 min: releases 1.0, 1.1 and 1.2, the 1.3 base, release
+1.4 and release 1.5 gave SIGNOFF PASS at the release bars, and metal
+revision 1 gave SIGNOFF OPEN on its 'tool:' row of cells added alone. Every
+routed DEF came out byte for byte as in its working run, release 1.5's as
+C3 (`runs/release.rst`, section 12). Release 1.5 is commit 94fee2e, and
+later commits change only documents and records.
 
 | Release | Commit | Configuration | Run | Verdict |
 |---|---|---|---|---|
@@ -123,6 +130,7 @@ now builds the seven configurations side by side.
 | 1.2 | 6a7c5f4 | `signoff/spmv_engine.toml`, `signoff/spmv_engine_eco.toml` and `signoff/spmv_engine_1ghz.toml` | R7 (`runs/release.rst`, `runs/grade.rst`) | SIGNOFF PASS at the release bars for all three, 30, 31 and 31 checks passed, 68 of 68 view checks for each |
 | 1.3 | 42d37bf | the three above, `signoff/spmv_engine_spares.toml` and `signoff/spmv_engine_metal.toml` | R9 (`runs/release.rst`, `runs/spares.rst`, `runs/metal.rst`) | SIGNOFF PASS at the release bars for the first four, 30, 31, 31 and 31 checks passed; metal revision 1 without the release bars, SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed; 68 of 68 view checks for each |
 | 1.4 | 9f4609c | the five above and `signoff/spmv_engine_lowpower.toml` | R11 (`runs/release.rst`, `runs/lowpower.rst`) | SIGNOFF PASS at the release bars for releases 1.0 to 1.2, the 1.3 base and release 1.4, 30, 31, 31, 31 and 31 checks passed; metal revision 1 without the release bars, SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed; 68 of 68 view checks for each |
+| 1.5 | 94fee2e | the six above and `signoff/spmv_engine_compact.toml` | R13 (`runs/release.rst`, `runs/compact.rst`) | SIGNOFF PASS at the release bars for releases 1.0 to 1.2, the 1.3 base, release 1.4 and release 1.5, 30, 31, 31, 31, 31 and 31 checks passed; metal revision 1 without the release bars, SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed; 68 of 68 view checks for each |
 
 Checks that had nothing to judge (antenna, levels, faults, and for release
 1.0 frozen) are N/A with the command's reason.
@@ -135,7 +143,8 @@ on ECO layout E8, equal to the ECO's sign-off run SO6) and release 1.2, the
 1 GHz grade (release run R7 on layout G1, equal to the grade's sign-off
 run SO8), the 1.3 base and metal revision 1 (release run R9, equal to
 SO9 and SO11), release 1.4 (release run R11 on layout P12, equal to its
-sign-off run SO13) and release 1.5 (its sign-off run SO14 on layout C3),
+sign-off run SO13) and release 1.5 (release run R13 on layout C3, equal to
+its sign-off run SO14),
 from the sign-off command or from the own checks that `make
 signoff` runs. The grade's targets are the
 same but for the period, the stage-balance bar that follows it, the frozen
@@ -169,7 +178,7 @@ Run names are those of `runs/README.rst`.
 | Placed cells | about 36,000 planned, at most 72,000 (1.5: 64,000) | 34,696 | 34,718 | 37,067 | 37,722, 576 of them spares | 37,722, 12 spares in use | 38,738, 576 of them spares | 28,714, 496 of them spares | sign-off | met |
 | ECO cells added, moved, nets rerouted | goals 26, 0 and 150 at most (1.1); 0 added, removed, resized or moved and 80 rerouted (1.3 revision) | | 24, 0 and 74 | | | none added, removed, resized or moved by the step (sign-off counts 1 added, the tie-high spare first connected); 32 nets rerouted |  |  | sign-off, the step's own compare | met, 1.3's cells_added listed as a tool row |
 | Hand-off views | load as the chip loads them | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | `make views`, `make eco-views`, `make grade-views`, `make spares-views`, `make metal-views`, `make lowpower-views`, `make compact-views` | met |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed (R7) | SIGNOFF PASS at the release bars, 31 checks passed (R9) | SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed (R9) | SIGNOFF PASS at the release bars, 31 checks passed (R11) | SIGNOFF PASS, 30 checks passed (SO14) | sign-off | met for the base; the revision open on a 'tool:' row alone |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed (R7) | SIGNOFF PASS at the release bars, 31 checks passed (R9) | SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed (R9) | SIGNOFF PASS at the release bars, 31 checks passed (R11) | SIGNOFF PASS at the release bars, 31 checks passed (R13) | sign-off | met for the base; the revision open on a 'tool:' row alone |
 
 The IR-drop and power figures rest on the register files' typical-only
 model, so they are estimates. Power on the workload is 70.8 mW at the
@@ -219,6 +228,14 @@ Closed in release 1.5:
   register file clocked inside the registers' window at SS and FF. The
   smaller tree first left `lanes[3]` outside the window with every pair of
   thresholds (C1), and the tap step now also offers SLVT memory buffers.
+- The spare step and the floorplan check scale the plan's 36 clusters on
+  release 1.1's die by the die area (31 on release 1.5's), and the spare
+  link bar is two cluster pitches of each die, so release 1.5 keeps no copy
+  of a number that held release 1.1's outline.
+- `make signoff` builds the seven configurations side by side, and the
+  release run R13 gave SIGNOFF PASS at the release bars for all but the
+  metal revision, which is SIGNOFF OPEN on its 'tool:' row alone, in
+  1 h 57 min. CI passed 12 of 12 steps in 14 min 20 s.
 
 Closed in release 1.4:
 
@@ -364,7 +381,7 @@ Open or resting on less than a full check:
   79,499 components with the same masters and places, and the metal step's
   own compare of every cell's master, place and orientation stands in. The
   row in `signoff/pending` starts with 'tool:', and it was tried again on
-  MR4 and again in the release run R11 with the same figure. The revision's configuration therefore runs
+  MR4 and again in the release runs R11 and R13 with the same figure. The revision's configuration therefore runs
   without `--release` and is SIGNOFF OPEN on that row alone.
 - The metal step's splice writes a gained net's kept wiring back as the
   DEF gives it, with a point added where its branch meets it: the shapes
