@@ -296,3 +296,4 @@ include spares/spares.mk
 include eco/metal/layout.mk
 include lowpower/lowpower.mk
 include compact/compact.mk
+include grade1200/grade1200.mk

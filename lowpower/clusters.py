@@ -43,13 +43,36 @@ def kmeans(points, count):
     return centres
 
 
-def outside(point, boxes, margin):
+def inside(point, boxes, margin):
     x, y = point
     for (x0, y0, x1, y1) in boxes:
         if x0 - margin < x < x1 + margin and y0 - margin < y < y1 + margin:
-            exits = [(x0 - margin, y), (x1 + margin, y), (x, y0 - margin), (x, y1 + margin)]
-            return outside(min(exits, key=lambda e: distance(e, point)), boxes, margin)
-    return point
+            return (x0, y0, x1, y1)
+    return None
+
+
+# A point inside a memory's box (with the margin) leaves by the nearest edge,
+# and again from the next box it lands in. Where two boxes lie closer than
+# twice the margin, that walk goes back and forth between them; the point
+# then takes the nearest exit of its box that lies in no box, or steps on
+# across the neighbour.
+def outside(point, boxes, margin):
+    seen = set()
+    while True:
+        box = inside(point, boxes, margin)
+        if box is None:
+            return point
+        x, y = point
+        x0, y0, x1, y1 = box
+        exits = [(x0 - margin, y), (x1 + margin, y), (x, y0 - margin), (x, y1 + margin)]
+        step = min(exits, key=lambda e: distance(e, point))
+        if step in seen:
+            free = [e for e in exits if inside(e, boxes, margin) is None]
+            if free:
+                return min(free, key=lambda e: distance(e, point))
+            fail(f"cluster at ({x:.3f}, {y:.3f}) finds no way out of the memories")
+        seen.add(point)
+        point = step
 
 
 def main():
