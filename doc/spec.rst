@@ -1920,3 +1920,240 @@ release's own layout, are a file of the release's own. The
 sign-off configuration keeps release 1.1's pin order under ``[frozen]``,
 with the outline and pin positions new, and its goals are a period of at
 most 1.0 ns, at most 70.0 mW and the die area above.
+
+
+23 Release 1.6: the 1,200 MHz grade
+===================================
+
+Release 1.6 is release 1.4's function clocked at 833 ps at SS (0.63 V,
+100 C). The chip's next memory is an HBM3E-class stack whose pseudo-channel
+carries 9.6 Gb/s on each of 32 bits, 38.4 GB/s. At eight bytes a nonzero
+that is 4.8 G nonzeros a second, one 256-bit beat of four nonzeros in each
+cycle at 1,200 MHz. Release 1.4 at 1,000 MHz takes 32 GB/s. The grade keeps
+release 1.4's queue depth of 8, memory clock gates, spares and revision ties,
+and drops into release 1.1's place on the chip with the same outline, pin
+positions and pin order.
+
+23.1 Targets
+------------
+
+Every target of release 1.4 holds at the grade's period. The items that
+change with the period are listed below.
+
+==========================================  ==================================
+Item                                        Release 1.6
+==========================================  ==================================
+Core clock at SS                            833 ps, 35 ps setup and 8 ps hold
+                                            uncertainty, hold at FF
+Fabric port budgets                         470 ps outside, 328 ps inside
+Crossing and reset bounds                   One core period (833 ps)
+Stage balance (multiply and add stages)     100 ps (12% of the period)
+Register files' clocks                      Inside the registers' window at
+                                            SS and FF, through their gates
+Latency                                     At most 13 cycles
+Throughput on the workload                  The bench's goal at depth 8
+Power on the workload at TT, 833 ps         At most 84.0 mW
+Static drop on each rail                    At most 3%
+SLVT share of cells                         At most 32%
+Outline, pins and pin order                 Release 1.1's, 162.27 x 84.24 um
+==========================================  ==================================
+
+The ring clock (5 ns, 150 ps uncertainty), scan shift (10 ns), the port-
+register skew and the routing layers (M1 to M7) are as for release 1.4.
+
+23.2 Where the time goes at 833 ps
+----------------------------------
+
+Release 1.4's RTL was synthesized at 833 ps with the grade's aim of 72% of
+the period (600 ps between core registers), from LVT and RVT, and laid out
+by release 1.4's flow with scan flops, clock gates, spares, the stage budget
+and the constraints' derates and uncertainty, up to global route (run F0).
+Synthesis gave 34,728 cells, 5,831 of them registers, and 4,870 um2 of
+cells, against 33,572 cells and 4,361 um2 at 1,000 ps. Its own estimate
+missed 833 ps by 67 ps, on the reset synchronizer's path to the ready
+outputs, which counts the whole tree ahead of the port budget. The layout,
+which counts budgets from the mean clock arrival, reads that path at
++64.4 ps. Placement ended at 62% of the core and global route at 65%.
+
+The worst path of each class at global route is given below, with slack at
+SS (setup) and FF (hold) in ps, and the setup path's cells (the launching
+register included), cell and wire delay and threshold mix. The last two
+columns give release 1.4's P12 and release 1.5's C3, routed, at 1,000 ps.
+The queue's row comparison, the advance logic and the forwarded sum are
+split out of the other registers.
+
+======================  =======  ======  =====  ======  =====  ========  ======  ======
+Class                   Setup    Hold    Cells  Cell    Wire   SLVT/     P12     C3
+                        F0       F0             ps      ps     LVT/RVT   1 ns    1 ns
+======================  =======  ======  =====  ======  =====  ========  ======  ======
+Port inputs             +3.8     +16.4   5      223.8   21.9   4/0/1     +67.6   +84.1
+Queue row comparison    +7.1     +58.9   16     687.7   10.0   7/4/5     +30.3   +136.3
+Memory inputs           +48.5    +26.0   15     581.6   22.8   9/6/0     +50.1   +135.7
+Port outputs            +64.4    +45.2   4      137.1   18.7   1/3/0     +62.7   +175.0
+Advance logic           +68.8    +30.4   15     617.6   5.9    2/2/11    +97.9   +119.3
+Multiply M2             +68.9    +23.1   11     603.2   3.0    1/3/7     +141.9  +183.8
+Other registers         +72.3    +17.0   15     584.9   22.2   9/3/3     +88.5   +168.0
+Add A2                  +93.5    +22.9   13     587.5   2.7    0/5/8     +149.0  +159.7
+Clock gate enables      +95.6    +131.5  8      457.6   17.1   2/3/3     +137.3  +260.2
+Multiply M1             +96.9    +33.4   15     598.4   6.4    2/7/6     +134.1  +145.7
+Add A1                  +103.2   +35.6   16     571.8   5.3    0/9/7     +141.0  +155.0
+Multiply M3             +108.5   +23.9   13     530.7   4.8    3/7/3     +129.5  +158.7
+Add A3                  +125.9   +43.6   15     566.5   7.5    5/2/8     +134.1  +153.3
+Forwarded sum           +189.7   +43.4   5      442.6   12.8   0/0/5     +367.4  +476.2
+Scan chains             +288.2   +15.0   4      321.9   33.3   0/0/4     +530.6  +625.0
+Memory outputs          +449.2   +171.8  1      78.4    3.8    0/0/1     +580.5  +624.8
+======================  =======  ======  =====  ======  =====  ========  ======  ======
+
+Every class meets 833 ps at global route, but two by less than 10 ps. The
+port inputs' worst path runs from ``nz_valid`` through its input buffer and
+four gates into the beat error flag, and its register is clocked 38 ps
+ahead of the mean arrival from which the budget counts (217 against
+255 ps), so the clock, not the logic, takes most of the margin. The queue's
+worst path starts at a lane's M3 valid and passes the crossbar's take, the
+queue's slot ranks, the row select and the 8-bit row comparison before
+``in_flight`` and ``same_row``, 16 cells with 688 ps of cell delay and
+almost no wire. It is the class that bound P12 at 1,000 ps. At depth 3, C3
+gained 106 ps on it and 86 ps on the memory inputs, from the shorter select
+and the shorter wires, but only 17 ps on the port inputs, which do not
+depend on the depth. Every other class keeps 48 ps or more.
+
+The stage check on F0's global route gives M1 673.8, M2 698.4, M3 653.5,
+A1 670.6, A2 677.6 and A3 644.4 ps, a spread of 54.0 ps against the 100 ps
+bar. Hold at FF is +15.0 ps at worst, on the scan chains.
+
+23.3 Fixes by class
+-------------------
+
+Two changes were tried at global route beside F0.
+
+Synthesis from SLVT, LVT and RVT (run F0s) gave 31,526 cells with 9,990
+SLVT (32% of the synthesized cells, before the tree, hold buffers and
+spares) and a worst slack at global route of -0.6 ps, on the queue. It
+reaches the share limit before layout and costs leakage, and gains nothing
+on the classes that bind, so synthesis keeps LVT and RVT and the layout's
+repair takes SLVT by path, as for release 1.4.
+
+The queue's comparisons are moved ahead of the take by an RTL patch
+(``grade1200/rtl.patch``, run F1). The row of slot ``i`` after the edge is
+either its present row or the row of the one lane that the take ranks into
+it, and at most one lane can be ranked into a slot for any input, because a
+lane's rank is the count of taken lanes below it. Each comparison is
+therefore made ahead of the take on the lanes' and slots' present rows, and
+the take only selects among the results. The crossbar's room test is made
+per bank and rank from the queue counts, and the ranks are one-hot. The
+comparison against the issued row stays after the issue select, since the
+select need not be one-hot in states that reset never reaches. The patch
+keeps every register, and its synthesis is proved equal to release 1.4's RTL
+by the equivalence check (a planted wrong comparison fails it). At global
+route it takes the queue class from +7.1 to +23.7 ps and the memory inputs
+from +48.5 to +94.6 ps, for 4,657 more synthesized cells (39,385, 13%),
+5,399 um2 of cells and 70% of the core after global route. The port inputs
+read -5.3 ps on F1, a change of placement alone, since the patch does not
+touch them.
+
+The order of attempts follows from that. The first layout is release 1.4's
+RTL as it stands, routed (F0), because every class meets at global route,
+and the patch adds 13% of cells and five points of utilization for margin on
+one class of two that bind. If the routed queue class misses, the patch is
+taken (F1). The port inputs are met at their cause, the early clock of the
+port registers: a delay buffer on their leaf nets after the tree, towards
+the mean, gains slack and also narrows the port-register skew. Remaining
+misses of a few ps are repaired by sizing in a scripted ECO on the routed
+database.
+
+No stage is added, so the latency stays at 12 of the 13 cycles allowed and
+the cycle in hand is kept for a later grade. An adder stage would widen the
+window in which a repeated row stalls from five issues to six, move the
+forwarded sum and the write-stage copy of section 6 by one issue, and lower
+the throughput at depth 8. None of the classes above needs it.
+
+23.4 Ports
+----------
+
+The fabric ports keep their 470 ps budgets, so 328 ps remain inside at
+833 ps with the 35 ps of uncertainty. Every fabric input and output is
+registered, as in release 1.4, and each ready and valid output is one gate
+after its register (``ready & ~reset``). On F0 the port inputs take up to
+324 ps inside and the outputs up to 264 ps. The handshake seen at the ports
+does not change, so the interface changes only in its clock, and the locked
+bench runs unchanged at the grade's period.
+
+23.5 Clocks, hold, power and drop
+---------------------------------
+
+The register files are clocked through their gates on the free-running
+tree, with release 1.4's tap step. F0's registers arrive at 229.2 to
+236.6 ps at SS and 126.4 to 143.4 ps at FF after the tree, and the search
+of section 21.4 chooses each memory's tap and thresholds on the grade's own
+layout so that its clock lands inside that window at both corners.
+
+Hold at FF is +15.0 ps at global route. Faster cells and the higher SLVT
+share shorten the minimum paths too, so the routed hold is estimated at +5
+to +10 ps, as for release 1.4 (+7.8 ps).
+
+Power is estimated from release 1.4's split on the same workload (SO13,
+66.19 mW). The register files' 2 mW estimates are fixed figures, and the
+rest is dynamic power that scales with the clock. The table below gives the
+estimate in mW at TT.
+
+==================================================  ==========  ==========
+Class                                               P12, 1 ns   Estimate
+==================================================  ==========  ==========
+Register files, clock pins                          28.12       33.74
+Register files, other pins and leakage              1.16        1.37
+Register files, 2 mW estimate each                  16.00       16.00
+Clock tree, memory buffers and gates                3.39        4.07
+Flop clock pins                                     5.92        7.10
+Flops, rest, and logic                              11.05       13.72
+Hold buffers and spares                             0.56        0.67
+Total                                               66.19       76.7
+Target                                                          84.0
+==================================================  ==========  ==========
+
+The logic row takes F0's 3.4% more cells, and the leakage of SLVT cells at
+TT is under 0.1 mW at release 1.4's share. The queue patch, if taken, adds
+about 0.7 mW. The static drop follows the current, so release 1.4's 1.55%
+on VDD and 2.05% on VSS become about 1.8% and 2.4%, inside the 3% limit on
+the same grid and bumps.
+
+23.6 Spares, ties and ``REVISION``
+----------------------------------
+
+The 36 spare clusters, their insertion and scan links, and the revision ties
+beside their pairs are release 1.4's, placed by the same scripts in the same
+outline. ``REVISION`` reads 0x00000001, as on release 1.4, because it
+numbers the function's revisions and the grade changes none. The grade is
+told apart by the part's clock, not by a register.
+
+23.7 Estimates
+--------------
+
+The estimates below come from F0 and F1 at global route and from release
+1.4's sign-off run.
+
+==========================================  ============  ============  ==========================================
+Item                                        Release 1.4   Estimate      Risk
+==========================================  ============  ============  ==========================================
+Placed cells                                38,738        about 40,000  Repair of the port and queue paths
+Utilization after placement                 62.2%         62 to 65%     The queue patch, if taken (67%)
+Setup slack at SS                           +42.1 ps      0 to +20 ps   Port registers' clock against the mean
+Hold slack at FF                            +7.8 ps       +5 to +10     Memory inputs and scan links
+Stage spread at SS                          27.2 ps       about 55 ps   Repair of one stage more than another
+Power at TT                                 66.19 mW      76.7 mW       Toggle rates at the shorter period
+Static drop, VDD and VSS                    1.55, 2.05%   1.8, 2.4%     The register files' current
+SLVT share                                  2.8%          under 10%     Repair of the binding classes
+==========================================  ============  ============  ==========================================
+
+23.8 Flow
+---------
+
+The grade has its own build folder, make targets and sign-off
+configuration. Its period is written once, in the modes of its sign-off
+configuration, and the synthesis aim, the stage budget, the crossing bounds,
+the stage bar and the bench's period follow from it. Synthesis, the spare
+step, the memory gates' taps and the stage budget are release 1.4's, and
+the floorplan, pin, grid, spare and tree scripts are the shared ones. The
+memory clock thresholds are chosen by the search on the grade's own layout
+and are its only file of numbers. The sign-off configuration keeps release
+1.1's outline, pins and pin order under ``[frozen]``, and its goals are a
+period of at most 0.833 ns and at most 84.0 mW.
