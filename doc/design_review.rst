@@ -712,3 +712,105 @@ layouts and SO14 its sign-off run, named in the release's record.
      - Low
      - The estimate is corrected.
      - The cell count of C3
+
+
+8 Review of the release 1.6 plan
+================================
+
+The plan of the 1,200 MHz grade (the specification, section 23) was
+reviewed from the requirements, the plan, the grade's limits and release
+1.4's records and RTL alone. The review worked a row repeated at issue
+distances 1 to 6 with and without the queue patch, a beat stalled in the
+first cycle after each reset, a beat offered in the cycle that ready falls,
+the latency count from the RTL, the register files' clock window at 833 ps,
+the throughput and the channel's rate, and the power and drop at 1,200 MHz.
+The patch adds and moves no register, so the stall distances (1 to 3) and
+the forwarding distances (4 and 5) of section 6 hold, and a product taken
+into the queue in the cycle that its row issues is still held back. The
+resets, the handshake and the latency of 12 register stages held. The
+review's nine findings are listed below. F0 to F3 are the grade's layouts,
+named in the grade's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 62
+     - The plan gave the register window from the tree step (229.2 to
+       236.6 ps at SS) beside a port register at 217 ps and a mean of
+       255 ps from global route, and the SS window so read was narrower
+       than the FF window, which no earlier release showed.
+     - Medium
+     - The window is restated from F0's routed layout for one set of
+       registers (236.8 to 253.4 ps at SS, 130.3 to 151.7 ps at FF), with
+       the step taken where no threshold pair fits (SLVT twins at the tap).
+     - The memory clock search and check on F0 to F3
+   * - 63
+     - Delaying the port registers' clock by 38 ps at SS moves them about
+       17 to 22 ps at FF, where F0's input hold is +16.4 ps, and the hold
+       repair then costs more at SS than the delay gains. It would also
+       move the window after the memory thresholds were chosen.
+     - Medium
+     - The delay is dropped from the plan. The port registers keep the
+       tree's clock, and a few ps are left to sizing by ECO.
+     - Slack by class at SS and FF on each routed layout
+   * - 64
+     - At 3.356 products a cycle the grade sustains 4.03 G nonzeros a
+       second on random rows, 84% of the channel's 4.8 G, and only the
+       peak equals the channel.
+     - Low
+     - The sustained rate is stated in the plan and the integration notes.
+       The goal per cycle is met by the locked bench.
+     - The workload run at depth 8 at 833 ps
+   * - 65
+     - The power table scaled the register files' 1.031 mW of leakage with
+       the clock, scaled the logic by cells (3.4%) and not also by area
+       (11.7%), put the patch at 0.7 mW against 1.6 mW at the mean energy
+       of a cell, and left out the register files' bus pins, which the
+       chip's budget must carry.
+     - Low
+     - Rows corrected (76.5 to 77.6 mW), with the chip's figure of 81 to
+       82 mW.
+     - The power split of the grade's sign-off run
+   * - 66
+     - The drop was scaled by the total power's ratio (1.16), which holds
+       the fixed estimates, while the worst spots sit beside register
+       files whose clock current scales by 1.2. Section 19.8 also says the
+       drop counts each register file at a fixed 2 mW, against the
+       integration notes, section 3, which the sign-off runs follow.
+     - Low
+     - The bound is 1.24 times release 1.4's, at most 1.92% and 2.54%.
+       Section 19.8's sentence is wrong and the integration notes hold.
+     - Sign-off's drop check on the grade
+   * - 67
+     - The stage bar was written as 100 ps, while 12% of 833 ps is
+       99.96 ps.
+     - Low
+     - The table gives 99.96 ps, which the stage check already derives
+       from the period.
+     - The stage-balance check
+   * - 68
+     - The plan said an adder stage would widen the stall window from five
+       issues to six, while section 6 stalls at distances 1 to 3 and
+       forwards at 4 and 5.
+     - Low
+     - Reworded: a fourth stage would stall at 1 to 4 and forward at 5 and
+       6.
+     - The bench's same-row cases at distances 4 to 7
+   * - 69
+     - The targets left out the settings capture bound, which becomes three
+       core cycles, 2.5 ns.
+     - Low
+     - Added to the targets.
+     - Sign-off's crossing and reset bounds at 833 ps
+   * - 70
+     - The placed-cell estimate covered F0 alone, while the patch's
+       synthesis (39,385 cells) gives about 44,500.
+     - Low
+     - Both figures are given.
+     - The cell count of each layout

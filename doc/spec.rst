@@ -1929,7 +1929,10 @@ Release 1.6 is release 1.4's function clocked at 833 ps at SS (0.63 V,
 100 C). The chip's next memory is an HBM3E-class stack whose pseudo-channel
 carries 9.6 Gb/s on each of 32 bits, 38.4 GB/s. At eight bytes a nonzero
 that is 4.8 G nonzeros a second, one 256-bit beat of four nonzeros in each
-cycle at 1,200 MHz. Release 1.4 at 1,000 MHz takes 32 GB/s. The grade keeps
+cycle at 1,200 MHz. Release 1.4 at 1,000 MHz takes 32 GB/s. On the random
+rows of the workload the engine sustains 3.356 products a cycle at depth 8,
+4.03 G nonzeros a second or 84% of the channel, and the fabric waits on
+``nz_ready`` for the rest. The grade keeps
 release 1.4's queue depth of 8, memory clock gates, spares and revision ties,
 and drops into release 1.1's place on the chip with the same outline, pin
 positions and pin order.
@@ -1947,7 +1950,8 @@ Core clock at SS                            833 ps, 35 ps setup and 8 ps hold
                                             uncertainty, hold at FF
 Fabric port budgets                         470 ps outside, 328 ps inside
 Crossing and reset bounds                   One core period (833 ps)
-Stage balance (multiply and add stages)     100 ps (12% of the period)
+Settings capture after the request          Within three core cycles (2.5 ns)
+Stage balance (multiply and add stages)     99.96 ps (12% of the period)
 Register files' clocks                      Inside the registers' window at
                                             SS and FF, through their gates
 Latency                                     At most 13 cycles
@@ -2055,17 +2059,21 @@ The order of attempts follows from that. The first layout is release 1.4's
 RTL as it stands, routed (F0), because every class meets at global route,
 and the patch adds 13% of cells and five points of utilization for margin on
 one class of two that bind. If the routed queue class misses, the patch is
-taken (F1). The port inputs are met at their cause, the early clock of the
-port registers: a delay buffer on their leaf nets after the tree, towards
-the mean, gains slack and also narrows the port-register skew. Remaining
-misses of a few ps are repaired by sizing in a scripted ECO on the routed
-database.
+taken (F1). The port registers are on the free-running tree and arrive
+about 30 ps before the mean at SS, which the gated branches pull late, so
+the inputs lose that time at SS, while at FF the same registers need hold
+buffers on the fabric inputs. Delaying their clock would give the time back
+at SS but take about half of it from hold at FF, whose repair costs more at
+SS than it gains, so the port registers' clock is left as the tree builds
+it. Remaining misses of a few ps are repaired by sizing in a scripted ECO
+on the routed database.
 
 No stage is added, so the latency stays at 12 of the 13 cycles allowed and
-the cycle in hand is kept for a later grade. An adder stage would widen the
-window in which a repeated row stalls from five issues to six, move the
-forwarded sum and the write-stage copy of section 6 by one issue, and lower
-the throughput at depth 8. None of the classes above needs it.
+the cycle in hand is kept for a later grade. A fourth adder stage would
+stall a repeated row at issue distances 1 to 4 instead of 1 to 3, move the
+forwarded sum and the write-stage copy of section 6 from distances 4 and 5
+to 5 and 6, and lower the throughput at depth 8. None of the classes above
+needs it.
 
 23.4 Ports
 ----------
@@ -2082,10 +2090,13 @@ bench runs unchanged at the grade's period.
 ---------------------------------
 
 The register files are clocked through their gates on the free-running
-tree, with release 1.4's tap step. F0's registers arrive at 229.2 to
-236.6 ps at SS and 126.4 to 143.4 ps at FF after the tree, and the search
-of section 21.4 chooses each memory's tap and thresholds on the grade's own
-layout so that its clock lands inside that window at both corners.
+tree, with release 1.4's tap step. On F0, routed, the registers' window is
+236.8 to 253.4 ps at SS (mean 243.7 ps) and 130.3 to 151.7 ps at FF (mean
+138.6 ps), and the search of section 21.4 chooses each memory's thresholds
+on the grade's own layout so that its clock lands inside that window at
+both corners. Where no pair of thresholds fits, the tap step is offered
+the SLVT twins of its buffers, as for release 1.5, and the search is run
+again on that layout.
 
 Hold at FF is +15.0 ps at global route. Faster cells and the higher SLVT
 share shorten the minimum paths too, so the routed hold is estimated at +5
@@ -2093,28 +2104,37 @@ to +10 ps, as for release 1.4 (+7.8 ps).
 
 Power is estimated from release 1.4's split on the same workload (SO13,
 66.19 mW). The register files' 2 mW estimates are fixed figures, and the
-rest is dynamic power that scales with the clock. The table below gives the
-estimate in mW at TT.
+rest is dynamic power that scales with the clock, but for the register
+files' 1.031 mW of leakage. The table below gives the estimate in mW at TT.
 
 ==================================================  ==========  ==========
 Class                                               P12, 1 ns   Estimate
 ==================================================  ==========  ==========
 Register files, clock pins                          28.12       33.74
-Register files, other pins and leakage              1.16        1.37
+Register files, other pins and leakage              1.16        1.19
 Register files, 2 mW estimate each                  16.00       16.00
 Clock tree, memory buffers and gates                3.39        4.07
 Flop clock pins                                     5.92        7.10
-Flops, rest, and logic                              11.05       13.72
+Flops, rest, and logic                              11.05       13.72 to 14.81
 Hold buffers and spares                             0.56        0.67
-Total                                               66.19       76.7
+Total                                               66.19       76.5 to 77.6
 Target                                                          84.0
 ==================================================  ==========  ==========
 
-The logic row takes F0's 3.4% more cells, and the leakage of SLVT cells at
-TT is under 0.1 mW at release 1.4's share. The queue patch, if taken, adds
-about 0.7 mW. The static drop follows the current, so release 1.4's 1.55%
-on VDD and 2.05% on VSS become about 1.8% and 2.4%, inside the 3% limit on
-the same grid and bumps.
+The logic row scales with F0's 3.4% more cells at the low end and with its
+11.7% more cell area at the high end, and the leakage of SLVT cells at TT is
+under 0.1 mW at release 1.4's share. The queue patch, if taken, adds about
+1.6 mW at the logic's mean of 0.34 uW a cell. Sign-off counts no internal
+power on the register files' address, data and mask pins, which the
+Liberty gives about 4.4 mW at 833 ps, so the chip's budget should take
+about 81 to 82 mW for the block.
+
+The static drop follows the current of the cells and of the register files'
+clock pins, which scale by up to 1.24 (the clock and F0's larger logic),
+while the register files' fixed 2 mW estimates add no drop of their own
+beyond release 1.4's. Release 1.4's 1.55% on VDD and 2.05% on VSS therefore
+become at most 1.92% and 2.54%, inside the 3% limit on the same grid and
+bumps.
 
 23.6 Spares, ties and ``REVISION``
 ----------------------------------
@@ -2134,7 +2154,9 @@ The estimates below come from F0 and F1 at global route and from release
 ==========================================  ============  ============  ==========================================
 Item                                        Release 1.4   Estimate      Risk
 ==========================================  ============  ============  ==========================================
-Placed cells                                38,738        about 40,000  Repair of the port and queue paths
+Placed cells                                38,738        about 40,000  Repair of the port and queue paths;
+                                                          (44,500 with  the patch's compares
+                                                          the patch)
 Utilization after placement                 62.2%         62 to 65%     The queue patch, if taken (67%)
 Setup slack at SS                           +42.1 ps      0 to +20 ps   Port registers' clock against the mean
 Hold slack at FF                            +7.8 ps       +5 to +10     Memory inputs and scan links
