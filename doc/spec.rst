@@ -2098,6 +2098,20 @@ both corners. Where no pair of thresholds fits, the tap step is offered
 the SLVT twins of its buffers, as for release 1.5, and the search is run
 again on that layout.
 
+Amendment, after layouts F2 to F10. The SLVT twins did not reach the
+window: through a buffer and its gate, whose delay grows about three times
+from FF to SS against the tree's 1.75 times, a memory fed from the root's
+net that landed inside the window at SS came up to 2 ps before it at FF,
+and one fed from the net below came 1 to 2 ps after it at SS, while the
+window at 833 ps is only 11 to 25 ps wide at SS. The tap step therefore
+takes a file of fixed taps, chosen from the arrivals on earlier routed
+layouts, since its own estimate before routing is coarser than the
+window. A listed memory may also hang its two gates on the tap net with
+no buffer. The bank 0, bank 1 and lane 3 memories hang so on the net one
+level below the root's, where an SLVT gate lands near the window's mean at
+both corners, and the other five keep a buffer at the root's net. The
+thresholds are then chosen by the search as before (F10).
+
 Hold at FF is +15.0 ps at global route. Faster cells and the higher SLVT
 share shorten the minimum paths too, so the routed hold is estimated at +5
 to +10 ps, as for release 1.4 (+7.8 ps).

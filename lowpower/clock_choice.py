@@ -22,7 +22,7 @@ def read_search(path):
             window = tuple(float(value) for value in words[2:5])
         elif words[0] == "choice":
             memory, gate, buffer = words[2], words[3], words[4]
-            if gate not in FLAVOURS or buffer not in FLAVOURS:
+            if gate not in FLAVOURS or buffer not in FLAVOURS + ("-",):
                 sys.exit(f"clock_choice: cannot read '{line.strip()}' in {path}")
             choices[(memory, gate, buffer)] = [float(value) for value in words[5:7]]
         elif re.match(r"^memory_clock_search: done at", line):
@@ -45,8 +45,12 @@ def main():
     lines = []
     for memory in memories:
         ranked = []
+        # A memory whose gates hang on the tree itself has no buffer ("-")
+        buffers = sorted({buffer for name, _, buffer in corners["ss"][1] if name == memory})
+        if buffers != sorted(FLAVOURS) and buffers != ["-"]:
+            sys.exit(f"clock_choice: {memory} has buffer flavours {buffers} in {args.ss}")
         for gate in FLAVOURS:
-            for buffer in FLAVOURS:
+            for buffer in buffers:
                 worst = 0.0
                 for window, choices in corners.values():
                     low, high, mean = window

@@ -45,6 +45,14 @@ foreach line [split [read [open $fixes]] "\n"] {
         set driver [$iterm getInst]
       }
     }
+    # A gate hung on the tree itself takes no buffer flavour ("-")
+    if {$buffer_flavour eq "-"} {
+      if {$driver eq "" || [string match clkbuf_memory_* [$driver getName]]} {
+        utl::error FLW 946 "clock fix: the $port gate of $memory_name is listed without a buffer but has one"
+      }
+      twin $gate $gate_flavour
+      continue
+    }
     if {$driver eq "" || ![string match clkbuf_memory_* [$driver getName]]} {
       utl::error FLW 943 "clock fix: the $port gate of $memory_name has no memory clock buffer"
     }

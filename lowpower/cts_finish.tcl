@@ -102,8 +102,14 @@ proc leaf_buffers {root} {
 }
 
 # Buffers from a tap net to a memory's two clock gates: one for both gates,
-# or one for each
+# or one for each, or none, where the gates hang on the tap net itself
 proc hang_gates {gates tap_net master_name split name} {
+  if {$master_name eq "none"} {
+    foreach gate $gates {
+      [$gate findITerm CLK] connect $tap_net
+    }
+    return [list [list none $gates]]
+  }
   set block   [ord::get_db_block]
   set master  [[ord::get_db] findMaster $master_name]
   set created {}
@@ -144,6 +150,12 @@ proc driver_of {net} {
 proc unhang_gates {created} {
   foreach pair $created {
     lassign $pair buffer net
+    if {$buffer eq "none"} {
+      foreach gate $net {
+        [$gate findITerm CLK] disconnect
+      }
+      continue
+    }
     foreach iterm [$net getITerms] {
       $iterm disconnect
     }
@@ -181,6 +193,28 @@ if {[info exists ::env(MEMORY_TAP_BUFFERS)]} {
   set tap_buffers $::env(MEMORY_TAP_BUFFERS)
 }
 
+# A derivative may fix a memory's tap level (0 for the leaf's input net),
+# and also its buffer (none to hang the gates on the tap net) and whether
+# each gate has its own, chosen from the arrivals on an earlier routed
+# layout, where the estimate at this step misjudges a branch against the
+# window
+set tap_levels [dict create]
+if {[info exists ::env(MEMORY_TAP_LEVELS)]} {
+  set level_file [open $::env(MEMORY_TAP_LEVELS)]
+  while {[gets $level_file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    lassign $line listed level buffer split
+    if {[llength $line] ni {2 4} || ![string is integer -strict $level]
+        || ([llength $line] == 4 && ($buffer ni [concat $tap_buffers none] || $split ni {0 1}))} {
+      error "cts: cannot read '$line' in $::env(MEMORY_TAP_LEVELS)"
+    }
+    dict set tap_levels $listed [lrange $line 1 end]
+  }
+  close $level_file
+}
+
 set count 0
 dict for {inst_name memory_entry} $memories {
   set memory [$block findInst $inst_name]
@@ -210,10 +244,24 @@ dict for {inst_name memory_entry} $memories {
       }
       lappend taps [[$upper findITerm A] getNet]
     }
+    set masters $tap_buffers
+    set splits  {0 1}
+    set plain_name [string map {\\ {}} $inst_name]
+    if {[dict exists $tap_levels $plain_name]} {
+      lassign [dict get $tap_levels $plain_name] level buffer split
+      if {$level >= [llength $taps]} {
+        continue
+      }
+      set taps [list [lindex $taps $level]]
+      if {$buffer ne ""} {
+        set masters [list $buffer]
+        set splits  [list $split]
+      }
+    }
 
     foreach tap_net $taps {
-      foreach master_name $tap_buffers {
-        foreach split {0 1} {
+      foreach master_name $masters {
+        foreach split $splits {
           set created [hang_gates $gates $tap_net $master_name $split $name]
           estimate_parasitics -placement
           set share [window_share $inst_name $pins]
@@ -226,11 +274,21 @@ dict for {inst_name memory_entry} $memories {
     }
   }
 
+  if {$best eq ""} {
+    error "cts: no tap at the level given for $inst_name"
+  }
   lassign $best share tap_net master_name split leaf_name
   hang_gates $gates $tap_net $master_name $split $name
   puts [format "cts: %s gates clocked by %s, %s%s, from %s near %s, %.2f of the way to the window's edge" \
           $inst_name $name $master_name [expr {$split ? " for each gate" : ""}] [$tap_net getName] \
           $leaf_name $share]
+}
+
+set plain_memories [lmap name [dict keys $memories] {string map {\\ {}} $name}]
+foreach listed [dict keys $tap_levels] {
+  if {$listed ni $plain_memories} {
+    error "cts: $listed in $::env(MEMORY_TAP_LEVELS) is no gated memory"
+  }
 }
 
 # Every gate taken off before the tree must be back on it

@@ -42,22 +42,32 @@ foreach memory [get_cells -filter "ref_name == fakeregfile_128x64"] {
   if {[llength $gates] != 2} {
     error "memory_clock_search: $name has no two clock gates"
   }
+  # Gates hung on the tree itself have no buffer, shown as "-"
   set buffers {}
+  set on_tree 0
   foreach gate $gates {
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/CLK]] -filter "direction == output"]]
     if {![string match clkbuf_memory_* [get_full_name $driver]]} {
-      error "memory_clock_search: [get_full_name $gate] is not driven by a memory clock buffer"
+      if {![string match clkbuf_* [get_full_name $driver]]} {
+        error "memory_clock_search: [get_full_name $gate] is driven neither by a memory clock buffer nor by the tree"
+      }
+      incr on_tree
+      continue
     }
     if {[lsearch -exact [lmap cell $buffers {get_full_name $cell}] [get_full_name $driver]] < 0} {
       lappend buffers $driver
     }
   }
+  if {$on_tree == 1} {
+    error "memory_clock_search: only one gate of $name hangs on the tree"
+  }
+  set buffer_flavours [expr {$on_tree ? {-} : {L R SL}}]
   set original [lmap cell [concat $gates $buffers] {get_property $cell ref_name}]
   foreach gate_flavour {L R SL} {
     foreach gate $gates {
       replace_cell $gate [twin $gate $gate_flavour]
     }
-    foreach buffer_flavour {L R SL} {
+    foreach buffer_flavour $buffer_flavours {
       foreach buffer $buffers {
         replace_cell $buffer [twin $buffer $buffer_flavour]
       }
