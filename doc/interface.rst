@@ -7,17 +7,19 @@ the memory fabric and returns the finished rows of each 1,024-row block. Three
 valid/ready ports on the core clock ``clk`` carry this traffic. A register ring
 on ``ring_clk`` sets the number of column blocks in a row block and reads
 status. This document gives what is seen at the ports and in the registers
-in the release 1.3 metal revision and in releases 1.4 and 1.5, which have
+in the release 1.3 metal revision and in releases 1.4 to 1.6, which have
 the same function in their RTL. Release 1.4 gates the register files'
 clocks inside the engine, which changes nothing at the ports. Release 1.5 is
 release 1.4 with a conflict queue of three entries in place of eight, which
 changes the cycles in which ``nz_ready`` is low and the returned rows come,
-and so the sustained rate (section 3), but no value and no order. The release 1.3 base has the function of
+and so the sustained rate (section 3), but no value and no order. Release
+1.6 is release 1.4 at a shorter clock, and its ports behave cycle for cycle
+as release 1.4's. The release 1.3 base has the function of
 release 1.2, which is that of release 1.1, and differs from the metal
 revision only in the rule that sets ``BEAT_ERROR`` (section 2.6) and in the
 ``REVISION`` register (section 4.2). Release 1.0 differs from release 1.1
 only in ``STATUS[19]``. Releases 1.0 and 1.1 run ``clk`` at 1,176 ps, and
-releases 1.2 to 1.5 at 1,000 ps. The arithmetic of every returned value is
+releases 1.2 to 1.5 at 1,000 ps and release 1.6 at 833 ps. The arithmetic of every returned value is
 given in the Ucluelet-SpMV engine specification, Arithmetic.
 
 
@@ -56,7 +58,7 @@ The other ports are listed below. Ring ports are driven by a
 ==============  =====  =========  ====================================  ======  ======================================
 Port            Width  Direction  Clock                                 Budget  Meaning
 ==============  =====  =========  ====================================  ======  ======================================
-clk             1      in                                                       Core clock, 1,000 ps
+clk             1      in                                                       Core clock, 833 to 1,176 ps
 rst_n           1      in         none (asynchronous)                           Core reset, active low
 ring_clk        1      in                                                       Ring clock, 5 ns
 ring_rst_n      1      in         none (asynchronous)                           Ring reset, active low
@@ -256,7 +258,7 @@ columns, x beats always offered and ``y_ready`` always high. The goal is 2.6
 products a cycle at a queue depth of 6 or more and 2.2 at a depth of 3,
 linear between them. The depth is ``QUEUE_DEPTH`` in the engine package,
 which the RTL and the testbench both import. It is 8 in releases 1.0 to 1.4
-and 3 in release 1.5.
+and 1.6, and 3 in release 1.5.
 
 
 4 Register ring

@@ -407,3 +407,37 @@ included the fragment.
      - ``no LEF size for BUFx4_ASAP7_75t_Q``, ``unparsed component``,
        ``unparsed line``, ``no END DESIGN``, ``no LEF size``, ``unparsed
        statement`` and the missing file or folder, exit 1 each
+   * - Spare cluster centres
+     - 400 registers of one unit boxed in by nine memories 1 um apart, with
+       the 1.5 um margin (the earlier script recursed without end on it)
+     - ``clusters: cluster at (59.500, 50.000) finds no way out of the
+       memories``, exit 1
+   * - Memory tap file
+     - Release 1.6's first tap file, whose names lacked the database's
+       escapes; a level above the three that the tap step reaches
+     - ``cts: banks[0].bank.sums.macro in .../memory_taps.txt is no gated
+       memory`` and ``cts: no tap at the level given for
+       banks\[1\].bank.sums.macro``, the tree step stopped each time
+   * - Memory clock thresholds without a buffer
+     - F10's thresholds, whose bank memories have no buffer, applied to
+       F0's routed database, where every memory has one; release 1.4's
+       thresholds applied to the first layout whose bank 0 gates hang on
+       the tree
+     - ``FLW-0946 ... the read gate of banks[0].bank.sums.macro is listed
+       without a buffer but has one`` and ``FLW-0943 ... has no memory
+       clock buffer``, exit 1 each; release 1.4's thresholds on F0's
+       database passed as the control
+   * - Memory clock search
+     - F0's routed database with the read gate of bank 2's memory moved
+       from its buffer to the tree net above it
+     - ``memory_clock_search: only one gate of banks[2].bank.sums.macro
+       hangs on the tree``, exit 1
+   * - Memory clock choice
+     - F10's search at SS with lane 3's nine arrivals given a second time
+       under an LVT buffer
+     - ``clock_choice: lanes[3].lane.x_memory.macro has buffer flavours
+       ['-', 'L']``, exit 1
+   * - Closure classes
+     - F0's setup endpoint report cut after 50 lines
+     - ``class_paths: ... ends without its endpoint count, so it is cut
+       short``, exit 1
