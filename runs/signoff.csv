@@ -16,6 +16,23 @@ spmv_engine,synth_cells,30250
 spmv_engine,throughput_margin,0.752
 spmv_engine,timed_endpoints,25467
 spmv_engine,wire_length_um,208865
+spmv_engine_1200mhz,bench_latency_cycles,12
+spmv_engine_1200mhz,bench_products_per_cycle,3.357
+spmv_engine_1200mhz,bench_queue_depth,8
+spmv_engine_1200mhz,cell_area_um2,5806.7
+spmv_engine_1200mhz,core_area_um2,12623.4
+spmv_engine_1200mhz,die_area_um2,13669.6
+spmv_engine_1200mhz,excepted_endpoints,216
+spmv_engine_1200mhz,exceptions,12
+spmv_engine_1200mhz,hold_slack_ns,0.008513
+spmv_engine_1200mhz,max_delays_ns,0.833
+spmv_engine_1200mhz,period_ns,0.833
+spmv_engine_1200mhz,power_mw,76.9084
+spmv_engine_1200mhz,setup_slack_ns,0.007247
+spmv_engine_1200mhz,synth_cells,34720
+spmv_engine_1200mhz,throughput_margin,0.757
+spmv_engine_1200mhz,timed_endpoints,25583
+spmv_engine_1200mhz,wire_length_um,222862
 spmv_engine_1ghz,bench_latency_cycles,12
 spmv_engine_1ghz,bench_products_per_cycle,3.356
 spmv_engine_1ghz,bench_queue_depth,8
