@@ -728,8 +728,8 @@ The patch adds and moves no register, so the stall distances (1 to 3) and
 the forwarding distances (4 and 5) of section 6 hold, and a product taken
 into the queue in the cycle that its row issues is still held back. The
 resets, the handshake and the latency of 12 register stages held. The
-review's nine findings are listed below. F0 to F3 are the grade's layouts,
-named in the grade's record.
+review's nine findings are listed below. F0 to F11 are the grade's
+layouts and SO15 its sign-off run, named in the grade's record.
 
 .. list-table::
    :header-rows: 1
@@ -749,7 +749,8 @@ named in the grade's record.
      - The window is restated from F0's routed layout for one set of
        registers (236.8 to 253.4 ps at SS, 130.3 to 151.7 ps at FF), with
        the step taken where no threshold pair fits (SLVT twins at the tap).
-     - The memory clock search and check on F0 to F3
+     - The memory clock search and check on F0 to F10 (every memory
+       inside both windows on F10)
    * - 63
      - Delaying the port registers' clock by 38 ps at SS moves them about
        17 to 22 ps at FF, where F0's input hold is +16.4 ps, and the hold
@@ -758,7 +759,7 @@ named in the grade's record.
      - Medium
      - The delay is dropped from the plan. The port registers keep the
        tree's clock, and a few ps are left to sizing by ECO.
-     - Slack by class at SS and FF on each routed layout
+     - Slack by class at SS and FF on each routed layout, and SO15
    * - 64
      - At 3.356 products a cycle the grade sustains 4.03 G nonzeros a
        second on random rows, 84% of the channel's 4.8 G, and only the

@@ -687,3 +687,80 @@ release's own. The chains hold 275 or 276 flops (the ring chain 117), so
 the chip's test program must take the release's chain report. The memory
 clocks are gated as in release 1.4. Nothing else differs at the ports.
 
+
+
+15 Release 1.6: the 1,200 MHz grade
+===================================
+
+Release 1.6 is release 1.4's function clocked at 833 ps, for a chip whose
+memory is an HBM3E-class stack. Its outline, pins, pin order, function,
+modes, resets and scan ports are release 1.4's, and it drops into the same
+place on the chip.
+
+15.1 Clock and port budgets
+---------------------------
+
+The chip supplies ``clk`` at 833 ps (1,200 MHz) at SS, 0.63 V and 100 C,
+with at most 35 ps of setup and 8 ps of hold uncertainty, and the block is
+timed at SS, TT and FF as in section 1. The fabric ports keep their budgets
+of 470 ps outside the block, counted from the mean clock arrival at the
+block's registers, which leaves 328 ps inside at 833 ps. On the release's
+layout the worst fabric input keeps +7.2 ps inside that budget at SS
+(``y_ready`` into the output buffer's registers), and the outputs +98.9 ps
+(``y_valid``). The ring clock, the shift clock and their budgets do not
+change. Port-register skew is 19.9 ps at FF against the 41.65 ps allowed at
+this period. The views in ``views_1200mhz/`` carry the grade's clock.
+
+15.2 Figures
+------------
+
+The release's figures against release 1.4's are given below, from the
+sign-off runs SO15 on the release's layout F10 and SO13 on P12. Its views
+are in ``views_1200mhz/`` and were checked as in section 1 (68 of 68).
+
+==========================================  ======================  ======================
+Figure                                      Release 1.4 (P12)       Release 1.6 (F10)
+==========================================  ======================  ======================
+Core clock at SS                            1,000 ps                833 ps
+Standard cells                              38,738, 576 spares      40,478, 576 spares
+Setup slack at SS, sign-off                 +42.1 ps                +7.2 ps
+Hold slack at FF, sign-off                  +7.8 ps                 +8.5 ps
+Shift slack at SS, sign-off                 +762.1 ps               +603.3 ps
+Port-register skew                          14.6 ps                 19.9 ps
+Power at TT on the workload                 66.2 mW                 76.9 mW
+Static drop, VDD and VSS                    1.55% and 2.05%         1.76% and 2.35%
+SLVT share                                  2.8%                    6.2%
+Scan chains, core and ring                  358 or 359, and 118     358 or 359, and 117
+Products a cycle on the workload            3.356                   3.357
+==========================================  ======================  ======================
+
+15.3 Rate and power
+-------------------
+
+The pseudo-channel delivers 38.4 GB/s, 4.8 G nonzeros a second in 8-byte
+entries, which is one beat of four nonzeros in each cycle at 1,200 MHz. On
+the bench's workload of random rows the engine takes 3.357 products a
+cycle, 4.03 G a second, 84% of the channel's rate, so the fabric waits on
+``nz_ready`` for the rest, as it does with release 1.4 on its 32 GB/s
+channel (99.4% there). Streams with fewer repeated rows in a window come
+nearer the channel's rate.
+
+Power is counted as in section 13.3, on the same workload run at 833 ps.
+The release takes 76.9 mW, of which 50.8 mW are register files (their
+clock pins 33.7 mW, the 2 mW estimates 16.0 mW). Sign-off counts no
+internal power on the register files' address, data and mask pins, to
+which the Liberty gives about 4.4 mW at this clock, so the chip's power
+budget should take about 81.3 mW for the block. The static drop of 1.76%
+on VDD and 2.35% on VSS comes off the 3% supply budget as in section 10.
+
+15.4 Other differences for the chip
+-----------------------------------
+
+Three of the register files (bank 0, bank 1 and lane 3) take their gated
+clocks from a tree net one level below the root's, with no buffer between
+the net and their gates, so that they are clocked inside the registers'
+window at 833 ps. This is inside the block and changes nothing at the
+ports. The scan chains hold 358 or 359 flops and the ring chain 117, so the
+chip's test program must take the release's chain report. The timing models
+and stand-alone SDCs are the release's own, and its abstract's outline and
+pins equal release 1.1's.

@@ -722,6 +722,74 @@ to C3 are the flow's final report, SO14's the sign-off command's.
      - 1.38% / 1.44%
      - ``runs/compact.rst``
 
+Release 1.6's runs are listed below (``runs/grade1200.rst``). Figures of
+F0 to F11 are the project's triage on the flow's extraction, GRT marking
+those read at global route, and SO15's are the sign-off command's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - IR drop VDD / VSS
+     - Record
+   * - F0
+     - release 1.4's RTL synthesized at 833 ps, release 1.4's flow
+     - every class met; no threshold pair put banks[0] or lanes[3] inside
+       the register window
+     - +3.8 GRT, +9.8
+     - +15.0 GRT, +9.7
+     - 
+     - ``runs/grade1200.rst``
+   * - F0s
+     - F0 with SLVT cells in synthesis, to global route
+     - not taken: 31.7% SLVT before layout
+     - -0.6 GRT
+     - +15.0 GRT
+     - 
+     - ``runs/grade1200.rst``
+   * - F1
+     - F0 with the queue patch
+     - not taken: port inputs missed
+     - -5.3 GRT, -9.5
+     - +15.0 GRT, +7.3
+     - 
+     - ``runs/grade1200.rst``
+   * - F2 to F9
+     - memory clock taps: SLVT tap buffers, taps fixed from routed
+       layouts, gates hung with no buffer
+     - one memory 0.2 to 1.8 ps outside the register window on each
+     - 
+     - 
+     - 
+     - ``runs/grade1200.rst``
+   * - F10
+     - bank 0, bank 1 and lane 3 gates with no buffer on the net below the
+       root's, thresholds from its own search
+     - every memory inside the window at SS and FF; every own check passed
+     - +2.8
+     - +8.5
+     - 
+     - ``runs/grade1200.rst``
+   * - F11
+     - F10 on the committed tap and threshold files
+     - routed DEF byte for byte F10's
+     - +2.8
+     - +8.5
+     - 
+     - ``runs/grade1200.rst``
+   * - SO15
+     - F10, with ``--record``
+     - SIGNOFF PASS, 30 checks passed, 76.91 mW against the goal of
+       84.0 mW
+     - +7.2
+     - +8.5
+     - 1.76% / 2.35%
+     - ``runs/grade1200.rst``
+
 SO4 repeated the whole run on the same layout after the testbench gained the
 latency check of the issue rules (commit 442bdb8), which changes no input of
 the layout. It took 16 minutes on 8 threads and ended as follows.

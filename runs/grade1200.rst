@@ -284,6 +284,7 @@ Database     M1          M2          M3          A1          A2          A3     
 ===========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 F0, GRT      673.8       698.4       653.5       670.6       677.6       644.4       54.0
 F0, routed   664.8       686.0       646.5       667.3       669.2       639.8       46.2
+F10, routed  660.7       678.8       623.6       662.9       674.1       630.0       55.2
 ===========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 The routed F0 has 40,944 standard cells, counted on its final database
@@ -357,11 +358,80 @@ The following were not checked.
 * The slack by class of F2 and F3 and the memory clocks of F1 were not
   read for this record.
 * F0s was laid out to global route alone.
-* No power, leakage or drop figure of the grade was taken on these
-  layouts.
+* No power, leakage or drop figure was taken on F0 to F9; those of F10
+  are in section 7.
+* The search logs of F3 to F10 are kept in the working build folder only.
 
 
 7 Sign-off
 ==========
+
+SO15 ran the sign-off command once on F10 with ``--record``, in 17 min 14 s
+on the working build, and ended as follows.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 277 s
+   PASS  power        4 of 4 items passed, 631 s
+   PASS  mutants      2 of 2 items passed, 710 s
+   PASS  ir           2 of 2 items passed, 728 s
+   PASS  rtl          7 of 7 items passed, 883 s
+           note: not a full proof: 331 of 18894 compare points rest on 20000 random cycles
+   PASS  clocks       16 of 16 items passed, 1024 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS spmv_engine_1200mhz: 30 passed; not applicable: antenna, levels, faults, record
+
+Its figures are given below.
+
+==========================================  ==========================================
+Figure                                      SO15 on F10
+==========================================  ==========================================
+Setup slack at SS, functional               +7.2 ps (``y_ready`` to ``readout.y_data[91]``)
+Hold slack at FF                            +8.5 ps (``entry.entry_data[146]`` to ``lanes[2]``'s read address)
+Shift, setup at SS and hold at FF           +603.3 ps and +8.5 ps
+Port-register skew                          19.9 ps against 41.65 ps (5% of the period)
+Clock skew                                  28.4 ps
+Static drop, VDD and VSS                    1.76% (12.3 mV) and 2.35% (16.4 mV)
+Power on the workload at TT, 833 ps         76.91 mW against the 84.0 mW goal
+Placed standard cells                       40,478, 576 of them spares
+SLVT and LVT share (own check)              6.2% and 21.7%
+Stage spread at SS (own check)              55.2 ps against 99.96 ps
+Latency and products a cycle at depth 8     12 cycles, 3.357 (margin +0.757)
+Mutants caught, all and control             30 of 30, 19 of 20
+Coverage, lines and branches                99.5% and 99.6%
+==========================================  ==========================================
+
+``make grade1200-power-split`` splits SO15's power by class of cell. The
+table below gives it against release 1.4's SO13 at 1,000 ps and the plan's
+estimate (the specification, section 23.5), in mW, on the same workload.
+
+==================================================  ==========  ============  ==========
+Class                                               P12 (SO13)  Estimate      F10 (SO15)
+==================================================  ==========  ============  ==========
+Register files, clock pins                          28.12       33.74         33.66
+Register files, other pins and leakage              1.16        1.19          1.18
+Register files, 2 mW estimate each                  16.00       16.00         16.00
+Clock tree, memory buffers and gates                3.39        4.07          4.13
+Flop clock pins                                     5.92        7.10          7.16
+Flops, rest, and logic                              11.05       13.72-14.81   13.88
+Hold buffers and spares                             0.56        0.67          0.91
+Total                                               66.19       76.5-77.6     76.91
+==================================================  ==========  ============  ==========
+
+Every class but the hold buffers came within 1.5% of its estimate. The
+hold buffers grew from 1,938 on P12 to 2,857, most of them on the fabric
+inputs (section 6), and their power with them. Sign-off counts no internal
+power on the register files' address, data and mask pins, which the
+Liberty gives about 4.4 mW at 833 ps, so the chip's budget should take
+about 81.3 mW for the block.
+
+The leakage on the flow's extraction (``make grade1200-leakage``) is
+1.360 mW at SS and 1.059 mW at FF, with the register files' 1.031 mW in
+each, against 1.180 and 1.042 mW on P12. The logic's 0.329 mW at SS comes
+from the 6.2% SLVT and 21.7% LVT cells that the repair took at 833 ps.
+
+The static drop, 1.76% on VDD and 2.35% on VSS, lies inside the plan's
+bound of 1.92% and 2.54% and the 3% limit. The worst spots sit beside the
+sum memories of banks 1 and 3, as on P12.
 
 This section follows with layout F4 and the sign-off run SO15.

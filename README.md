@@ -18,7 +18,9 @@ read and write clocks run only in the cycles that use them: 66.2 mW on the
 workload against the grade's 81.0 mW. Release 1.5 is a compact derivative
 of release 1.4 with a conflict queue of three entries, in an outline of its
 own 14.3% smaller than release 1.1's: 11,719.5 um2 of die against
-13,669.6 um2.
+13,669.6 um2. Release 1.6 is a 1,200 MHz grade of release 1.4 (833 ps at
+SS) in release 1.1's outline and pins, for a memory channel of 38.4 GB/s:
+76.9 mW on the workload.
 
 ![Placed cells by unit](doc/floorplan.png)
 
@@ -32,7 +34,8 @@ the 1 GHz grade's layout G1 in the same way, `doc/floorplan_spares.png` the
 `doc/floorplan_metal.png` metal revision 1's layout MR4 with the 32 nets that
 it changed drawn as routed, and `doc/floorplan_lowpower.png` release 1.4's
 layout P12 with its spare clusters framed, and `doc/floorplan_compact.png`
-release 1.5's layout C3 in its smaller outline.
+release 1.5's layout C3 in its smaller outline, and
+`doc/floorplan_1200mhz.png` release 1.6's layout F10.
 
 ## Releases
 
@@ -123,6 +126,24 @@ routed DEF came out byte for byte as in its working run, release 1.5's as
 C3 (`runs/release.rst`, section 12). Release 1.5 is commit 94fee2e, and
 later commits change only documents and records.
 
+Release 1.6 (`runs/grade1200.rst`, the specification, section 23) is
+release 1.4's function at 833 ps at SS, 1,200 MHz, for a memory channel of
+38.4 GB/s, in release 1.1's outline, pin positions and pin order. Release
+1.4's RTL synthesized and routed at 833 ps met every path class (F0), so
+no RTL patch is taken: the queue's compare patch (`grade1200/rtl.patch`,
+proved equal to release 1.4's RTL) is held in reserve. The register files'
+clocks needed new taps: three memories hang their gates with no buffer on
+the tree net below the root's, so that every memory is clocked inside the
+registers' window at SS and FF (F10). Its configuration
+`signoff/spmv_engine_1200mhz.toml` keeps release 1.1's outline, pins and
+pin order and sets goals of 0.833 ns on the period and 84.0 mW on power.
+Its working run SO15 on layout F10 gave SIGNOFF PASS with setup +7.2 ps,
+hold +8.5 ps and 76.91 mW. `make signoff` now builds the eight
+configurations side by side. The release run of release 1.6 (R14) was
+started from a fresh clone of commit b08fc58; its result is recorded in
+`runs/release.rst` when it ends, and until then release 1.6 is signed off
+by SO15 on the working build alone.
+
 | Release | Commit | Configuration | Run | Verdict |
 |---|---|---|---|---|
 | 1.0 | 1861785 | `signoff/spmv_engine.toml` | R1 (`runs/release.rst`) | SIGNOFF PASS at the release bars, 30 checks passed, 68 of 68 view checks |
@@ -144,7 +165,7 @@ on ECO layout E8, equal to the ECO's sign-off run SO6) and release 1.2, the
 run SO8), the 1.3 base and metal revision 1 (release run R9, equal to
 SO9 and SO11), release 1.4 (release run R11 on layout P12, equal to its
 sign-off run SO13) and release 1.5 (release run R13 on layout C3, equal to
-its sign-off run SO14),
+its sign-off run SO14) and release 1.6 (sign-off run SO15 on layout F10),
 from the sign-off command or from the own checks that `make
 signoff` runs. The grade's targets are the
 same but for the period, the stage-balance bar that follows it, the frozen
@@ -155,30 +176,30 @@ goal of its own. The depth-3 throughput comes from
 `make lowpower-bench-depth3`.
 Run names are those of `runs/README.rst`.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (1 GHz) | 1.3 base | 1.3 metal revision 1 | Release 1.4 | Release 1.5 | Source | State |
-|---|---|---|---|---|---|---|---|---|---|---|
-| Core clock, setup at SS | 1,176 ps (1.0, 1.1), 1,000 ps (1.2 to 1.5), 35 ps uncertainty | +54.3 ps | +54.3 ps | +38.2 ps | +107.6 ps | +107.6 ps | +42.1 ps | +99.2 ps | sign-off | met |
-| Hold at FF | 8 ps uncertainty | +11.6 ps | +11.6 ps | +13.3 ps | +13.6 ps | +13.6 ps | +7.8 ps | +6.4 ps | sign-off | met |
-| Ring clock | 5 ns, asynchronous, 150 ps uncertainty | met | met | met | met | met | met | met | sign-off | met |
-| Shift mode at 100 MHz | 10 ns | +916.3 ps | +919.2 ps | +773.8 ps | +775.4 ps | +775.4 ps | +762.1 ps | +777.8 ps | sign-off | met |
-| Port budgets and port-register skew | 470 ps fabric, 2.5 ns ring | met, skew 21.2 ps | met, skew 21.2 ps | met, skew 35.2 ps | met, skew 22.8 ps | met, skew 22.8 ps | met, skew 14.6 ps | met, skew 8.0 ps | sign-off | met |
-| Static IR drop per rail | 3% | VDD 1.73%, VSS 2.06% | VDD 1.73%, VSS 2.06% | VDD 1.98%, VSS 2.32% | VDD 1.98%, VSS 2.33% | VDD 1.98%, VSS 2.33% | VDD 1.55%, VSS 2.05% | VDD 1.38%, VSS 1.44% | sign-off | met |
-| Power on the workload at TT | 87.0 mW (1.2), 70.0 mW (1.4, 1.5) | 70.8 mW | 70.8 mW | 81.0 mW | 81.4 mW | 81.4 mW | 66.2 mW | 52.7 mW | sign-off | met |
-| SLVT share | at most 32% | 0% | 0% | 0.5% | 1.8% | 1.8% | 2.8% | 3.2% | own check | met |
-| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | sign-off | met |
-| Masks of the metal revision | M1 to M5 and V1 to V4 | | | | | M2 to M5 and V1 to V4 |  |  | `make metal-masks`, `make metal-mask-check`, sign-off frozen layers | met |
-| Outline | about 2:1, 53% start; die 13,300 to 13,700 um2 (1.5: 11,000 to 12,300 um2 on its own synthesis); 1.2 to 1.4 keep 1.1's outline and pins, 1.5 its pin order | 162.27 x 84.24 um, 13,670 um2, 59.5% final | the same, 59.5% final | the same, pins and pin order unchanged, 61.1% final | the same, pins and pin order unchanged, 62.0% final | the base's, LEF equal to the base's | the same, pins and pin order unchanged, 62.2% final | its own by the rule: 150.714 x 77.76 um, 11,719.5 um2 (goal 11,000 to 12,300), pin order unchanged, 59.7% final | sign-off | met |
-| Latency, beat to partial-sum write | at most 13 cycles | 12 | 12 | 12 | 12 | 12 | 12 | 12 | bench `test=latency` | met |
-| Throughput at depth 8 (6 or more) | 2.6 products a cycle | 3.352 | 3.352 | 3.356 | 3.356 | 3.356 | 3.356 | (depth 3) | bench `test=workload` | met |
-| Throughput at depth 3 | 2.2 products a cycle | 2.499 | 2.499 | 2.502 | 2.502 | 2.502 | 2.502 | 2.502 | depth-3 runs | met |
-| Stage balance, post-route at SS | 12% of the period (141 ps, 120 ps) | 65.1 ps | 65.1 ps | 53.3 ps | 13.8 ps | 13.8 ps | 27.2 ps | 27.0 ps | own check | met |
-| Register files clocked in the registers' window | SS and FF | 224 to 243 ps in 220 to 250 ps at SS, 133 to 140 in 124 to 147 ps at FF | the same | 226 to 257 ps in 225 to 266 ps at SS, 134 to 143 in 125 to 149 ps at FF | 220 to 242 ps in 219 to 253 ps at SS, 128 to 142 in 123 to 143 ps at FF | the same | 241 to 250 ps in 235 to 258 ps at SS, 131 to 144 in 129 to 153 ps at FF, through their gates | 221 to 229 ps in 219 to 234 ps at SS, 115 to 121 in 114 to 131 ps at FF, through their gates | own check | met |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off | met |
-| Coverage | 90% lines and branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.6% of branches | 99.5% of lines, 99.6% of branches | 99.5% of lines, 99.6% of branches | sign-off | met |
-| Placed cells | about 36,000 planned, at most 72,000 (1.5: 64,000) | 34,696 | 34,718 | 37,067 | 37,722, 576 of them spares | 37,722, 12 spares in use | 38,738, 576 of them spares | 28,714, 496 of them spares | sign-off | met |
-| ECO cells added, moved, nets rerouted | goals 26, 0 and 150 at most (1.1); 0 added, removed, resized or moved and 80 rerouted (1.3 revision) | | 24, 0 and 74 | | | none added, removed, resized or moved by the step (sign-off counts 1 added, the tie-high spare first connected); 32 nets rerouted |  |  | sign-off, the step's own compare | met, 1.3's cells_added listed as a tool row |
-| Hand-off views | load as the chip loads them | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | `make views`, `make eco-views`, `make grade-views`, `make spares-views`, `make metal-views`, `make lowpower-views`, `make compact-views` | met |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed (R7) | SIGNOFF PASS at the release bars, 31 checks passed (R9) | SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed (R9) | SIGNOFF PASS at the release bars, 31 checks passed (R11) | SIGNOFF PASS at the release bars, 31 checks passed (R13) | sign-off | met for the base; the revision open on a 'tool:' row alone |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (1 GHz) | 1.3 base | 1.3 metal revision 1 | Release 1.4 | Release 1.5 | Release 1.6 (1,200 MHz) | Source | State |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS | 1,176 ps (1.0, 1.1), 1,000 ps (1.2 to 1.5), 833 ps (1.6), 35 ps uncertainty | +54.3 ps | +54.3 ps | +38.2 ps | +107.6 ps | +107.6 ps | +42.1 ps | +99.2 ps | +7.2 ps at 833 ps | sign-off | met |
+| Hold at FF | 8 ps uncertainty | +11.6 ps | +11.6 ps | +13.3 ps | +13.6 ps | +13.6 ps | +7.8 ps | +6.4 ps | +8.5 ps | sign-off | met |
+| Ring clock | 5 ns, asynchronous, 150 ps uncertainty | met | met | met | met | met | met | met | met | sign-off | met |
+| Shift mode at 100 MHz | 10 ns | +916.3 ps | +919.2 ps | +773.8 ps | +775.4 ps | +775.4 ps | +762.1 ps | +777.8 ps | +603.3 ps | sign-off | met |
+| Port budgets and port-register skew | 470 ps fabric, 2.5 ns ring | met, skew 21.2 ps | met, skew 21.2 ps | met, skew 35.2 ps | met, skew 22.8 ps | met, skew 22.8 ps | met, skew 14.6 ps | met, skew 8.0 ps | met, skew 19.9 ps | sign-off | met |
+| Static IR drop per rail | 3% | VDD 1.73%, VSS 2.06% | VDD 1.73%, VSS 2.06% | VDD 1.98%, VSS 2.32% | VDD 1.98%, VSS 2.33% | VDD 1.98%, VSS 2.33% | VDD 1.55%, VSS 2.05% | VDD 1.38%, VSS 1.44% | VDD 1.76%, VSS 2.35% | sign-off | met |
+| Power on the workload at TT | 87.0 mW (1.2), 70.0 mW (1.4, 1.5), 84.0 mW (1.6) | 70.8 mW | 70.8 mW | 81.0 mW | 81.4 mW | 81.4 mW | 66.2 mW | 52.7 mW | 76.9 mW | sign-off | met |
+| SLVT share | at most 32% | 0% | 0% | 0.5% | 1.8% | 1.8% | 2.8% | 3.2% | 6.2% | own check | met |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | sign-off | met |
+| Masks of the metal revision | M1 to M5 and V1 to V4 | | | | | M2 to M5 and V1 to V4 |  |  |  | `make metal-masks`, `make metal-mask-check`, sign-off frozen layers | met |
+| Outline | about 2:1, 53% start; die 13,300 to 13,700 um2 (1.5: 11,000 to 12,300 um2 on its own synthesis); 1.2 to 1.4 and 1.6 keep 1.1's outline and pins, 1.5 its pin order | 162.27 x 84.24 um, 13,670 um2, 59.5% final | the same, 59.5% final | the same, pins and pin order unchanged, 61.1% final | the same, pins and pin order unchanged, 62.0% final | the base's, LEF equal to the base's | the same, pins and pin order unchanged, 62.2% final | its own by the rule: 150.714 x 77.76 um, 11,719.5 um2 (goal 11,000 to 12,300), pin order unchanged, 59.7% final | release 1.1's outline, pins and pin order unchanged, 64.3% final | sign-off | met |
+| Latency, beat to partial-sum write | at most 13 cycles | 12 | 12 | 12 | 12 | 12 | 12 | 12 | 12 | bench `test=latency` | met |
+| Throughput at depth 8 (6 or more) | 2.6 products a cycle | 3.352 | 3.352 | 3.356 | 3.356 | 3.356 | 3.356 | (depth 3) | 3.357 | bench `test=workload` | met |
+| Throughput at depth 3 | 2.2 products a cycle | 2.499 | 2.499 | 2.502 | 2.502 | 2.502 | 2.502 | 2.502 | 2.502 (release 1.4's RTL) | depth-3 runs | met |
+| Stage balance, post-route at SS | 12% of the period (141 ps, 120 ps, 99.96 ps) | 65.1 ps | 65.1 ps | 53.3 ps | 13.8 ps | 13.8 ps | 27.2 ps | 27.0 ps | 55.2 ps (bar 99.96 ps) | own check | met |
+| Register files clocked in the registers' window | SS and FF | 224 to 243 ps in 220 to 250 ps at SS, 133 to 140 in 124 to 147 ps at FF | the same | 226 to 257 ps in 225 to 266 ps at SS, 134 to 143 in 125 to 149 ps at FF | 220 to 242 ps in 219 to 253 ps at SS, 128 to 142 in 123 to 143 ps at FF | the same | 241 to 250 ps in 235 to 258 ps at SS, 131 to 144 in 129 to 153 ps at FF, through their gates | 221 to 229 ps in 219 to 234 ps at SS, 115 to 121 in 114 to 131 ps at FF, through their gates | 235 to 250 ps in 231 to 256 ps at SS, 129 to 153 in 127 to 158 ps at FF, through their gates | own check | met |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off | met |
+| Coverage | 90% lines and branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.6% of branches | 99.5% of lines, 99.6% of branches | 99.5% of lines, 99.6% of branches | 99.5% of lines, 99.6% of branches | sign-off | met |
+| Placed cells | about 36,000 planned, at most 72,000 (1.5: 64,000) | 34,696 | 34,718 | 37,067 | 37,722, 576 of them spares | 37,722, 12 spares in use | 38,738, 576 of them spares | 28,714, 496 of them spares | 40,478, 576 of them spares | sign-off | met |
+| ECO cells added, moved, nets rerouted | goals 26, 0 and 150 at most (1.1); 0 added, removed, resized or moved and 80 rerouted (1.3 revision) | | 24, 0 and 74 | | | none added, removed, resized or moved by the step (sign-off counts 1 added, the tie-high spare first connected); 32 nets rerouted |  |  |  | sign-off, the step's own compare | met, 1.3's cells_added listed as a tool row |
+| Hand-off views | load as the chip loads them | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | `make views`, `make eco-views`, `make grade-views`, `make spares-views`, `make metal-views`, `make lowpower-views`, `make compact-views`, `make grade1200-views` | met |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed (R7) | SIGNOFF PASS at the release bars, 31 checks passed (R9) | SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed (R9) | SIGNOFF PASS at the release bars, 31 checks passed (R11) | SIGNOFF PASS at the release bars, 31 checks passed (R13) | SIGNOFF PASS, 30 checks passed (SO15); release run R14 under way | sign-off | met for the base; the revision open on a 'tool:' row alone |
 
 The IR-drop and power figures rest on the register files' typical-only
 model, so they are estimates. Power on the workload is 70.8 mW at the
@@ -198,7 +219,13 @@ run 1.32 times as long at depth 3: register files 38.4 mW (clock pins 21.3,
 the 2 mW estimates 16.0, the rest 1.2), flop clock pins 4.2, other flop
 power 2.3, combinational logic 5.2, clock tree, memory buffers and gates
 2.2, hold buffers 0.4 and spares 0.03 (`make compact-power-split`,
-`runs/compact.rst`), and 3.1 mW more on the register files' buses. The
+`runs/compact.rst`), and 3.1 mW more on the register files' buses.
+Release 1.6 takes 76.9 mW at 833 ps (SO15): register files 50.8 mW (clock
+pins 33.7, the 2 mW estimates 16.0, the rest 1.2), flop clock pins 7.2,
+other flop power 3.7, combinational logic 10.2, clock tree, memory buffers
+and gates 4.1, hold buffers 0.9 and spares 0.05 (`make
+grade1200-power-split`, `runs/grade1200.rst`), and about 4.4 mW more on
+the register files' buses. The
 planned size was
 first estimated at about 48,000 placed cells, with far larger multipliers
 and adders than synthesis gives, and is now about 36,000
@@ -207,6 +234,37 @@ and adders than synthesis gives, and is now about 36,000
 through the patches in `eco/`.
 
 ## Closed and open
+
+Closed in release 1.6:
+
+- The plan came first (the specification, section 23): release 1.4's RTL
+  synthesized, placed and globally routed at 833 ps (F0), the worst path of
+  each class with its cells, wire and thresholds against P12 and C3, SLVT
+  at synthesis and the queue's compare patch tried at global route, the
+  order of attempts, ports, clocks, power, drop, spares and `REVISION`. A
+  fresh review worked a repeated row with and without the patch, resets,
+  the handshake, latency, the memory window, the channel's rate and power,
+  and gave nine findings, rows 62 to 70 of the design review, each fixed
+  in the plan.
+- Release 1.4's RTL meets 833 ps as it stands, so no RTL change is taken.
+  The queue's compare patch moves every row comparison ahead of the
+  crossbar's take, is proved equal to release 1.4's RTL (a planted wrong
+  comparison fails the proof) and passes the locked bench, but cost 13% of
+  cells and missed on the port inputs on F1, so it is held in reserve.
+- Every target holds on F10 at 833 ps (SO15): setup +7.2 ps, hold +8.5 ps,
+  shift +603.3 ps, port skew 19.9 ps, drop 1.76% and 2.35%, 6.2% SLVT,
+  stage spread 55.2 ps against 99.96 ps, latency 12, 3.357 products a
+  cycle at depth 8, 76.91 mW against 84.0 mW, outline, pins and pin order
+  equal to release 1.1's, and every register file clocked inside the
+  registers' window at SS and FF through its gate.
+- The memory clock taps: at 833 ps the window is 11 to 25 ps wide at SS,
+  and a memory landed in it through a buffer and its gate came up to 2 ps
+  early at FF. The tap step takes a file of fixed taps and may hang a
+  memory's gates on the tap net with no buffer, and the search, the choice
+  and the threshold step take such memories; release 1.4's P12 and release
+  1.5's C3 come out byte for byte on the changed scripts.
+- The spare step's cluster centres no longer loop between two memories
+  closer than twice the margin, which stopped the grade's first placement.
 
 Closed in release 1.5:
 
@@ -349,6 +407,23 @@ checked as the chip team loads them (`runs/closure.rst`).
 
 Open or resting on less than a full check:
 
+- Release 1.6's release run R14 (commit b08fc58) was under way when this
+  was written; until its record is in `runs/release.rst`, release 1.6 is
+  signed off by SO15 on the working build alone.
+- Release 1.6's setup slack (+7.2 ps, on `y_ready` into the output
+  buffer's registers) and the fabric inputs' margins are thin: the port
+  registers are clocked about 30 ps ahead of the mean arrival from which the
+  budgets count, and the inputs carry hold buffers against the same
+  registers at FF (`runs/grade1200.rst`, section 6).
+- Release 1.6's memory clock taps and thresholds are chosen on earlier
+  routed layouts and applied on the next; F11 repeated F10 exactly at the
+  pinned thread count, but a change of any earlier input needs the search
+  (and may need the tap file) again.
+- Release 1.6's RTL check rests 331 of 18,894 compare points on random
+  runs; the equivalence check proves every register of its final netlist.
+  The queue patch's proof against release 1.4's RTL does not pair
+  registers one to one.
+
 - Release 1.5's memory clock thresholds are chosen on C2 and applied on
   C3, which repeats C2 exactly up to that step at the pinned thread count.
   `lanes[2]`'s memory clock is 1.0 ps after the earliest register at FF,
@@ -477,7 +552,7 @@ step.
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | Layout stages under `build/flow`, a database saved after each |
 | `make checks` | The project's own checks (reset X check, scan shift, stage balance, SLVT share, clock report, memory clocks, reset release) |
 | `make views` | Hand-off views under `build/views` and their checks: GDS, LEF, timing models and stand-alone SDCs for both modes at SS and FF, netlist, SPEF, pin order |
-| `make signoff` | Every configuration to GDS with its views, own checks and sign-off run: release 1.0 (`signoff/spmv_engine.toml`) then the ECO (`signoff/spmv_engine_eco.toml`), the 1 GHz grade (`signoff/spmv_engine_1ghz.toml`), the 1.3 base (`signoff/spmv_engine_spares.toml`) then metal revision 1 (`signoff/spmv_engine_metal.toml`), release 1.4 (`signoff/spmv_engine_lowpower.toml`) and release 1.5 (`signoff/spmv_engine_compact.toml`), the five chains side by side (`SIGNOFF_JOBS`, default 6) with at most two sign-off runs at once; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make signoff` | Every configuration to GDS with its views, own checks and sign-off run: release 1.0 (`signoff/spmv_engine.toml`) then the ECO (`signoff/spmv_engine_eco.toml`), the 1 GHz grade (`signoff/spmv_engine_1ghz.toml`), the 1.3 base (`signoff/spmv_engine_spares.toml`) then metal revision 1 (`signoff/spmv_engine_metal.toml`), release 1.4 (`signoff/spmv_engine_lowpower.toml`) release 1.5 (`signoff/spmv_engine_compact.toml`) and release 1.6 (`signoff/spmv_engine_1200mhz.toml`), the six chains side by side (`SIGNOFF_JOBS`, default 6) with at most two sign-off runs at once; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make eco-sources`, `make eco-synth` | The patched copy of the sources under `build/eco/src`, and its synthesis |
 | `make eco-layout`, `make eco-views`, `make eco-checks` | The ECO on release 1.0's routed database, its hand-off views and own checks |
 | `make eco-paths`, `make eco-bench-depth3` | Slack through the ECO's registers, and throughput at queue depth 3 on the patched sources |
@@ -494,6 +569,8 @@ step.
 | `make lowpower-clock-search`, `make lowpower-power-split`, `make lowpower-triage`, `make lowpower-leakage`, `make lowpower-unit-image` | Memory clock arrival for every gate and buffer threshold at SS and FF with the choice for `lowpower/clock_fixes.txt`, the power split by class of release 1.4 and the grade, slack by unit and class, leakage at SS and FF, and `doc/floorplan_lowpower.png` |
 | `make compact-sources`, `make compact-synth`, `make compact-bench`, `make compact-finish`, `make compact-views`, `make compact-checks`, `make compact-floorplan-check` | Release 1.5's patched sources under `build/compact`, its synthesis, bench, layout in its own outline, views, own checks and the floorplan, outline rule, spare and revision tie check |
 | `make compact-power-sources`, `make compact-clock-search`, `make compact-power-split`, `make compact-triage`, `make compact-leakage`, `make compact-unit-image` | Bump feed points of its die (`compact/power_sources.toml`), the memory clock search for `compact/clock_fixes.txt`, the power split, slack by unit and class, leakage at SS and FF, and `doc/floorplan_compact.png` |
+| `make grade1200-sources`, `make grade1200-synth`, `make grade1200-bench`, `make grade1200-equivalence`, `make grade1200-finish`, `make grade1200-views`, `make grade1200-checks`, `make grade1200-floorplan-check` | Release 1.6's sources under `build/grade1200`, its synthesis at 833 ps, bench, the proof of its synthesis against release 1.4's RTL, layout, views, own checks and the floorplan, spare and revision tie check |
+| `make grade1200-clock-search`, `make grade1200-power-split`, `make grade1200-triage`, `make grade1200-leakage`, `make grade1200-unit-image` | The memory clock search for `grade1200/clock_fixes.txt`, the power split, slack by unit and class, leakage at SS and FF, and `doc/floorplan_1200mhz.png` |
 | `make timing-triage` | Endpoints by unit and path class, setup at SS and hold at FF in both modes |
 | `make unit-image` | `doc/floorplan.png` from the routed DEF |
 | `make model` | The ordering proofs (needs the `rumur` package) |
@@ -504,7 +581,7 @@ of its inputs changes. The small text views are kept in `views/` and must
 equal the ones `make views` builds, the ECO's in `views_eco/` the ones
 `make eco-views` builds, the grade's in `views_1ghz/` the ones
 `make grade-views` builds, and so on for `views_spares/`, `views_metal/`,
-`views_lowpower/` and `views_compact/`.
+`views_lowpower/`, `views_compact/` and `views_1200mhz/`.
 
 ## Documents
 
@@ -512,4 +589,4 @@ equal the ones `make views` builds, the ECO's in `views_eco/` the ones
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/integration.rst`: hand-off views, placement on the bump grid, clocks, resets, budgets and scan
 - `doc/design_review.rst`: the review findings and the tests that cover them
-- `runs/`: the run table and the records of the runs that decided something, with the grade's in `runs/grade.rst`, release 1.4's in `runs/lowpower.rst` and release 1.5's in `runs/compact.rst`
+- `runs/`: the run table and the records of the runs that decided something, with the grade's in `runs/grade.rst`, release 1.4's in `runs/lowpower.rst`, release 1.5's in `runs/compact.rst` and release 1.6's in `runs/grade1200.rst`
