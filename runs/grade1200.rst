@@ -304,6 +304,66 @@ SLVT share                                  under 10%     7.2%
 ==========================================  ============  ============
 
 
+5.1 Placement, congestion and thresholds of F10
+-----------------------------------------------
+
+Every layout from F0 to F11 shares one placement, since the runs differ
+only from the tree step on: F10's placed database is byte for byte F0's.
+Its picture was read at the end of placement (``make
+grade1200-placed-def`` and ``make unit-image`` on the placed DEF). The
+lanes fill the west third, lanes 0 and 2 beside their memories and lanes 1
+and 3 along the south edge. Bank 0's cells take the middle of the die
+below the middle pair of memories, bank 1's the north middle beside its
+memory, bank 2's the south-east and bank 3's the east. The crossbar's
+registers sit at the middle below the middle pair, the loader at the south
+middle, the read-out between the east memories and bank 2, and the ring
+node in the north-east corner under its pins. Global routing gave the
+figures below, beside P12's.
+
+==========================================  ==============  ==============  ==============
+Item                                        P12             F0              F10
+==========================================  ==============  ==============  ==============
+Overflow of the first routes, tracks        1,303           1,557           1,454
+Overflow after the extra iterations         2               1               1
+Usage of all routing tracks                 21.7%           22.7%           22.4%
+Tightest area, share of what routing fills  110%            110%            111%
+Detailed routing violations                 0               0               0
+==========================================  ==============  ==============  ==============
+
+The tightest area on F10 is 106.0 to 108.3 um by 67.3 to 69.5 um, below
+``banks[1]``'s memory, where its pins meet the channel. F1, with the queue
+patch, started from 1,897 tracks of first overflow at 27.5% usage.
+
+The threshold mix by unit on F10 is given below (``make unit-image`` with
+``--vt-table``, which names each cell's unit as the picture does).
+
+.. code-block:: text
+
+   unit          cells     SLVT      LVT      RVT   SLVT %    LVT %
+   lanes[0]       3177      171      922     2084      5.4     29.0
+   lanes[1]       3115      165      951     1999      5.3     30.5
+   lanes[2]       3076      160      960     1956      5.2     31.2
+   lanes[3]       3233      168      981     2084      5.2     30.3
+   banks[0]       5410      343      952     4115      6.3     17.6
+   banks[1]       5374      343      897     4134      6.4     16.7
+   banks[2]       5146      306     1020     3820      5.9     19.8
+   banks[3]       5038      298      849     3891      5.9     16.9
+   shuffle         246       19       28      199      7.7     11.4
+   entry          1688       26       34     1628      1.5      2.0
+   loader          409        2        1      406      0.5      0.2
+   readout        1158       37      274      847      3.2     23.7
+   ring            722       65       37      620      9.0      5.1
+   reset_sync       13        1        4        8      7.7     30.8
+   ports          1852      390       95     1367     21.1      5.1
+   untraced         13        0        0       13      0.0      0.0
+   spares          576        0      540       36      0.0     93.8
+   clock           232        0      226        6      0.0     97.4
+   all           40478     2494     8771    29213      6.2     21.7
+
+The repair took SLVT where the classes bind: the port buffers (21.1%),
+the crossbar and the banks' queues (5.9 to 6.4%), and the lanes' multipliers
+mostly as LVT (29 to 31%).
+
 6 Weak points
 =============
 
