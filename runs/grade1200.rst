@@ -290,18 +290,22 @@ F10, routed  660.7       678.8       623.6       662.9       674.1       630.0  
 The routed F0 has 40,944 standard cells, counted on its final database
 without taps, fill and decap. Of these 2,951 are SLVT (7.2%), 8,861 LVT
 (21.6%) and 29,132 RVT, against 2.8% SLVT and 12.6% LVT on release 1.4's
-P12. The plan's estimates against F0's routed figures are given below.
+P12. The plan's estimates against F0's routed figures and F10's sign-off
+figures (SO15) are given below; F0's setup and hold are the project's
+triage on the flow's extraction.
 
-==========================================  ============  ============
-Item                                        Estimate      F0, routed
-==========================================  ============  ============
-Placed cells                                about 40,000  40,944
-Utilization after placement                 62 to 65%     62%
-Setup slack at SS (ps)                      0 to +20      +9.8
-Hold slack at FF (ps)                       +5 to +10     +9.7
-Stage spread at SS (ps)                     about 55      46.2
-SLVT share                                  under 10%     7.2%
-==========================================  ============  ============
+==========================================  ============  ============  ==============
+Item                                        Estimate      F0, routed    F10, SO15
+==========================================  ============  ============  ==============
+Placed cells                                about 40,000  40,944        40,478
+Utilization after placement                 62 to 65%     62%           62%
+Setup slack at SS (ps)                      0 to +20      +9.8          +7.2
+Hold slack at FF (ps)                       +5 to +10     +9.7          +8.5
+Stage spread at SS (ps)                     about 55      46.2          55.2
+Power at TT (mW)                            76.5 to 77.6                76.91
+Static drop, VDD and VSS                    1.92, 2.54%                 1.76, 2.35%
+SLVT share                                  under 10%     7.2%          6.2%
+==========================================  ============  ============  ==============
 
 
 5.1 Placement, congestion and thresholds of F10
