@@ -675,6 +675,17 @@ command's.
      - +11.6, +11.6, +13.3, +13.6, +13.6, +7.8, +6.4
      - 1.38% / 1.44% (release 1.5)
      - ``runs/release.rst``, release 1.5
+   * - R14
+     - F10 with L5-f4, E8, G1, S2, MR4, P12 and C3, from a fresh clone of
+       commit b08fc58
+     - SIGNOFF PASS at the release bars for releases 1.0, 1.1, 1.2, the 1.3
+       base and releases 1.4, 1.5 and 1.6 (30, 31, 31, 31, 31, 31 and 31
+       checks passed); metal revision 1 SIGNOFF OPEN on its 'tool:' row
+       alone; 1 h 46 min
+     - +54.3, +54.3, +38.2, +107.6, +107.6, +42.1, +99.2, +7.2
+     - +11.6, +11.6, +13.3, +13.6, +13.6, +7.8, +6.4, +8.5
+     - 1.76% / 2.35% (release 1.6)
+     - ``runs/release.rst``, release 1.6
 
 Release 1.5's runs are listed below (``runs/compact.rst``). Figures of C1
 to C3 are the flow's final report, SO14's the sign-off command's.

@@ -633,3 +633,76 @@ nothing but HOME and PATH in its environment: ``.ci/run`` passed 12 of 12
 steps in 14 min 20 s, among them release 1.5's configuration with
 ``--only lock,design,bench``. It had passed the same 12 steps on commit
 7c91d6d beside R12 in 15 min 18 s.
+
+
+13 Release run R14
+==================
+
+Release 1.6 was built once from a fresh clone of commit b08fc58, beside
+the project so that the lock check found the locked limits, with ``build/``
+a link to an empty folder, by ``make signoff SIGNOFF_FLAGS=--release``
+alone. That one command first made, one step at a time, the libraries, the
+patched copies of the sources, the seven syntheses and release 1.0's
+floorplan. It then built the eight configurations side by side under
+``make -j 6`` in six chains (release 1.0 then the ECO of release 1.1, the
+1 GHz grade, the 1.3 base then metal revision 1, release 1.4, release 1.5
+and release 1.6), each layout at its pinned thread count (8 for release 1.0
+and the ECO, 6 for the others), with at most two sign-off runs at once,
+releases 1.0 to 1.2 and release 1.5 in one slot and the 1.3 base, the metal
+revision, release 1.4 and release 1.6 in the other. The metal revision's
+configuration runs without ``--release``, as in R9 to R13. Nothing was
+reused from earlier builds. For its first 14 minutes a CI run shared the
+machine with it. The sign-off runs' verdicts and the times at which their
+reports were written, from the start of the command, are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Report written after
+     - Result
+   * - Release 1.0
+     - 49 min 28 s
+     - SIGNOFF PASS at the release bars, 30 checks passed; 68 of 68 view checks
+   * - Release 1.6
+     - 56 min 17 s
+     - SIGNOFF PASS at the release bars, 31 checks passed (record 19 of 19 against SO15's row); 68 of 68 view checks; outline and 594 pins equal to release 1.1's abstract
+   * - 1 GHz grade (release 1.2)
+     - 1 h 3 min 35 s
+     - SIGNOFF PASS at the release bars, 31 checks passed; 68 of 68 view checks
+   * - 1.3 base
+     - 1 h 12 min 58 s
+     - SIGNOFF PASS at the release bars, 31 checks passed; 68 of 68 view checks
+   * - Release 1.5
+     - 1 h 15 min 21 s
+     - SIGNOFF PASS at the release bars, 31 checks passed (record 19 of 19 against SO14's row); 68 of 68 view checks
+   * - Release 1.4
+     - 1 h 32 min 55 s
+     - SIGNOFF PASS at the release bars, 31 checks passed (record 19 of 19 against SO13's row); 68 of 68 view checks
+   * - ECO of release 1.1
+     - 1 h 37 min 37 s
+     - SIGNOFF PASS at the release bars, 31 checks passed; 68 of 68 view checks
+   * - 1.3 metal revision
+     - 1 h 45 min 37 s
+     - SIGNOFF OPEN, 30 checks passed, open only on the 'tool:' row of cells added (1, where none was); 68 of 68 view checks
+   * - Whole run
+     - 1 h 45 min 44 s
+     - exit 0
+
+The routed DEFs are byte for byte those of the working runs: the grade's
+G1's (SHA-256 0467272618c4ddec...), the base's S2's (5564f6d1b3d1a147...),
+the metal revision's MR4's (6412fd4da039eab5...), release 1.4's P12's
+(7a903ebb17834eb9...), release 1.5's C3's (d3e50e6dd4dd31b2...) and release
+1.6's F10's (128a10bedd3c591f...). Release 1.6's figures equal SO15's:
+setup +7.2 ps at SS at 833 ps, hold +8.5 ps at FF, 76.91 mW against
+84.0 mW, drop 1.76% on VDD and 2.35% on VSS, 3.357 products a cycle at
+depth 8 and a latency of 12. Every configuration's record check passed
+against its own row. The metal revision's tool row was tried again in this
+run, as the corrected closing notes of the sign-off command ask, with the
+same figure (1). The run took 11 minutes less than R13 with one
+configuration more; why was not studied.
+
+CI ran on commit b08fc58 beside the start of R14, from a fresh clone with
+nothing but HOME and PATH in its environment: ``.ci/run`` passed 13 of 13
+steps in 14 min 16 s, among them release 1.6's configuration with
+``--only lock,design,bench``.

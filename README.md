@@ -139,10 +139,14 @@ registers' window at SS and FF (F10). Its configuration
 pin order and sets goals of 0.833 ns on the period and 84.0 mW on power.
 Its working run SO15 on layout F10 gave SIGNOFF PASS with setup +7.2 ps,
 hold +8.5 ps and 76.91 mW. `make signoff` now builds the eight
-configurations side by side. The release run of release 1.6 (R14) was
-started from a fresh clone of commit b08fc58; its result is recorded in
-`runs/release.rst` when it ends, and until then release 1.6 is signed off
-by SO15 on the working build alone.
+configurations side by side. The release run R14 built all eight once
+from a fresh clone of commit b08fc58 with an empty `build/`, in 1 h 46 min:
+releases 1.0, 1.1 and 1.2, the 1.3 base and releases 1.4, 1.5 and 1.6 gave
+SIGNOFF PASS at the release bars, and metal revision 1 gave SIGNOFF OPEN
+on its 'tool:' row of cells added alone. Every routed DEF came out byte for
+byte as in its working run, release 1.6's as F10 (`runs/release.rst`,
+section 13). Release 1.6 is commit b08fc58, and later commits change only
+documents and records.
 
 | Release | Commit | Configuration | Run | Verdict |
 |---|---|---|---|---|
@@ -152,6 +156,7 @@ by SO15 on the working build alone.
 | 1.3 | 42d37bf | the three above, `signoff/spmv_engine_spares.toml` and `signoff/spmv_engine_metal.toml` | R9 (`runs/release.rst`, `runs/spares.rst`, `runs/metal.rst`) | SIGNOFF PASS at the release bars for the first four, 30, 31, 31 and 31 checks passed; metal revision 1 without the release bars, SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed; 68 of 68 view checks for each |
 | 1.4 | 9f4609c | the five above and `signoff/spmv_engine_lowpower.toml` | R11 (`runs/release.rst`, `runs/lowpower.rst`) | SIGNOFF PASS at the release bars for releases 1.0 to 1.2, the 1.3 base and release 1.4, 30, 31, 31, 31 and 31 checks passed; metal revision 1 without the release bars, SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed; 68 of 68 view checks for each |
 | 1.5 | 94fee2e | the six above and `signoff/spmv_engine_compact.toml` | R13 (`runs/release.rst`, `runs/compact.rst`) | SIGNOFF PASS at the release bars for releases 1.0 to 1.2, the 1.3 base, release 1.4 and release 1.5, 30, 31, 31, 31, 31 and 31 checks passed; metal revision 1 without the release bars, SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed; 68 of 68 view checks for each |
+| 1.6 | b08fc58 | the seven above and `signoff/spmv_engine_1200mhz.toml` | R14 (`runs/release.rst`, `runs/grade1200.rst`) | SIGNOFF PASS at the release bars for releases 1.0 to 1.2, the 1.3 base and releases 1.4 to 1.6, 30, 31, 31, 31, 31, 31 and 31 checks passed; metal revision 1 without the release bars, SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed; 68 of 68 view checks for each |
 
 Checks that had nothing to judge (antenna, levels, faults, and for release
 1.0 frozen) are N/A with the command's reason.
@@ -165,7 +170,7 @@ on ECO layout E8, equal to the ECO's sign-off run SO6) and release 1.2, the
 run SO8), the 1.3 base and metal revision 1 (release run R9, equal to
 SO9 and SO11), release 1.4 (release run R11 on layout P12, equal to its
 sign-off run SO13) and release 1.5 (release run R13 on layout C3, equal to
-its sign-off run SO14) and release 1.6 (sign-off run SO15 on layout F10),
+its sign-off run SO14) and release 1.6 (release run R14 on layout F10, equal to its sign-off run SO15),
 from the sign-off command or from the own checks that `make
 signoff` runs. The grade's targets are the
 same but for the period, the stage-balance bar that follows it, the frozen
@@ -199,7 +204,7 @@ Run names are those of `runs/README.rst`.
 | Placed cells | about 36,000 planned, at most 72,000 (1.5: 64,000) | 34,696 | 34,718 | 37,067 | 37,722, 576 of them spares | 37,722, 12 spares in use | 38,738, 576 of them spares | 28,714, 496 of them spares | 40,478, 576 of them spares | sign-off | met |
 | ECO cells added, moved, nets rerouted | goals 26, 0 and 150 at most (1.1); 0 added, removed, resized or moved and 80 rerouted (1.3 revision) | | 24, 0 and 74 | | | none added, removed, resized or moved by the step (sign-off counts 1 added, the tie-high spare first connected); 32 nets rerouted |  |  |  | sign-off, the step's own compare | met, 1.3's cells_added listed as a tool row |
 | Hand-off views | load as the chip loads them | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | `make views`, `make eco-views`, `make grade-views`, `make spares-views`, `make metal-views`, `make lowpower-views`, `make compact-views`, `make grade1200-views` | met |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed (R7) | SIGNOFF PASS at the release bars, 31 checks passed (R9) | SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed (R9) | SIGNOFF PASS at the release bars, 31 checks passed (R11) | SIGNOFF PASS at the release bars, 31 checks passed (R13) | SIGNOFF PASS, 30 checks passed (SO15); release run R14 under way | sign-off | met for the base; the revision open on a 'tool:' row alone |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed | SIGNOFF PASS, 31 checks passed (R7) | SIGNOFF PASS at the release bars, 31 checks passed (R9) | SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed (R9) | SIGNOFF PASS at the release bars, 31 checks passed (R11) | SIGNOFF PASS at the release bars, 31 checks passed (R13) | SIGNOFF PASS at the release bars, 31 checks passed (R14) | sign-off | met for the base; the revision open on a 'tool:' row alone |
 
 The IR-drop and power figures rest on the register files' typical-only
 model, so they are estimates. Power on the workload is 70.8 mW at the
@@ -265,6 +270,11 @@ Closed in release 1.6:
   1.5's C3 come out byte for byte on the changed scripts.
 - The spare step's cluster centres no longer loop between two memories
   closer than twice the margin, which stopped the grade's first placement.
+- `make signoff` builds the eight configurations side by side, and the
+  release run R14 gave SIGNOFF PASS at the release bars for all but the
+  metal revision, which is SIGNOFF OPEN on its 'tool:' row alone (tried
+  again, same figure), in 1 h 46 min. CI passed 13 of 13 steps in
+  14 min 16 s.
 
 Closed in release 1.5:
 
@@ -407,9 +417,6 @@ checked as the chip team loads them (`runs/closure.rst`).
 
 Open or resting on less than a full check:
 
-- Release 1.6's release run R14 (commit b08fc58) was under way when this
-  was written; until its record is in `runs/release.rst`, release 1.6 is
-  signed off by SO15 on the working build alone.
 - Release 1.6's setup slack (+7.2 ps, on `y_ready` into the output
   buffer's registers) and the fabric inputs' margins are thin: the port
   registers are clocked about 30 ps ahead of the mean arrival from which the
