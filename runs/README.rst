@@ -686,6 +686,15 @@ command's.
      - +11.6, +11.6, +13.3, +13.6, +13.6, +7.8, +6.4, +8.5
      - 1.76% / 2.35% (release 1.6)
      - ``runs/release.rst``, release 1.6
+   * - R15
+     - the same eight layouts, from a fresh clone of commit 1f2273b on a new
+       machine
+     - the same verdicts as R14, metal revision 1 SIGNOFF OPEN on its
+       'tool:' row alone (tried again, same figure); 56 min
+     - the same as R14
+     - the same as R14
+     - 1.76% / 2.35% (release 1.6)
+     - ``runs/release.rst``, section 14
 
 Release 1.5's runs are listed below (``runs/compact.rst``). Figures of C1
 to C3 are the flow's final report, SO14's the sign-off command's.

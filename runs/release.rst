@@ -706,3 +706,59 @@ CI ran on commit b08fc58 beside the start of R14, from a fresh clone with
 nothing but HOME and PATH in its environment: ``.ci/run`` passed 13 of 13
 steps in 14 min 16 s, among them release 1.6's configuration with
 ``--only lock,design,bench``.
+
+14 Repeat run R15
+=================
+
+The sign-off command's corrected closing notes ask for every 'tool:' row
+to be tried again, so the whole release was built once more, on a new
+machine of the same kind, from a fresh clone of commit 1f2273b (release
+1.6's design and scripts, with later documents and records only), beside
+the project and with ``build/`` a link to an empty folder, by ``make
+signoff SIGNOFF_FLAGS=--release`` alone. Nothing was reused. No CI run
+shared the machine. The reports were written at the times below, from the
+start of the command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Report written after
+     - Result
+   * - Release 1.0
+     - 24 min 40 s
+     - SIGNOFF PASS at the release bars, 30 checks passed
+   * - 1.3 base
+     - 27 min 50 s
+     - SIGNOFF PASS at the release bars, 31 checks passed
+   * - 1 GHz grade (release 1.2)
+     - 34 min 9 s
+     - SIGNOFF PASS at the release bars, 31 checks passed
+   * - Release 1.6
+     - 38 min 30 s
+     - SIGNOFF PASS at the release bars, 31 checks passed
+   * - Release 1.5
+     - 41 min 27 s
+     - SIGNOFF PASS at the release bars, 31 checks passed
+   * - Release 1.4
+     - 48 min 11 s
+     - SIGNOFF PASS at the release bars, 31 checks passed
+   * - ECO of release 1.1
+     - 51 min 32 s
+     - SIGNOFF PASS at the release bars, 31 checks passed
+   * - 1.3 metal revision
+     - 56 min 20 s
+     - SIGNOFF OPEN, 30 checks passed, open only on the 'tool:' row of cells added (1, where none was)
+   * - Whole run
+     - 56 min 25 s
+     - exit 0
+
+Every routed DEF equals R14's (release 1.0 a9ca193cbc2d4fc4..., the ECO
+6a7216ae36b2514d..., the grade 0467272618c4ddec..., the base
+5564f6d1b3d1a147..., the metal revision 6412fd4da039eab5..., release 1.4
+7a903ebb17834eb9..., release 1.5 d3e50e6dd4dd31b2..., release 1.6
+128a10bedd3c591f...), and so are the setup, hold, power and drop figures
+of every configuration. The metal revision's tool row gave the same figure
+(1) again. The run took under half of R14's 1 h 46 min on this machine;
+the machines were not compared further. R15 signs off no new release:
+release 1.6 stays commit b08fc58, signed off by R14.
