@@ -59,8 +59,9 @@ with spare cells, and a metal revision of it, described in section 12.
 Release 1.4 is the metal revision's function in RTL, with the register
 files' clocks gated, laid out as the 1.3 base is, described in section 13.
 Release 1.5 is release 1.4 at a conflict-queue depth of 3 in a smaller
-outline of its own, described in section 14. The releases and their views
-are listed below.
+outline of its own, described in section 14. Release 1.6 is release 1.4's
+function at 833 ps in release 1.1's outline and pins, the 1,200 MHz grade,
+described in section 15. The releases and their views are listed below.
 
 =======  =====================================  ========  ========================  ===================
 Release  Function                               ``clk``   Views built by            Kept views
@@ -72,6 +73,7 @@ Release  Function                               ``clk``   Views built by        
 1.3      Base with metal revision 1             1,000 ps  ``make metal-views``      ``views_metal/``
 1.4      Revision 1's function, gated memories  1,000 ps  ``make lowpower-views``   ``views_lowpower/``
 1.5      1.4 at queue depth 3, smaller outline  1,000 ps  ``make compact-views``    ``views_compact/``
+1.6      1.4 at 1,200 MHz                       833 ps    ``make grade1200-views``  ``views_1200mhz/``
 =======  =====================================  ========  ========================  ===================
 
 
@@ -287,8 +289,8 @@ The figures below were measured on the layout of run L5-f4, with the
 sign-off run SO5 for power and drop and the own checks and ``make views``
 for the rest. The release run R1 rebuilt the same layout from a fresh clone
 and gave the same figures. The register files' figures rest on their typical-only timing
-view and a power estimate, so they are estimates. Release 1.2's figures
-are given in section 11.
+view and a power estimate, so they are estimates. The figures of releases
+1.2 to 1.6 are given in sections 11 to 15.
 
 ==================================================  =====================================  ======
 Figure                                              Value                                  Run

@@ -221,16 +221,16 @@ entry, as given below. A kind counts in any lane and any number of times,
 and the other upper entries are padding with ``end_of_block`` low. The flag
 changes nothing else, and release 1.0 has none.
 
-=======================================  ======================  ======================
-Kinds above the lowest end-of-block      1.1, 1.2 and 1.3 base   1.3 metal revision, 1.4
-=======================================  ======================  ======================
+=======================================  ======================  ==============================
+Kinds above the lowest end-of-block      1.1, 1.2 and 1.3 base   1.3 metal revision, 1.4 to 1.6
+=======================================  ======================  ==============================
 None                                     Not set                 Not set
 a                                        Set                     Set
 b                                        Set                     Set
 c                                        Set                     Not set
 a and b                                  Set                     Set
 c with a, b or both                      Set                     Set
-=======================================  ======================  ======================
+=======================================  ======================  ==============================
 
 In the metal revision the flag is therefore set by a taken beat in which an
 entry above its lowest end-of-block entry has ``valid`` high, and by nothing
@@ -308,17 +308,49 @@ Address   Name        Access  Reset       Contents
 0x00      ID          RO      0x53504D56  Constant
 0x01      COL_BLOCKS  RW      1           [15:0] column blocks in a row block
 0x02      STATUS      RO      0           Core status, fields below
-0x03      REVISION    RO      0x00000001  Revision number, in the 1.3 metal revision and 1.4
+0x03      REVISION    RO      0x00000001  Revision number, 1.3 metal revision and 1.4 to 1.6
 other                 RO      0           Reads 0, writes are ignored
 ========  ==========  ======  ==========  ===================================================
 
 ``REVISION`` numbers the revisions of the function. It is in the 1.3 metal
-revision and in release 1.4, which has the same function, and reads
-0x00000001 in both. In releases 1.0 to 1.2 and in the 1.3 base, address 0x03
-is unused and reads 0. Its value comes from tie connections in the layout
-(in release 1.4 one tie cell a bit, with a tie of the other value beside
-it), so that a later metal revision can change it in metal alone. ``ID`` and ``REVISION`` are constants
-and read the same in the first ring cycle after either reset.
+revision and in releases 1.4, 1.5 and 1.6, which have the same function, and
+reads 0x00000001 in each. Releases 1.5 and 1.6 change the queue depth and the
+clock but not the function, so they keep release 1.4's value (the
+Ucluelet-SpMV engine specification, Spares, ties and ``REVISION``). In
+releases 1.0 to 1.2 and in the 1.3 base, address 0x03 is unused like any
+other address. A read of it returns 0 and a write changes nothing (the
+Ucluelet-SpMV engine specification, RTL freeze). The value comes from tie
+connections in the layout (in releases 1.4 to 1.6 one tie cell a bit, with a
+tie of the other value beside it), so that a later metal revision can change
+it in metal alone. ``ID`` and ``REVISION`` are constants and read the same in
+the first ring cycle after either reset.
+
+The testbench runs and checks that read address 0x03 in each part are given
+below. The runs are in each part's own testbench, which the part's sign-off
+configuration runs on the RTL and on the synthesized and final netlists.
+
+====================  ==========  ===============================================
+Part                  0x03 reads  Read by
+====================  ==========  ===============================================
+1.0 to 1.2, 1.3 base  0           ``test=ring``, as an unused address
+1.3 metal revision    0x00000001  ``test=ring`` and ``test=revision``
+1.4                   0x00000001  ``test=ring`` and ``test=revision``, and the
+                                  tie check of ``make lowpower-floorplan-check``
+1.5                   0x00000001  ``test=ring`` and ``test=revision``, and the
+                                  tie check of ``make compact-floorplan-check``
+1.6                   0x00000001  ``test=ring`` and ``test=revision``, and the
+                                  tie check of ``make grade1200-floorplan-check``
+====================  ==========  ===============================================
+
+``test=ring`` reads ``REVISION`` after reset and after a write to it.
+``test=revision`` runs in one bench run with ``beat_flags`` and
+``fabric_padding``. It reads and writes ``REVISION`` at rest, in every ring
+cycle through a ring reset and a core reset in traffic, and in the first
+ring cycle after each reset alone, and checks that a read for the next node
+passes unchanged. The tie check reads the routed layout and holds each bit
+to one tie cell of the value's level driving one gate, with a tie of the
+other level within 2 um. ``make signoff`` runs it before the part's sign-off
+run, and the sign-off command itself does not.
 
 A write of 0 to ``COL_BLOCKS`` stores 1. A write to a read-only address,
 ``REVISION`` included, changes nothing and is answered like any other write,

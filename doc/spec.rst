@@ -739,8 +739,10 @@ flag as an ECO of release 1.0, whose RTL stays as it is. Release 1.2, the
 (section 20) has a base with release 1.2's function, and a metal revision
 whose RTL changes are patches over release 1.1's. Release 1.4 (section 21)
 takes the metal revision's function into its RTL, as a further patch that
-also gates the register files' port clocks. The releases differ as given
-below.
+also gates the register files' port clocks. Release 1.5 (section 22) is
+release 1.4 with a conflict queue of three entries, and release 1.6
+(section 23) is release 1.4's RTL at a shorter clock. The releases differ
+as given below.
 
 ==================  ==================================================  ==========  ========
 Release             ``STATUS[19]``                                      ``0x03``    ``clk``
@@ -752,6 +754,10 @@ Release             ``STATUS[19]``                                      ``0x03``
 1.3 metal revision  ``BEAT_ERROR``, set by a valid entry above the end  REVISION,   1,000 ps
                     of block alone (section 5.4)                        0x00000001
 1.4                 ``BEAT_ERROR``, as the metal revision               REVISION,   1,000 ps
+                                                                        0x00000001
+1.5                 ``BEAT_ERROR``, as the metal revision               REVISION,   1,000 ps
+                                                                        0x00000001
+1.6                 ``BEAT_ERROR``, as the metal revision               REVISION,   833 ps
                                                                         0x00000001
 ==================  ==================================================  ==========  ========
 
