@@ -207,6 +207,10 @@ The part's configuration, runs and records are given below.
      - ``views_eco/``, built by ``make eco-views``; the integration notes, section 1
    * - Rebuilt by
      - ``make signoff-eco``
+   * - Pictures
+     - None of its own: the ECO moved no cell of release 1.0 (24 added, 2
+       removed), so release 1.0's pictures of
+       L5-f4 stand for it
    * - Records
      - ``runs/eco.rst``, ``runs/reset_release.rst``, ``runs/verification.rst``
 
@@ -592,7 +596,8 @@ which the Liberty gives another 3.7 mW.
 - Release 1.4's stage budget cost cells and threshold: 38,738 standard
   cells against the base's 37,722, 2.8% SLVT and 12.6% LVT, and 0.15 mW of
   logic leakage at SS against the base's 0.13 mW. Its setup slack is
-  +42.1 ps and its hold slack +7.8 ps at FF, the least of the releases.
+  +42.1 ps and its hold slack +7.8 ps at FF, the least of the releases
+  until release 1.5 (+6.4 ps).
 - Release 1.4's RTL check rests 334 of 18,893 compare points on random
   runs; the equivalence check proves every register of its final netlist.
 - The clock-gate bench with the memory monitors runs on RTL only (sign-off

@@ -475,7 +475,7 @@ identical to L5-f4 built with the old ones.
 placed cells coloured by unit, with the register files outlined and
 labelled, the fabric pins marked on the south edge and the ring, scan,
 clock and reset pins on the north edge, and no routing. ``doc/floorplan.png``
-is drawn from L5-f4, and the README now shows it. The netlist is flat, so a
+is drawn from L5-f4, and the release notes, section 2, show it. The netlist is flat, so a
 cell that carries no unit in its name is coloured by the registers it feeds,
 and the crossbar's multiplexers show as bank cells.
 

@@ -14,8 +14,9 @@ release 1.3 in two layouts (the 1.3 base with spare cells and metal
 revision 1 made from those spares, with a new beat error rule and a
 `REVISION` register), release 1.4 with gated register-file clocks (66.2 mW
 against 81.0 mW), release 1.5 at a conflict-queue depth of 3 in an outline
-14.3% smaller, and release 1.6 at 1,200 MHz (833 ps at SS). Every part but
-release 1.5 keeps release 1.1's outline, pins and pin order.
+14.3% smaller, and release 1.6 at 1,200 MHz (833 ps at SS). Every part
+keeps release 1.1's pin order, and every part but release 1.5 its outline
+and pin positions too.
 
 <img src="doc/floorplan_1200mhz.png" width="600" alt="Placed cells of release 1.6 by unit">
 
@@ -99,7 +100,7 @@ Closed:
   and again in R15, and metal revision 1 is SIGNOFF OPEN on its 'tool:'
   row alone.
 - Each part's closed work, from the plan and its review to the layout, is
-  listed in the release notes, sections 2.2 to 8.2.
+  listed in the release notes, sections 2 to 8.
 
 Open, with the full entry in the release notes:
 
@@ -125,7 +126,7 @@ Open, with the full entry in the release notes:
   register files' GDS merge, DRC and LVS are the chip's (section 9).
 - Every part: the sign-off RTL check rests 331 to 431 compare points on
   random runs, and the equivalence check proves every register of the
-  final netlist (sections 3.3 to 8.3).
+  final netlist (sections 2 to 8).
 - Every part: the testbench's resets raise `rst_n` on a clock edge, which
   shows six errors in four-state netlist runs from X, and the ordering
   proofs leave out resets, the ring crossings and queue depths 4 to 8
@@ -148,7 +149,7 @@ named in `tools/README.rst`, which also says which tool runs each step.
 `build/` may be a link to a cache folder; a stage is redone when the
 content of its inputs changes. The full list of make targets, the build's
 threads and sign-off slots, and the layout flow's settings are in the build
-notes.
+notes, sections 2 to 4.
 
 ## Documents
 
