@@ -85,8 +85,8 @@ the release bars, gave SIGNOFF OPEN on its 'tool:' row of cells added alone
 as in its working run. Later commits change only documents and records. Run
 names are those of the run table (``runs/README.rst``). The repeat run R15
 rebuilt all eight parts from a fresh clone of commit 1f2273b on another
-machine of the same kind in 56 min 25 s, with the same DEFs, figures and
-verdicts (``runs/release.rst``, section 14). Checks that had
+machine of the same kind in 56 min 25 s, with the same DEFs, verdicts and
+setup, hold, power and drop figures (``runs/release.rst``, section 14). Checks that had
 nothing to judge (antenna, levels, faults, and for release 1.0 frozen) are
 N/A with the command's reason.
 

@@ -59,7 +59,12 @@ figures. Sign-off figures are those of release run R14 on commit b08fc58,
 which equal each part's working sign-off run (SO5, SO6, SO8, SO9, SO11,
 SO13, SO14 and SO15) and the repeat run R15; own-check figures come from
 the own checks that `make signoff` runs on the same layouts, and the
-depth-3 throughput from each part's `bench-depth3` target. The grades share
+depth-3 throughput from the depth-3 bench runs recorded for each RTL. The
+mutant and coverage figures are the working runs'. At the release bars
+only the design's own bench counts, not the clock-gate bench, and R15
+caught 29 of 30 mutants on releases 1.4 to 1.6 (a stuck enable of
+`lanes[2]`'s read gate survives). The sign-off RTL check's count of
+compare points left to random runs varies from run to run. The grades share
 the targets but for the period, the stage-balance bar that follows it and
 the power goal. Release 1.5 runs its bench at queue depth 3, and its die
 area is a goal of its own. Power and drop rest on the register files'
