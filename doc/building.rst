@@ -5,8 +5,11 @@ Ucluelet-SpMV engine build notes
 ``spmv_engine`` is built from the committed files alone: ``make`` runs
 synthesis, the layout flow, the hand-off views, the own checks and the
 sign-off command for each of the eight parts that the release notes
-describe. This document gives the tools, how a build is run, the make
-targets and the settings of the layout flow.
+describe. The own checks are the checks that the project writes itself
+(the scripts under ``scripts/`` and make targets such as ``make checks``
+and the floorplan check), as against the checks of the sign-off command.
+This document gives the tools, how a build is run, the make targets and the
+settings of the layout flow.
 
 
 1 Tools
@@ -73,8 +76,10 @@ most two run at once, in two slots held by a lock file: releases 1.0 to
 ---------------
 
 A release is signed off by ``make signoff SIGNOFF_FLAGS=--release`` alone,
-from a fresh clone beside the project (so that the sign-off command's lock
-check finds the locked limits) and with ``build/`` a link to an empty
+which runs the sign-off command at its release bars, the ``--release`` mode
+in which nothing may stand open, so the pending list excuses no failure. It
+is run from a fresh clone beside the project (so that the sign-off command's
+lock check finds the locked limits) and with ``build/`` a link to an empty
 folder. The metal revision's configuration runs without ``--release``,
 since its count of cells added stands open as a 'tool:' row (the release
 notes, section 5.2). Release run R14 built all eight parts from a fresh

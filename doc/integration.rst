@@ -49,7 +49,7 @@ so the chip's floorplan and routing need no change. Its timing models and
 stand-alone constraints differ only because the three new flops move the
 mean clock arrival (208.207 against 208.192 ps at SS) and with it the
 register that the budgets are measured from, which changes each port delay
-by 0.61 ps at most. Its
+by 0.61 ps at most. No run record holds these three figures. Its
 netlist was proved equal to the patched RTL with ``scan_en`` held at 0,
 and its view checks passed 68 of 68.
 
@@ -278,7 +278,7 @@ with the shift models and SDCs.
 The GDS holds the eight register files as instances of an empty cell named
 ``fakeregfile_128x64``. The chip must merge the register files' layout into
 that cell by its name, and then run DRC and LVS on the merged layout, because
-the block's own checks saw the register files only as abstracts. Their pins
+the block's DRC and LVS saw the register files only as abstracts. Their pins
 are all on the left edge on M4, as the register file's abstract gives them.
 
 
@@ -287,7 +287,10 @@ are all on the left edge on M4, as the register file's abstract gives them.
 
 The figures below were measured on the layout of run L5-f4, with the
 sign-off run SO5 for power and drop and the own checks and ``make views``
-for the rest. The release run R1 rebuilt the same layout from a fresh clone
+for the rest. The own checks are the checks that the project writes itself
+(the scripts under ``scripts/`` that ``make checks`` runs, such as the clock
+report and the memory clock check, and make targets such as the floorplan
+check), as against the checks of the sign-off command. The release run R1 rebuilt the same layout from a fresh clone
 and gave the same figures. The register files' figures rest on their typical-only timing
 view and a power estimate, so they are estimates. The figures of releases
 1.2 to 1.6 are given in sections 11 to 15.
@@ -316,6 +319,13 @@ Scan hold slack through the shift FF model          16.9 ps (``scan_in[16]``)   
 Scan setup slack through the shift SS model         7,176 ps (``scan_out[16]``)            L5-f4
 ==================================================  =====================================  ======
 
+The run records hold the ``clk`` insertion limits, the register files'
+insertion and the fabric setup, fabric hold and scan hold slacks through the
+models (R1 in ``runs/release.rst``, sections 3 and 4). No run record holds
+the other figures of the table (the mean insertions, the ``ring_clk``
+figures, the mean register arrivals M, the ring hold slack and the scan
+setup slack), which ``make views`` and the clock report gave on L5-f4.
+
 Insertion delays are late arrivals with the clock pin driven by
 ``BUFx2_ASAP7_75t_R``, as sign-off drives it. M is the mean register arrival
 that the models count from, midway between early and late, with nothing
@@ -335,7 +345,9 @@ routing. The grade's sign-off compares its pins, pin order and outline with
 release 1.1's routed DEF. Placement, cell sizes, thresholds and the clock
 tree are new. Every figure of release 1.2 below was measured on its layout
 run G1. The release run R7 rebuilt G1 byte for byte from a fresh clone and
-signed it off at the release bars (the release record).
+signed it off at the release bars (the release record), that is, in the
+sign-off command's ``--release`` mode, in which nothing may stand open and
+the pending list excuses no failure.
 
 11.1 Views
 ----------
@@ -384,7 +396,7 @@ routing. Leakage is from ``make grade-leakage`` on the flow's extraction. The
 register files add 1.031 mW at every corner from their typical view, so G1
 leaks 1.109 mW at SS and 1.036 mW at FF in all. The latency is the mean
 clock arrival at the port registers, with the clock pin driven as sign-off
-drives it.
+drives it. No run record holds the two latencies (209 and 211 ps).
 
 11.3 Clocks
 -----------
@@ -403,8 +415,13 @@ Register files' ``clk`` insertion     225.8 to 256.6 ps      134.3 to 142.5 ps
 Mean register arrival M of ``clk``    196.7 ps               115.9 ps
 ====================================  =====================  =====================
 
-The register files' clock pins lie inside the registers' window at both
-corners.
+The registers' window is the range of the registers' ``clk`` arrivals at a
+corner, from the earliest to the latest (224.5 to 266.1 ps at SS on G1), as
+the Ucluelet-SpMV engine specification, section 21.4, gives it, and each
+register file's clock pins must arrive inside it. On G1 they lie inside it
+at both corners. The figures of the table are the clock report's on G1
+(``runs/grade.rst``, section 6), but for the mean register arrival M, which
+no run record holds.
 
 11.4 Timing models
 ------------------
@@ -454,7 +471,7 @@ so no delay for hold is needed outside the block. Through the models on G1 the
 least fabric setup slack at SS is 83.1 ps (``y_ready``) and the least
 fabric hold slack at FF is 29.9 ps (``x_data[14]``), with the checks of
 section 7. Release 1.1's models give 156.7 ps (``x_ready``) and 24.1 ps
-(``nz_data[203]``).
+(``nz_data[203]``). No run record holds these four figures.
 
 11.6 Power
 ----------
@@ -464,9 +481,10 @@ the grade's sign-off. The power goal is 87.0 mW, and the drop must stay
 within 3% of the supply on each rail, with the chip's bumps and package
 taking what is left as in section 3.
 
-The grade's sign-off run SO7 on G1 gives the figures below. The register
-files count as in section 10, each at its Liberty figure on the workload
-plus the 2 mW estimate, now 7.53 mW each at 1 GHz.
+The grade's sign-off run SO8 on G1 gives the figures below, the same as
+SO7, which failed only on the record check. The register files count as in
+section 10, each at its Liberty figure on the workload plus the 2 mW
+estimate, now 7.53 mW each at 1 GHz.
 
 ================================  ============  ============
 Figure                            Release 1.1   Release 1.2
@@ -530,7 +548,7 @@ base's. The timing models and stand-alone SDCs are rebuilt from the
 revision's layout (``views_metal/``) and differ from the base's by the
 revision's new paths and by the reference register, which moves each port
 delay by less than 0.4 ps. The port figures that differ are given below,
-from the view checks of both layouts.
+from the view checks of both layouts. No run record holds these figures.
 
 ==========================================  ========================  ======================
 Figure                                      1.3 base (S2)             Metal revision (MR4)
@@ -628,16 +646,18 @@ new. It serves the chip's cost-down variant.
 The abstract is 150.714 x 77.76 um (11,719.5 um2) against release 1.1's
 162.27 x 84.24 um (13,669.6 um2), 14.3% smaller. On a chip of 64 engines the
 blocks take 124,800 um2 less, about 0.125 mm2, before any change to the
-chip's floorplan around them. The 594 pins keep release 1.1's edges, layers
-and order, which ``make compact-views`` checks against release 1.1's
-abstract. Their positions follow the shorter edges: the 258 nonzero pins
+chip's floorplan around them. The abstract's 594 pins, which are the 592
+signal pins of section 10 and the two supply pins ``VDD`` and ``VSS``, keep
+release 1.1's edges, layers and order, which ``make compact-views`` checks
+against release 1.1's abstract. Their positions follow the shorter edges: the 258 nonzero pins
 lie 0.240 um apart and the 197 x and drain pins 0.336 um apart, against
 0.288 um and 0.384 um, so the fabric's wires must be redrawn to the new
 pins. On the north edge ``clk``, ``rst_n`` and ``scan_en`` stay at the
 middle, now over two memories, and the ring pins in the east fifth. The
 block still takes the 40 um bump registration of section 3 at its origin,
-with eight pads over it. Its abstract holds 31 ``VDD`` and 32 ``VSS``
-shapes on M9, against 34 of each in release 1.4's.
+with eight pads over it. In its abstract the ``VDD`` pin holds 30 M9 straps
+and the ``VSS`` pin 31, each strap one M9 shape of the pin, against 33 of
+each in release 1.4's abstract and every other release's (section 3).
 
 14.2 Figures
 ------------
@@ -670,9 +690,11 @@ the lanes then wait. On the bench's workload of random rows the engine takes
 2.502 products a cycle, against 3.356 at eight entries and the goal of 2.2
 at three. The pseudo-channel delivers 27 GB/s, which in 8-byte entries is
 3.375 G nonzeros a second. At 1 GHz release 1.5 takes 2.502 G products a
-second on such a stream, 74% of the channel's rate, against 3.356 G (99.4%)
-for release 1.4, so on random rows the fabric waits on ``nz_ready`` and the
-channel runs at about three quarters of its rate. A chip that needs the channel's
+second on such a stream (SO14), which is 74% of the channel's 3.375 G
+nonzeros a second. Release 1.4 takes 3.356 G products a second (SO13),
+which is 99.4% of the same 3.375 G. On random rows release 1.5 therefore
+holds the fabric on ``nz_ready``, and the channel runs at about three
+quarters of its rate. A chip that needs the channel's
 full rate on such streams must keep release 1.4.
 
 Power is counted as in section 13.3. The same workload takes 1.32 times as
@@ -709,7 +731,7 @@ of 470 ps outside the block, counted from the mean clock arrival at the
 block's registers, which leaves 328 ps inside at 833 ps. On the release's
 layout the worst fabric input keeps +7.2 ps inside that budget at SS
 (``y_ready`` into the output buffer's registers), and the outputs +98.9 ps
-(``y_valid``). The ring clock, the shift clock and their budgets do not
+(``y_valid``, a figure that no run record holds). The ring clock, the shift clock and their budgets do not
 change. Port-register skew is 19.9 ps at FF against the 41.65 ps allowed at
 this period. The views in ``views_1200mhz/`` carry the grade's clock.
 
@@ -742,10 +764,13 @@ Products a cycle on the workload            3.356                   3.357
 The pseudo-channel delivers 38.4 GB/s, 4.8 G nonzeros a second in 8-byte
 entries, which is one beat of four nonzeros in each cycle at 1,200 MHz. On
 the bench's workload of random rows the engine takes 3.357 products a
-cycle, 4.03 G a second, 84% of the channel's rate, so the fabric waits on
-``nz_ready`` for the rest, as it does with release 1.4 on its 32 GB/s
-channel (99.4% there). Streams with fewer repeated rows in a window come
-nearer the channel's rate.
+cycle (SO15), 4.03 G a second, so the engine's rate is 84% of the
+channel's 4.8 G nonzeros a second, and the fabric waits on ``nz_ready`` for
+the rest. Release 1.4 at 1 GHz takes 3.356 G products a second (SO13), which
+is 99.4% of the 3.375 G nonzeros a second of the 27 GB/s channel of section
+14.3, so its fabric waits far less. Release 1.4's peak intake, one beat a
+cycle at 1 GHz, is 4 G nonzeros a second (32 GB/s). Streams with fewer
+repeated rows in a window come nearer the channel's rate.
 
 Power is counted as in section 13.3, on the same workload run at 833 ps.
 The release takes 76.9 mW, of which 50.8 mW are register files (their
@@ -761,7 +786,7 @@ on VDD and 2.35% on VSS comes off the 3% supply budget as in section 10.
 Three of the register files (bank 0, bank 1 and lane 3) take their gated
 clocks from a tree net one level below the root's, with no buffer between
 the net and their gates, so that they are clocked inside the registers'
-window at 833 ps. This is inside the block and changes nothing at the
+window (section 11.3) at 833 ps. This is inside the block and changes nothing at the
 ports. The scan chains hold 358 or 359 flops and the ring chain 117, so the
 chip's test program must take the release's chain report. The timing models
 and stand-alone SDCs are the release's own, and its abstract's outline and

@@ -79,8 +79,10 @@ runs that signed it off.
 
 The last release run, R14, built all eight parts once from a fresh clone of
 commit b08fc58 with an empty ``build/`` in 1 h 45 min 44 s. Seven gave
-SIGNOFF PASS at the release bars, and metal revision 1, which runs without
-the release bars, gave SIGNOFF OPEN on its 'tool:' row of cells added alone
+SIGNOFF PASS at the release bars, that is, in the sign-off command's
+``--release`` mode, in which nothing may stand open and the pending list
+excuses no failure. Metal revision 1, which runs without the release bars,
+gave SIGNOFF OPEN on its 'tool:' row of cells added alone
 (``runs/release.rst``, section 13). Every routed DEF came out byte for byte
 as in its working run. Later commits change only documents and records. Run
 names are those of the run table (``runs/README.rst``). The repeat run R15
@@ -152,24 +154,34 @@ rests on those currents (the integration notes, Power).
 The register files clocked inside the registers' window, timing triage by
 unit and path class, the clock-gate check in a second bench, one shared
 constraint file for both modes, and hand-off views checked as the chip team
-loads them (``runs/closure.rst``).
+loads them (``runs/closure.rst``). The registers' window is the range of the
+registers' ``clk`` arrivals at a corner, from the earliest to the latest, as
+the specification, section 21.4, gives it (220.2 to 249.5 ps at SS on L5-f4
+in R1), and each register file's clock pins must arrive inside it at SS and
+at FF.
 
 2.3 Open
 --------
 
-- The register window at SS is 30 ps wide on L5-f4 against 20 ps on the
+- The registers' window at SS is 30 ps wide on L5-f4 against 20 ps on the
   layout before it, because six memory buffers hang on one third-level
   clock net that also feeds the drain's leaves. Setup and hold are met.
 - The memory clock step chooses its buffers from placement estimates, which
   moved up to 12 ps after routing in the attempts that were tried. On L5-f4
-  the margin to the register window at SS is 3.6 ps in the own check and
-  4.7 ps with the sign-off extraction.
+  the margin to the registers' window at SS is 3.6 ps in the own check and
+  4.7 ps with the sign-off extraction. The own checks are the checks that
+  the project writes itself (scripts under ``scripts/`` and make targets
+  such as ``make memory-clocks`` and the floorplan check), as against the
+  sign-off command's checks. The 3.6 ps is the earliest memory pin at
+  223.8 ps against the window's 220.2 ps in R1 (``runs/release.rst``,
+  section 3).
 - The layout's register-copy step copies nothing in this design. The copies
   of the advance register and of the lanes' value operand register are in the
   RTL and are proved by the equivalence check.
 - Each multiply and add stage runs 1,000 to 1,065 ps from the launch clock to
-  the data, above the specification's planning figure of 940 ps of logic and
-  wire, with setup met by at least 54 ps.
+  the data (no run record holds these figures, and R1's stage-balance check
+  gives only their spread, 65.1 ps), above the specification's planning
+  figure of 940 ps of logic and wire, with setup met by at least 54 ps.
 
 The sign-off RTL check's figures of release 1.0 are in section 3.3 with release 1.1's.
 
@@ -226,7 +238,8 @@ Release 1.1's power and drop are release 1.0's (section 2.1).
   database with no cell of release 1.0 moved: 24 cells added, 2 removed, 74
   nets rerouted (``runs/eco.rst``). The testbench's patch checks every kind
   of bad beat, the flag through each reset alone and reads in the first ring
-  cycle after each reset, and fails with 320 errors on release 1.0's RTL.
+  cycle after each reset, and fails on release 1.0's RTL with 320 errors
+  (no run record holds this figure).
 - The six reset-release errors of the final netlist in the four-state
   simulator are explained. The bench raises ``rst_n`` in the time step of a
   clock edge, and the simulator takes the kit's capture flop
@@ -240,11 +253,17 @@ Release 1.1's power and drop are release 1.0's (section 2.1).
 3.3 Open
 --------
 
-- The sign-off RTL check proves 5,407 of the 5,831 registers' next states of
-  release 1.1 (5,404 of 5,828 in release 1.0). It rests 424 compare points
-  on 64 random runs of 20,000 cycles: bit 18 of ``a2_sum`` in three adders, the
-  16 partial products ``m1_product_*`` of the multipliers and the five advance
-  registers. The sign-off equivalence check proves every register of the
+- In release 1.1's sign-off run SO6 the sign-off RTL check proves 5,407 of
+  the 5,831 registers' next states and rests 424 compare points on 64 random
+  runs of 20,000 cycles (``runs/eco.rst``), the same count as release 1.0's
+  (5,404 of 5,828, ``runs/verification.rst``). The points listed here are
+  release 1.0's, since no run record lists release 1.1's: bit 18 of
+  ``a2_sum`` in three adders, the 16 partial products ``m1_product_*`` of
+  the multipliers and the five advance registers. The
+  count of points left to random runs varies from run to run of the sign-off
+  command (330 in SO10 and 431 in SO11 on the metal revision,
+  ``runs/metal.rst``), so a later run of release 1.1 may give another
+  count. The sign-off equivalence check proves every register of the
   final netlist equal to the synthesized one, and the equivalence checker
   proves the synthesized and hand-off netlists equal to the RTL
   (``runs/verification.rst``).
@@ -309,7 +328,8 @@ Release 1.2 takes 81.0 mW at 1 GHz, of which 60.2 mW are register files.
   choice of thresholds (0.5% SLVT) were enough, and no fix-up stage was
   needed (``runs/grade.rst``).
 - The plan came first (the specification, section 19), from three placed
-  runs at 1,000 ps, and a review of it from the requirements alone gave
+  runs at 1,000 ps, and a review of it from the requirements, the plan and
+  the 1,000 ps target alone, with the kit's Liberty tables for figures, gave
   eleven findings, each a row of the design review (rows 25 to 35) with the
   run or check that covers it.
 - One variable, the core period, now sets the clock of each mode, the
@@ -324,18 +344,24 @@ Release 1.2 takes 81.0 mW at 1 GHz, of which 60.2 mW are register files.
 4.3 Open
 --------
 
-- The sign-off RTL check of release 1.2 proves 5,498 of its 5,831
-  registers' next states and rests 333 of 18,842 compare points on 64 random
-  runs of 20,000 cycles, mostly the multipliers' partial products. The
-  sign-off equivalence check proves every register of the grade's final
-  netlist equal to its synthesis, and the equivalence checker proves the
-  grade's hand-off netlist equal to the RTL.
+- In SO8, and again in R7, the sign-off RTL check of release 1.2 rests 333
+  of 18,842 compare points on 64 random runs of 20,000 cycles, mostly the
+  multipliers' partial products (``runs/release.rst``, section 8). It proves
+  5,498 of its 5,831 registers' next states, a figure that no run record
+  holds. The count of points left to random runs varies from run to run of
+  the sign-off command, as in section 3.3. The sign-off equivalence check
+  proves every register of the grade's final netlist equal to its
+  synthesis, and the equivalence checker proves the grade's hand-off
+  netlist equal to the RTL.
 - The grade's layout constraints leave the core chains' ``scan_en`` to
   ``scan_out`` paths untimed, as the ring chain's already were, because 470 ps
   at both ends leaves 25 ps at 1,000 ps. Sign-off times them in the shift
   mode, and the functional mode holds ``scan_en`` at 0.
-- The grade's clock skew at SS is 41.6 ps against 28.7 ps in release 1.1,
-  and its port-register skew 35.2 ps against a bar of 50 ps.
+- The grade's clock skew at SS is 41.6 ps on G1 against 29.3 ps on release
+  1.0's layout L5-f4, both from the project's clock report (``runs/grade.rst``,
+  section 6, and R1 in ``runs/release.rst``, section 3). The sign-off command gives 28.7 ps for release 1.1 in SO6
+  (``runs/eco.rst``, section 6), and no run record holds its figure for G1.
+  The grade's port-register skew is 35.2 ps in SO8 against a bar of 50 ps.
 - The grade's leakage at SS and FF is read on the flow's extraction, not by
   the sign-off command, which reads power at TT.
 
@@ -351,8 +377,8 @@ placed from the registers' positions after global placement. Metal revision
 1, ``signoff/spmv_engine_metal.toml``, is the base with the change of the
 interface (``STATUS[19]`` set only by a valid entry above the lowest
 end-of-block entry, and ``REVISION`` at ring address 0x03 reading 1) made
-from 12 of the base's spares by a scripted step on its routed database, with
-no cell added, removed, resized or moved. The base gave SIGNOFF PASS in its
+from 13 of the base's spare cells (12 spare gates and the ring cluster's
+tie-high) by a scripted step on its routed database, with no cell added, removed, resized or moved. The base gave SIGNOFF PASS in its
 working run SO9. The revision changes only the M2 to M5 and V1 to V4 masks
 (its working run SO11 on layout MR4). One count of sign-off's, a cell added
 where none was, stands open as a fault of the command (below), so the
@@ -452,8 +478,8 @@ The part's configuration, runs and records are given below.
 Closed:
 
 - Metal revision 1 is made by ``make metal-layout`` on the base's routed
-  database from 12 spares (8 for the flag, 4 and a tie-high for
-  ``REVISION``), with no cell added, removed, resized or moved and 32 nets
+  database from 13 spare cells, 12 spare gates (8 for the flag and 4 for
+  ``REVISION``) and the ring cluster's tie-high (``REVISION``'s bit 0), with no cell added, removed, resized or moved and 32 nets
   rerouted against a written estimate of 80. Its anchors are found by
   function, the patch is simulated against the patched RTL's synthesis
   before the layout, and sign-off's equivalence and the equivalence
@@ -577,8 +603,8 @@ which the Liberty gives another 3.7 mW.
   revision's patches, and a further patch only adds the memory gate and
   access monitors, which were seen to fail on two planted faults.
 - The spare flops link into the chains within 3.8 um, and the floorplan
-  check now bars a spare link over two cluster pitches (40 um, and 39.0 um
-  since release 1.5 derives it from the die; the 1.3 base's 98 um link
+  check now bars a spare link over two cluster pitches (40 um, and 38.9 um
+  on release 1.5, which derives it from the die, ``runs/compact.rst``; the 1.3 base's 98 um link
   fails it). The cluster centres are refined for the farthest register (16.1 um
   routed against the plan's 18 um). The stage budget in the layout
   constraints brought the stage spread from 156.7 ps to 27.2 ps.
@@ -599,7 +625,9 @@ which the Liberty gives another 3.7 mW.
   +42.1 ps and its hold slack +7.8 ps at FF, the least of the releases
   until release 1.5 (+6.4 ps).
 - Release 1.4's RTL check rests 334 of 18,893 compare points on random
-  runs; the equivalence check proves every register of its final netlist.
+  runs in SO13, a count that varies from run to run of the sign-off
+  command. The equivalence check proves every register of its final
+  netlist.
 - The clock-gate bench with the memory monitors runs on RTL only (sign-off
   runs it in the coverage and mutant checks), not on a netlist.
 
@@ -677,7 +705,8 @@ register files' buses.
   to the release's own synthesis, and the floorplan check holds the outline
   to that rule (it fails on a padded outline). Lane 0's and bank 3's
   memories stand against the core's edges with three pairs between them,
-  every pin edge facing a channel of 17.4 um or more.
+  every pin edge facing a channel of 17.4 um or more (no run record holds
+  this figure).
 - Every target of release 1.4 holds on C3: setup +99.2 ps, hold +6.4 ps,
   shift +777.8 ps, drop 1.38% and 1.44%, 3.2% SLVT, stage spread 27.0 ps,
   latency 12, 2.502 products a cycle at depth 3, 52.74 mW, and every
@@ -704,7 +733,9 @@ register files' buses.
   to 280 rows, so a later change of its RTL must be sized against that
   step (the specification, section 22.4).
 - Release 1.5's RTL check rests 423 of 14,929 compare points on random
-  runs; the equivalence check proves every register of its final netlist.
+  runs in SO14, a count that varies from run to run of the sign-off
+  command. The equivalence check proves every register of its final
+  netlist.
 - No chip router has read release 1.5's abstract, whose pin positions are
   new.
 - No trial metal change of a ``REVISION`` bit was made on release 1.5. Its
@@ -825,7 +856,9 @@ the register files' buses.
   pinned thread count, but a change of any earlier input needs the search
   (and may need the tap file) again.
 - Release 1.6's RTL check rests 331 of 18,894 compare points on random
-  runs; the equivalence check proves every register of its final netlist.
+  runs in SO15, a count that varies from run to run of the sign-off
+  command. The equivalence check proves every register of its final
+  netlist.
   The queue patch's proof against release 1.4's RTL does not pair
   registers one to one.
 - No trial metal change of a ``REVISION`` bit was made on release 1.6. Its

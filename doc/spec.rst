@@ -965,10 +965,15 @@ Total                                       70.8         82 to 85
 
 The logic range runs from 8% more cells at release 1.1's energy to 11% more
 cells, hold buffers included, with 32% SLVT cells at a quarter more energy
-a toggle. The drop analysis counts each register file at a fixed 2 mW, so the
-worst spot grows with the logic current rather than with the total. Scaled
-that way, release 1.1's 1.73% on VDD and 2.06% on VSS become 2.2 to 2.5% and
-2.6 to 2.9%, inside 3% with less margin on VSS.
+a toggle. The drop analysis counts each register file at its Liberty figure
+on the workload plus the 2 mW estimate, as the Ucluelet-SpMV engine
+integration notes, section 3, give it, and not at a fixed 2 mW as this
+section first said (the Ucluelet-SpMV design review, row 66). The worst
+spots lie beside register files, so the drop grows with their clock current
+as well as with the logic current. Scaled with the logic current alone,
+release 1.1's 1.73% on VDD and 2.06% on VSS become 2.2 to 2.5% and 2.6 to
+2.9%, inside 3% with less margin on VSS. The grade's sign-off run SO8 gave
+1.98% and 2.32%.
 
 19.9 Flow
 ---------

@@ -360,8 +360,11 @@ Register files' clock pins         225.8 to 256.6  134.3 to 142.5
 =================================  ==============  ==============
 
 Every register file's clock arrives inside the registers' window at both
-corners, so ``make memory-clocks`` passes. The skew is 13 ps above release
-1.1's, and sign-off's clock checks pass on it (port-register skew 35.2 ps).
+corners, so ``make memory-clocks`` passes. The skew is 12.3 ps above the
+29.3 ps that the same report gave for release 1.0's layout L5-f4 in R1
+(``runs/release.rst``, section 3). Sign-off's clock checks pass on G1
+(port-register skew 35.2 ps). This record does not hold sign-off's clock
+skew of G1, which for release 1.1 was 28.7 ps in SO6 (``runs/eco.rst``).
 
 
 7 Power, leakage and drop

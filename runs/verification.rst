@@ -363,8 +363,8 @@ to the equivalence checker, and the whole-design proofs of the other two
 gave no answer.
 
 The sign-off command's RTL check proves 5,404 of the 5,828 registers' next
-states of release 1.0 (5,407 of 5,831 in release 1.1) and rests 424 compare
-points on 64 random runs of 20,000 cycles: bit 18 of ``a2_sum`` in three of
+states of release 1.0 (5,407 of 5,831 in release 1.1, in SO6) and rests 424
+compare points on 64 random runs of 20,000 cycles: bit 18 of ``a2_sum`` in three of
 the adders, the 26 bits of each of the 16 partial products ``m1_product_*``
 of the multipliers, and the five advance registers of the crossbar. These
 points are covered by proofs in two steps. The sign-off equivalence check

@@ -31,8 +31,10 @@ Release 1.6 is commit b08fc58, signed off by release run R14, which built
 all eight parts from a fresh clone of that commit with an empty `build/`
 in 1 h 46 min. Later commits change only documents and records; the repeat
 run R15 rebuilt every part from commit 1f2273b on another machine with the
-same DEFs and verdicts. Each part is listed below with the commit that
-released it, its configuration and its verdict in R14.
+same DEFs and verdicts. A verdict at the release bars is one given in the
+sign-off command's `--release` mode, in which nothing may stand open, so
+the pending list excuses no failure. Each part is listed below with the
+commit that released it, its configuration and its verdict in R14.
 
 | Part | Released at | Configuration | Released by | Verdict in R14 |
 |---|---|---|---|---|
@@ -57,19 +59,36 @@ to 8.
 The table gives each target of the requirements against each part's
 figures. Sign-off figures are those of release run R14 on commit b08fc58,
 which equal each part's working sign-off run (SO5, SO6, SO8, SO9, SO11,
-SO13, SO14 and SO15) and the repeat run R15; own-check figures come from
-the own checks that `make signoff` runs on the same layouts, and the
-depth-3 throughput from the depth-3 bench runs recorded for each RTL. The
-mutant and coverage figures are the working runs'. At the release bars
-only the design's own bench counts, not the clock-gate bench, and R15
-caught 29 of 30 mutants on releases 1.4 to 1.6 (a stuck enable of
-`lanes[2]`'s read gate survives). The sign-off RTL check's count of
-compare points left to random runs varies from run to run. The grades share
-the targets but for the period, the stage-balance bar that follows it and
-the power goal. Release 1.5 runs its bench at queue depth 3, and its die
-area is a goal of its own. Power and drop rest on the register files'
-typical-only timing view and a power estimate, so they are estimates (the
-release notes, section 2.1). Run names are those of the run records.
+SO13, SO14 and SO15) and the repeat run R15. Own-check figures come from
+the own checks that `make signoff` runs on the same layouts, which are the
+checks that the project writes itself (scripts under `scripts/` and make
+targets such as the floorplan check), as against the sign-off command's
+checks. The depth-3 throughput comes from the depth-3 bench runs recorded
+for each RTL. The mutant and coverage figures are the working runs'. At the
+release bars only the design's own bench counts, not the clock-gate bench.
+The sign-off RTL check's count of compare points left to random runs varies
+from run to run (330 in SO10 and 431 in SO11 on the metal revision). The
+grades share the targets but for the period, the stage-balance bar that
+follows it and the power goal. Release 1.5 runs its bench at queue depth 3,
+and its die area is a goal of its own. Power and drop rest on the register
+files' typical-only timing view and a power estimate, so they are estimates
+(the release notes, section 2.1). Run names are those of the run records.
+
+A register file is clocked in the registers' window when its clock pins
+arrive within the range of the registers' `clk` arrivals at that corner,
+from the earliest to the latest (the specification, section 21.4). The
+table gives the register files' arrivals and then that range. The 1.3
+base's figures are S2's (`runs/spares.rst`), whose record holds the range
+and the latest register file, bank 0's, at 241.8 and 141.7 ps, but not the
+earliest.
+
+No run record holds release 1.2's shift slack (+773.8 ps), the final
+utilization of releases 1.0 and 1.1 (59.5%, where the run table gives 60%
+for L5-f4) or that of release 1.6 (64.3%). Nor does one hold R15's count of
+29 of 30 mutants caught on releases 1.4 to 1.6 at the release bars (a stuck
+enable of `lanes[2]`'s read gate survives).
+
+The targets and each part's figures are given below.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (1 GHz) | 1.3 base | 1.3 metal revision 1 | Release 1.4 | Release 1.5 | Release 1.6 (1,200 MHz) | Source | State |
 |---|---|---|---|---|---|---|---|---|---|---|---|
@@ -91,7 +110,7 @@ release notes, section 2.1). Run names are those of the run records.
 | Register files clocked in the registers' window | SS and FF | 224 to 243 ps in 220 to 250 ps at SS, 133 to 140 in 124 to 147 ps at FF | the same | 226 to 257 ps in 225 to 266 ps at SS, 134 to 143 in 125 to 149 ps at FF | 220 to 242 ps in 219 to 253 ps at SS, 128 to 142 in 123 to 143 ps at FF | the same | 241 to 250 ps in 235 to 258 ps at SS, 131 to 144 in 129 to 153 ps at FF, through their gates | 221 to 229 ps in 219 to 234 ps at SS, 115 to 121 in 114 to 131 ps at FF, through their gates | 235 to 250 ps in 231 to 256 ps at SS, 129 to 153 in 127 to 158 ps at FF, through their gates | own check | met |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off | met |
 | Coverage | 90% lines and branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.6% of branches | 99.5% of lines, 99.6% of branches | 99.5% of lines, 99.6% of branches | 99.5% of lines, 99.6% of branches | sign-off | met |
-| Placed cells | about 36,000 planned, at most 72,000 (1.5: 64,000) | 34,696 | 34,718 | 37,067 | 37,722, 576 of them spares | 37,722, 12 spares in use | 38,738, 576 of them spares | 28,714, 496 of them spares | 40,478, 576 of them spares | sign-off | met |
+| Placed cells | about 36,000 planned, at most 72,000 (1.5: 64,000) | 34,696 | 34,718 | 37,067 | 37,722, 576 of them spares | 37,722, 13 spare cells in use (12 spare gates and the ring cluster's tie-high) | 38,738, 576 of them spares | 28,714, 496 of them spares | 40,478, 576 of them spares | sign-off | met |
 | ECO cells added, moved, nets rerouted | goals 26, 0 and 150 at most (1.1); 0 added, removed, resized or moved and 80 rerouted (1.3 revision) | | 24, 0 and 74 | | | none added, removed, resized or moved by the step (sign-off counts 1 added, the tie-high spare first connected); 32 nets rerouted |  |  |  | sign-off, the step's own compare | met, 1.3's cells_added listed as a tool row |
 | Hand-off views | load as the chip loads them | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | 68 of 68 view checks | `make views`, `make eco-views`, `make grade-views`, `make spares-views`, `make metal-views`, `make lowpower-views`, `make compact-views`, `make grade1200-views` | met |
 | Sign-off in R14 | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars, 30 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF OPEN on the 'tool:' row of cells added alone, 30 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | sign-off | met but for the metal revision, open on a 'tool:' row alone |
@@ -129,9 +148,10 @@ Open, with the full entry in the release notes:
 - Every part: the register files have a typical timing view only and no
   power view; the hand-off views were read only by the open timer, and the
   register files' GDS merge, DRC and LVS are the chip's (section 9).
-- Every part: the sign-off RTL check rests 331 to 431 compare points on
-  random runs, and the equivalence check proves every register of the
-  final netlist (sections 2 to 8).
+- Every part: the sign-off RTL check rests 331 (SO15) to 431 (SO11)
+  compare points on random runs in the working sign-off runs, a count that
+  varies from run to run, and the equivalence check proves every register
+  of the final netlist (sections 2 to 8).
 - Every part: the testbench's resets raise `rst_n` on a clock edge, which
   shows six errors in four-state netlist runs from X, and the ordering
   proofs leave out resets, the ring crossings and queue depths 4 to 8
