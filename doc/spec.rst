@@ -2204,3 +2204,195 @@ memory clock thresholds are chosen by the search on the grade's own layout
 and are its only file of numbers. The sign-off configuration keeps release
 1.1's outline, pins and pin order under ``[frozen]``, and its goals are a
 period of at most 0.833 ns and at most 84.0 mW.
+
+
+24 Release 1.7: the ring's clear of ``BEAT_ERROR``
+===================================================
+
+Release 1.7 is release 1.6 with one change, made in metal alone on release
+1.6's routed layout (F10), so that only the masks of M1 to M5 and V1 to V4
+are made again. In release 1.6 only the core reset clears ``BEAT_ERROR``
+(``STATUS[19]``), and that reset also clears the drained-row count and
+fetches the settings again. Firmware that checks the flag after each matrix
+needs to clear it between matrices without a core reset.
+
+24.1 Change request
+-------------------
+
+The revision makes the changes below, which the interface gives in section
+4.4. Everything else is release 1.6's function, cycle for cycle.
+
+==================  ============================================================
+Change              Release 1.7
+==================  ============================================================
+Clear               A ring write to ``STATUS`` (0x02) with data bit 19 high
+                    clears ``BEAT_ERROR`` in the core. Bit 19 low changes
+                    nothing, and the other data bits are ignored. The response
+                    is as for every write.
+Path                The clear reaches the core through the settings transfer
+                    of the interface, section 4.3.
+``STATUS[18]``      High from the write until the core has taken the clear
+``REVISION``        Reads 0x00000002. Bits 0 and 1 each move their one
+                    connection to the unused tie beside them (section 21.7).
+==================  ============================================================
+
+24.2 Design
+-----------
+
+The ring holds a written clear in a new register, ``clear_pending``, until a
+settings transfer starts. A transfer now starts on a pending clear as well
+as on a pending ``COL_BLOCKS`` write or the core's fetch. At its start the
+ring loads ``settings_data`` with the ring's ``COL_BLOCKS``, as before, and
+a second new register, ``settings_clear``, with ``clear_pending``, which
+falls. Both are bundled data of the transfer and change only while no
+request is up. The core takes the transfer at the rising edge of its
+synchronized request, as before, and a taken transfer with
+``settings_clear`` high clears the flag at that edge. A beat that sets the
+flag at that same edge wins, so no error is lost. ``STATUS[18]`` is the OR
+of the pending write, the request, the fetch and the pending clear, so it
+reads high from the write until the ring has seen the core's
+acknowledgement.
+
+The cases that the change request asks to decide are settled as below.
+
+==========================================  =====================================================
+Case                                        Outcome
+==========================================  =====================================================
+A beat sets the flag at the take edge       The flag is set after that edge
+Clear written during a ``COL_BLOCKS``       The clear waits in ``clear_pending`` and goes with
+transfer                                    the next transfer
+``COL_BLOCKS`` written during a clear       The count waits and goes with the next transfer,
+                                            which does not clear again
+Clear written during a clear                A second clear transfer follows
+Clear written at the edge that starts a     It waits for the next transfer
+transfer
+Ring reset alone                            A pending clear is dropped; a transfer whose request
+                                            reached the core completes, clear included
+Core reset alone                            The flag clears; a pending clear goes with the
+                                            core's fetch transfer, taken before ``nz_ready``
+                                            rises
+First ``STATUS`` read with the cleared      Interface, section 4.4
+flag
+==========================================  =====================================================
+
+A clear transfer carries the ring's ``COL_BLOCKS`` like every transfer. After
+a ring reset alone that value is 1, so a clear then also sets the core's
+count to 1 (the interface, section 5.2).
+
+24.3 RTL change
+---------------
+
+The change is a patch on release 1.6's sources, ``grade1200/metal/rtl.patch``,
+which touches ``ring_node.sv``, ``beat_entry.sv`` and ``spmv_engine.sv``. It
+needs the logic below on each clock.
+
+==============  ======================================================  =========
+Clock           Logic                                                   Registers
+==============  ======================================================  =========
+``ring_clk``    Decode of a valid write with hop 0 to 0x02 with bit 19  2
+                high; ``clear_pending`` with its ring reset; the
+                transfer start and ``STATUS[18]`` with the pending
+                clear; ``settings_clear`` loaded at the start
+``clk``         The clear, the take of the transfer AND                 0
+                ``settings_clear``; the flag's next state, with the
+                set ahead of the clear
+==============  ======================================================  =========
+
+The ring's status acknowledgement rises at a status capture and falls with
+the synchronized status request, in every state, exactly as
+``status_request_seen`` does (both are cleared by the ring reset). The
+patch therefore drives the acknowledgement's synchronizer from
+``status_request_seen`` and drops the acknowledgement register. This frees
+the base's acknowledgement flop, which the layout has on ``ring_clk`` beside
+the transfer logic, to hold ``settings_clear``. The equivalence of the two
+registers is proved: the sign-off command's RTL check matches the revision's
+netlist against the patched RTL register by register, and release 1.6's own
+mutant of the acknowledgement that follows the level alone was proved equal
+to the design (the 1.3 revision's function record, section 4).
+
+24.4 Spares
+-----------
+
+The ring has one spare cluster (28), whose spare flop is the only spare flop
+on ``ring_clk``, and the change needs two ring registers. ``clear_pending``
+takes cluster 28's flop and ``settings_clear`` the freed acknowledgement
+flop. The spare flop has no reset, so its ring reset is built from gates.
+Its chain, clock and scan enable stay as they are, and its data input moves
+off the tie. ``BEAT_ERROR``'s register sits 9 um from the transfer logic, so
+the core side is built in the same two clusters. The mapping below was
+written from the patch's gate equations and the anchors that the
+simulation found on F10's netlist, before the metal step ran.
+
+==================  ===========  =======  ================================================
+Gate                Spare        Cluster  Function
+==================  ===========  =======  ================================================
+``pending_any``     ``NAND3x1``  28       ``send_pending | fetch | clear_pending``, which
+                                          takes the loads of the old OR of the first two
+``write_here_n``    ``NAND3x1``  17       Not a valid write with hop 0
+``address_19``      ``AND2x2``   28       Address bit 1 and data bit 19
+``address_n``       ``NAND2x1``  28       Not address bits 7 to 2 low with the above
+``clear_write``     ``NOR3x1``   28       The decoded clear write
+``pending_kept``    ``NOR2x1``   28       ``clear_pending`` and no start
+``pending_next_n``  ``NOR2x1``   28       Neither a write nor a kept clear
+``pending_next``    ``NOR2x1``   17       Next ``clear_pending``, with the ring reset
+``sent_kept``       ``AND2x2``   17       No start and ``settings_clear`` low
+``sent_next``       ``AOI21x1``  28       Next ``settings_clear``
+``seen``            ``INVx2``    28       ``status_request_seen`` to the acknowledgement's
+                                          synchronizer
+``clear``           ``NOR2x1``   17       ``settings_clear`` AND (take OR core reset)
+``flag_kept``       ``NOR3x1``   17       The flag AND NOT the clear, into the old
+                                          next-state gate in place of the flag
+==================  ===========  =======  ================================================
+
+The flag's next state keeps its old gate, ``(set | flag) & ~reset``, whose
+flag input moves to ``flag_kept``. The clear's core-reset term is harmless,
+since the reset clears the flag anyway.
+
+24.5 Estimate
+-------------
+
+The estimate below comes from the mapping above and F10's placement and
+timing, and is held against the result in the revision's record.
+
+==========================================  ==========================================
+Item                                        Estimate
+==========================================  ==========================================
+Spare gates used                            13 (8 in cluster 28, 5 in cluster 17)
+Spare flops used                            1 (cluster 28), and the freed flop
+Nets with changed pins                      About 40: 13 new, about 17 that gain a
+                                            pin, about 8 that lose one, 2 tie nets
+Nets rerouted (the goal)                    At most 50
+New wire                                    About 150 um, every gate within 10 um of
+                                            the logic it joins, on M2 to M5
+Setup slack of the new core path at SS      About +500 ps (two flops, four gates,
+                                            10 um, against 833 ps)
+Hold slack of the new paths at FF           Above 0; the flag's own loop gains one
+                                            gate, the ring paths two or three
+Crossing                                    ``settings_clear``, qualified, declared with
+                                            ``settings_data`` as the transfer's bundled
+                                            data
+==========================================  ==========================================
+
+No cell gains its first net. The spare gates' inputs are on their
+clusters' tie nets and the spare flop is in its chain, and every unused tie
+beside a ``REVISION`` bit already drives a net of its own with no load. So
+the sign-off command's count of cells added, which took a cell that gains
+its first net as added in the 1.3 revision, is expected to be 0 here.
+
+24.6 Flow
+---------
+
+The revision has its own build folder, make targets and sign-off
+configuration (``spmv_engine_1200mhz_metal``), with release 1.6's locked
+limits. ``grade1200/metal/patch.txt`` holds the patch: two held registers,
+anchors by function, gates, pin moves and the two tie moves.
+``grade1200/metal/map_revision.py`` finds the anchors by random simulation
+of F10's netlist and compares every register input of the patched netlist
+with the synthesis of the revision's RTL. The metal step is the 1.3
+revision's, in three sessions on F10's routed database (section 20.5): the
+edits, the changed nets routed on M2 to M5 in a session of their own, and
+their wiring spliced back and checked. A net that gains two or more pins
+takes one tap on its kept wiring, so that the branches close no ring. The
+configuration keeps release 1.6's cells, base layers, pins, pin order and
+outline under ``[frozen]``, with goals of no cell added, removed, resized
+or moved, at most 50 nets rerouted and a period of at most 0.833 ns.
