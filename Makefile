@@ -204,12 +204,12 @@ SIGNOFF_FLAGS ?=
 # What several configurations read is made first, one step at a time: the
 # libraries, every patched copy of the sources, every synthesis, and release
 # 1.0's floorplan, which rewrites flow/pin_order.txt that every layout's
-# stamp reads. The eight configurations then build side by side, each layout
+# stamp reads. The nine configurations then build side by side, each layout
 # at its own thread count; make -k carries on with the others where one fails.
 SIGNOFF_JOBS   ?= 6
 SIGNOFF_SHARED  = libs grade-libs eco-sources grade-sources spares-sources metal-sources lowpower-sources \
-                  compact-sources grade1200-sources synth eco-synth grade-synth metal-synth lowpower-synth \
-                  compact-synth grade1200-synth \
+                  compact-sources grade1200-sources grade1200-metal-sources synth eco-synth grade-synth \
+                  metal-synth lowpower-synth compact-synth grade1200-synth grade1200-metal-synth \
                   $(FLOORPLAN_DIR)/outline.mk
 
 .PHONY: signoff-prepare signoff-all signoff-release release-checks signoff-eco signoff-grade
@@ -220,22 +220,24 @@ signoff:
 signoff-prepare: $(SIGNOFF_SHARED)
 
 signoff-all: signoff-release signoff-eco signoff-grade signoff-spares signoff-metal signoff-lowpower \
-             signoff-compact signoff-grade1200
+             signoff-compact signoff-grade1200 signoff-grade1200-metal
 
 # Sign-off slots
 # A sign-off run takes a large share of the memory, so at most two run at
 # once: each configuration holds the lock of its slot for the length of its
 # run. Release 1.0 and its ECO share slot 1, the 1.3 base and its metal
-# revision slot 2, so that the two chains overlap. Every run with --record
+# revision slot 2, so that the two chains overlap. Release 1.7 waits only for
+# release 1.6's layout, so it takes the other slot. Every run with --record
 # rewrites runs/signoff.csv, so then all of them take slot 1.
-SIGNOFF_SLOT_release   = 1
-SIGNOFF_SLOT_eco       = 1
-SIGNOFF_SLOT_grade     = 1
-SIGNOFF_SLOT_spares    = 2
-SIGNOFF_SLOT_metal     = 2
-SIGNOFF_SLOT_lowpower  = 2
-SIGNOFF_SLOT_compact   = 1
-SIGNOFF_SLOT_grade1200 = 2
+SIGNOFF_SLOT_release         = 1
+SIGNOFF_SLOT_eco             = 1
+SIGNOFF_SLOT_grade           = 1
+SIGNOFF_SLOT_spares          = 2
+SIGNOFF_SLOT_metal           = 2
+SIGNOFF_SLOT_lowpower        = 2
+SIGNOFF_SLOT_compact         = 1
+SIGNOFF_SLOT_grade1200       = 2
+SIGNOFF_SLOT_grade1200_metal = 1
 signoff_slot = mkdir -p build && \
   flock build/signoff_slot_$(if $(filter --record,$(SIGNOFF_FLAGS)),1,$(SIGNOFF_SLOT_$(1))).lock
 
@@ -271,7 +273,7 @@ check-placed: place $(SYNTH_LIBS)
 # Continuous integration
 # ============================================================================
 
-CI_STEPS = ci-bench eco-bench grade-ci spares-ci metal-bench lowpower-ci compact-ci grade1200-ci place check-placed equivalence-placed early \
+CI_STEPS = ci-bench eco-bench grade-ci spares-ci metal-bench lowpower-ci compact-ci grade1200-ci grade1200-metal-ci place check-placed equivalence-placed early \
            check-floorplan
 
 ci-bench:
@@ -299,3 +301,4 @@ include eco/metal/layout.mk
 include lowpower/lowpower.mk
 include compact/compact.mk
 include grade1200/grade1200.mk
+include grade1200/metal/metal.mk

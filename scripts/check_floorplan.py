@@ -592,7 +592,6 @@ def longest_spare_link(design, orders, limit):
 # Revision ties
 # ----------------------------------------------------------------------------
 
-REVISION_VALUE   = 0x00000001
 REVISION_BITS    = 32
 REVISION_TIE     = re.compile(r"^ring\.revision\.bits\[(\d+)\]\.(high|low)\.(value|other)_tie$")
 NOT_LOGIC        = re.compile(r"^(TIE|FILLER|DECAP|TAPCELL|BUF|HB|INV)")
@@ -603,7 +602,7 @@ NOT_LOGIC        = re.compile(r"^(TIE|FILLER|DECAP|TAPCELL|BUF|HB|INV)")
 REVISION_PAIR_UM = 2.0
 
 
-def check_revision_ties(design):
+def check_revision_ties(design, revision_value):
     components = design["components"]
     nets = design["nets"]
     nets_of = {}
@@ -629,11 +628,14 @@ def check_revision_ties(design):
             continue
         pairs += 1
 
-        # Cell values
-        wanted, unused = ("TIEHI", "TIELO") if REVISION_VALUE >> bit & 1 else ("TIELO", "TIEHI")
+        # Cell values: a metal revision that changes the bit uses the other tie
+        wanted = "TIEHI" if revision_value >> bit & 1 else "TIELO"
         value_master, other_master = components[value_tie][0], components[other_tie][0]
-        check(value_master.startswith(wanted), f"revision bit {bit} is tied by {value_master}, want {wanted}")
-        check(other_master.startswith(unused), f"revision bit {bit} unused tie is {other_master}, want {unused}")
+        check({value_master[:5], other_master[:5]} == {"TIEHI", "TIELO"},
+              f"revision bit {bit} ties are {value_master} and {other_master}, want one of each level")
+        if not value_master.startswith(wanted):
+            value_tie, other_tie = other_tie, value_tie
+        check(components[value_tie][0].startswith(wanted), f"revision bit {bit} has no {wanted} tie")
 
         # One load gate on the used tie
         loads = [(instance, pin) for net in nets_of.get(value_tie, [])
@@ -679,6 +681,8 @@ def main():
                         help="bar on spare scan links in cluster pitches, the root of die area over clusters")
     parser.add_argument("--synthesis", help="hold the outline to the rule applied to this netlist")
     parser.add_argument("--revision-ties", action="store_true")
+    parser.add_argument("--revision-value", type=lambda text: int(text, 0), default=0x00000001,
+                        help="REVISION's value, which the used tie of each bit gives")
     args = parser.parse_args()
 
     settings = read_make_settings(args.config)
@@ -713,7 +717,7 @@ def main():
             print(f"spare links: longest {link[0]:.1f} um, {link[1][0]} to {link[1][1]} "
                   f"(bar {args.spare_link_um:.1f} um)")
     if args.revision_ties:
-        pairs, driving, farthest = check_revision_ties(design)
+        pairs, driving, farthest = check_revision_ties(design, args.revision_value)
         spread = "no pair placed" if farthest[1] is None else \
             f"farthest pair {farthest[0]:.2f} um at bit {farthest[1]}"
         loads = "every used tie drives one load" if pairs and driving == pairs else \

@@ -174,6 +174,7 @@ foreach net [$block getNets] {
       }
     }
     set taps_of_net {}
+    set pin_points {}
     foreach iterm [$net getITerms] {
       set pin [list [plain [[$iterm getInst] getName]] [[$iterm getMTerm] getName]]
       if {[lsearch -exact $pins $pin] < 0} {
@@ -182,6 +183,7 @@ foreach net [$block getNets] {
       set pin_box [$iterm getBBox]
       set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
       set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      lappend pin_points [list $px $py]
       set best ""
       foreach box $boxes {
         lassign $box layer x1 y1 x2 y2
@@ -197,6 +199,28 @@ foreach net [$block getNets] {
         lappend taps_of_net $best
       }
       puts [format "route: %s tap for %s on %s, %.2f um away" $name $pin [[lindex $best 0] getName] [expr {$best_away / double([$block getDbUnitsPerMicron])}]]
+    }
+    # Where the kept wiring loops back on itself, branches to two taps
+    # close a ring, so a revision may ask for one tap a net: the box with
+    # the least distance summed over the new pins
+    if {[info exists ::env(METAL_SINGLE_TAP)] && [llength $taps_of_net] > 1} {
+      set best ""
+      foreach box $boxes {
+        lassign $box layer x1 y1 x2 y2
+        set sum 0.0
+        foreach point $pin_points {
+          lassign $point px py
+          set dx [expr {$px < $x1 ? $x1 - $px : ($px > $x2 ? $px - $x2 : 0)}]
+          set dy [expr {$py < $y1 ? $y1 - $py : ($py > $y2 ? $py - $y2 : 0)}]
+          set sum [expr {$sum + hypot($dx, $dy)}]
+        }
+        if {$best eq "" || $sum < $best_sum} {
+          set best $box
+          set best_sum $sum
+        }
+      }
+      set taps_of_net [list $best]
+      puts [format "route: %s one tap on %s for %d pins" $name [[lindex $best 0] getName] [llength $pin_points]]
     }
     set tap [odb::dbBTerm_create $net metal_tap_[incr taps]]
     $tap setIoType INOUT

@@ -1,0 +1,259 @@
+# ============================================================================
+# spmv_engine_1200mhz_metal.toml : sign-off of release 1.7
+# ============================================================================
+
+include = ["signoff/spmv_engine_1200mhz_metal.limits.toml", "flow/power_sources.toml"]
+design  = "build/grade1200_metal/design.json"
+patience = 3
+
+name    = "spmv_engine_1200mhz_metal"
+
+# Release 1.7 is release 1.6 with the ring's clear of BEAT_ERROR and
+# REVISION 2, made in metal alone on release 1.6's routed layout. The
+# revision's RTL is release 1.6's with the revision's patches, synthesized on
+# its own for the equivalence check.
+[files]
+synth = "build/grade1200_metal/synth/spmv_engine.v"
+def   = "build/grade1200_metal/flow/final.def"
+gds   = "build/grade1200_metal/flow/results/asap7/spmv_engine/base/6_final.gds"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The small text views in views_1200mhz_metal/, rebuilt by make grade1200-metal-views ahead of the run
+[[rebuilt]]
+committed = "views_1200mhz_metal/spmv_engine.lef"
+built     = "build/grade1200_metal/views/spmv_engine.lef"
+
+[[rebuilt]]
+committed = "views_1200mhz_metal/spmv_engine_*.lib"
+built     = "build/grade1200_metal/views/spmv_engine_*.lib"
+
+[[rebuilt]]
+committed = "views_1200mhz_metal/spmv_engine_*.sdc"
+built     = "build/grade1200_metal/views/spmv_engine_*.sdc"
+
+[[rebuilt]]
+committed = "views_1200mhz_metal/spmv_engine.pins"
+built     = "build/grade1200_metal/views/spmv_engine.pins"
+
+[[rebuilt]]
+committed = "views_1200mhz_metal/spmv_engine_arcs.txt"
+built     = "build/grade1200_metal/views/spmv_engine_arcs.txt"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# Register file, typical view only; the project's model has the LEF's pins
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["build/grade1200_metal/src/tb/models/fakeregfile_128x64.sv"]
+
+# ============================================================================
+# Clock-gate bench
+# ============================================================================
+
+# The main bench looks only at ports. This second bench of the same top binds
+# a monitor to every clock-gate cell, which checks that each lane's and bank's
+# gated clock stays still while its enable and scan_en are low and runs while
+# either is high; its core_reset run raises scan_en at rest and in a stall.
+[[extra_bench]]
+top       = "spmv_tb"
+files     = ["build/grade1200_metal/src/tb/models/fakeregfile_128x64.sv", "build/grade1200_metal/src/tb/bench_pkg.sv",
+             "build/grade1200_metal/src/tb/handshake_monitor.sv", "build/grade1200_metal/src/tb/clock_gate_monitor.sv",
+             "build/grade1200_metal/src/tb/memory_gate_monitor.sv", "build/grade1200_metal/src/tb/spmv_tb.sv"]
+inc       = ["build/grade1200_metal/src/tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=core_reset +clock_gates +cases=build/grade1200_metal/src/tests/cases +period_ns=0.833"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+# The constraint files take the core clock period in ps from CORE_PERIOD_PS.
+# The release runs at the grade's period, which make reads from the grade's
+# configuration, and the clock-gate bench's +period_ns above agrees with it.
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc", "constraints/beat_clear.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc", "constraints/beat_clear.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
+
+# ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+# Clocks and resets
+[[timing.port]]
+name   = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "ring_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "ring_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+# Fabric and ring ports in shift keep their functional budgets
+[[timing.port]]
+name      = "nz_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "x_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "y_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 2.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Scan ports in the functional mode carry no data and take the fabric budget
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in after placement; the RTL ties scan_out low and reads no scan_in"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# Reserved bits 63 to 51 of each nonzero entry
+[[allow]]
+what   = "unread_input"
+names  = [
+  "nz_data[51]", "nz_data[52]", "nz_data[53]", "nz_data[54]", "nz_data[55]", "nz_data[56]", "nz_data[57]", "nz_data[58]", "nz_data[59]", "nz_data[60]", "nz_data[61]", "nz_data[62]", "nz_data[63]",
+  "nz_data[115]", "nz_data[116]", "nz_data[117]", "nz_data[118]", "nz_data[119]", "nz_data[120]", "nz_data[121]", "nz_data[122]", "nz_data[123]", "nz_data[124]", "nz_data[125]", "nz_data[126]", "nz_data[127]",
+  "nz_data[179]", "nz_data[180]", "nz_data[181]", "nz_data[182]", "nz_data[183]", "nz_data[184]", "nz_data[185]", "nz_data[186]", "nz_data[187]", "nz_data[188]", "nz_data[189]", "nz_data[190]", "nz_data[191]",
+  "nz_data[243]", "nz_data[244]", "nz_data[245]", "nz_data[246]", "nz_data[247]", "nz_data[248]", "nz_data[249]", "nz_data[250]", "nz_data[251]", "nz_data[252]", "nz_data[253]", "nz_data[254]", "nz_data[255]"
+]
+reason = "bits 63 to 51 of each nonzero entry are reserved and carry no field, so no logic reads them"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ring.settings_request", "ring.status_request_seen"]
+reason = "ring to core: request and acknowledgement levels into sync_2ff, held until answered; the status acknowledgement is status_request_seen, which always equals it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ring.settings_acknowledge", "ring.fetch", "ring.status_request"]
+reason = "core to ring: acknowledgement, fetch and status request levels into sync_2ff, held until answered"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ring.settings_data*", "ring.status_acknowledge"]
+reason = "column-block count and clear bit, held while the request is up; the core takes both on the synchronized request's rising edge. The clear bit (settings_clear) is held by the flop that release 1.6 named status_acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ring.status_data*"]
+reason = "status word, held while the request is up; the ring loads it on the synchronized request's rising edge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset pin clears the first of three flops in its domain; the last two retime assertion and release"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "the reset pins are held inactive while the chains shift"
+
+# ============================================================================
+# Frozen base layers and the revision's own targets
+# ============================================================================
+
+# Release 1.6's routed layout is the start. Its cells and fill stay where
+# they are, and the masks from V5 up are not made again.
+[frozen]
+start  = "build/grade1200/flow/final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the revision is made in metal alone on release 1.6's masks, and only M1 to M5 and V1 to V4 are to be made again, so V5 and above and the power grid on M8 and M9 stay as in release 1.6"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# The plan's estimate, written before the change was mapped (the
+# specification, section 24.6)
+[[goal]]
+figure = "nets_rerouted"
+max    = 50
+
+# The grade's clock; the power goal of 84.0 mW comes with the limits
+[[goal]]
+figure = "period_ns"
+max    = 0.833
