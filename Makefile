@@ -137,17 +137,21 @@ corner_libs    = $(foreach lib,$(LIBS),$(if $(findstring _$(1)_nldm,$(lib)),$(li
 # one is first brought up to date by the layout flow.
 VIEWS_LAYOUT   = $(if $(filter $(LAYOUT_RESULTS)/6_final.odb,$(FINAL_DB)),finish)
 
+# A release whose modes add constraints names its mode files by a suffix
+# (constraints/func_clear.sdc for release 1.7)
+VIEWS_SDC_SUFFIX ?=
+
 # Small text views kept in the repository
 VIEWS_KEPT     = $(TOP).lef $(TOP).pins $(TOP)_arcs.txt \
                  $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP)_$(mode)_$(corner).lib $(TOP)_$(mode)_$(corner).sdc))
 
 views_env = VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SPEF=$(VIEWS_DIR)/$(TOP).spef \
-  VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call corner_libs,$(2))"
+  VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call corner_libs,$(2))" VIEWS_SDC_SUFFIX=$(VIEWS_SDC_SUFFIX)
 
 # $(call mode_views,MODE,CORNER) writes the timing model and the stand-alone
 # SDC of one mode and corner, each in a session of its own
 define mode_views
-$(call views_env,$(1),$(2)) VIEWS_STEP=timing VIEWS_SDC=constraints/$(1).sdc \
+$(call views_env,$(1),$(2)) VIEWS_STEP=timing VIEWS_SDC=constraints/$(1)$(VIEWS_SDC_SUFFIX).sdc \
   $(OPENROAD_EXE) -no_init -exit -threads $(VIEWS_THREADS) \
   -log $(VIEWS_DIR)/timing_$(1)_$(2).log scripts/write_views.tcl
 $(call views_env,$(1),$(2)) $(OPENROAD_EXE) -no_init -exit -threads $(VIEWS_THREADS) \
@@ -169,7 +173,7 @@ views: $(VIEWS_LAYOUT) $(LIBS)
 	$(call mode_views,shift,SS)
 	$(call mode_views,shift,FF)
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEWS_SPEF=$(VIEWS_DIR)/$(TOP).spef \
-	  CHECK_THREADS=$(VIEWS_THREADS) $(OPENROAD_EXE) -no_init -exit scripts/check_handoff_sdc.tcl \
+	  VIEWS_SDC_SUFFIX=$(VIEWS_SDC_SUFFIX) CHECK_THREADS=$(VIEWS_THREADS) $(OPENROAD_EXE) -no_init -exit scripts/check_handoff_sdc.tcl \
 	  > $(VIEWS_DIR)/sdc_check.log 2>&1; echo "check_handoff_sdc exit $$?" >> $(VIEWS_DIR)/sdc_check.log
 	$(MAKE) --no-print-directory equivalence-handoff > $(VIEWS_DIR)/equivalence.log 2>&1; \
 	  echo "equivalence-handoff exit $$?" >> $(VIEWS_DIR)/equivalence.log

@@ -98,7 +98,7 @@ if {[info exists ::env(HANDOFF_SESSION)]} {
 
   # The project's constraints, as sign-off reads them
   set ::clock_tree_built 1
-  read_sdc constraints/$::env(HANDOFF_MODE).sdc
+  read_sdc constraints/$::env(HANDOFF_MODE)$::env(VIEWS_SDC_SUFFIX).sdc
   read_spef $::env(VIEWS_SPEF)
   slack_figures project
 

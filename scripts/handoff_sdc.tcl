@@ -5,7 +5,7 @@
 set top    spmv_engine
 set mode   $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
-set origin constraints/$mode.sdc
+set origin constraints/$mode$::env(VIEWS_SDC_SUFFIX).sdc
 set out    $::env(VIEWS_DIR)/${top}_${mode}_${corner}.sdc
 
 # ============================================================================

@@ -80,12 +80,12 @@ plusargs  = ["+test=core_reset +clock_gates +cases=build/grade1200_metal/src/tes
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc", "constraints/beat_clear.sdc"]
+sdc  = ["constraints/func_clear.sdc"]
 vars = { CORE_PERIOD_PS = "833" }
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc", "constraints/beat_clear.sdc"]
+sdc  = ["constraints/shift_clear.sdc"]
 vars = { CORE_PERIOD_PS = "833" }
 
 # ============================================================================

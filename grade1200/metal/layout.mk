@@ -93,7 +93,7 @@ grade1200-metal-views: grade1200-metal-layout grade1200-metal-synth grade1200-me
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(G12M_VIEWS_DIR) \
 	  FINAL_DB=$(abspath $(G12M_RESULTS))/6_final.odb FINAL_GDS=$(G12M_RESULTS)/6_final.gds \
 	  VIEWS_STAGES=$(G12M_SYNTH_DIR)/run/stages RTL_FILES="$(g12m_files)" \
-	  LIBS="$(GRADE_LIBS)" $(G12_VARIABLES)
+	  LIBS="$(GRADE_LIBS)" VIEWS_SDC_SUFFIX=_clear $(G12_VARIABLES)
 	cmp views_1200mhz/$(TOP).lef $(G12M_VIEWS_DIR)/$(TOP).lef && echo "grade1200-metal-views: LEF equals release 1.6's"
 
 grade1200-metal-update-views:
@@ -127,13 +127,13 @@ grade1200-metal-mask-check: grade1200-metal-layout
 	  --allowed $(METAL_LAYERS_ALLOWED) --out $(G12M_HOME)/masks_check.txt
 
 # Worst slack through every net whose pins changed, on release 1.6 and on
-# the revision, setup at SS and hold at FF in both modes
+# the revision under its own modes, setup at SS and hold at FF in both modes
 grade1200-metal-paths: grade1200-metal-layout
 	@mkdir -p $(G12M_CHECKS_HOME)/paths
 	sed -n 's/^  \([^ :]*\): .*/\1/p' $(G12M_LAYOUT_HOME)/metal_report.txt > $(G12M_CHECKS_HOME)/paths/nets.txt
 	@for layout in base revision; do for mode in func shift; do for corner in SS FF; do \
 	  $(MAKE) --no-print-directory grade1200-metal-paths-run G12M_PATHS_LAYOUT=$$layout G12M_PATHS_MODE=$$mode \
-	    G12M_PATHS_CORNER=$$corner CHECK_SDC=constraints/$$mode.sdc \
+	    G12M_PATHS_CORNER=$$corner CHECK_SDC=constraints/$$mode$$( [ $$layout = base ] || echo _clear ).sdc \
 	    CHECK_RESULTS=$$( [ $$layout = base ] && echo $(G12_RESULTS) || echo $(G12M_RESULTS) ) \
 	    $(G12_VARIABLES) || exit 1; \
 	done; done; done
@@ -149,12 +149,28 @@ signoff-grade1200-metal: grade1200-metal-layout grade1200-metal-views grade1200-
 	$(call signoff_slot,grade1200_metal) signoff run $(G12M_CFG) $(SIGNOFF_FLAGS)
 
 # The revision's picture with its changed nets drawn as routed
-G12M_RUN ?= P1
+G12M_RUN ?= P2
 
-.PHONY: grade1200-metal-unit-image
+.PHONY: grade1200-metal-unit-image grade1200-metal-region-image
 grade1200-metal-unit-image: grade1200-metal-def
 	@mkdir -p $(G12M_CHECKS_HOME)
 	sed -n 's/^  \([^ :]*\): .*/\1/p' $(G12M_LAYOUT_HOME)/metal_report.txt > $(G12M_CHECKS_HOME)/changed_nets.txt
 	$(MAKE) --no-print-directory unit-image UNIT_VIEW=$(G12M_LAYOUT_HOME)/final.def \
 	  UNIT_IMAGE=doc/floorplan_1200mhz_metal.png UNIT_IMAGE_RUN=$(G12M_RUN) \
 	  UNIT_IMAGE_ARGS="--nets $(G12M_CHECKS_HOME)/changed_nets.txt"
+
+# The changed region alone, about the two spare clusters
+grade1200-metal-region-image: grade1200-metal-def
+	@mkdir -p $(G12M_CHECKS_HOME)
+	sed -n 's/^  \([^ :]*\): .*/\1/p' $(G12M_LAYOUT_HOME)/metal_report.txt > $(G12M_CHECKS_HOME)/changed_nets.txt
+	$(MAKE) --no-print-directory unit-image UNIT_VIEW=$(G12M_LAYOUT_HOME)/final.def \
+	  UNIT_IMAGE=doc/region_1200mhz_metal.png UNIT_IMAGE_RUN=$(G12M_RUN) \
+	  UNIT_IMAGE_ARGS="--nets $(G12M_CHECKS_HOME)/changed_nets.txt --window 118 44 163 85 --width 1000"
+
+# Routed length of every changed net, before and after
+.PHONY: grade1200-metal-wire
+grade1200-metal-wire: grade1200-metal-def grade1200-def
+	@mkdir -p $(G12M_CHECKS_HOME)
+	python3 grade1200/metal/wire.py --report $(G12M_LAYOUT_HOME)/metal_report.txt \
+	  --base $(G12_LAYOUT_HOME)/final.def --revision $(G12M_LAYOUT_HOME)/final.def \
+	  | tee $(G12M_CHECKS_HOME)/wire.txt
