@@ -224,7 +224,7 @@ signoff:
 signoff-prepare: $(SIGNOFF_SHARED)
 
 signoff-all: signoff-release signoff-eco signoff-grade signoff-spares signoff-metal signoff-lowpower \
-             signoff-compact signoff-grade1200 signoff-grade1200-metal
+             signoff-compact signoff-grade1200 signoff-grade1200-metal grade1200-metal-view-check
 
 # Sign-off slots
 # A sign-off run takes a large share of the memory, so at most two run at

@@ -59,3 +59,24 @@ $(G12M_SYNTH_DIR)/$(TOP).v: $(G12M_SYNTH_DIR)/run/done
 grade1200-metal-ci: grade1200-metal-sources
 	signoff run $(G12M_CFG) --only lock,design,bench --out $(G12M_HOME)/ci
 include grade1200/metal/layout.mk
+
+# ----------------------------------------------------------------------------
+# Equivalence of the revision's synthesis with its RTL
+# ----------------------------------------------------------------------------
+
+# The hand-off netlist's own proof (make grade1200-metal-views) finds no
+# relation for the two registers that the metal step moved onto other
+# cells, so the synthesis that sign-off's equivalence check compares the
+# final netlist with is proved against the RTL here.
+G12M_EQUIV_HOME = $(G12M_HOME)/equivalence
+
+.PHONY: grade1200-metal-equivalence grade1200-metal-equivalence-run
+
+grade1200-metal-equivalence: $(G12M_SYNTH_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory grade1200-metal-equivalence-run RTL_FILES="$(g12m_files)" \
+	  G12M_EQUIV_NETLIST=$< G12M_EQUIV_STAGES=$(G12M_SYNTH_DIR)/run/stages
+
+grade1200-metal-equivalence-run:
+	$(call equivalence,$(G12M_EQUIV_HOME),$(G12M_EQUIV_NETLIST),$(G12M_EQUIV_STAGES))
+
+include grade1200/metal/bench.mk
