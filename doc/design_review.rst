@@ -815,3 +815,121 @@ layouts and SO15 its sign-off run, named in the grade's record.
      - Low
      - Both figures are given.
      - The cell count of each layout
+
+
+9 Review of the release 1.7 plan
+================================
+
+The plan of release 1.7 (the specification, section 24) was reviewed from
+the requirements, the specification, the interface, the revision's RTL
+patch and its gate patch alone, with no run record, bench or netlist. The
+review built a cycle model of the ring and core sides of both transfers,
+for release 1.6 and release 1.7, with random clock phases and random
+synchronizer outcomes, at 833 and 1,176 ps, and seven planted faults each
+failed it. It worked the cases that the change request names: a beat that
+sets the flag at the core edge that takes the clear (7,114 coincidences,
+none lost), a clear during a ``COL_BLOCKS`` transfer and the reverse, a
+clear during a clear, the first ``STATUS`` read that shows the cleared
+flag, each reset alone with a clear waiting or in flight in traffic and an
+access in the first cycle after each, and writes with bit 19 low or other
+bits high (the decode exact over all 2^19 frames). With no clear written the
+model of release 1.7 equals release 1.6 edge for edge in 300 runs with
+resets. The status acknowledgement always equals ``status_request_seen``
+after a ring reset, so the reuse of its flop is sound, and every gate
+equation and anchor polarity of the gate patch matches the RTL where the
+consumers of the moved net read it. The review's ten findings are listed
+below. P2 is the revision's layout and SO16 its sign-off run, named in the
+revision's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 71
+     - The pending clear reaches the transfer only through the moved OR
+       of ``send_pending`` and the fetch. If the request's next state, the
+       ``STATUS[18]`` read bit, the start, its inverse or the
+       ``settings_data`` enable were built from their own copy of that OR,
+       a clear alone would never start, or would send a stale count or a
+       0 clear bit.
+     - High
+     - On F10 every one of these reads the moved net: the map's compare of
+       every register input of the patched netlist with the revision's
+       synthesis, the request, ``STATUS[18]``, the 16 ``settings_data``
+       bits and both new registers among them, found no difference.
+     - The map's compare (7,210 inputs); ``test=clear_at_rest``, a clear
+       written to an idle ring, on P2's netlist in SO16
+   * - 72
+     - The flag's reroute assumes that the old next-state gate reads the
+       true flag net, while the scan flop has an inverted output only.
+     - Medium
+     - F10's gate reads an inverter of the flop's output; the reroute
+       found that one pin in the flag's next-state cone.
+     - The map's compare; ``test=clear_take_edge``
+   * - 73
+     - The plan lists no constraint or crossing change, while the revision
+       adds a ring-to-core path from the reused flop to the flag and a new
+       source into the acknowledgement's synchronizer.
+     - Medium
+     - The clear bit is bounded as ``settings_data`` is
+       (``constraints/beat_clear.sdc`` in the revision's mode files), and
+       the crossing list names ``status_request_seen`` as the
+       acknowledgement's source and the reused flop as qualified data.
+       Before the bound, the partial run E1 missed hold on that path by
+       40 ps.
+     - SO16's slack, crossings and exceptions checks
+   * - 74
+     - Every clear carries the ring's ``COL_BLOCKS``. After a ring reset
+       alone that is 1, so a clear then silently sets the core's count to 1.
+     - Medium
+     - The interface, section 4.4, tells firmware to write ``COL_BLOCKS``
+       again after a ring reset before it clears the flag.
+     - ``test=clear_resets``
+   * - 75
+     - No testbench run is named for the clear or its reset cases, so
+       mutants of the new lines would survive.
+     - Medium
+     - Five tests were added to the revision's bench, and fifteen mutants
+       of the new logic are each caught by it.
+     - ``make grade1200-metal-mutants``
+   * - 76
+     - The interface's bound for the first read that shows the cleared
+       flag was open. Worst case, the read 6 ring cycles after the first
+       read with ``STATUS[18]`` low is the first fresh one.
+     - Low
+     - The interface gives 6 ring cycles, with the first bit-18-low read
+       after the clear's write and no reset in the window.
+     - ``test=clear_status_lag`` (largest lag 6 in 40 clears in traffic)
+   * - 77
+     - "About eight ring cycles" understates the status lag, which can
+       reach about 9.6.
+     - Low
+     - The interface now says about eight and at worst about ten.
+     - The interface, section 4.3
+   * - 78
+     - Section 24.3 cited sign-off's RTL check for the equality of the two
+       status registers, which it does not show, and left open how the
+       reused registers pair with their RTL names.
+     - Low
+     - The section gives the induction, and says that the RTL check pairs
+       the reused flops by function.
+     - SO16's RTL check
+   * - 79
+     - After a core reset with a transfer in flight, a waiting clear goes
+       in the transfer after that one, not with the fetch.
+     - Low
+     - Reworded in the specification, section 24.2, and the interface,
+       section 4.4.
+     - ``test=clear_resets``
+   * - 80
+     - The plan does not say what still reads the reused flop's output.
+     - Low
+     - The hold buffer into ``status_ring[16]``'s scan input, as before,
+       and the old inverter whose only load, the old next-state gate,
+       now drives nothing.
+     - The revision's record, section 3

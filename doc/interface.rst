@@ -222,7 +222,7 @@ and the other upper entries are padding with ``end_of_block`` low. The flag
 changes nothing else, and release 1.0 has none.
 
 =======================================  ======================  ==============================
-Kinds above the lowest end-of-block      1.1, 1.2 and 1.3 base   1.3 metal revision, 1.4 to 1.6
+Kinds above the lowest end-of-block      1.1, 1.2 and 1.3 base   1.3 metal revision, 1.4 to 1.7
 =======================================  ======================  ==============================
 None                                     Not set                 Not set
 a                                        Set                     Set
@@ -307,14 +307,17 @@ Address   Name        Access  Reset       Contents
 ========  ==========  ======  ==========  ===================================================
 0x00      ID          RO      0x53504D56  Constant
 0x01      COL_BLOCKS  RW      1           [15:0] column blocks in a row block
-0x02      STATUS      RO      0           Core status, fields below
-0x03      REVISION    RO      0x00000001  Revision number, 1.3 metal revision and 1.4 to 1.6
+0x02      STATUS      RO      0           Core status, fields below; in release 1.7 a
+                                          write with bit 19 high clears BEAT_ERROR
+0x03      REVISION    RO      0x00000001  Revision number, 1.3 metal revision and 1.4 to
+                              0x00000002  1.6; release 1.7
 other                 RO      0           Reads 0, writes are ignored
 ========  ==========  ======  ==========  ===================================================
 
 ``REVISION`` numbers the revisions of the function. It is in the 1.3 metal
 revision and in releases 1.4, 1.5 and 1.6, which have the same function, and
-reads 0x00000001 in each. Releases 1.5 and 1.6 change the queue depth and the
+reads 0x00000001 in each. Release 1.7 adds the clear of section 4.4 and reads
+0x00000002. Releases 1.5 and 1.6 change the queue depth and the
 clock but not the function, so they keep release 1.4's value (the
 Ucluelet-SpMV engine specification, Spares, ties and ``REVISION``). In
 releases 1.0 to 1.2 and in the 1.3 base, address 0x03 is unused like any
@@ -340,6 +343,8 @@ Part                  0x03 reads  Read by
                                   tie check of ``make compact-floorplan-check``
 1.6                   0x00000001  ``test=ring`` and ``test=revision``, and the
                                   tie check of ``make grade1200-floorplan-check``
+1.7                   0x00000002  ``test=ring`` and ``test=revision``, and the
+                                  tie check of ``make grade1200-metal-floorplan-check``
 ====================  ==========  ===============================================
 
 ``test=ring`` reads ``REVISION`` after reset and after a write to it.
@@ -354,7 +359,8 @@ run, and the sign-off command itself does not.
 
 A write of 0 to ``COL_BLOCKS`` stores 1. A write to a read-only address,
 ``REVISION`` included, changes nothing and is answered like any other write,
-with the written data in the response.
+with the written data in the response. The one exception is the clear of
+release 1.7, a write to ``STATUS`` with bit 19 high (section 4.4).
 
 The fields of ``STATUS`` are given below.
 
@@ -363,15 +369,18 @@ Bits     Field
 =======  ====================================================================
 15:0     Count of column blocks in use by the core
 17:16    Core state (0 clearing, 1 accumulating, 2 draining)
-18       A settings transfer to the core is pending
+18       A settings transfer to the core is pending, or in release 1.7 a
+         clear of ``BEAT_ERROR`` that the core has not yet taken
 19       ``BEAT_ERROR``, a beat that sets the flag by the rule of section 2.6
-         was taken since the core's reset
+         was taken since the core's reset or, in release 1.7, since the
+         core took the last clear
 31:20    Row blocks drained since the core's reset, wrapping at 4,096
 =======  ====================================================================
 
 ``BEAT_ERROR`` is in release 1.1 and later. In release 1.0 bit 19 reads 0.
-Only the core reset clears the flag, and a ring reset leaves the core's flag as
-it is (section 5.2).
+Up to release 1.6 only the core reset clears the flag. Release 1.7 also
+clears it on a ring write (section 4.4). A ring reset leaves the core's flag
+as it is (section 5.2).
 
 4.3 Settings and status transfers
 ---------------------------------
@@ -390,7 +399,60 @@ in the engine during a drain. ``STATUS[15:0]`` shows the count that the core
 is using.
 
 The core sends its status back over a second handshake, one transfer after
-another, so ``STATUS`` follows the core within about eight ring cycles.
+another, so ``STATUS`` follows the core within about eight ring cycles,
+and at worst about ten.
+
+4.4 Clearing ``BEAT_ERROR`` (release 1.7)
+------------------------------------------
+
+In release 1.7 a write to ``STATUS`` (hop 0, address 0x02) with data bit 19
+high clears ``BEAT_ERROR``. Bit 19 low changes nothing, the other data bits
+are ignored, and the response is that of any write. The ring holds the clear
+until a settings transfer starts and sends it with that transfer, together
+with the ``COL_BLOCKS`` value that the ring holds at that time, as every
+transfer does. The core clears the flag at the core edge that takes the
+transfer. A beat taken at that same edge that sets the flag wins, so the
+flag reads set afterwards and no error is lost. Beats taken before that edge
+are cleared with the flag.
+
+``STATUS[18]`` reads high from the ring cycle after the write until the
+ring has seen the core's acknowledgement, that is, until the core has taken
+the clear. When ``STATUS[18]`` reads 0 after a clear, the clear is done in
+the core. The ring's copy of ``BEAT_ERROR`` follows by the status handshake,
+so it can still show the old flag for a few ring cycles. Take the first
+``STATUS`` read after the clear's write that shows ``STATUS[18]`` low. Every
+read taken 6 or more ring cycles after it shows the flag as the core holds it
+after the clear, as long as neither reset acts in between. The bound holds
+while three core cycles fit in one ring cycle, as they do at every
+release's clocks.
+
+Firmware that clears the flag after a matrix therefore writes the clear,
+reads ``STATUS`` until bit 18 is 0, and reads it again at least 6 ring
+cycles later. Bit 19 of that read is 0 unless a beat has set it since the
+core took the clear. Because the clear carries the ring's ``COL_BLOCKS``,
+firmware writes ``COL_BLOCKS`` again after a ring reset before it clears
+the flag, or else the core's count becomes 1.
+
+The outcome where a clear meets another request is given below.
+
+================================================  ==========================================================
+Case                                              Outcome
+================================================  ==========================================================
+A beat that sets the flag at the take edge        The flag stays set
+Clear written during a ``COL_BLOCKS`` transfer    The clear waits and goes with the next transfer
+``COL_BLOCKS`` written during a clear             The count waits and goes with the next transfer, which
+                                                  does not clear again
+Clear written during a clear                      A second clear transfer follows the first
+Clear with bit 19 low, or other bits only         Nothing changes, and ``STATUS[18]`` stays as it was
+Ring reset alone, clear waiting                   The clear is dropped, as a waiting ``COL_BLOCKS`` write is
+Ring reset alone, clear in flight                 A request that reached the core completes, and the core
+                                                  clears the flag
+Core reset alone, clear waiting or in flight      The reset clears the flag. The clear goes with the fetch
+                                                  after the reset, or after a transfer that was in flight,
+                                                  and the core takes it before ``nz_ready`` rises, so it
+                                                  clears no beat after the reset
+Access in the first ring cycle after a reset      Handled as at any other time
+================================================  ==========================================================
 
 
 5 Resets
@@ -448,7 +510,9 @@ ring, and ``ring_out_frame`` to 0. The core keeps running on its count, and
 nothing is sent to it because of the reset. A transfer whose request had
 reached the core before the reset completes with the data it held, which is
 never a default. After the release the ring's ``COL_BLOCKS`` and the core's
-count can differ until the next write. ``STATUS`` reads 0 until the next
+count can differ until the next write. In release 1.7 a clear that waits is
+dropped by the ring reset, and the next clear also carries the ring's
+``COL_BLOCKS`` to the core (section 4.4). ``STATUS`` reads 0 until the next
 status transfer arrives, within about eight ring cycles. ``STATUS[15:0]`` then
 shows the core's count, and ``STATUS[19]`` the core's ``BEAT_ERROR``, which
 the ring reset does not change.
@@ -475,6 +539,7 @@ A drain and new beats                            New beats enter the lanes once 
 A ``COL_BLOCKS`` write while the core uses it    Applies from the next row block whose first beat enters the lanes
 A ``COL_BLOCKS`` write during a transfer         Sent after the transfer, with the latest value
 A write while the core fetches after its reset   One transfer carries the current value, a later write follows it
+A clear of ``BEAT_ERROR`` and other requests     Section 4.4 (release 1.7)
 A ring read of ``STATUS`` as status arrives      Returns the ring's copy as held before the edge that takes the read
 A drain held by ``y_ready`` low and new beats    The entry stays stopped until the last drain beat enters the buffer
 A core reset in mid-traffic                      Section 5.1

@@ -2268,9 +2268,10 @@ Clear written at the edge that starts a     It waits for the next transfer
 transfer
 Ring reset alone                            A pending clear is dropped; a transfer whose request
                                             reached the core completes, clear included
-Core reset alone                            The flag clears; a pending clear goes with the
-                                            core's fetch transfer, taken before ``nz_ready``
-                                            rises
+Core reset alone                            The flag clears. A pending clear goes with the
+                                            core's fetch, or after a transfer that was in
+                                            flight at the reset, and is taken before
+                                            ``nz_ready`` rises
 First ``STATUS`` read with the cleared      Interface, section 4.4
 flag
 ==========================================  =====================================================
@@ -2304,11 +2305,17 @@ the synchronized status request, in every state, exactly as
 patch therefore drives the acknowledgement's synchronizer from
 ``status_request_seen`` and drops the acknowledgement register. This frees
 the base's acknowledgement flop, which the layout has on ``ring_clk`` beside
-the transfer logic, to hold ``settings_clear``. The equivalence of the two
-registers is proved: the sign-off command's RTL check matches the revision's
-netlist against the patched RTL register by register, and release 1.6's own
-mutant of the acknowledgement that follows the level alone was proved equal
-to the design (the 1.3 revision's function record, section 4).
+the transfer logic, to hold ``settings_clear``. The two registers are equal
+by induction: both are 0 after the ring reset, both take 1 at the edge
+where the synchronized request is high and the seen copy low, and both take
+0 at the edge where the synchronized request is low; with the request high
+and the seen copy high the acknowledgement holds 1, which is the seen
+copy's next value. The 1.3 revision's mutant that sets the acknowledgement
+from the level alone was proved equal to the design for the same reason
+(the 1.3 revision's function record, section 4). In the revision's netlist
+the freed flop keeps its instance name, so the sign-off command's RTL check
+pairs it with ``settings_clear`` by its function, and the cluster's spare
+flop with ``clear_pending`` in the same way.
 
 24.4 Spares
 -----------

@@ -33,6 +33,23 @@ spmv_engine_1200mhz,synth_cells,34720
 spmv_engine_1200mhz,throughput_margin,0.757
 spmv_engine_1200mhz,timed_endpoints,25583
 spmv_engine_1200mhz,wire_length_um,222862
+spmv_engine_1200mhz_metal,bench_latency_cycles,12
+spmv_engine_1200mhz_metal,bench_products_per_cycle,3.357
+spmv_engine_1200mhz_metal,bench_queue_depth,8
+spmv_engine_1200mhz_metal,cell_area_um2,5806.7
+spmv_engine_1200mhz_metal,core_area_um2,12623.4
+spmv_engine_1200mhz_metal,die_area_um2,13669.6
+spmv_engine_1200mhz_metal,excepted_endpoints,220
+spmv_engine_1200mhz_metal,exceptions,14
+spmv_engine_1200mhz_metal,hold_slack_ns,0.008513
+spmv_engine_1200mhz_metal,max_delays_ns,0.833
+spmv_engine_1200mhz_metal,period_ns,0.833
+spmv_engine_1200mhz_metal,power_mw,76.909
+spmv_engine_1200mhz_metal,setup_slack_ns,0.005258
+spmv_engine_1200mhz_metal,synth_cells,35627
+spmv_engine_1200mhz_metal,throughput_margin,0.757
+spmv_engine_1200mhz_metal,timed_endpoints,25585
+spmv_engine_1200mhz_metal,wire_length_um,223085
 spmv_engine_1ghz,bench_latency_cycles,12
 spmv_engine_1ghz,bench_products_per_cycle,3.356
 spmv_engine_1ghz,bench_queue_depth,8
