@@ -61,7 +61,9 @@ files' clocks gated, laid out as the 1.3 base is, described in section 13.
 Release 1.5 is release 1.4 at a conflict-queue depth of 3 in a smaller
 outline of its own, described in section 14. Release 1.6 is release 1.4's
 function at 833 ps in release 1.1's outline and pins, the 1,200 MHz grade,
-described in section 15. The releases and their views are listed below.
+described in section 15. Release 1.7 is release 1.6 with a ring clear of the
+beat error flag, made in metal alone, described in section 16. The releases
+and their views are listed below.
 
 =======  =====================================  ========  ========================  ===================
 Release  Function                               ``clk``   Views built by            Kept views
@@ -74,6 +76,8 @@ Release  Function                               ``clk``   Views built by        
 1.4      Revision 1's function, gated memories  1,000 ps  ``make lowpower-views``   ``views_lowpower/``
 1.5      1.4 at queue depth 3, smaller outline  1,000 ps  ``make compact-views``    ``views_compact/``
 1.6      1.4 at 1,200 MHz                       833 ps    ``make grade1200-views``  ``views_1200mhz/``
+1.7      1.6 with the clear, metal revision     833 ps    ``make grade1200-metal-   ``views_1200mhz_
+                                                          views``                   metal/``
 =======  =====================================  ========  ========================  ===================
 
 
@@ -791,3 +795,60 @@ ports. The scan chains hold 358 or 359 flops and the ring chain 117, so the
 chip's test program must take the release's chain report. The timing models
 and stand-alone SDCs are the release's own, and its abstract's outline and
 pins equal release 1.1's.
+
+
+16 Release 1.7: the ring's clear of the beat error flag
+=======================================================
+
+Release 1.7 is release 1.6 with one change of function: a ring write to
+``STATUS`` with bit 19 high clears ``BEAT_ERROR`` (the interface, section
+4.4), and ``REVISION`` reads 0x00000002. It is made in metal alone on
+release 1.6's routed layout, so a chip that carries release 1.6 takes it by
+new masks of M2 to M5 and V1 to V4 only. Its outline, pins, pin order,
+modes, resets, scan ports and chains are release 1.6's.
+
+16.1 Views
+----------
+
+``make grade1200-metal-views`` writes the views into
+``build/grade1200_metal/views``, and the kept ones are in
+``views_1200mhz_metal/``. The abstract, pin order and arc table equal
+release 1.6's. The timing models and stand-alone constraints differ because
+the clear bit's path from the ring's transfer to the flag is a new crossing,
+bounded to one core period with no hold check like the transfer's count,
+and because the mean clock arrival moved the budgets' reference register.
+The view checks pass 67 of 68. The equivalence tool gives no answer on the
+hand-off netlist against the RTL (the revision's record, section 7). Sign-off
+proves that netlist equal to the revision's synthesis, which the tool proves
+equal to the RTL.
+
+16.2 Figures
+------------
+
+The release's figures against release 1.6's are given below, from the
+sign-off runs SO17 on P2 and SO15 on F10.
+
+==========================================  ======================  ======================
+Figure                                      Release 1.6 (F10)       Release 1.7 (P2)
+==========================================  ======================  ======================
+Setup slack at SS, 833 ps                   +7.2 ps                 +5.3 ps
+Hold slack at FF                            +8.5 ps                 +8.5 ps
+Power on the workload at TT                 76.91 mW                76.91 mW
+Static drop, VDD and VSS                    1.76%, 2.35%            1.76%, 2.35%
+Port-register skew                          19.9 ps                 19.9 ps
+Placed cells                                40,478                  40,478 (13 spare gates
+                                                                    and 1 spare flop in use)
+==========================================  ======================  ======================
+
+16.3 Other differences for the chip
+-----------------------------------
+
+- Firmware that clears the flag reads ``STATUS`` until bit 18 is 0 and
+  then at least 6 ring cycles later. A clear carries the ring's
+  ``COL_BLOCKS``, so after a ring reset alone ``COL_BLOCKS`` is written
+  before the clear.
+- The ring cluster's spare flop and 13 spare gates of clusters 28 and 17
+  are now in use, so a later revision near the ring takes the next
+  clusters out.
+- The chip's test program is unchanged: the chains, their lengths and
+  inversions are release 1.6's.

@@ -96,7 +96,7 @@ Each part is rebuilt from the committed files by ``make signoff``, or on its
 own by the sign-off target named in its section after ``make
 signoff-prepare``, which is what ``make signoff`` runs for it. The make
 targets are listed in the build notes, section 3. The open items at the end
-of this document (section 9) come from release 1.0's RTL and testbench and
+of this document (section 10) come from release 1.0's RTL and testbench and
 hold for every part.
 
 
@@ -867,8 +867,94 @@ the register files' buses.
   pairs and loads (the interface, section 4.2).
 
 
-9 Open items of every part
-==========================
+9 Release 1.7
+=============
+
+Release 1.7 (``runs/grade1200_metal.rst``, the specification, section 24) is
+release 1.6 with the ring's clear of ``BEAT_ERROR`` and ``REVISION`` 2, made
+in metal alone on release 1.6's routed layout F10, so that only the masks of
+M2 to M5 and V1 to V4 are made again. A ring write to ``STATUS`` with bit 19
+high clears the flag through the settings transfer, ``STATUS[18]`` reads high
+until the core has taken the clear, and a beat that sets the flag at the
+edge that takes the clear wins (the interface, section 4.4). The change takes
+13 spare gates of clusters 28 and 17 and the ring cluster's spare flop, and
+release 1.6's status acknowledgement flop, which always equals
+``status_request_seen``, holds the clear bit. Its configuration
+``signoff/spmv_engine_1200mhz_metal.toml`` keeps release 1.6's cells, base
+layers, V5 to M9, pins, pin order and outline, with goals of no cell added,
+removed, resized or moved, at most 50 nets rerouted and 0.833 ns. Its
+working run SO17 on layout P2 gave SIGNOFF PASS with setup +5.3 ps, hold
++8.5 ps, 76.91 mW, no cell changed and 40 nets rerouted.
+
+The part's configuration, runs and records are given below.
+
+.. list-table::
+   :widths: 28 72
+
+   * - Configuration
+     - ``signoff/spmv_engine_1200mhz_metal.toml``
+   * - Layout and build folder
+     - P2 on F10, ``build/grade1200_metal``
+   * - Working sign-off run
+     - SO17
+   * - Release runs
+     - R16 (``runs/release.rst``, section 15)
+   * - Views
+     - ``views_1200mhz_metal/``, built by ``make grade1200-metal-views``;
+       the integration notes, section 16
+   * - Rebuilt by
+     - ``make signoff-grade1200-metal``
+   * - Pictures
+     - ``doc/floorplan_1200mhz_metal.png`` (P2 by unit, changed nets in
+       red) and ``doc/region_1200mhz_metal.png`` (the changed region)
+   * - Records
+     - ``runs/grade1200_metal.rst``; the specification, section 24; the
+       design review, section 9
+
+9.1 Power
+---------
+
+Release 1.7 takes 76.91 mW at 833 ps (SO17), as release 1.6 does. The 13
+gates that now switch add less than the figure's last digit.
+
+9.2 Closed
+----------
+
+- The plan came first (the specification, section 24), with the RTL change
+  on each clock, the mapping onto named clusters of F10 and the estimate,
+  and a fresh review worked the change request's cases through it in a
+  cycle model and gave ten findings, rows 71 to 80 of the design review.
+- The patch's compare of every register input of the patched netlist with
+  the revision's synthesis found no difference at 7,210 inputs, and failed
+  on three planted faults.
+- The metal step added, removed, resized and moved no cell, changed 40 nets
+  and only M2 to M5 and V1 to V4; sign-off's frozen check counts 0 cells
+  added, so no 'tool:' row is needed.
+- Every check of SO17 passed at 833 ps in both modes: setup +5.3 ps at SS,
+  hold +8.5 ps at FF, shift +603.0 ps, port skew 19.9 ps, drop 1.76% and
+  2.35%, 76.91 mW, crossings, scan and equivalence with the revision's
+  synthesis.
+- The bench has five tests of the clear, which pass on the RTL and on the
+  synthesized and final netlists, and fail on release 1.6's RTL, and the
+  revision's fifteen mutants of the new logic are each caught.
+
+9.3 Open
+--------
+
+- The equivalence tool's proof of the hand-off netlist against the RTL has
+  no answer after six attempts, so the views pass 67 of 68 view checks
+  (``runs/grade1200_metal.rst``, section 7). Sign-off's equivalence check
+  with the synthesis, the tool's proof of that synthesis against the RTL and
+  sign-off's RTL check stand in.
+- Setup fell from +7.2 to +5.3 ps, because sign-off took a port-budget
+  reference register 2.0 ps later; no changed net is on the path.
+- No bench run resets both domains at once with a clear in flight; the
+  review found the clear can then be lost, which the core reset makes
+  harmless.
+
+
+10 Open items of every part
+===========================
 
 The items below come from release 1.0's RTL, testbench, register file views
 and hand-off, which every later part carries.

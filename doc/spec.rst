@@ -741,8 +741,9 @@ whose RTL changes are patches over release 1.1's. Release 1.4 (section 21)
 takes the metal revision's function into its RTL, as a further patch that
 also gates the register files' port clocks. Release 1.5 (section 22) is
 release 1.4 with a conflict queue of three entries, and release 1.6
-(section 23) is release 1.4's RTL at a shorter clock. The releases differ
-as given below.
+(section 23) is release 1.4's RTL at a shorter clock. Release 1.7 (section
+24) is a metal revision of release 1.6, whose RTL changes are patches over
+release 1.6's. The releases differ as given below.
 
 ==================  ==================================================  ==========  ========
 Release             ``STATUS[19]``                                      ``0x03``    ``clk``
@@ -759,6 +760,8 @@ Release             ``STATUS[19]``                                      ``0x03``
                                                                         0x00000001
 1.6                 ``BEAT_ERROR``, as the metal revision               REVISION,   833 ps
                                                                         0x00000001
+1.7                 ``BEAT_ERROR``, as the metal revision, and cleared  REVISION,   833 ps
+                    by a ring write too (section 24)                    0x00000002
 ==================  ==================================================  ==========  ========
 
 

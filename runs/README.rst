@@ -810,6 +810,66 @@ those read at global route, and SO15's are the sign-off command's.
      - 1.76% / 2.35%
      - ``runs/grade1200.rst``
 
+Release 1.7's runs are listed below (``runs/grade1200_metal.rst``). P1 and
+P2 are the metal step on F10, E1 and E2 partial sign-off runs on P2, and
+SO16 and SO17 whole ones; all figures are the sign-off command's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - IR drop VDD / VSS
+     - Record
+   * - P1
+     - the patch on F10's spares
+     - the splice found a ring on the transfer start's net, which gained
+       two pins with a tap each
+     - 
+     - 
+     - 
+     - ``runs/grade1200_metal.rst``
+   * - P2
+     - P1 with one tap a gained net
+     - no wiring fault or rule violation, no cell changed, 40 nets changed
+     - 
+     - 
+     - 
+     - ``runs/grade1200_metal.rst``
+   * - E1
+     - P2, ``--only`` seven checks
+     - ``rtl`` failed on the acknowledgement's name, ``slack`` on the clear
+       bit's hold into the flag
+     - +5.3
+     - -40.3 at SS, -38.0 at FF
+     - 
+     - ``runs/grade1200_metal.rst``
+   * - E2
+     - P2, ``--only`` seven checks
+     - every check run passed
+     - +5.3
+     - +8.5
+     - 
+     - ``runs/grade1200_metal.rst``
+   * - SO16
+     - P2
+     - 30 checks passed, ``record`` failed with no row yet
+     - +5.3
+     - +8.5
+     - 1.76% / 2.35%
+     - ``runs/grade1200_metal.rst``
+   * - SO17
+     - P2, with ``--record``
+     - SIGNOFF PASS, 30 checks passed, 76.91 mW against the goal of
+       84.0 mW
+     - +5.3
+     - +8.5
+     - 1.76% / 2.35%
+     - ``runs/grade1200_metal.rst``
+
 SO4 repeated the whole run on the same layout after the testbench gained the
 latency check of the issue rules (commit 442bdb8), which changes no input of
 the layout. It took 16 minutes on 8 threads and ended as follows.

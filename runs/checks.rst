@@ -441,3 +441,21 @@ included the fragment.
      - F0's setup endpoint report cut after 50 lines
      - ``class_paths: ... ends without its endpoint count, so it is cut
        short``, exit 1
+   * - Release 1.7 patch compare (``map_revision.py``)
+     - ``grade1200/metal/patch.txt`` with bit 1's tie move left out; with
+       ``sent_next`` on the inverted start; with the flag's clear input on
+       the tie
+     - ``the patched base differs from the revision's synthesis at 1
+       endpoints`` (``ring.ring_out_frame[1]/D``, ``ring.settings_clear/D``
+       and ``entry.beat_error/D``), exit 1 each
+   * - REVISION tie check at a value (``--revision-value``)
+     - P2's routed DEF checked at 0x00000001, F10's at 0x00000002
+     - ``revision bit 1 tie ... drives nothing`` and ``unused tie ...
+       drives [('_61299_', 'A1')]``, floorplan check FAILED each time
+   * - Wire of the changed nets (``wire.py``)
+     - an empty report in place of the metal step's
+     - ``wire: no changed net in /dev/null``, exit 1
+   * - Release 1.7 mutants (``make grade1200-metal-mutants``)
+     - fifteen mutants of the new logic
+     - every mutant caught by at least one run, the copy without a mutant
+       passing all twelve

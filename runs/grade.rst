@@ -418,7 +418,7 @@ south-east corner and the ring at the north-east corner.
 The testbench, its patches and the cases were locked for the grade and are
 unchanged. The bench ran at 1 ns through the design description's
 ``+period_ns``, and no fault was found in it or in the cases. Its open
-four-state reset race stays as the release notes, section 9, list it.
+four-state reset race stays as the release notes, section 10, list it.
 
 The grade's register-file figures rest on the typical-only views, as for
 release 1.1. The leakage at SS and FF is read on the flow's extraction, not

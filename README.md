@@ -147,7 +147,7 @@ Open, with the full entry in the release notes:
   (sections 6.3, 7.3, 8.3).
 - Every part: the register files have a typical timing view only and no
   power view; the hand-off views were read only by the open timer, and the
-  register files' GDS merge, DRC and LVS are the chip's (section 9).
+  register files' GDS merge, DRC and LVS are the chip's (section 10).
 - Every part: the sign-off RTL check rests 331 (SO15) to 431 (SO11)
   compare points on random runs in the working sign-off runs, a count that
   varies from run to run, and the equivalence check proves every register
@@ -155,7 +155,7 @@ Open, with the full entry in the release notes:
 - Every part: the testbench's resets raise `rst_n` on a clock edge, which
   shows six errors in four-state netlist runs from X, and the ordering
   proofs leave out resets, the ring crossings and queue depths 4 to 8
-  (section 9).
+  (section 10).
 
 ## Building and testing
 
