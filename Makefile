@@ -219,7 +219,7 @@ SIGNOFF_SHARED  = libs grade-libs eco-sources grade-sources spares-sources metal
 .PHONY: signoff-prepare signoff-all signoff-release release-checks signoff-eco signoff-grade
 signoff:
 	$(MAKE) --no-print-directory -j1 signoff-prepare
-	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) --output-sync=recurse signoff-all
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=recurse signoff-all
 
 signoff-prepare: $(SIGNOFF_SHARED)
 

@@ -63,14 +63,17 @@ Runs repeat exactly at a fixed thread count, so the counts are pinned:
 release 1.0's layout and the ECO run at 8 threads (``LAYOUT_THREADS``), the
 other layouts at 6 and the view steps at 4 (``VIEWS_THREADS``). ``make
 signoff`` first makes, one step at a time, the libraries, the patched
-sources, the seven syntheses and release 1.0's floorplan
-(``signoff-prepare``), and then builds the eight parts under ``make -j``
+sources, the eight syntheses and release 1.0's floorplan
+(``signoff-prepare``), and then builds the nine parts under ``make -j``
 ``SIGNOFF_JOBS`` (default 6) in six chains: release 1.0 then the ECO, the
 1 GHz grade, the 1.3 base then metal revision 1, release 1.4, release 1.5
-and release 1.6. A sign-off run takes a large share of the memory, so at
-most two run at once, in two slots held by a lock file: releases 1.0 to
-1.2 and release 1.5 in slot 1, the 1.3 base, the metal revision, release
-1.4 and release 1.6 in slot 2.
+and release 1.6 then release 1.7. A sign-off run takes a large share of the
+memory, so at most two run at once, in two slots held by a lock file:
+releases 1.0 to 1.2, release 1.5 and release 1.7 in slot 1, the 1.3 base,
+the metal revision, release 1.4 and release 1.6 in slot 2. Release 1.7's
+view checks are judged by ``make grade1200-metal-view-check``, a target of
+its own, so that its sign-off run still reads the written views while the
+hand-off netlist's proof has no answer (the release notes, section 9.3).
 
 2.3 Release run
 ---------------
@@ -91,12 +94,12 @@ fresh clone of commit 1f2273b, on another machine of the same kind, in
 --------------------------
 
 ``.ci/run`` installs what it uses, finds the layout flow through
-``FLOW_HOME`` and runs ``make ci``, the test command. ``make ci`` runs 13
+``FLOW_HOME`` and runs ``make ci``, the test command. ``make ci`` runs 14
 steps and counts each pass and failure: the sign-off command's lock,
 design, bench, mutant and coverage checks on release 1.0, the ECO's bench,
 the lock and design checks of the grade and the 1.3 base, the metal
-revision's bench, the lock, design and bench checks of releases 1.4, 1.5
-and 1.6, release 1.0's placement with its placed checks, its placed
+revision's bench, the lock, design and bench checks of releases 1.4 to
+1.7, release 1.0's placement with its placed checks, its placed
 netlist's equivalence, the sign-off command's early checks on the placed
 DEF, and the floorplan check. On commit b08fc58 it passed 13 of 13 steps
 in 14 min 16 s (``runs/release.rst``, section 13).
@@ -328,6 +331,42 @@ are given below for release 1.6.
    * - ``make compact-power-sources``
      - Release 1.5 only: the bump feed points of its own die
        (``compact/power_sources.toml``)
+
+3.6 Release 1.7
+---------------
+
+Release 1.7's targets have the prefix ``grade1200-metal-`` and its results
+go under ``build/grade1200_metal``. They are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - What it does
+   * - ``make signoff-grade1200-metal``
+     - The metal step, views, own checks, mutants, the bench on release
+       1.6's RTL, the synthesis's proof and the sign-off run
+   * - ``make grade1200-metal-sources``, ``make grade1200-metal-synth``
+     - The patched copy of the sources, and the revision's synthesis
+   * - ``make grade1200-metal-ci``
+     - The sign-off command's lock, design and bench checks
+   * - ``make grade1200-metal-mutants``, ``make grade1200-metal-bench-base``
+     - The bench on each mutant of the new logic, and on release 1.6's RTL
+   * - ``make grade1200-metal-anchors``, ``make grade1200-metal-layout``,
+       ``make grade1200-metal-def``
+     - The patch's anchors and compare, the metal step on F10, and the DEF
+   * - ``make grade1200-metal-views``, ``make grade1200-metal-view-check``,
+       ``make grade1200-metal-update-views``
+     - The views, the verdict of their checks, and the kept copies
+   * - ``make grade1200-metal-checks``
+     - The own checks, with the paths, masks, mask check and floorplan
+       and tie check at ``REVISION`` 2
+   * - ``make grade1200-metal-equivalence``
+     - The revision's synthesis proved against its RTL
+   * - ``make grade1200-metal-wire``, ``make grade1200-metal-unit-image``,
+       ``make grade1200-metal-region-image``
+     - Wire of the changed nets, and the two pictures
 
 
 4 Layout flow settings
