@@ -16,14 +16,15 @@ cycle. A register ring on its own 200 MHz clock sets the column-block count
 and reads status. Eight ``fakeregfile_128x64`` macros hold the x windows and
 the partial sums.
 
-The block is handed over in eight parts, each with a sign-off configuration
+The block is handed over in nine parts, each with a sign-off configuration
 of its own. Release 1.0 is the 850 MHz block and release 1.1 adds the beat
 error flag to it by an ECO. Release 1.2 is the 1 GHz grade of the same
 function. Release 1.3 lays the grade out again with spare cells (the 1.3
 base) and makes metal revision 1 from those spares. Release 1.4 is a
 low-power base of the grade with metal revision 1's function in RTL, release
-1.5 a compact derivative of release 1.4 at queue depth 3, and release 1.6 a
-1,200 MHz grade of release 1.4. The parts are listed below with the commit
+1.5 a compact derivative of release 1.4 at queue depth 3, release 1.6 a
+1,200 MHz grade of release 1.4, and release 1.7 a metal revision of release
+1.6 that clears the beat error flag from the ring. The parts are listed below with the commit
 at which each was released, its configuration, its layout and the release
 runs that signed it off.
 
@@ -40,44 +41,54 @@ runs that signed it off.
      - 1861785
      - ``signoff/spmv_engine.toml``
      - L5-f4
-     - R1, R3, R7, R9, R11, R13, R14, R15
+     - R1, R3, R7, R9, R11, R13, R14, R15, R16
    * - Release 1.1
      - dbc54b1
      - ``signoff/spmv_engine_eco.toml``
      - E8
-     - R3, R7, R9, R11, R13, R14, R15
+     - R3, R7, R9, R11, R13, R14, R15, R16
    * - Release 1.2
      - 6a7c5f4
      - ``signoff/spmv_engine_1ghz.toml``
      - G1
-     - R7, R9, R11, R13, R14, R15
+     - R7, R9, R11, R13, R14, R15, R16
    * - 1.3 base
      - 42d37bf
      - ``signoff/spmv_engine_spares.toml``
      - S2
-     - R9, R11, R13, R14, R15
+     - R9, R11, R13, R14, R15, R16
    * - Metal revision 1
      - 42d37bf
      - ``signoff/spmv_engine_metal.toml``
      - MR4
-     - R9, R11, R13, R14, R15 (SIGNOFF OPEN on a 'tool:' row, section 5.2)
+     - R9, R11, R13, R14, R15, R16 (SIGNOFF OPEN on a 'tool:' row, section 5.2)
    * - Release 1.4
      - 9f4609c
      - ``signoff/spmv_engine_lowpower.toml``
      - P12
-     - R11, R13, R14, R15
+     - R11, R13, R14, R15, R16
    * - Release 1.5
      - 94fee2e
      - ``signoff/spmv_engine_compact.toml``
      - C3
-     - R13, R14, R15
+     - R13, R14, R15, R16
    * - Release 1.6
      - b08fc58
      - ``signoff/spmv_engine_1200mhz.toml``
      - F10
-     - R14, R15
+     - R14, R15, R16
+   * - Release 1.7
+     - d254d94
+     - ``signoff/spmv_engine_1200mhz_metal.toml``
+     - P2
+     - R16
 
-The last release run, R14, built all eight parts once from a fresh clone of
+The last release run, R16, built all nine parts once from a fresh clone of
+commit d254d94 with an empty ``build/`` in 1 h 11 min 11 s, with the same
+verdicts and DEFs for releases 1.0 to 1.6 as R14 and R15, and release 1.7
+SIGNOFF PASS at the release bars (``runs/release.rst``, section 15). The
+command ended with release 1.7's view check failed, 67 of 68 (section 9.3).
+Before it, R14 built all eight parts once from a fresh clone of
 commit b08fc58 with an empty ``build/`` in 1 h 45 min 44 s. Seven gave
 SIGNOFF PASS at the release bars, that is, in the sign-off command's
 ``--release`` mode, in which nothing may stand open and the pending list
@@ -884,7 +895,11 @@ release 1.6's status acknowledgement flop, which always equals
 layers, V5 to M9, pins, pin order and outline, with goals of no cell added,
 removed, resized or moved, at most 50 nets rerouted and 0.833 ns. Its
 working run SO17 on layout P2 gave SIGNOFF PASS with setup +5.3 ps, hold
-+8.5 ps, 76.91 mW, no cell changed and 40 nets rerouted.
++8.5 ps, 76.91 mW, no cell changed and 40 nets rerouted. The release run
+R16 built all nine parts from a fresh clone of commit d254d94 in 1 h 11 min,
+release 1.7 SIGNOFF PASS at the release bars with P2's DEF byte for byte.
+Release 1.7 is commit d254d94, and later commits change only documents and
+records.
 
 The part's configuration, runs and records are given below.
 
@@ -899,6 +914,9 @@ The part's configuration, runs and records are given below.
      - SO17
    * - Release runs
      - R16 (``runs/release.rst``, section 15)
+   * - Verdict in R16
+     - SIGNOFF PASS at the release bars, 31 checks passed, 67 of 68 view
+       checks
    * - Views
      - ``views_1200mhz_metal/``, built by ``make grade1200-metal-views``;
        the integration notes, section 16

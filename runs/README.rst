@@ -695,6 +695,16 @@ command's.
      - the same as R14
      - 1.76% / 2.35% (release 1.6)
      - ``runs/release.rst``, section 14
+   * - R16
+     - the eight layouts and P2, from a fresh clone of commit d254d94 (a
+       first start on b305caa stopped at 42 min without ``make -k``)
+     - the same verdicts as R14, and release 1.7 SIGNOFF PASS at the release
+       bars (31 checks passed); release 1.7's view checks 67 of 68, exit 2;
+       1 h 11 min
+     - the same as R14, and +5.3
+     - the same as R14, and +8.5
+     - 1.76% / 2.35% (release 1.7)
+     - ``runs/release.rst``, section 15
 
 Release 1.5's runs are listed below (``runs/compact.rst``). Figures of C1
 to C3 are the flow's final report, SO14's the sign-off command's.

@@ -762,3 +762,83 @@ of every configuration. The metal revision's tool row gave the same figure
 (1) again. The run took under half of R14's 1 h 46 min on this machine;
 the machines were not compared further. R15 signs off no new release:
 release 1.6 stays commit b08fc58, signed off by R14.
+
+
+15 Release run R16
+==================
+
+Release 1.7 was signed off by one ``make signoff SIGNOFF_FLAGS=--release``
+from a fresh clone of commit d254d94 beside the project, with ``build/`` a
+link to an empty folder. Nothing was reused. CI ran on commit b305caa,
+beside the first start of R16 (below), and passed 14 of 14 steps in 9 min
+36 s; d254d94 differs from it only in ``make signoff``'s ``-k`` and in the
+build notes. The reports were
+written at the times below, from the start of the command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Report written after
+     - Result
+   * - Release 1.0
+     - 31 min 36 s
+     - SIGNOFF PASS at the release bars, 30 checks passed
+   * - 1.3 base
+     - 32 min 21 s
+     - SIGNOFF PASS at the release bars, 31 checks passed
+   * - 1 GHz grade (release 1.2)
+     - 42 min 16 s
+     - SIGNOFF PASS at the release bars, 31 checks passed
+   * - Release 1.4
+     - 44 min 51 s
+     - SIGNOFF PASS at the release bars, 31 checks passed
+   * - Release 1.5
+     - 50 min 55 s
+     - SIGNOFF PASS at the release bars, 31 checks passed
+   * - Release 1.6
+     - 55 min 49 s
+     - SIGNOFF PASS at the release bars, 31 checks passed
+   * - Release 1.7
+     - 62 min 17 s
+     - SIGNOFF PASS at the release bars, 31 checks passed
+   * - 1.3 metal revision
+     - 67 min 4 s
+     - SIGNOFF OPEN, 30 checks passed, open only on the 'tool:' row of
+       cells added (1, where none was)
+   * - ECO of release 1.1
+     - 71 min 4 s
+     - SIGNOFF PASS at the release bars, 31 checks passed
+   * - Whole run
+     - 71 min 11 s
+     - exit 2, from ``make grade1200-metal-view-check`` alone
+
+Every routed DEF equals R14's and R15's (release 1.0 a9ca193cbc2d4fc4...,
+the ECO 6a7216ae36b2514d..., the grade 0467272618c4ddec..., the base
+5564f6d1b3d1a147..., the metal revision 6412fd4da039eab5..., release 1.4
+7a903ebb17834eb9..., release 1.5 d3e50e6dd4dd31b2..., release 1.6
+128a10bedd3c591f...), and release 1.7's equals P2 (0b07550f0c1aaba2...).
+The setup, hold, power and drop figures of every configuration equal the
+working runs'. The metal revision 1's step now has the one-tap rule, which
+it does not set, and its DEF is unchanged. Its 'tool:' row gave the same
+figure (1) again. ``make grade1200-metal-view-check`` failed, as expected,
+with the view checks at 67 of 68 (the hand-off netlist's proof has no
+answer, the revision's record, section 7); ``make -k`` carried on and the
+command ended with its status.
+
+The first start of R16, on commit b305caa, stopped making new targets after
+42 minutes, when that view check failed: ``make signoff`` then ran its
+parts without ``-k``, though its notes said otherwise. Releases 1.0 and the
+1.3 base had passed at the release bars by then. Commit d254d94 adds
+``-k``, and R16 was started again from a fresh clone.
+
+The sign-off RTL check left these counts of compare points to random runs
+in R16: release 1.0 424 of 18,833, release 1.1 329 of 18,842, release 1.2
+425 of 18,842, the 1.3 base 332 of 18,878, metal revision 1 330 of 18,878,
+release 1.4 334 of 18,893, release 1.5 329 of 14,929, release 1.6 331 of
+18,894 and release 1.7 331 of 18,896. The count varies from run to run:
+release 1.1's is 329 here against 424 in SO6, whose list of resting points
+was release 1.0's, and the metal revision's 330 in SO10 and 431 in SO11. The own memory clock
+check on the 1.3 base read the register files at 220.2 to 243.2 ps in the
+registers' window of 219.1 to 252.5 ps at SS. Release 1.6's and 1.7's
+floorplan checks gave 64.3% utilization.
