@@ -153,7 +153,9 @@ block is a held request through a two-flop synchronizer.
 caught while the domain's clock runs. Each is retimed by three flip-flops, so
 assertion and release take effect on clock edges. At power-up both must be
 held low, and every output is undefined until the third edge of its clock
-after the pin first fell. The core reset is released at the third edge after
+after the pin first fell. ``ring_clk`` must run while ``rst_n`` is low, and
+``rst_n`` must not rise before the ring reset has acted, as the interface's
+Resets section gives. The core reset is released at the third edge after
 ``rst_n`` rises. Counted from that edge, the first x beat can be taken at the
 second edge and the first nonzero beat at the 130th, because the core first
 clears the sum memories. The edges are given in the interface's Resets section.

@@ -249,7 +249,9 @@ testbench measures it as the edges from the beat's transfer to the row block's
 first ``y_valid``, less the drain offset. The latency run sends one beat with
 one valid entry, which is also the end-of-block entry, with ``COL_BLOCKS`` at 1
 and the window already loaded. Its first ``y_valid`` comes 15 edges after the
-beat is taken, so it reports 12.
+beat is taken, so it reports 12. In the same conditions, a row block whose one
+beat makes no product gives its first ``y_valid`` 10 edges after that beat is
+taken.
 
 The sustained rate is counted as products taken per cycle, from the first to
 the last beat taken, over the workload of two row blocks of eight column
@@ -374,7 +376,9 @@ Bits     Field
 19       ``BEAT_ERROR``, a beat that sets the flag by the rule of section 2.6
          was taken since the core's reset or, in release 1.7, since the
          core took the last clear
-31:20    Row blocks drained since the core's reset, wrapping at 4,096
+31:20    Row blocks drained since the core's reset, wrapping at 4,096, each
+         counted at the edge after the one at which its last drain beat
+         enters the output buffer
 =======  ====================================================================
 
 ``BEAT_ERROR`` is in release 1.1 and later. In release 1.0 bit 19 reads 0.
@@ -391,6 +395,8 @@ write waits to be sent, while a transfer's request is up, and while the core
 asks for a fresh copy after its reset. A write during a transfer waits and is
 sent after it, carrying the value that ``COL_BLOCKS`` holds at that time. When
 ``STATUS[18]`` reads 0 after a write, the core holds the written count.
+``STATUS[18]`` reads 0 at most 13 ring cycles after the last write, clear
+(release 1.7) or core reset release, as long as neither reset acts.
 
 The core latches its count for a row block when the row block's first beat
 leaves the entry for the lanes. A count that arrives during a row block
@@ -399,8 +405,10 @@ in the engine during a drain. ``STATUS[15:0]`` shows the count that the core
 is using.
 
 The core sends its status back over a second handshake, one transfer after
-another, so ``STATUS`` follows the core within about eight ring cycles,
-and at worst about ten.
+another. With ``clk`` at any rated period, 1,176 ps included, a ``STATUS``
+read returns the core's status as it stood at one instant at most 12 ring
+cycles before the edge that takes the read, and never an earlier instant than
+the previous read returned, unless a reset acts in between.
 
 4.4 Clearing ``BEAT_ERROR`` (release 1.7)
 ------------------------------------------
@@ -467,7 +475,10 @@ or at the third where the fall comes close to an edge. After that edge
 ``nz_ready``, ``x_ready`` and ``y_valid`` are low. At power-up every output
 is undefined until that edge, so the fabric must hold ``rst_n`` low from
 power-up and ignore the outputs until the third edge after it first falls.
-The same holds for ``ring_rst_n`` and ``ring_out_valid`` on ``ring_clk``. A transfer that completes
+The same holds for ``ring_rst_n`` and ``ring_out_valid`` on ``ring_clk``. At
+power-up ``ring_clk`` must run while ``rst_n`` is low, and ``rst_n`` must not
+rise before the ring reset has acted, at the third ``ring_clk`` edge after
+``ring_rst_n`` first falls. A transfer that completes
 at that edge or an earlier one counts as taken by both sides. The core reset is released
 at the third rising edge of ``clk`` after ``rst_n`` rises, called edge R
 below. The port timing after the release is given below.
@@ -495,6 +506,8 @@ throughout, and its registers keep their values.
 ended. It then shows a count in use of 1, state 1 (accumulating), a
 row-block count of 0 and ``BEAT_ERROR`` at 0. The count in use changes to the
 fetched count when the first beat of the next row block enters the lanes.
+After power-up ``STATUS`` is undefined until the first status transfer after
+the core's bank clear has arrived.
 
 5.2 Ring reset
 --------------

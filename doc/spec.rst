@@ -406,10 +406,10 @@ count in use too. After the release the banks are cleared, and meanwhile the
 core raises a fetch request to the ring, which sends its current
 ``COL_BLOCKS``. The request is already raised during the reset, and the copy
 normally arrives well inside the 128-edge clear. Should it arrive later, for
-example while the ring is held in reset, a row block that starts before it
-runs on a count of 1. The status holding register is not reset, only its
-request is cleared, and it is not reloaded until the clear has ended. The ring
-keeps running.
+example while a ring whose reset has acted is held in reset, a row block that
+starts before it runs on a count of 1. The status holding register is not
+reset, only its request is cleared, and it is not reloaded until the clear has
+ended. The ring keeps running.
 
 11.3 Ring reset alone
 ---------------------
