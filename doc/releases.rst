@@ -515,8 +515,9 @@ Open:
   79,499 components with the same masters and places, and the metal step's
   own compare of every cell's master, place and orientation stands in. The
   row in ``signoff/pending`` starts with 'tool:', and it was tried again on
-  MR4 and again in the release runs R11, R13, R14 and R15 with the same figure. The revision's configuration therefore runs
-  without ``--release`` and is SIGNOFF OPEN on that row alone.
+  MR4, in the release runs R11 and R13 to R16, and in R17 with the same
+  figure. The revision's configuration therefore runs without ``--release``
+  and is SIGNOFF OPEN on that row alone.
 - The metal step's splice writes a gained net's kept wiring back as the
   DEF gives it, with a point added where its branch meets it: the shapes
   are the base's, but the encoding of those 15 nets differs from the

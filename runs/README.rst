@@ -705,6 +705,15 @@ command's.
      - the same as R14, and +8.5
      - 1.76% / 2.35% (release 1.7)
      - ``runs/release.rst``, section 15
+   * - R17
+     - metal revision 1 alone, with the layouts it rests on, from commit
+       aa99243 on a new machine
+     - SIGNOFF OPEN on its 'tool:' row alone (tried again, same figure, 1);
+       51 min
+     - +107.6
+     - +13.6
+     - 1.98% / 2.33% (metal revision 1)
+     - ``runs/release.rst``, section 16
 
 Release 1.5's runs are listed below (``runs/compact.rst``). Figures of C1
 to C3 are the flow's final report, SO14's the sign-off command's.

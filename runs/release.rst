@@ -842,3 +842,27 @@ was release 1.0's, and the metal revision's 330 in SO10 and 431 in SO11. The own
 check on the 1.3 base read the register files at 220.2 to 243.2 ps in the
 registers' window of 219.1 to 252.5 ps at SS. Release 1.6's and 1.7's
 floorplan checks gave 64.3% utilization.
+
+
+16 Repeat run R17: metal revision 1's 'tool:' row
+=================================================
+
+The sign-off command's notes ask for every 'tool:' row to be tried again,
+so metal revision 1 was built once more on a new machine, from commit
+aa99243 (which changes only documents after release 1.7) with ``build/`` a
+link to an empty folder: ``make -j1 signoff-prepare`` and then ``make -k -j
+6 signoff-metal``, which builds release 1.0's floorplan, the 1.2 grade's
+and the 1.3 base's layouts and the revision's metal step, and runs the
+revision's sign-off without the release bars. Nothing was reused. It took
+51 min 7 s, 12 min 54 s of them for the shared steps; the sign-off command
+(version 1.6d) wrote its report 1,033 s after its start.
+
+The 1.3 base's routed DEF (5564f6d1b3d1a147...) and the revision's
+(6412fd4da039eab5...) equal R14's, R15's and R16's. The verdict is the same:
+SIGNOFF OPEN, 30 checks passed, open only on the 'tool:' row of cells added,
+which gave the same figure (1). Setup +107.6 ps at SS, hold +13.6 ps at FF,
+81.446 mW and the drop of 1.98% on VDD and 2.33% on VSS equal the working
+runs', the record check passed 19 of 19,
+and the RTL check left 330 of 18,878 compare points to random runs. No
+other part was built or signed off in R17.
+

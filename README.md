@@ -151,7 +151,7 @@ Open, with the full entry in the release notes:
 - Metal revision 1: sign-off counts one cell added where none was (the
   ring cluster's tie-high spare, first connected by the revision), so its
   row in `signoff/pending` starts with 'tool:' and the revision runs
-  without the release bars; tried again in R11, R13, R14, R15 and R16 with the
+  without the release bars; tried again in R11, R13 to R16 and R17 with the
   same figure, and the metal step's own compare of every cell stands in
   (section 5.2).
 - Releases 1.6 and 1.7: setup slack of +7.2 and +5.3 ps and thin fabric
