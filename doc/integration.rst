@@ -846,7 +846,7 @@ Placed cells                                40,478                  40,478 (13 s
 -----------------------------------
 
 - Firmware that clears the flag reads ``STATUS`` until bit 18 is 0 and
-  then at least 6 ring cycles later. A clear carries the ring's
+  then at least 9 ring cycles later. A clear carries the ring's
   ``COL_BLOCKS``, so after a ring reset alone ``COL_BLOCKS`` is written
   before the clear.
 - The ring cluster's spare flop and 13 spare gates of clusters 28 and 17

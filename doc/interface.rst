@@ -429,13 +429,17 @@ the clear. When ``STATUS[18]`` reads 0 after a clear, the clear is done in
 the core. The ring's copy of ``BEAT_ERROR`` follows by the status handshake,
 so it can still show the old flag for a few ring cycles. Take the first
 ``STATUS`` read after the clear's write that shows ``STATUS[18]`` low. Every
-read taken 6 or more ring cycles after it shows the flag as the core holds it
-after the clear, as long as neither reset acts in between. The bound holds
-while three core cycles fit in one ring cycle, as they do at every
-release's clocks.
+read taken 9 or more ring cycles after it shows the flag as the core holds it
+after the clear, as long as neither reset acts in between. For a clear
+written before the bank clear after a core reset has ended, ``STATUS`` keeps
+the status from before that reset (section 5.1), and shows the flag as the
+core holds it after the clear from 5 ring cycles after the bank clear has
+ended, at edge R + 129, or from 9 ring cycles after the first read with
+``STATUS[18]`` low where that is later. The bounds hold while four core
+cycles fit in one ring cycle, as they do at every release's clocks.
 
 Firmware that clears the flag after a matrix therefore writes the clear,
-reads ``STATUS`` until bit 18 is 0, and reads it again at least 6 ring
+reads ``STATUS`` until bit 18 is 0, and reads it again at least 9 ring
 cycles later. Bit 19 of that read is 0 unless a beat has set it since the
 core took the clear. Because the clear carries the ring's ``COL_BLOCKS``,
 firmware writes ``COL_BLOCKS`` again after a ring reset before it clears
@@ -526,7 +530,7 @@ never a default. After the release the ring's ``COL_BLOCKS`` and the core's
 count can differ until the next write. In release 1.7 a clear that waits is
 dropped by the ring reset, and the next clear also carries the ring's
 ``COL_BLOCKS`` to the core (section 4.4). ``STATUS`` reads 0 until the next
-status transfer arrives, within about eight ring cycles. ``STATUS[15:0]`` then
+status transfer arrives, at most 5 ring cycles after the release. ``STATUS[15:0]`` then
 shows the core's count, and ``STATUS[19]`` the core's ``BEAT_ERROR``, which
 the ring reset does not change.
 

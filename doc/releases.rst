@@ -970,20 +970,6 @@ gates that now switch add less than the figure's last digit.
 - No bench run resets both domains at once with a clear in flight; the
   review found the clear can then be lost, which the core reset makes
   harmless.
-- The interface's rule for the first fresh ``STATUS`` read after a clear
-  (section 4.4: every read 6 or more ring cycles after the first read with
-  ``STATUS[18]`` low) holds only where every synchronizer resolves on time.
-  Where a first flop resolves one cycle late, a read up to 8 ring cycles
-  after that read can still show the flag from before the clear, so 9 would
-  hold. ``test=clear_status_lag`` checks 6 on the RTL's synchronizers, which
-  never resolve late. Found by a simulation of the ring node with
-  late-resolving synchronizers, made for the interface's bounds on a
-  ``STATUS`` read and not kept in the repository.
-- The same rule fails for a clear written after a core reset release and
-  before the core's bank clear has ended: ``STATUS`` shows the status sent
-  before the reset, its ``BEAT_ERROR`` included, until the first status
-  transfer after the bank clear arrives, and the rule's exception names only
-  a reset that acts after the write.
 
 
 10 Open items of every part
@@ -1011,7 +997,3 @@ and hand-off, which every later part carries.
 - The hand-off SDCs and models were read only by the open timer. No chip
   router has read the LEF, and the register files' layout merge and the DRC
   and LVS after it are the chip's (``doc/integration.rst``).
-- The interface, Ring reset, gives the first status transfer after a ring
-  reset as "within about eight ring cycles", with no exact bound of the kind
-  that its Settings and status transfers section gives for a ``STATUS``
-  read.

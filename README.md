@@ -143,10 +143,6 @@ Open, with the full entry in the release notes:
   attempts; sign-off's equivalence with the synthesis and the tool's proof
   of that synthesis stand in, and `make signoff` ends with that check
   failed (section 9.3).
-- Release 1.7: the interface's rule of 6 ring cycles for the first fresh
-  `STATUS` read after a clear needs 9 where synchronizers resolve late, and
-  fails for a clear written during the bank clear after a core reset
-  (section 9.3).
 
 - Metal revision 1: sign-off counts one cell added where none was (the
   ring cluster's tie-high spare, first connected by the revision), so its
