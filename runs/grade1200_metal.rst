@@ -285,9 +285,10 @@ The sign-off command's mutant draw put no mutant in the revision's new logic
 releases). The revision's own mutants are run by ``make
 grade1200-metal-mutants``: each of the fifteen is caught by at least one
 run of the bench, and the copy without a mutant passes every run. SO16 and
-SO17 ran the bench with a bound of 8 ring cycles in ``test=clear_status_lag``;
-the interface's bound of 6 came after them and is the bench's from commit
-b7939ab on.
+SO17 ran the bench with a bound of 8 ring cycles in ``test=clear_status_lag``,
+the bench's bound in commit b7939ab and every commit after it. It is tighter
+than the interface's 9 ring cycles, which allow for synchronizers that
+resolve one cycle late, as the RTL's never do.
 
 
 9 Weak points
