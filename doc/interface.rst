@@ -143,8 +143,14 @@ Beat ``j`` of a window (``j`` from 0 to 63) carries columns ``2j`` and
 first beat of a column block waits in the engine until its whole window has
 been taken, and can enter the lanes from the second edge after the window's
 last x beat is taken. The fabric can therefore send a window at any time
-``x_ready`` allows. ``x_ready`` is low while the buffer for the next x beat
-holds a loaded window or the window in use.
+``x_ready`` allows. ``x_ready`` is high while the buffer for the next x beat
+is free, holding neither a loaded window nor the window in use, and low
+otherwise. It is decided without ``x_valid``, as if a beat were taken at each
+edge at which ``x_ready`` is high. After an edge at which ``x_ready`` was high
+and no x beat was taken, ``x_ready`` is therefore high only while the buffer
+for the beat after the next one is free. Where the next beat is the last of
+its window and the other buffer is not free, ``x_ready`` alternates between
+high and low from edge to edge until that beat is taken.
 
 2.4 Drain beats
 ---------------

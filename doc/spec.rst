@@ -231,8 +231,12 @@ A buffer is released for loading at the edge at which the operands of the
 end-of-block beat enter the operand registers. A stalled read of that window
 therefore never sees new data, because the memory output holds while the read
 enable is low. ``x_ready`` is high when the buffer that the next x beat would
-fill is neither loaded nor in use. An x beat is taken into an input register
-and written into all four x memories at the next edge.
+fill is neither loaded nor in use. The ready register counts a beat at every
+edge at which ``x_ready`` is high, whether or not one is taken, which keeps
+``x_valid`` out of its logic. After an edge with ``x_ready`` high and no beat
+taken, the buffer of the beat after the next one therefore decides. An x beat
+is taken into an input register and written into all four x memories at the
+next edge.
 
 
 8 Drain and bank clear
