@@ -64,6 +64,19 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=core_reset +clock_gates"]
 
 # ============================================================================
+# x_ready bench
+# ============================================================================
+
+# x_ready against the state of the window buffers, edge by edge, while two
+# windows load after the reset, while both are held, and while a third loads
+# during the drain. The second run leaves random gaps in the x beats.
+[[extra_bench]]
+top       = "x_ready_tb"
+files     = ["tb/models/fakeregfile_128x64.sv", "tests/x_ready/x_ready_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+x_gaps=0", "+x_gaps=40 +seed=2"]
+
+# ============================================================================
 # Modes
 # ============================================================================
 
