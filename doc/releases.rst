@@ -989,6 +989,11 @@ and hand-off, which every later part carries.
 - The clock-gate bench counts in the sign-off command's mutants and coverage
   checks but not at a release and not in its gate-level runs, and it trusts
   each gate's enable pin.
+- The x_ready bench (``tests/x_ready``) also counts only in the mutants and
+  coverage checks, on release 1.0's RTL. It cannot time a buffer's release
+  at the ports, so a loader that holds ``x_ready`` low one cycle too long
+  after a release that falls at a window's end passes it
+  (``runs/verification.rst``, section 3.2).
 - The ordering proofs leave out resets, the ring crossings, more than one
   bank at a time and queue depths 4 to 8 (the specification, Ordering
   model).

@@ -333,6 +333,62 @@ outputs hold while a beat is offered but not while ``y_valid`` is low, so
 the testbench does not check them then.
 
 
+3.2 x_ready
+-----------
+
+A loader whose ``slot_wraps`` ORs where it should AND (line 101 of
+``rtl/xwin_loader.sv``, ``((fill_beat == 6'd63) | (write_enable | ready))``)
+passed every CI run on commit b1fb2fa. While a window fills, its ready
+register then looks at the other buffer, so ``x_ready`` falls whenever that
+buffer holds a loaded window, though the buffer being filled is free. No
+value changes, since the loader is only slower. No run checked that
+``x_ready`` is high while the next beat's buffer is free, and the interface
+stated only its low side. In the workload each column block's 512 beats take
+far longer than its 64 x beats, so the slower loads stayed hidden (3.347 in
+place of 3.352 products a cycle, inside the record check's 2%).
+
+The interface, section 2.3, now states both sides and the ready register's
+look-ahead, and a bench of the engine's ports (``tests/x_ready``) judges
+``x_ready`` at every edge against the two window buffers. It loads two
+windows after the reset, holds them for 64 edges, sends one beat that ends
+window 0's column block and the row block, and loads a third window during
+the drain. It is an extra bench in release 1.0's sign-off configuration, with
+a run that offers an x beat at every edge and one with gaps, in which the
+buffer of the beat after the next one decides ``x_ready`` at two edges. The
+results are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Result
+   * - ``make ci-bench`` in CI on commit af6e115
+     - The design's
+     - Bench, coverage and mutants passed, 30 of 30 and 19 of 20 mutants
+       caught, coverage unchanged (99.46% of lines, 99.54% of branches)
+   * - ``signoff run signoff/spmv_engine.toml --only
+       design,bench,mutants,coverage`` on a clone of af6e115 with the fault
+       above
+     - With the fault
+     - Coverage and mutants failed: ``run x_gaps=0 of x_ready_tb does not
+       pass``, first error ``x_ready 0, expected 1: 66 x beats taken, buffer 1
+       of beat 66 free``. The design's own bench passed
+
+In Verilator runs of the bench on copies of the RTL, the same fault fails
+both runs, and so do a loader that never wraps early (3 and 6 errors) and
+one without the term for beat 62 (2 and 2). One without ``ready`` in the
+term for beat 63 fails the run with gaps alone (2 errors).
+
+A loader without ``write_enable`` in the term for beat 63 passes both runs.
+It differs only when the other buffer is released at the edge after a
+window's last beat was taken with ``x_ready`` falling, and then holds
+``x_ready`` low for one more cycle. The interface gives a buffer's release by
+the operand registers, not by an edge at the ports (only its bound, 12 edges
+after the end-of-block beat is taken), so no port check can tell that cycle
+from a later release, and the bench does not try.
+
+
 4 Coverage
 ==========
 
@@ -344,6 +400,11 @@ takes only the codes 0 to 2. No exclusion is needed for the bar.
 
 5 Not run
 =========
+
+The x_ready bench runs only in the sign-off command's mutants and coverage
+checks, on release 1.0's RTL, whose x loader every later release carries
+unchanged. The command's bench check, its gate-level runs and its release
+bars do not run it.
 
 The gate-level runs of the sign-off command do not run the clock-gate bench.
 In the simulator, in four states from X, ``test=core_reset`` on the final

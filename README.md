@@ -71,7 +71,8 @@ checks that the project writes itself (scripts under `scripts/` and make
 targets such as the floorplan check), as against the sign-off command's
 checks. The depth-3 throughput comes from the depth-3 bench runs recorded
 for each RTL. The mutant and coverage figures are the working runs'. At the
-release bars only the design's own bench counts, not the clock-gate bench.
+release bars only the design's own bench counts, not the clock-gate bench
+or the x_ready bench (`tests/x_ready`).
 The sign-off RTL check's count of compare points left to random runs varies
 from run to run (330 in SO10 and 431 in SO11 on the metal revision). The
 grades share the targets but for the period, the stage-balance bar that
